@@ -1,0 +1,125 @@
+fsync design review
+===================
+
+The plan was reviewed against the requirements before design work. Each finding
+below has its failing case, its severity, the fix now in the specification, and
+the bench run or flow run that covers it. Bench runs are named by their plusargs
+in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Locked at 2 GBd, ``rst_n`` low for 10 clocks. SRAM words do not reset, so
+       for about 2,045 clocks the read side returns words written before the
+       reset, with valid and frame flags set.
+     - serious
+     - After a core reset the outputs stay at zero for 2,064 clocks, until the
+       first word written after the reset reaches them. Our simulation model of
+       the macro replaces the word on a write.
+     - bench ``test=core_reset``; gate simulation from all ones
+   * - R2
+     - At 500 MBd the next pilot block ends up to 1,530 symbols after a symbol
+       that leaves 2,047 clocks after entry, so interpolation is impossible for
+       part of each interval.
+     - serious
+     - The specification states the interpolation limit (0.92 symbols per clock
+       for every stretch, 0.77 for stretches between pilot blocks) and the
+       lowest rate (0.054). Below the limit a stretch is extrapolated with the
+       tracked frequency.
+     - bench ``test=rate_high``, ``test=rate_low``
+   * - R3
+     - 1 MHz offset at 2 GBd: pilot blocks 1,476 symbols apart advance 4.64 rad
+       and a wrapped difference turns the wrong way.
+     - serious
+     - A tracked frequency, filtered across blocks and frames, chooses the
+       unwrap branch. The decoder removes the header frequency and phase before
+       the FHT. Accepted offsets are stated.
+     - bench ``test=freq_limits``, ``test=workload``
+   * - R4
+     - ``ctrl_rst_n`` falls 1 ns after an edge with ``cmd_ready`` at 1. A
+       synchronous reset leaves ``cmd_ready`` high at the next edge.
+     - serious
+     - Reset synchronizers of DFFASRHQNx1, and ``out_valid``, ``cmd_ready`` and
+       ``rsp_valid`` gated by their output.
+     - bench ``test=core_reset``, ``test=ctrl_reset`` (reset between edges)
+   * - R5
+     - A write's header is taken, ``ctrl_rst_n`` pulses, and the data word is
+       then parsed as a header.
+     - serious
+     - After a control reset the parser drops words through the next
+       ``cmd_last``. A packet whose length disagrees with its header is dropped
+       with an error reply. Replies carry the command's tag.
+     - bench ``test=ctrl_packets``, ``test=ctrl_reset``
+   * - R6
+     - Locked with scrambling code 5, ``ctrl_rst_n`` pulses and the defaults
+       reach the core.
+     - serious
+     - The register file is in the core domain, so a control reset changes no
+       setting. Frame-timing settings apply at a frame flag.
+     - bench ``test=ctrl_reset``
+   * - R7
+     - 64APSK normal frames with pilots (11,142 symbols) have no DVB-S2 length,
+       so the flywheel never locks on a DVB-S2X carrier.
+     - serious
+     - A 64-entry length table, reset to the DVB-S2 values and loaded over the
+       control network. An unloaded entry counts as a miss.
+     - bench ``test=s2x_length``
+   * - R8
+     - The first header is found after its first symbol was written, so it
+       carries no flag, yet its descriptor is pushed and every later frame
+       leaves with the previous MODCOD.
+     - serious
+     - Descriptors and estimates are pushed only for flagged frames, tagged
+       with the flag's write address and lane, and checked at the pop. The
+       queues are flushed on loss of lock and on a core reset.
+     - bench ``test=lane1_reacquire``
+   * - R9
+     - Frames in lane 1: on the flag clock lane 0 still holds the previous
+       frame's last symbol while ``out_modcod`` already shows the new MODCOD.
+     - serious
+     - ``out_modcod`` and ``out_type`` describe lane 0's frame and change with
+       its first valid lane-0 symbol.
+     - bench ``test=lane1_reacquire``
+   * - R10
+     - One 67 um M7 band over an SRAM bank leaves only M6 straps to spread
+       current, about 7.5% drop.
+     - serious
+     - The M7 reservation is narrow bands (about 4 um at a 12 um pitch) with via
+       stacks between them, and the grid is denser over the banks.
+     - sign-off ``ir``; the floorplan check of band widths
+   * - R11
+     - With a write pipeline of one clock and D = 2,047 the plan's budget gives
+       2,073 clocks.
+     - minor
+     - L = 3 + w + D + p with w = 2, D = 2,047 and p = 12, so L = 2,064.
+     - bench figure ``latency_cycles`` in every run
+   * - R12
+     - A "confirmed" bit in the descriptor reached no output.
+     - minor
+     - Removed. Header misses are counted in MISSES.
+     - bench ``test=lane1_reacquire`` (status read)
+   * - R13
+     - Flops of the FHT behind a closed clock gate see no edge during reset and
+       keep a stale result.
+     - minor
+     - The gate wrapper opens while its domain is in reset.
+     - bench ``test=core_reset`` (reset while a decode is pending)
+   * - R14
+     - The cell target counts cells as placed, after hold, repair and tree cells
+       are added.
+     - minor
+     - SPANS is chosen against the count from the first placed run.
+     - run records of the SPANS trials
+   * - R15
+     - The macro needs 50 ps of hold at every corner, while a flop's fast
+       clock-to-output is about 40 ps.
+     - minor
+     - The pin channels leave room for hold buffers on every macro input.
+     - hold at the fast corner after routing

@@ -1,0 +1,151 @@
+fsync interface
+===============
+
+This is what is seen at the ports and in the registers of fsync. The behaviour
+behind it is in the specification.
+
+Ports
+-----
+
+=============  =====  =====  ========  ====  ==========================================
+Port           Dir    Width  Clock     Edge  Meaning
+=============  =====  =====  ========  ====  ==========================================
+clk            in     1                N     core clock, 1.0 GHz
+rst_n          in     1      async     N     core reset, active low
+in_valid       in     1      clk       W     both lanes hold a symbol
+in_i0, in_q0   in     12     clk       W     lane 0 symbol, the earlier one
+in_i1, in_q1   in     12     clk       W     lane 1 symbol
+out_valid      out    1      clk       E     both lanes hold a symbol
+out_i0, out_q0 out    12     clk       E     lane 0 symbol, derotated, zero when not valid
+out_i1, out_q1 out    12     clk       E     lane 1 symbol, derotated, zero when not valid
+out_frame      out    2      clk       E     bit l: first symbol of a PL frame in lane l
+out_pilot      out    2      clk       E     bit l: pilot symbol in lane l
+out_modcod     out    5      clk       E     MODCOD of lane 0's frame
+out_type       out    2      clk       E     TYPE of lane 0's frame (frame size, pilots)
+ctrl_clk       in     1                S     control clock, 400 MHz
+ctrl_rst_n     in     1      async     S     control reset, active low
+cmd_valid      in     1      ctrl_clk  S     command word offered
+cmd_ready      out    1      ctrl_clk  S     command word taken when both are 1
+cmd_data       in     32     ctrl_clk  S     command word
+cmd_last       in     1      ctrl_clk  S     last word of a command packet
+rsp_valid      out    1      ctrl_clk  S     reply word offered
+rsp_ready      in     1      ctrl_clk  S     reply word taken when both are 1
+rsp_data       out    32     ctrl_clk  S     reply word
+rsp_last       out    1      ctrl_clk  S     last word of a reply packet
+scan_en        in     1      both      S     scan shift enable
+scan_in        in     16     both      S     chain inputs
+scan_out       out    16     both      S     chain outputs
+=============  =====  =====  ========  ====  ==========================================
+
+Samples are two's complement. The latency from ``in_*`` to ``out_*`` is 2,064
+clocks for every symbol. There is no backpressure on either symbol stream.
+
+Command and reply packets
+-------------------------
+
+A command packet is a header word and, for a write, one data word per register.
+``cmd_last`` is set on its last word. Every command gets exactly one reply
+packet, in order, with ``rsp_last`` on its last word.
+
+=========  ==========================================================
+Bits       Command header
+=========  ==========================================================
+31:28      operation: 1 read, 2 write
+27:24      count of consecutive registers, 1 to 4
+23:16      ignored
+15:8       first register address
+7:0        tag, returned in the reply
+=========  ==========================================================
+
+=========  ==========================================================
+Bits       Reply header
+=========  ==========================================================
+31:28      status
+27:24      count, as in the command
+23:16      zero
+15:8       address, as in the command
+7:0        tag, as in the command
+=========  ==========================================================
+
+A read that succeeds is followed by ``count`` data words. Every other reply is
+the header alone.
+
+======  ===========================================================
+Status  Meaning
+======  ===========================================================
+0       done
+1       the packet's length disagrees with its header
+2       an address in the range is unknown, or read-only on a write
+3       unknown operation, or a count of 0 or above 4
+4       the core domain was in reset
+======  ===========================================================
+
+A packet with status 1, 2 or 3 is dropped whole and nothing is written. Status 1
+is given when ``cmd_last`` comes before the last word that the header announces,
+or when that word arrives without ``cmd_last``; in the second case the words up
+to and including the next ``cmd_last`` are dropped before the reply. Status 3
+takes precedence over 1, and 1 over 2. A write with status 4 writes nothing. A
+read with status 4 returns only the header.
+
+The parser takes one command at a time. ``cmd_ready`` is 1 while it receives a
+packet and 0 from the packet's last word until its reply has been accepted, so
+back-to-back packets are taken in turn. A reply held off by ``rsp_ready`` stalls
+the parser, with ``cmd_ready`` at 0, until it is taken.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Unused bits read as 0 and are
+ignored on a write. All registers live in the core domain.
+
+=======  ============  ====  ===========  ==============================================
+Address  Name          Mode  Reset        Content
+=======  ============  ====  ===========  ==============================================
+0x00     ID            RO    0x46530100   block identity and version
+0x01     STATUS        RO    0            [0] locked, [1] prediction held,
+                                          [7:4] hits in a row, [11:8] misses in a row
+0x02     FREQ          RO    0            tracked frequency, 24-bit signed,
+                                          sign-extended, 2^24 steps per turn per symbol
+0x03     HEADERS       RO    0            [15:0] headers decoded, wrapping
+0x04     MISSES        RO    0            [15:0] predicted headers missed, wrapping
+0x05     TAG_ERRORS    RO    0            [15:0] frame flags without a descriptor
+0x06     EST_ERRORS    RO    0            [15:0] block starts without an estimate
+0x08     THRESHOLD     RW    96           [7:0] detection threshold ``T``
+0x09     WINDOW        RW    8            [3:0] peak window ``W`` in valid clocks
+0x0A     LOCK          RW    0x302        [3:0] lock count, [11:8] unlock count
+0x0B     SCRAMBLE_X0   RW    0x00001      [17:0] x-sequence state at the code
+0x0C     SCRAMBLE_X1   RW    0x01008      [17:0] x-sequence state 131,072 later
+0x40+i   LENGTH[i]     RW    see below    [8:0] slots for MODCOD i/2, frame size i%2
+=======  ============  ====  ===========  ==============================================
+
+LENGTH resets to the DVB-S2 slot counts of the specification's flywheel table.
+Every other address is unknown.
+
+Where requests meet
+-------------------
+
+* Two commands to one register: they are carried out in the order received, so
+  the later write wins and a read returns the value of the last write before it.
+* A write to THRESHOLD, WINDOW, LOCK or a SCRAMBLE register mid-frame: the
+  register reads back the new value at once, and the core uses it from the next
+  frame flag written, or at once while no prediction is held.
+* A write to a LENGTH entry: a decode that ends after the write lands uses the
+  new value. The flywheel reads the entry when the decode ends.
+* A register access while the core is in reset: status 4, nothing written. An
+  access whose crossing meets the core reset ends with status 4 or completes;
+  which one depends on where in the crossing the reset lands, and either is
+  allowed. It never hangs.
+* A command cut by a control reset: no reply. If its register access had
+  already crossed to the core domain, the write takes effect. After the reset the
+  parser drops words up to and including the next ``cmd_last``.
+* A reply stream held off: the parser waits, and commands wait behind it.
+* Counters and STATUS read while they change: the read returns the value at the
+  core clock in which the access is carried out.
+
+Integration notes
+-----------------
+
+The control network's ends of both streams must be reset with ``ctrl_rst_n``.
+Because the parser drops words through the next ``cmd_last`` after a control
+reset, the network's first word after the reset should be a lone word with
+``cmd_last`` set, which is dropped without a reply.

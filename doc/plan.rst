@@ -1,0 +1,467 @@
+fsync specification
+===================
+
+fsync is the PL header frame synchronizer of one carrier channel of our DVB-S2X
+demodulator. Timing recovery hands it two symbols per clock on the west edge.
+fsync finds every PL frame start, decodes the PLS code into MODCOD and type,
+estimates the carrier phase over the header and the pilot blocks, and passes
+every symbol to the demapper on the east edge after a fixed delay, derotated and
+marked with frame and pilot flags. A control network reaches its registers
+through a packet stream on the south edge. The block is flat, runs at 1.0 GHz in
+ASAP7 and holds 16 SRAM macros and about 50,000 standard cells.
+
+The ports, registers and packet formats are given in the interface
+specification. This document fixes the numbers that the RTL, the reference
+model (``model/``) and the testbench share. Where it gives an arithmetic rule,
+the rule is bit-exact: the model implements it literally and the RTL must match
+the model on every output on every clock.
+
+Background for the frame format is in *Demodulation Techniques for ACM/VCM of
+DVB-S2 Receivers*, section II.2 (PL frame, SOF, PLS code, pilots) and section
+IV.1 and IV.2 (differential post-detection integration, PLS decoding). The
+frequency estimator follows the autocorrelation method of *Carrier Frequency
+Synchronizer for a Modified ATSC System*, section III.2.
+
+Conventions
+-----------
+
+Clock ``n`` means the n-th rising edge of ``clk``. The input register captures
+the ports at every edge. A clock whose captured ``in_valid`` is 1 is a valid
+clock. The symbol stream is the sequence of captured valid symbols, lane 0 before
+lane 1, so stream index ``s`` is even in lane 0 and odd in lane 1. Positions in a
+PL frame count stream symbols from the frame's first symbol (position 0), so they
+skip the gaps of ``in_valid``. Every PL frame length is even, so a frame keeps the
+lane it started in, and a frame that starts in lane 1 has all its even positions
+in lane 1.
+
+``>>>`` is an arithmetic right shift (floor). ``wrap24(x)`` is ``x`` taken modulo
+2^24 and read as a signed 24-bit number. Phases are fractions of a turn: 16-bit
+phases have 65,536 steps per turn and 24-bit phases 2^24. Frequencies are in
+turns per symbol, 24-bit signed, 2^24 steps per turn.
+
+Frame format
+------------
+
+A PL frame starts with a 90-symbol header: the 26-symbol SOF (0x18D2E82, first
+bit the MSB) and the 64-symbol PLS code. Header bit ``y_k`` (k = 0..89) is sent as
+the pi/2-BPSK symbol ``(1 - 2 y_k) (1 + j) / sqrt(2)`` for even ``k`` and
+``(1 - 2 y_k) (-1 + j) / sqrt(2)`` for odd ``k``.
+
+The PLS code carries seven bits: b1 to b5 are the MODCOD (b1 the MSB), b6 is
+the frame-size bit of TYPE (1 for short frames) and b7 the pilot bit of TYPE.
+b1 to b6 are encoded by the first-order Reed-Muller code (32,6) into
+``c_i = b6 xor (b1 i0 xor b2 i1 xor b3 i2 xor b4 i3 xor b5 i4)``, i = 0..31, where
+``i0`` is the least significant bit of ``i``. The 64 code bits are
+``y_2i = c_i`` and ``y_2i+1 = c_i xor b7``. They are scrambled by exclusive-or with
+the 64-bit sequence 0x719D83C953422DFA (first bit the MSB) and sent at header
+positions 26 to 89.
+
+The frame body is ``S`` slots of 90 symbols. A frame with pilots has a pilot
+block of 36 symbols after every 16 slots, except after the last one, so it holds
+``P = floor((S - 1) / 16)`` blocks. Pilot block ``j`` (j = 1..P) starts at position
+``90 + 1476 j - 36``. The frame length is ``90 + 90 S + 36 P`` with pilots and
+``90 + 90 S`` without. Pilot symbols are ``(1 + j) / sqrt(2)`` before scrambling.
+A dummy frame has MODCOD 0, 36 slots and never pilots, whatever its TYPE says.
+
+Every symbol after the header, pilots included, is multiplied by ``j^R(i)``, where
+``i`` is the position minus 90. ``R(i) = 2 z((i + 131072) mod 262143) + z(i)`` with
+``z(i) = x(i + n) xor y(i)``, and ``x`` and ``y`` the m-sequences
+``x(i+18) = x(i+7) xor x(i)`` and ``y(i+18) = y(i+10) xor y(i+7) xor y(i+5) xor y(i)``
+started from ``x(0) = 1, x(1..17) = 0`` and ``y(0..17) = 1``. Rather than a code
+number ``n``, the control network programs two 18-bit states, the register
+SCRAMBLE_X0 holding x(n) to x(n+17) (bit k is x(n+k)) and SCRAMBLE_X1 holding
+x(n+131072) to x(n+131089). The y states are constants: Y0 = 0x3FFFF and
+Y1 = 0x2FAA8 (y after 131,072 steps). For code 0 the two x states are 0x00001 and
+0x01008, which are the reset values. A generator state steps as
+``state = (state >> 1) | (feedback << 17)``.
+
+Latency and the delay buffer
+----------------------------
+
+The latency from the ports to the output ports is
+
+    L = 1 (input register) + w (write pipeline) + D (buffer) + 1 (read register)
+    + p (derotator) + 1 (output register)
+
+with w = 2, D = 2,047 and p = 12, so L = 2,064 clocks, within the 2,072 that the
+requirements allow. A symbol captured at clock ``n`` is at the output ports right
+after clock ``n + 2064``, whatever the symbol rate, because the buffer writes one
+word per lane at every clock, valid or not.
+
+The write pipeline is two registers. The first decides the frame and pilot flags
+of both lanes from the flywheel. The second is the macro input register (address,
+data, enable, write enable) placed next to the macro pins. A word is written into
+its SRAM at clock ``m = n + 3`` at address ``A = m mod 2048``. Its bank is ``A[2:0]``
+and its row ``A[10:3]``, so each lane uses eight fakeram7_256x32 macros. The read
+address at clock ``m`` is ``(m - 2047) mod 2048 = (m + 1) mod 2048``, the oldest
+word. Because 2,047 is 7 modulo 8, a bank is never read and written at the same
+clock. A read leaves the macro, passes the eight-way bank select and lands in the
+read register at clock ``m + 2048``. Banks that are neither read nor written have
+their enable low.
+
+A buffer word is 32 bits:
+
+===========  =====================================
+Bits         Content
+===========  =====================================
+11:0         I, 12-bit two's complement
+23:12        Q, 12-bit two's complement
+24           valid
+25           frame flag (first symbol of a frame)
+26           pilot flag (pilot symbol)
+31:27        zero
+===========  =====================================
+
+Our own simulations use a wrapper model whose write replaces the word. The kit's
+model ORs new data into the old word.
+
+Correlator
+----------
+
+The correlator works on symbols quantized to 8 bits, ``a = I >>> 4`` and
+``b = Q >>> 4``. Stream symbols before the first captured one after a core reset
+are taken as zero.
+
+For each span ``n`` (1 to SPANS) and each stream index ``k`` it forms the
+differential product ``z_n(k) = r(k) conj(r(k - n))``:
+``re = a_k a_k-n + b_k b_k-n`` and ``im = b_k a_k-n - a_k b_k-n``, both kept as
+``re >>> 7`` and ``im >>> 7`` (10 bits). The SOF pattern for span ``n`` is
+``d_n(k) = s_k conj(s_k-n)`` for k = n..25, where ``s_k`` is the SOF symbol without
+the 1/sqrt(2). It is +1 or -1 for even ``n``. For odd ``n`` it is ``+j`` or ``-j``
+times ``(1 - 2 y_k)(1 - 2 y_k-n)``, with ``+j`` for odd ``k`` and ``-j`` for even ``k``.
+
+For every hypothesis ``u`` (the stream index of a candidate first SOF symbol),
+the span correlations and the pair correlation are
+
+    C_n(u) = sum over k = n..25 of z_n(u + k) conj(d_n(k))
+
+    P(u) = sum over i = 0..31 of z_1(u + 27 + 2i) q_i (-j)
+
+with ``q_i = 1 - 2 (e_2i xor e_2i+1)`` and ``e`` the PLS scrambling bits. ``P`` does
+not depend on b7 except in sign, so its magnitude tests the pair structure of
+the PLS code. Both sums are 16-bit. The magnitude used throughout is
+``mag(x, y) = max(|x|, |y|) + (min(|x|, |y|) >> 1)``, and the metric is
+
+    M(u) = mag(C_1(u)) + ... + mag(C_SPANS(u)) + mag(P(u))
+
+SPANS is 2 (see the cell count section).
+
+The power estimate ``E`` (20 bits, reset 0) is updated at every valid clock with
+the span-1 products of the two symbols that entered, ``e = |re| + |im|`` of both,
+as ``E = E - (E >> 8) + e``. The metric of hypothesis ``u`` is compared with the
+value of ``E`` after the update of the valid clock in which symbol ``u + 89``
+entered. ``u`` passes the threshold when ``1024 M(u) > T E``, with ``T`` the
+8-bit register THRESHOLD (default 96). With noise-free unit-power symbols
+(amplitude 724 on each axis) and SPANS = 2 a true header gives about
+``1024 M / E = 150``, random data about 27, and one data position in 10,000
+about 65, so the default sits between the two.
+
+At each valid clock whose lane-0 symbol has stream index ``s``, two hypotheses
+are complete: ``s - 89`` (a frame in lane 1) and ``s - 88`` (a frame in lane 0).
+Both are compared with the same ``E``. The peak tracker takes the larger, lane 0
+on a tie, and keeps the best one seen. When ``1024 m > T E`` and either nothing is held or ``m`` is
+larger than the held metric, the new one is held with an age of zero.
+Otherwise, when something is held, the age counts valid clocks, and when it
+reaches ``W`` the held hypothesis is given to the flywheel as a candidate and
+dropped. ``W`` is the register WINDOW (1 to 15, default 8, 0 read as 1). The
+tracker keeps ``C_1`` and ``P`` of the held hypothesis for the decoder.
+
+The metric of hypothesis ``u`` and its ``C_1`` and ``P`` must leave the correlator
+at most 16 clocks after symbol ``u + 89`` is captured. Each new product feeds
+every partial sum of both lanes, so the products are registered and fanned out
+through a buffer stage before the adders.
+
+Capture line and header decoder
+-------------------------------
+
+The capture line holds the latest 160 stream symbols (80 clocks of two) in the
+8-bit form, shifting at every valid clock. When the decoder starts on a header,
+the line freezes until the decoder and the estimator have read it, and symbols
+that arrive meanwhile are not captured. For a predicted header the line freezes
+in the clock in which its last symbol (position 89) enters. For a candidate it
+freezes when the candidate reaches the flywheel. The W of at most 15 valid
+clocks and the correlator latency of at most 16 clocks keep a candidate's header
+inside the line.
+
+The decoder gets the header's 90 symbols ``h_k = (a_k, b_k)`` and ``C_1`` and ``P``
+of its hypothesis. It works in these steps:
+
+1. Pilot bit: ``b7 = 1`` when ``Re(P) Re(C_1) + Im(P) Im(C_1) < 0``.
+2. Frequency: ``theta = angle(C_1 + P)`` for b7 = 0 and ``angle(C_1 - P)`` for
+   b7 = 1, a 16-bit phase (turns per symbol).
+3. SOF phase: with ``psi_k = (theta k) mod 65536`` and ``(c, s)`` from the sine
+   table at ``psi_k[15:6]``, ``g_k = ((a c + b s) >>> 8, (b c - a s) >>> 8)``
+   removes the frequency. ``Phi = sum over k = 0..25 of (1 - 2 y_k) u_k`` with
+   ``u_k = (gr + gi, gi - gr)`` for even ``k`` and ``(gi - gr, -(gr + gi))`` for odd
+   ``k``, and ``phi0 = angle(Phi)``.
+4. Soft bits: ``g'_k`` as in step 3 with ``psi_k = (theta k + phi0) mod 65536``
+   for k = 26..89, ``soft_k = gr + gi`` for even ``k`` and ``gi - gr`` for odd ``k``,
+   descrambled as ``d_m = soft_26+m (1 - 2 e_m)``.
+5. Pair combining: ``c_i = d_2i + d_2i+1`` for b7 = 0 and ``d_2i - d_2i+1`` for
+   b7 = 1.
+6. FHT: ``F_v = sum over i of c_i (-1)^popcount(v and i)``, v = 0..31. The
+   winner ``v*`` is the first ``v`` with the largest ``|F_v|``. ``b6 = 1`` when
+   ``F_v* < 0``.
+7. MODCOD is ``v*`` with its five bits reversed (``v*`` bit 0 is b1, the MSB), and
+   TYPE is ``{b6, b7}``.
+
+``angle(X, Y)`` is the CORDIC below on the sign-extended 24-bit inputs. The sine
+table has 1,024 entries, ``c = round(2047 cos(2 pi t / 1024))`` and
+``s = round(2047 sin(2 pi t / 1024))``, rounding half away from zero.
+
+CORDIC
+------
+
+``angle`` gives a 16-bit phase from a 24-bit pair (X, Y). When ``X < 0`` the pair
+is negated and the angle starts at 32,768, else at 0. Then for i = 0..15, with
+``X`` and ``Y`` 27 bits wide and both updated from their old values: if
+``Y >= 0``, ``X = X + (Y >>> i)``, ``Y = Y - (X >>> i)`` and the angle grows by
+``A_i``, else ``X = X - (Y >>> i)``, ``Y = Y + (X >>> i)`` and the angle falls by
+``A_i``. The result is the angle modulo 65,536. ``A_i = round(atan(2^-i) 65536 /
+(2 pi))``: 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+Flywheel
+--------
+
+The flywheel turns a decoded MODCOD and frame-size bit into a slot count ``S``
+through the 64-entry length table (index ``2 MODCOD + b6``). The table resets to
+the DVB-S2 values of the table below and can be loaded by the control network,
+for example with DVB-S2X lengths under the reserved MODCODs. An entry of zero is
+unloaded. Signalling beyond the 7-bit PLS code, VL-SNR headers and super-frames
+are outside this design.
+
+==========  ============  ===========
+MODCOD      normal ``S``  short ``S``
+==========  ============  ===========
+0 (dummy)   36            36
+1 to 11     360           90
+12 to 17    240           60
+18 to 23    180           45
+24 to 28    144           36
+29 to 31    0             0
+==========  ============  ===========
+
+The flywheel is searching or locked, and it may hold a prediction.
+
+* Without a prediction, a candidate ``u`` from the correlator starts a decode if
+  it lies at least 1,024 stream symbols after the last header decoded
+  (``(u - u_last) mod 2^24`` between 1,024 and 2^23, both included), and is
+  dropped otherwise. ``u_last`` is set when a decode starts and resets to 0, so
+  candidates in the first 1,024 symbols after a core reset, while ``E`` is still
+  rising, are dropped too.
+  Every PL frame is longer than that, and the rule keeps the choice of candidates
+  independent of the decoder's pipeline, which must be idle again by then. When
+  the decode ends with a loaded length, the next frame start is predicted at
+  stream index ``u`` plus the frame length. An unloaded entry leaves it
+  searching.
+* With a prediction, candidates are ignored. At the predicted start the flywheel
+  writes the frame flag with the symbol, and the header at that position is
+  decoded. The header is a hit when its metric passes the threshold and a miss
+  otherwise. Its decoded length gives the next prediction and, for a frame with
+  pilots, the pilot flags written with its pilot symbols.
+* Searching, ``lock_count`` hits in a row declare lock. A miss while searching
+  drops the prediction.
+* Locked, a hit clears the miss count and a miss counts. ``unlock_count`` misses
+  in a row drop lock and the prediction and flush both queues.
+* A header whose length entry is unloaded counts as a miss and also drops the
+  prediction, since no next start can be predicted. Lock is then lost too.
+
+``lock_count`` and ``unlock_count`` come from register LOCK (defaults 2 and 3, 0
+read as 1). Once a flagged header is decoded, a descriptor (MODCOD, TYPE, the
+write address and lane of its flag, and the write address of its last symbol)
+is pushed into the descriptor queue, which holds four. A header that drops the
+prediction pushes neither its descriptor nor its estimate, so its flag leaves as
+a frame without a descriptor. The pilot flags of its frame are not written.
+Nor is anything pushed for a header whose last symbol was written more than
+1,664 clocks after its first (counted in clocks, not by address), because its
+readiness test below could never pass and the entry would block the queue.
+
+Settings that shape frame timing (THRESHOLD, WINDOW, LOCK, SCRAMBLE_X0 and
+SCRAMBLE_X1) take effect at the next frame flag that the flywheel writes, or at
+once while it holds no prediction. A length table entry is read when a decode
+ends, so a write takes effect for the next header decoded after it lands.
+
+Frequency and phase estimator
+-----------------------------
+
+The estimator works on the flagged blocks only: the header of every flagged
+frame and its pilot blocks. Each gets an entry in the estimate queue, which holds
+eight. For each block it removes the known modulation, ``x_k = r_k conj(s_k)``
+scaled by sqrt(2), which in the 8-bit form is ``x = (a + b, b - a)`` turned by the
+known symbol's quarter turns and sign. Pilot symbols use ``R(i)`` from the
+programmed scrambling states. The header uses the SOF and the PLS code rebuilt
+from the decoded bits. In full, with ``(a, b)`` the 8-bit symbol and
+``v = (a + b, b - a)``, a header symbol gives ``x_k = (1 - 2 y_k) v (-j)^(k mod 2)``
+and a pilot symbol ``x = v (-j)^R(i)``.
+
+* Phase of a block: ``phi_b = angle(sum of x_k)`` over the block.
+* Frequency of a header: ``Q = sum over k = 1..89 of x_k conj(W_k)`` where ``W_k``
+  is the sum of the up to 31 previous ``x``, so that ``Q`` is the sum of the
+  autocorrelations at lags 1 to 31. With ``t = angle(Q >>> 9)`` read as signed,
+  ``f_b = (t 4393) >>> 8`` in the 24-bit frequency format. The factor 4,393 is
+  65,536 over the count-weighted mean lag 14.92 of the header's lags. It gives
+  ``|f| < 0.033`` turn per symbol before the angle wraps.
+
+The tracked frequency ``F`` is filtered across blocks and frames. The block's
+anchor is its centre, position ``start + (N - 1) / 2`` with ``N`` its length, and
+``Delta`` is the distance between the anchors of consecutive blocks (1,503 from a
+header to its first pilot block, 1,476 between pilot blocks).
+
+* At the first block after a chain restart (core reset or any loss of the
+  prediction), ``F = f_b``.
+* When ``Delta`` is at most 2,047, ``delta = wrap24(phi_b << 8 - phi_prev << 8 -
+  F Delta)``, ``q = delta / Delta`` (truncated towards zero),
+  ``slope_prev = F + q`` and then ``F = F + (q >>> 2)``. The branch nearest the
+  tracked frequency is taken because ``F Delta`` is removed before the wrap.
+* Otherwise (a header after a frame without pilots) ``F = F + ((f_b - F) >>> 2)``.
+
+Each entry holds the block's write addresses (first and last symbol, and the
+lane) and the values the derotator needs, all 24-bit:
+
+* ``block_phase = phi_b << 8 - ((F (N - 1)) >>> 1)`` and ``block_slope = F``
+  for the block's own symbols,
+* ``data_phase = phi_b << 8 + ((F (N + 1)) >>> 1)`` for the symbols after it when
+  they are extrapolated,
+* and, when the previous block is a pilot block or the header of a frame with
+  pilots and ``Delta`` is at most 2,047, ``prev_slope = slope_prev`` and
+  ``prev_phase = phi_prev << 8 + ((slope_prev (N_prev + 1)) >>> 1)`` for the
+  symbols between the previous block and this one.
+
+The tracked frequency ``F`` is reported in register FREQ for the demodulator's
+carrier loop.
+
+Derotator
+---------
+
+The derotator follows the flags of the words it reads. A frame flag starts the
+header block of 90 symbols, and a pilot flag after a symbol without one starts a
+pilot block. At the start of a block it pops the front entry of the estimate
+queue if its first-symbol address and lane match the word, and uses
+``block_phase`` and ``block_slope`` for the block's symbols. At the first symbol
+after the block it decides how the symbols up to the next block are turned:
+
+* They are interpolated with ``prev_phase`` and ``prev_slope`` of the next block's
+  entry when that entry is at the front of the queue, has ``prev_slope``, and its
+  last symbol was written at least ``R`` clocks before this symbol is read:
+  ``(A_last - A_here) mod 2048 <= 2048 - R``, with ``R = 128`` for a pilot block
+  and ``R = 384`` for a header.
+* Otherwise they are extrapolated with the current block's ``data_phase`` and
+  ``block_slope``. Frames without pilots, dummy frames among them, are always
+  extrapolated from their header.
+
+Within a run, each valid symbol takes the running phase and then advances it by
+the slope, lane 0 before lane 1. Invalid words leave the phase as it is. A block
+start whose entry does not match, or whose block fails its own readiness test
+(``R = 384`` for a header, ``R = 128`` for a pilot block, taken from the block's
+first symbol), keeps the running phase and slope and counts in EST_ERRORS. After a core reset the phase and slope are zero.
+
+A symbol is turned by ``t = phase[23:14]`` with ``(c, s)`` from the sine table:
+``out_i = (I c + Q s + 1024) >>> 11`` and ``out_q = (Q c - I s + 1024) >>> 11``,
+saturated to 12 bits. Output symbols are not descrambled.
+
+At a frame flag the derotator also pops the descriptor queue if the front
+descriptor's address and lane match and its header passes the same test with
+``R = 384``. Otherwise the frame leaves with MODCOD 0 and TYPE 0 and counts in
+TAG_ERRORS. ``out_modcod`` and ``out_type`` describe lane 0's frame. They change
+with the first valid lane-0 symbol of the new frame, which for a frame that
+starts in lane 1 is one valid clock after the frame flag.
+``out_i*`` and ``out_q*`` are zero while ``out_valid`` is 0.
+
+The RTL must push every entry and descriptor before the derotator's test can
+first pass, that is within ``R`` clocks of the block's last write. An assertion
+in the derotator checks it.
+
+Operating limits
+----------------
+
+The buffer holds 2,047 clocks. At two symbols per clock it covers 4,094
+symbols, more than two pilot intervals and the estimation time. At lower rates
+it covers fewer symbols. The first symbol after a pilot block waits for the end
+of the next one, 1,476 symbols later, and the symbol after the last pilot block
+waits for the next header, up to 1,530 symbols later. Interpolation is
+therefore complete only at 1,530 / (2,048 - 384) = 0.92 symbols per clock and
+above. Between 0.77 and 0.92 the stretch before the next header may be
+extrapolated, and below 0.77 every stretch is. This follows from the latency
+cap, and no arrangement of the buffer avoids it. The header's descriptor and
+estimate must be ready when its first symbol leaves, so the lowest supported
+rate is 89 / (2,048 - 384) = 0.054 symbols per clock (54 MBd at 1 GHz). Below it
+every frame leaves with MODCOD 0.
+
+Accepted carrier frequency offsets, as fractions of the symbol rate:
+
+=======================  ===========  ===============================
+Function                 Offset       Limited by
+=======================  ===========  ===============================
+Detection                any          differential products
+Decoding                 +/-0.01      header phase sum over 90 symbols
+Tracking                 +/-0.01      header phase sum over 90 symbols
+=======================  ===========  ===============================
+
+At 2 GBd, 0.01 is 20 MHz. The block phase is the angle of a plain sum, with no
+frequency removed, so it turns by half a turn once the offset passes 1/90 of
+the symbol rate over a header (1/36 over a pilot block). The demodulator's
+carrier loop, fed from FREQ, keeps the offset at fsync well inside this.
+
+Header decoding derotates the PLS code by ``theta``, an estimate from 57
+differential terms, so it needs a high Es/N0. The reference model decodes the
+wrong MODCOD or TYPE for 11% of headers at 16 dB, 1.3% at 20 dB and none of 300
+at 25 dB (with no frequency offset). Receivers that must acquire at low Es/N0
+need a better header frequency estimate than this version has. Once tracking, the pilot phases follow drift as long
+as the frequency moves less than 1/(2 Delta) turn per symbol between blocks.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer of DFFASRHQNx1 flops, which stay out of the
+scan chains. Every other flop resets synchronously from the synchronizer's
+output, or not at all. ``out_valid``, ``cmd_ready`` and ``rsp_valid`` are gated by
+the synchronizer output, so they fall with the reset pin.
+
+Core reset alone. While ``rst_n`` is low, ``out_valid``, ``out_frame`` and
+``out_pilot`` are 0, the inputs are ignored and no word is written. Every core
+register takes its default: the register file, the flywheel (searching, no
+prediction), both queues (empty), the estimator chain, the derotator (phase and
+slope zero) and the counters. If ``rst_n`` is first seen high at clock ``e``, the
+registers leave reset at clock ``e + 2``, which is the first clock whose inputs
+are captured. The outputs stay at zero (``out_valid``, flags, data, MODCOD and
+TYPE) for the next 2,064 clocks, until the first word written after the reset
+reaches them, because the SRAM words are never cleared. While the core is in
+reset the control side answers every register access with status 4. A clock
+gate opens while its domain is in reset, so gated flops see the reset too.
+
+Control reset alone. While ``ctrl_rst_n`` is low, ``cmd_ready`` and ``rsp_valid``
+are 0. The parser, the reply logic and the control side of the domain crossing
+return to idle, and a command in progress gets no reply. The register file is in
+the core domain, so no setting changes. From the first control clock out of
+reset the parser accepts words and drops them up to and including the next
+``cmd_last``. A write whose access already crossed to the core domain takes
+effect.
+
+Clocks and test
+---------------
+
+``clk`` runs at 1.0 GHz and ``ctrl_clk`` at 400 MHz, asynchronous to it. Register
+accesses cross one at a time through a request and acknowledge handshake with
+two-stage synchronizers, with the address and data held stable. In scan shift
+both clock ports carry 100 MHz, ``scan_en`` is 1 and every clock gate is open
+through its test enable. The 16 chains never mix the two domains.
+
+Cell count
+----------
+
+SPANS sets the number of differential spans and moves the cell count most. It is
+set once, against the cell count after placement, to the value that comes nearest
+50,000, and then held. The counts for each value tried are in the run records.
+
+Floorplan
+---------
+
+The outline is a rectangle three units wide for two high, sized so that
+standard cells, taps and macros fill 48% of the core at the floorplan. The
+macros sit in the east half, lane 0 along the north edge and lane 1 along the
+south edge, flush with the core edge, each bank four mirrored pairs whose pin
+edges face a shared channel. The derotator and the output registers sit between
+the banks against the east edge. The correlator takes the west half beside the
+input pins, with the decoder and flywheel next to it and the configuration unit
+in the south-west corner near the control pins.
