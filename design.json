@@ -1,0 +1,93 @@
+{
+  "top": "fsync",
+  "files": [
+    "rtl/fsync.sv",
+    "rtl/fsync_cfg.sv",
+    "rtl/fsync_cfg_parser.sv",
+    "rtl/fsync_cfg_regs.sv",
+    "rtl/fsync_cordic.sv",
+    "rtl/fsync_corr.sv",
+    "rtl/fsync_dbuf.sv",
+    "rtl/fsync_est.sv",
+    "rtl/fsync_fly.sv",
+    "rtl/fsync_hdr.sv",
+    "rtl/fsync_icg.sv",
+    "rtl/fsync_rot.sv",
+    "rtl/fsync_rot_lane.sv",
+    "rtl/fsync_rst_sync.sv",
+    "rtl/fsync_sine.sv",
+    "rtl/fsync_sine_rom.sv",
+    "rtl/fsync_sram.sv",
+    "rtl/fsync_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fsync_tb",
+    "files": [
+      "tb/fsync_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=decode_reset",
+      "+test=ctrl_reset",
+      "+test=packets",
+      "+test=rate_high",
+      "+test=rate_mid",
+      "+test=low_rate",
+      "+test=offset_high",
+      "+test=offset_low",
+      "+test=lane1",
+      "+test=s2x"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fsync.py",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fsync_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

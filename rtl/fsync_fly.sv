@@ -1,0 +1,528 @@
+// Flywheel. Without a prediction it takes correlator candidates, subject to
+// the 1,024-symbol spacing rule, and has them decoded. A decoded length
+// predicts the next frame start, where the flywheel writes the frame flag,
+// has the header decoded and scores it as a hit or a miss for the lock and
+// unlock counts. Once a flagged header is decoded it writes the pilot flags of
+// its frame and pushes a descriptor and an estimator job.
+module fsync_fly (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        in_valid_q,
+  input  logic [23:0] stream_index,
+
+  input  logic        corr_valid,
+  input  logic [23:0] corr_index,
+  input  logic [1:0]  corr_pass,
+  input  logic [15:0] corr_c1_l0_re,
+  input  logic [15:0] corr_c1_l0_im,
+  input  logic [15:0] corr_c1_l1_re,
+  input  logic [15:0] corr_c1_l1_im,
+  input  logic [15:0] corr_p_l0_re,
+  input  logic [15:0] corr_p_l0_im,
+  input  logic [15:0] corr_p_l1_re,
+  input  logic [15:0] corr_p_l1_im,
+  input  logic        cand_valid,
+  input  logic [23:0] cand_index,
+  input  logic [15:0] cand_c1_re,
+  input  logic [15:0] cand_c1_im,
+  input  logic [15:0] cand_p_re,
+  input  logic [15:0] cand_p_im,
+
+  input  logic        hdr_busy,
+  input  logic        hdr_done,
+  input  logic [4:0]  hdr_modcod,
+  input  logic [1:0]  hdr_ptype,
+  input  logic [15:0] hdr_phase,
+  input  logic [23:0] hdr_freq,
+
+  output logic        freeze_arm,
+  output logic [23:0] freeze_index,
+  output logic        hdr_start,
+  output logic [23:0] hdr_start_index,
+  output logic [15:0] hdr_start_c1_re,
+  output logic [15:0] hdr_start_c1_im,
+  output logic [15:0] hdr_start_p_re,
+  output logic [15:0] hdr_start_p_im,
+  output logic        hdr_start_estimate,
+
+  input  logic [3:0]  lock_count,
+  input  logic [3:0]  unlock_count,
+  output logic [5:0]  len_index,
+  input  logic [8:0]  len_slots,
+  output logic        apply,
+
+  input  logic [10:0] wr_addr,
+  output logic [1:0]  wr_frame,
+  output logic [1:0]  wr_pilot,
+
+  output logic        desc_valid,
+  output logic [4:0]  desc_modcod,
+  output logic [1:0]  desc_type,
+  output logic [10:0] desc_addr,
+  output logic        desc_lane,
+  output logic [10:0] desc_last,
+  input  logic        desc_pop,
+  output logic        desc_push,
+  output logic [10:0] desc_push_last,
+
+  output logic        job_valid,
+  output logic        job_push,
+  output logic [23:0] job_index,
+  output logic [10:0] job_first,
+  output logic        job_lane,
+  output logic [10:0] job_last,
+  output logic        job_pilots,
+  output logic [15:0] job_phase,
+  output logic [23:0] job_freq,
+  output logic        flush_request,
+  output logic [10:0] flush_addr,
+  input  logic        queue_flush,
+  output logic        chain_restart,
+
+  output logic        stat_locked,
+  output logic        stat_pred,
+  output logic [3:0]  stat_hits,
+  output logic [3:0]  stat_misses,
+  output logic        ev_header,
+  output logic        ev_miss
+);
+
+  localparam logic [15:0] FIRST_PILOT = 16'd1530;
+  localparam logic [15:0] PILOT_PERIOD = 16'd1476;
+
+  typedef enum logic [2:0] {
+    RESULT_IDLE,
+    RESULT_LOOKUP,
+    RESULT_SLOTS,
+    RESULT_PARTS,
+    RESULT_SUM,
+    RESULT_LENGTH,
+    RESULT_DECIDE
+  } result_state_t;
+
+  // Prediction and lock state
+  logic        predicted;
+  logic        flag_pending;
+  logic        header_pending;
+  logic        locked;
+  logic [3:0]  hits;
+  logic [3:0]  misses;
+  logic [23:0] predicted_index;
+  logic [23:0] target_index;
+
+  // Decoder bookkeeping
+  logic        decoding;
+  logic        decode_predicted;
+  logic        header_pass;
+  logic [23:0] decode_index;
+  logic [23:0] last_index;
+
+  // Decode result
+  result_state_t result_state;
+  logic [4:0]  result_modcod;
+  logic [1:0]  result_type;
+  logic [15:0] result_phase;
+  logic [23:0] result_freq;
+  logic [8:0]  slots;
+  logic        loaded;
+  logic        pilots;
+  logic [4:0]  pilot_blocks;
+  logic [15:0] length_part0;
+  logic [15:0] length_part1;
+  logic [15:0] length_part2;
+  logic [15:0] length_sum;
+  logic [15:0] frame_length;
+
+  // Frame tracker of the last flagged frame
+  logic        tracking;
+  logic        track_lane;
+  logic [15:0] track_position;
+  logic        pilot_enable;
+  logic [4:0]  blocks_left;
+  logic [4:0]  pairs_left;
+  logic [15:0] block_start;
+  logic        previous_pilot;
+  logic        last_marker;
+  logic [10:0] flag_addr;
+  logic        flag_lane;
+  logic [10:0] last_addr;
+
+  // Effective counts, 0 reads as 1
+  logic [3:0] lock_target;
+  logic [3:0] unlock_target;
+
+  assign lock_target = (lock_count == 4'd0) ? 4'd1 : lock_count;
+  assign unlock_target = (unlock_count == 4'd0) ? 4'd1 : unlock_count;
+
+  // Candidate spacing rule
+  logic [23:0] candidate_distance;
+  logic        candidate_spaced;
+  logic        candidate_take;
+
+  assign candidate_distance = cand_index - last_index;
+  assign candidate_spaced = (candidate_distance >= 24'd1024) && (candidate_distance <= 24'h800000);
+  assign candidate_take = cand_valid && !predicted && !decoding && !hdr_busy && candidate_spaced;
+
+  // Predicted header reaches the flywheel
+  logic predicted_take;
+
+  assign predicted_take = header_pending && !decoding && corr_valid && (corr_index == target_index);
+
+  // Frame flag on the pair in the input register
+  logic flag_now;
+
+  assign flag_now = flag_pending && in_valid_q && ({predicted_index[23:1], 1'b0} == stream_index);
+
+  // Pilot flags of the tracked frame
+  logic block_begin;
+  logic frame_lane_pilot;
+
+  assign block_begin = pilot_enable && (blocks_left != 5'd0) && (pairs_left == 5'd0) && (track_position == block_start);
+  assign frame_lane_pilot = tracking && (block_begin || (pairs_left != 5'd0));
+
+  // Outcome of a predicted header
+  logic hit;
+  logic miss_count_reached;
+  logic drop;
+
+  assign hit = header_pass && loaded;
+  assign miss_count_reached = locked && (({1'b0, misses} + 5'd1) >= {1'b0, unlock_target});
+  assign drop = !loaded || (!header_pass && (!locked || miss_count_reached));
+
+  logic decide_now;
+
+  assign decide_now = (result_state == RESULT_DECIDE);
+
+  // Write stage 1 flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_frame <= 2'b00;
+      wr_pilot <= 2'b00;
+      last_marker <= 1'b0;
+    end else begin
+      wr_frame <= 2'b00;
+      wr_pilot <= 2'b00;
+      last_marker <= 1'b0;
+      if (flag_now) begin
+        wr_frame <= predicted_index[0] ? 2'b10 : 2'b01;
+      end else if (in_valid_q && tracking) begin
+        if (track_lane)
+          wr_pilot <= {frame_lane_pilot, previous_pilot};
+        else
+          wr_pilot <= {frame_lane_pilot, frame_lane_pilot};
+        last_marker <= track_lane ? (track_position == 16'd90) : (track_position == 16'd88);
+      end
+    end
+  end
+
+  // Frame tracker
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tracking <= 1'b0;
+      track_lane <= 1'b0;
+      track_position <= 16'd0;
+      pilot_enable <= 1'b0;
+      blocks_left <= 5'd0;
+      pairs_left <= 5'd0;
+      block_start <= FIRST_PILOT;
+      previous_pilot <= 1'b0;
+    end else begin
+      if (flag_now) begin
+        tracking <= 1'b1;
+        track_lane <= predicted_index[0];
+        track_position <= 16'd2;
+        pilot_enable <= 1'b0;
+        blocks_left <= 5'd0;
+        pairs_left <= 5'd0;
+        block_start <= FIRST_PILOT;
+        previous_pilot <= 1'b0;
+      end else if (in_valid_q && tracking) begin
+        track_position <= track_position + 16'd2;
+        previous_pilot <= frame_lane_pilot;
+        if (block_begin) begin
+          pairs_left <= 5'd17;
+          blocks_left <= blocks_left - 5'd1;
+          block_start <= block_start + PILOT_PERIOD;
+        end else if (pairs_left != 5'd0) begin
+          pairs_left <= pairs_left - 5'd1;
+        end
+      end
+      if (decide_now && decode_predicted && !drop && pilots) begin
+        pilot_enable <= 1'b1;
+        blocks_left <= pilot_blocks;
+      end
+    end
+  end
+
+  // Addresses of the flag and of the header's last symbol
+  always_ff @(posedge clk) begin
+    if (wr_frame != 2'b00) begin
+      flag_addr <= wr_addr;
+      flag_lane <= wr_frame[1];
+    end
+    if (last_marker)
+      last_addr <= wr_addr;
+  end
+
+  // Decoder start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_start <= 1'b0;
+      hdr_start_estimate <= 1'b0;
+      decoding <= 1'b0;
+      decode_predicted <= 1'b0;
+      header_pass <= 1'b0;
+      last_index <= 24'd0;
+    end else begin
+      hdr_start <= 1'b0;
+      if (predicted_take) begin
+        hdr_start <= 1'b1;
+        hdr_start_estimate <= 1'b1;
+        decoding <= 1'b1;
+        decode_predicted <= 1'b1;
+        header_pass <= predicted_index[0] ? corr_pass[1] : corr_pass[0];
+        last_index <= predicted_index;
+      end else if (candidate_take) begin
+        hdr_start <= 1'b1;
+        hdr_start_estimate <= 1'b0;
+        decoding <= 1'b1;
+        decode_predicted <= 1'b0;
+        last_index <= cand_index;
+      end else if (decide_now) begin
+        decoding <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (predicted_take) begin
+      decode_index <= predicted_index;
+      hdr_start_index <= predicted_index;
+      hdr_start_c1_re <= predicted_index[0] ? corr_c1_l1_re : corr_c1_l0_re;
+      hdr_start_c1_im <= predicted_index[0] ? corr_c1_l1_im : corr_c1_l0_im;
+      hdr_start_p_re <= predicted_index[0] ? corr_p_l1_re : corr_p_l0_re;
+      hdr_start_p_im <= predicted_index[0] ? corr_p_l1_im : corr_p_l0_im;
+    end else if (candidate_take) begin
+      decode_index <= cand_index;
+      hdr_start_index <= cand_index;
+      hdr_start_c1_re <= cand_c1_re;
+      hdr_start_c1_im <= cand_c1_im;
+      hdr_start_p_re <= cand_p_re;
+      hdr_start_p_im <= cand_p_im;
+    end
+  end
+
+  // Decode result: length table lookup and frame length
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_state <= RESULT_IDLE;
+    end else begin
+      case (result_state)
+        RESULT_IDLE: begin
+          if (hdr_done && decoding)
+            result_state <= RESULT_LOOKUP;
+        end
+        RESULT_LOOKUP: result_state <= RESULT_SLOTS;
+        RESULT_SLOTS:  result_state <= RESULT_PARTS;
+        RESULT_PARTS:  result_state <= RESULT_SUM;
+        RESULT_SUM:    result_state <= RESULT_LENGTH;
+        RESULT_LENGTH: result_state <= RESULT_DECIDE;
+        default:       result_state <= RESULT_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_state == RESULT_IDLE && hdr_done && decoding) begin
+      result_modcod <= hdr_modcod;
+      result_type <= hdr_ptype;
+      result_phase <= hdr_phase;
+      result_freq <= hdr_freq;
+      len_index <= {hdr_modcod, hdr_ptype[1]};
+    end
+    if (result_state == RESULT_SLOTS) begin
+      slots <= len_slots;
+      loaded <= (len_slots != 9'd0);
+      pilots <= result_type[0] && (result_modcod != 5'd0);
+    end
+    if (result_state == RESULT_PARTS) begin
+      pilot_blocks <= pilots ? 5'((slots - 9'd1) >> 4) : 5'd0;
+      length_part0 <= ({7'd0, slots} << 6) + ({7'd0, slots} << 4);
+      length_part1 <= ({7'd0, slots} << 3) + ({7'd0, slots} << 1) + 16'd90;
+    end
+    if (result_state == RESULT_SUM) begin
+      length_sum <= length_part0 + length_part1;
+      length_part2 <= ({11'd0, pilot_blocks} << 5) + ({11'd0, pilot_blocks} << 2);
+    end
+    if (result_state == RESULT_LENGTH)
+      frame_length <= length_sum + length_part2;
+  end
+
+  // Prediction, hits, misses and lock
+  logic        predict_next;
+  logic [23:0] next_start;
+
+  assign next_start = decode_index + {8'd0, frame_length};
+  assign predict_next = decide_now && (decode_predicted ? !drop : loaded);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      predicted <= 1'b0;
+      flag_pending <= 1'b0;
+      header_pending <= 1'b0;
+      locked <= 1'b0;
+      hits <= 4'd0;
+      misses <= 4'd0;
+    end else begin
+      if (flag_now)
+        flag_pending <= 1'b0;
+      if (predicted_take)
+        header_pending <= 1'b0;
+      if (predict_next) begin
+        predicted <= 1'b1;
+        flag_pending <= 1'b1;
+        header_pending <= 1'b1;
+      end
+      if (decide_now && decode_predicted) begin
+        if (drop) begin
+          predicted <= 1'b0;
+          flag_pending <= 1'b0;
+          header_pending <= 1'b0;
+          locked <= 1'b0;
+          hits <= 4'd0;
+          misses <= 4'd0;
+        end else if (hit) begin
+          hits <= (hits == 4'd15) ? hits : hits + 4'd1;
+          misses <= 4'd0;
+          if (({1'b0, hits} + 5'd1) >= {1'b0, lock_target})
+            locked <= 1'b1;
+        end else begin
+          hits <= 4'd0;
+          misses <= (misses == 4'd15) ? misses : misses + 4'd1;
+        end
+      end
+    end
+  end
+
+  // The correlator reports hypothesis u with the pair that holds u + 88
+  // (lane 0) or u + 89 (lane 1), both even
+  always_ff @(posedge clk) begin
+    if (predict_next)
+      predicted_index <= next_start;
+    target_index <= predicted_index + {23'd0, predicted_index[0]} + 24'd88;
+  end
+
+  assign freeze_index = predicted_index;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      freeze_arm <= 1'b0;
+    else
+      freeze_arm <= header_pending && !predicted_take;
+  end
+
+  // Settings take effect at a frame flag, or at once without a prediction
+  always_ff @(posedge clk) begin
+    if (rst)
+      apply <= 1'b1;
+    else
+      apply <= flag_now || !predicted;
+  end
+
+  // Events, status and estimator jobs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_header <= 1'b0;
+      ev_miss <= 1'b0;
+      job_valid <= 1'b0;
+      flush_request <= 1'b0;
+      chain_restart <= 1'b0;
+    end else begin
+      ev_header <= hdr_done && decoding && (result_state == RESULT_IDLE);
+      ev_miss <= decide_now && decode_predicted && !hit;
+      job_valid <= decide_now && decode_predicted;
+      flush_request <= decide_now && decode_predicted && drop && locked;
+      chain_restart <= decide_now && decode_predicted && drop;
+    end
+  end
+
+  // Lock loss empties both queues for the words read from 384 clocks after
+  // the header's last write, the derotator times it
+  always_ff @(posedge clk) begin
+    if (decide_now)
+      flush_addr <= last_addr + 11'd384;
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_now) begin
+      job_push <= !drop;
+      job_index <= decode_index;
+      job_first <= flag_addr;
+      job_lane <= flag_lane;
+      job_last <= last_addr;
+      job_pilots <= pilots;
+      job_phase <= result_phase;
+      job_freq <= result_freq;
+    end
+  end
+
+  assign stat_locked = locked;
+  assign stat_pred = predicted;
+  assign stat_hits = hits;
+  assign stat_misses = misses;
+
+  // Descriptor queue, front entry in slot 0
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [2:0]  queue_count;
+  logic [4:0]  queue_modcod [QUEUE_DEPTH];
+  logic [1:0]  queue_type [QUEUE_DEPTH];
+  logic [10:0] queue_addr [QUEUE_DEPTH];
+  logic        queue_lane [QUEUE_DEPTH];
+  logic [10:0] queue_last [QUEUE_DEPTH];
+
+  logic       queue_push;
+  logic       queue_pop;
+  logic [2:0] queue_fill;
+
+  assign queue_push = decide_now && decode_predicted && !drop && (queue_count < 3'(QUEUE_DEPTH) || queue_pop);
+  assign queue_pop = desc_pop && (queue_count != 3'd0);
+  assign queue_fill = queue_pop ? queue_count - 3'd1 : queue_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || queue_flush)
+      queue_count <= 3'd0;
+    else
+      queue_count <= queue_fill + {2'd0, queue_push};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (queue_push && (3'(slot) == queue_fill)) begin
+        queue_modcod[slot] <= result_modcod;
+        queue_type[slot] <= result_type;
+        queue_addr[slot] <= flag_addr;
+        queue_lane[slot] <= flag_lane;
+        queue_last[slot] <= last_addr;
+      end else if (queue_pop && slot < QUEUE_DEPTH - 1) begin
+        queue_modcod[slot] <= queue_modcod[slot + 1];
+        queue_type[slot] <= queue_type[slot + 1];
+        queue_addr[slot] <= queue_addr[slot + 1];
+        queue_lane[slot] <= queue_lane[slot + 1];
+        queue_last[slot] <= queue_last[slot + 1];
+      end
+    end
+  end
+
+  assign desc_push = queue_push;
+  assign desc_push_last = last_addr;
+
+  assign desc_valid = (queue_count != 3'd0);
+  assign desc_modcod = queue_modcod[0];
+  assign desc_type = queue_type[0];
+  assign desc_addr = queue_addr[0];
+  assign desc_lane = queue_lane[0];
+  assign desc_last = queue_last[0];
+
+endmodule

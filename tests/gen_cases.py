@@ -1,0 +1,826 @@
+#!/usr/bin/env python3
+"""Write the testbench cases under tests/cases from the reference model."""
+
+import argparse
+import math
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import fsync as core_model  # noqa: E402
+from model import frames  # noqa: E402
+from model import tables  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+LATENCY = 2064
+
+# Clock placement, as in tb/fsync_tb.sv
+CORE_PERIOD = 1.0
+CTRL_PERIOD = 2.5
+CTRL_FIRST_EDGE = 1.3
+
+# A register access lands in the core between these many core clocks after
+# the control edge that takes its last word, and each further register of the
+# same packet adds the per-register figure. The bounds are wider than the
+# crossing needs, so the cases do not depend on its exact latency. The model
+# applies writes at the typical figures.
+LANDING_FIRST = 2
+LANDING_LAST = 40
+LANDING_PER_REGISTER = 24
+LANDING_TYPICAL = 9
+LANDING_STEP_TYPICAL = 19
+
+# Settings stay this far from the clocks at which a header is captured and decoded.
+HEADER_GUARD_BEFORE = 8
+HEADER_GUARD_AFTER = 240
+
+# The core updates STATUS, FREQ and the counters up to a few hundred clocks
+# after the model does, so a read-only register is read only where the
+# model's value holds from this many clocks before the landing window to this
+# many after it.
+STATUS_GUARD_BEFORE = 400
+STATUS_GUARD_AFTER = 64
+
+# The control side learns of a core reset through a synchronizer, so an access
+# taken up to this many core clocks after the reset ends may still get status 4.
+RESET_SEEN_AFTER = 12
+
+READ = 1
+WRITE = 2
+
+ID = 0x00
+STATUS = 0x01
+FREQ = 0x02
+HEADERS = 0x03
+MISSES = 0x04
+TAG_ERRORS = 0x05
+EST_ERRORS = 0x06
+THRESHOLD = 0x08
+WINDOW = 0x09
+LOCK = 0x0A
+SCRAMBLE_X0 = 0x0B
+SCRAMBLE_X1 = 0x0C
+LENGTH = 0x40
+
+READ_ONLY = set(range(0x00, 0x07))
+MASKS = {THRESHOLD: 0xFF, WINDOW: 0xF, LOCK: 0xF0F, SCRAMBLE_X0: 0x3FFFF, SCRAMBLE_X1: 0x3FFFF}
+MASKS.update({LENGTH + index: 0x1FF for index in range(64)})
+DEFAULTS = {THRESHOLD: 96, WINDOW: 8, LOCK: 0x302, SCRAMBLE_X0: 0x00001, SCRAMBLE_X1: 0x01008}
+DEFAULTS.update({LENGTH + index: tables.LENGTH_RESET[index] for index in range(64)})
+
+
+def core_clock_before(cycle):
+    """Last core edge at or before control edge `cycle`."""
+    return int(math.floor((CTRL_FIRST_EDGE + CTRL_PERIOD * cycle) / CORE_PERIOD - 0.5))
+
+
+def ctrl_cycle_after(clock):
+    """First control edge after core edge `clock`."""
+    return int(math.ceil(((clock + 0.5) * CORE_PERIOD - CTRL_FIRST_EDGE) / CTRL_PERIOD + 1e-9))
+
+
+def command_header(operation, count, address, tag, ignored=0):
+    return (operation << 28) | ((count & 0xF) << 24) | ((ignored & 0xFF) << 16) | ((address & 0xFF) << 8) | (tag & 0xFF)
+
+
+def reply_header(status, count, address, tag):
+    return (status << 28) | ((count & 0xF) << 24) | ((address & 0xFF) << 8) | (tag & 0xFF)
+
+
+def known(address):
+    return address in READ_ONLY or address in MASKS
+
+
+def parse_status(words):
+    """Status of a packet given as (data, last) words, up to its cmd_last."""
+    header = words[0][0]
+    operation = header >> 28
+    count = (header >> 24) & 0xF
+    address = (header >> 8) & 0xFF
+    if operation not in (READ, WRITE) or count == 0 or count > 4:
+        return 3
+    expected = 1 if operation == READ else 1 + count
+    if len(words) != expected:
+        return 1
+    span = [address + k for k in range(count)]
+    if any(not known(a) or a > 0xFF for a in span):
+        return 2
+    if operation == WRITE and any(a in READ_ONLY for a in span):
+        return 2
+    return 0
+
+
+class Command:
+    def __init__(self, words, cycle, slack, reply, note, effect):
+        self.words = words
+        self.cycle = cycle
+        self.slack = slack
+        self.reply = reply
+        self.effect = reply if effect is None else effect
+        self.note = note
+        header = words[0][0]
+        self.operation = header >> 28
+        self.count = (header >> 24) & 0xF
+        self.address = (header >> 8) & 0xFF
+        self.tag = header & 0xFF
+        self.status = parse_status(words) if self.effect else None
+
+
+class Control:
+    """Command packets, rsp_ready patterns and control resets of one case."""
+
+    def __init__(self):
+        self.items = []
+        self.tag = 0
+
+    def next_tag(self):
+        self.tag = (self.tag + 1) & 0xFF
+        return self.tag
+
+    def reset(self, cycle, length):
+        self.items.append(("X", cycle, 0))
+        self.items.append(("X", cycle + length, 1))
+
+    def ready(self, cycle, pattern):
+        self.items.append(("Y", cycle, pattern))
+
+    def packet(self, words, cycle=None, slack=0, reply=True, note="", effect=None):
+        """Raw packet of (data, last) words. cycle None sends it back-to-back."""
+        command = Command(words, cycle, slack, reply, note or "packet %d" % (len(self.items) + 1), effect)
+        self.items.append(("C", command))
+        return command
+
+    def read(self, address, count=1, cycle=None, slack=0, ignored=0):
+        header = command_header(READ, count, address, self.next_tag(), ignored)
+        return self.packet([(header, 1)], cycle, slack)
+
+    def write(self, address, values, cycle=None, ignored=0, reply=True):
+        header = command_header(WRITE, len(values), address, self.next_tag(), ignored)
+        words = [(header, 0)] + [(value, 0) for value in values]
+        words[-1] = (words[-1][0], 1)
+        return self.packet(words, cycle, reply=reply, effect=True)
+
+    def lone_last(self, cycle=None):
+        """The word that closes whatever a control reset cut, as the integration notes ask."""
+        return self.packet([(0, 1)], cycle, reply=False)
+
+
+class Timeline:
+    """Turns the control items into timed lines, register writes and expected replies."""
+
+    def __init__(self, control, in_reset, stream_guard):
+        self.control = control
+        self.in_reset = in_reset
+        self.guard = stream_guard
+
+    def landing(self, taken_low, taken_high, count):
+        low = core_clock_before(taken_low) + LANDING_FIRST
+        high = core_clock_before(taken_high) + LANDING_LAST + LANDING_PER_REGISTER * max(count - 1, 0)
+        return low, high
+
+    def reset_state(self, low, high):
+        """'in', 'out' or 'both' for a landing window against the core reset."""
+        high = min(high, len(self.in_reset) - 1)
+        window = self.in_reset[low:high + 1]
+        if window.all():
+            return "in"
+        if not window.any():
+            return "out"
+        return "both"
+
+    def schedule(self, result=None):
+        """Place every item in time. With a model result, resolve the reads too."""
+        lines = []
+        writes = []
+        replies = []
+        shadow = dict(DEFAULTS)
+        reset_marks = np.nonzero(np.diff(self.in_reset.astype(np.int8)) == 1)[0] + 1
+        applied_resets = 0
+        free_low = 0
+        free_high = 0
+        pattern_changes = sorted((item[1], item[2]) for item in self.control.items if item[0] == "Y")
+        reset_cycles = sorted(item[1] for item in self.control.items if item[0] == "X" and item[2] == 0)
+        ready_after = 0
+        for item in self.control.items:
+            if item[0] in ("X", "Y"):
+                kind, cycle, value = item
+                lines.append((cycle, 0 if kind == "X" else 1, "%s %d %x" % (kind, cycle, value)))
+                if kind == "X" and value:
+                    # cmd_ready comes up a few edges after the release, so the
+                    # first command may wait for it.
+                    free_low = cycle
+                    free_high = cycle
+                    ready_after = cycle + 4
+                continue
+
+            command = item[1]
+            if command.cycle is None:
+                start_low, start_high = free_low, free_high
+            else:
+                if command.cycle < free_high:
+                    raise ValueError("command at ctrl cycle %d (%s) before the parser is surely free at %d"
+                                     % (command.cycle, command.note, free_high))
+                start_low = command.cycle
+                start_high = max(command.cycle + command.slack, ready_after)
+            if command.slack and result is not None:
+                start_low = start_high = self.resolve_read(command, start_low, start_high, result)
+
+            words = len(command.words)
+            taken_low = start_low + words - 1
+            taken_high = start_high + words - 1
+            for k, (data, last) in enumerate(command.words):
+                offer = start_low if k == 0 and command.cycle is not None else 0
+                lines.append((start_low + k, 2, "C %d %08x %d" % (offer, data, last)))
+
+            landing_low, landing_high = self.landing(taken_low, taken_high, command.count)
+            while applied_resets < len(reset_marks) and reset_marks[applied_resets] <= landing_low:
+                shadow = dict(DEFAULTS)
+                applied_resets += 1
+
+            if not command.effect:
+                free_low = taken_low + 1
+                free_high = taken_high + 1
+                continue
+
+            status = command.status
+            alternatives = []
+            if status == 0:
+                state = self.reset_state(core_clock_before(taken_low) - RESET_SEEN_AFTER, landing_high)
+                if state == "in":
+                    status = 4
+                elif state == "both":
+                    alternatives.append(4)
+            reply_words = []
+            if status == 0 and command.operation == WRITE:
+                for k in range(command.count):
+                    address = command.address + k
+                    value = command.words[1 + k][0] & MASKS[address]
+                    if alternatives and value != shadow[address]:
+                        raise ValueError("write near a core reset changes %02x (%s)" % (address, command.note))
+                    self.check_guard(landing_low, landing_high, command)
+                    shadow[address] = value
+                    clock = core_clock_before(taken_low) + LANDING_TYPICAL + k * LANDING_STEP_TYPICAL
+                    writes.append((clock, address, value))
+            if status == 0 and command.operation == READ:
+                for k in range(command.count):
+                    address = command.address + k
+                    if address in MASKS:
+                        reply_words.append((shadow[address], 0xFFFFFFFF))
+                    elif result is None:
+                        reply_words.append((0, 0))
+                    else:
+                        reply_words.append((self.read_only(address, landing_low, landing_high, result, command),
+                                            0xFFFFFFFF))
+            if command.reply:
+                replies.append(("R", self.reply_line(status, command, reply_words)))
+                for other in alternatives:
+                    replies.append(("A", self.reply_line(other, command, [])))
+
+            # Worst case for the reply: the crossing, then every word under the rsp_ready pattern.
+            reply_high = ctrl_cycle_after(landing_high) + 4
+            reply_high = self.ready_wait(reply_high, 1 + len(reply_words), pattern_changes, reset_cycles)
+            free_low = taken_low + 2
+            free_high = reply_high + 2
+        lines.sort(key=lambda line: (line[0], line[1]))
+        return [text for _, _, text in lines], writes, replies
+
+    def ready_wait(self, cycle, words, changes, resets):
+        """Cycle by which `words` reply words are taken when offered from `cycle`, or a control reset drops them."""
+        taken = 0
+        limit = cycle + 100000
+        while taken < words and cycle < limit:
+            if cycle in resets:
+                return cycle
+            pattern = 0xFFFFFFFF
+            for change_cycle, value in changes:
+                if change_cycle <= cycle:
+                    pattern = value
+            if (pattern >> (cycle % 32)) & 1:
+                taken += 1
+            cycle += 1
+        if taken < words:
+            raise ValueError("reply never taken under the rsp_ready pattern")
+        return cycle
+
+    def check_guard(self, low, high, command):
+        for start, end in self.guard:
+            if low <= end and high >= start:
+                raise ValueError("write %s lands within clocks %d..%d of a header (%d..%d)"
+                                 % (command.note, low, high, start, end))
+
+    def read_only(self, address, low, high, result, command):
+        """Value over the out-of-reset part of the guarded landing window, which must not change."""
+        if not self.quiet(address, low, high, result):
+            raise ValueError("register %02x changes while read by %s (clocks %d..%d)" % (address, command.note, low, high))
+        clocks = [clock for clock in range(low, min(high, result.count - 1) + 1) if not self.in_reset[clock]]
+        if not clocks:
+            raise ValueError("read %s lands in reset only" % command.note)
+        return result.registers.value(address, clocks[0])
+
+    def quiet(self, address, low, high, result):
+        if address in MASKS or address == ID:
+            return True
+        low = max(low - STATUS_GUARD_BEFORE, 0)
+        high = min(high + STATUS_GUARD_AFTER, result.count - 1)
+        clocks = [clock for clock in range(low, high + 1) if not self.in_reset[clock]]
+        values = {result.registers.value(address, clock) for clock in clocks}
+        return len(values) <= 1
+
+    def resolve_read(self, command, first, last, result):
+        for cycle in range(first, last + 1):
+            low, high = self.landing(cycle, cycle, command.count)
+            high = min(high, result.count - 1)
+            if all(self.quiet(command.address + k, low, high, result) for k in range(command.count)):
+                if self.reset_state(low - RESET_SEEN_AFTER, high) != "both":
+                    return cycle
+        raise ValueError("no quiet time for %s between ctrl cycles %d and %d" % (command.note, first, last))
+
+    @staticmethod
+    def reply_line(status, command, words):
+        count = len(words)
+        header = reply_header(status, command.count, command.address, command.tag)
+        data = [word for word, _ in words] + [0] * (4 - count)
+        mask = 0xFFFFFFFF if count else 0
+        for _, word_mask in words:
+            mask &= word_mask
+        return "%d %08x %08x %08x %08x %08x %08x" % (count, header, data[0], data[1], data[2], data[3], mask)
+
+
+class Case:
+    """Core stimulus and control script of one bench run."""
+
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.control = Control()
+        self.stimulus = None
+        self.stream = None
+        self.symbol_clock = None
+
+    def place(self, stream, rate=2.0, frequency=0.0, phase=0.0, esn0_db=None, seed=1, reset_clocks=8,
+              idle_clocks=4, tail_clocks=LATENCY + 16, cut=None, limit=None, lead_rate=None, even=False,
+              amplitude=1024.0):
+        """Put a frame stream through the channel onto the ports.
+
+        cut = (first, count) removes symbols as a signal dropout would, limit
+        ends the stream early, lead_rate sets the rate of the symbols before
+        the first frame, and even spaces the valid clocks evenly.
+        """
+        symbols = stream.symbols
+        starts = list(stream.starts)
+        if cut is not None:
+            first, count = cut
+            symbols = np.delete(symbols, np.arange(first, first + count))
+            starts = [start if start < first else start - count for start in starts]
+        if limit is not None:
+            symbols = symbols[:limit]
+            starts = [start for start in starts if start + 90 <= limit]
+        if len(symbols) % 2:
+            symbols = symbols[:-1]
+        stream.symbols = symbols
+        stream.starts = starts
+        self.stream = stream
+        i_value, q_value = frames.channel(symbols, amplitude=amplitude, frequency=frequency, phase=phase,
+                                          esn0_db=esn0_db, seed=seed + 10)
+
+        pairs = len(symbols) // 2
+        lead_pairs = starts[0] // 2 if lead_rate is not None and starts else 0
+        pattern = frames.valid_pattern(pairs - lead_pairs, rate, seed + 20, even)
+        if lead_pairs:
+            lead = frames.valid_pattern(lead_pairs, lead_rate, seed + 21)
+            pattern = np.concatenate([lead, pattern])
+        first_clock = reset_clocks + 2 + idle_clocks
+        count = first_clock + len(pattern) + tail_clocks
+        stimulus = frames.Stimulus(count)
+        stimulus.rst_n[:reset_clocks] = 0
+        valid = np.nonzero(pattern)[0] + first_clock
+        stimulus.in_valid[valid] = 1
+
+        # Invalid clocks carry random samples, which the design must ignore.
+        generator = np.random.default_rng(seed + 30)
+        for port, values, offset in (("in_i0", i_value, 0), ("in_q0", q_value, 0),
+                                     ("in_i1", i_value, 1), ("in_q1", q_value, 1)):
+            samples = generator.integers(0, 4096, count)
+            samples[valid] = values[offset::2] & 0xFFF
+            setattr(stimulus, port, samples)
+        self.stimulus = stimulus
+        self.symbol_clock = np.repeat(valid, 2)
+
+    def clock_of(self, symbol):
+        return int(self.symbol_clock[symbol])
+
+    def header_guard(self):
+        guard = []
+        for start in self.stream.starts:
+            guard.append((self.clock_of(start) - HEADER_GUARD_BEFORE, self.clock_of(start + 89) + HEADER_GUARD_AFTER))
+        return guard
+
+    def frame_report(self):
+        """Each sent frame against the flag, MODCOD and TYPE that the model puts out for it."""
+        lines = []
+        result = self.result
+        for start, frame in zip(self.stream.starts, self.stream.frames):
+            lane = start % 2
+            clock = self.clock_of(start) + LATENCY
+            if clock + 1 >= result.count:
+                continue
+            after = self.clock_of(start + 1) + LATENCY if lane else clock
+            lines.append("symbol %6d lane %d MODCOD %2d TYPE %d -> clock %6d flag %d MODCOD %2d TYPE %d"
+                         % (start, lane, frame.modcod, frame.type_bits, clock, result.out_frame[clock],
+                            result.out_modcod[after], result.out_type[after]))
+        return lines
+
+    def core_reset(self, first_clock, length):
+        self.stimulus.rst_n[first_clock:first_clock + length] = 0
+
+    def build(self):
+        stimulus = self.stimulus
+        in_reset = ~core_model.active_clocks(stimulus.rst_n)
+        timeline = Timeline(self.control, in_reset, self.header_guard())
+        _, writes, _ = timeline.schedule()
+        result = core_model.run(*stimulus.ports(), writes=writes)
+        lines, writes_again, replies = timeline.schedule(result)
+        if writes_again != writes:
+            raise ValueError("register writes moved between the two passes")
+        self.result = result
+        self.lines = lines
+        self.writes = writes
+        self.replies = replies
+        return self
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        title = "# generated by python3 tests/gen_cases.py %s; %s\n" % (self.name, self.description)
+        stimulus = self.stimulus
+        rows = np.stack([stimulus.rst_n, stimulus.in_valid, stimulus.in_i0 & 0xFFF, stimulus.in_q0 & 0xFFF,
+                         stimulus.in_i1 & 0xFFF, stimulus.in_q1 & 0xFFF], axis=1)
+        write_runs(folder / "stim.txt", title, rows, "%x %x %03x %03x %03x %03x %d\n")
+        result = self.result
+        rows = np.stack([getattr(result, port) for port in core_model.Result.PORTS], axis=1)
+        write_runs(folder / "expect.txt", title, rows, "%x %03x %03x %03x %03x %x %x %02x %x %d\n")
+        with open(folder / "ctrl.txt", "w") as handle:
+            handle.write(title)
+            for line in self.lines:
+                handle.write(line + "\n")
+            for kind, line in self.replies:
+                handle.write("%s %s\n" % (kind, line))
+            for clock, address, value in self.writes:
+                handle.write("W %d %02x %08x\n" % (clock, address, value))
+
+
+def write_runs(path, title, rows, template):
+    """One line per run of equal rows, with its length last."""
+    change = np.any(rows[1:] != rows[:-1], axis=1)
+    starts = np.concatenate([[0], np.nonzero(change)[0] + 1])
+    lengths = np.diff(np.concatenate([starts, [len(rows)]]))
+    with open(path, "w") as handle:
+        handle.write(title)
+        for start, length in zip(starts.tolist(), lengths.tolist()):
+            handle.write(template % (tuple(int(v) for v in rows[start]) + (length,)))
+
+
+# Frame sets
+
+def short(modcod, pilots=True):
+    return frames.Frame(modcod, 2 | int(pilots))
+
+
+def mixed_frames():
+    return [short(26), short(20), frames.Frame(0, 2), short(13), short(24, False), short(18), short(28), short(4)]
+
+
+def control_start(control):
+    """Both streams come out of their first reset together with the core."""
+    control.reset(0, 3)
+    control.lone_last(cycle=4)
+    control.read(ID, cycle=16)
+
+
+def quiet_cycle(case, frame, offset=700):
+    """A control cycle between headers: `offset` core clocks after header `frame` is captured."""
+    return ctrl_cycle_after(case.clock_of(case.stream.starts[frame] + 89) + offset)
+
+
+def status_reads(case, frame, offset=300, slack=300):
+    """STATUS, FREQ and the four counters at quiet times after header `frame`."""
+    control = case.control
+    cycle = quiet_cycle(case, frame, offset)
+    control.read(STATUS, cycle=cycle, slack=slack)
+    control.read(FREQ, cycle=cycle + slack + 60, slack=slack)
+    control.read(HEADERS, count=4, cycle=cycle + 2 * slack + 120, slack=slack)
+
+
+# Scenarios
+
+def case_workload():
+    case = Case("workload", "sustained 2 symbols per clock, mixed MODCODs, acquisition and lock")
+    stream = frames.Stream(mixed_frames(), lead=1200, seed=11)
+    case.place(stream, rate=2.0, frequency=0.002, phase=0.1, esn0_db=25.0, seed=11)
+    control = case.control
+    control_start(control)
+    control.read(STATUS, cycle=quiet_cycle(case, 3, 300), slack=200)
+    control.read(HEADERS, count=4, cycle=quiet_cycle(case, 5, 300), slack=200)
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", "core reset in mid-traffic with a header decode pending, then reacquisition")
+    stream = frames.Stream([short(13), short(26), short(20), short(18), short(28), short(4), short(24, False)],
+                           lead=1200, seed=21)
+    case.place(stream, rate=2.0, frequency=-0.001, phase=0.6, esn0_db=28.0, seed=21, reset_clocks=150)
+    control = case.control
+
+    # Accesses while the first core reset still holds
+    control.reset(0, 3)
+    control.lone_last(cycle=4)
+    control.read(ID, cycle=16)
+    control.write(THRESHOLD, [77], cycle=40)
+    control.read(THRESHOLD, cycle=ctrl_cycle_after(200))
+
+    # Non-default setting that the reset must clear
+    control.write(THRESHOLD, [112], cycle=quiet_cycle(case, 1))
+
+    # Reset 3 clocks after the last header symbol of a locked frame
+    reset_clock = case.clock_of(stream.starts[3] + 89) + 3
+    case.core_reset(reset_clock, 10)
+    first_active = reset_clock + 10 + 2
+    control.read(THRESHOLD, cycle=ctrl_cycle_after(first_active - 2 - LANDING_FIRST))
+    control.read(THRESHOLD, cycle=ctrl_cycle_after(first_active + 100))
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def case_decode_reset():
+    case = Case("decode_reset", "core resets while a candidate and a predicted header are being decoded")
+    stream = frames.Stream([short(22), short(7), short(27), short(15), short(3), short(21), short(12)], lead=1200,
+                           seed=25)
+    case.place(stream, rate=1.5, frequency=0.006, phase=0.15, esn0_db=28.0, seed=25)
+    control = case.control
+    control_start(control)
+
+    # Searching: the first header has just become a candidate
+    first_reset = case.clock_of(stream.starts[0] + 89) + 28
+    case.core_reset(first_reset, 4)
+
+    # Locked: one clock after the last symbol of a predicted header, held long
+    # enough for accesses to meet it
+    second_reset = case.clock_of(stream.starts[4] + 89) + 1
+    case.core_reset(second_reset, 300)
+    control.read(HEADERS, count=2, cycle=ctrl_cycle_after(second_reset - 300), slack=100)
+    control.write(WINDOW, [5], cycle=ctrl_cycle_after(second_reset + 40))
+    control.read(WINDOW, cycle=ctrl_cycle_after(second_reset + 302))
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def case_ctrl_reset():
+    case = Case("ctrl_reset", "control resets in mid-traffic with a non-default scrambling code and threshold")
+    code = 5
+    stream = frames.Stream([short(20), short(26), short(13), short(28), short(18), short(24), short(16)],
+                           code=code, lead=1200, seed=31)
+    case.place(stream, rate=2.0, frequency=0.005, phase=0.3, esn0_db=28.0, seed=31)
+    control = case.control
+    control_start(control)
+    x0, x1 = tables.scramble_states(code)
+    control.write(SCRAMBLE_X0, [x0, x1], cycle=40)
+    control.write(THRESHOLD, [110])
+    spare = LENGTH + 62
+
+    # Reset while idle, so cmd_ready is high when it falls
+    cycle = quiet_cycle(case, 2)
+    control.reset(cycle, 4)
+    control.lone_last(cycle=cycle + 4)
+    control.read(THRESHOLD)
+    control.read(SCRAMBLE_X0, count=2)
+
+    # Reset between the header and the data word of a write
+    cycle = quiet_cycle(case, 3)
+    header = command_header(WRITE, 1, spare, control.next_tag())
+    control.packet([(header, 0)], cycle=cycle, reply=False, note="cut write header")
+    control.reset(cycle + 3, 3)
+    control.packet([(0x1AB, 1)], cycle=cycle + 6, reply=False, note="tail of the cut write")
+    control.read(spare)
+
+    # Reset while a write's reply is held off; the write has crossed and takes effect
+    cycle = quiet_cycle(case, 4)
+    control.ready(cycle, 0)
+    control.write(spare, [0x55], cycle=cycle + 2, reply=False)
+    control.reset(cycle + 60, 4)
+    control.ready(cycle + 64, 0xFFFFFFFF)
+    stale = command_header(READ, 1, THRESHOLD, control.next_tag())
+    control.packet([(stale, 1)], cycle=cycle + 64, reply=False, note="read dropped after the reset")
+    control.read(spare)
+    control.read(THRESHOLD)
+
+    control.write(THRESHOLD, [120], cycle=quiet_cycle(case, 5))
+    control.read(STATUS, cycle=quiet_cycle(case, 5, 1000), slack=200)
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def case_packets():
+    case = Case("packets", "malformed, back-to-back and cut command packets under a stalled reply stream")
+    stream = frames.Stream([], lead=4000, seed=41)
+    case.place(stream, rate=1.0, esn0_db=10.0, seed=41)
+    control = case.control
+    control_start(control)
+    tag = control.next_tag
+
+    control.read(ID, ignored=0xA5, cycle=40)
+    control.write(THRESHOLD, [0xFFFFFF83, 0xFFFFFFF5, 0xFFFF0504])
+    control.read(THRESHOLD, count=3)
+    control.read(ID, count=4)
+    control.read(LENGTH, count=4)
+
+    # Operation and count errors
+    control.packet([(command_header(3, 1, THRESHOLD, tag()), 0), (0x12, 1)])
+    control.packet([(command_header(0, 1, THRESHOLD, tag()), 1)])
+    control.packet([(command_header(READ, 0, THRESHOLD, tag()), 1)])
+    control.packet([(command_header(READ, 5, THRESHOLD, tag()), 1)])
+    control.packet([(command_header(WRITE, 0, THRESHOLD, tag()), 0), (0x20, 1)])
+    control.packet([(command_header(15, 2, 0x30, tag()), 0), (1, 0), (2, 0), (3, 1)])
+
+    # Length errors, including the announced last word without cmd_last
+    control.packet([(command_header(READ, 1, THRESHOLD, tag()), 0), (0x99, 1)])
+    control.packet([(command_header(WRITE, 2, THRESHOLD, tag()), 0), (0x11, 1)])
+    control.packet([(command_header(WRITE, 1, THRESHOLD, tag()), 0), (0x12, 0), (0x13, 0), (0x14, 1)])
+    control.packet([(command_header(WRITE, 1, ID, tag()), 0), (0x15, 0), (0x16, 1)])
+    control.read(THRESHOLD)
+
+    # Address errors
+    control.read(0x07)
+    control.read(SCRAMBLE_X1, count=2)
+    control.read(0x7E, count=4)
+    control.read(0x20)
+    control.write(ID, [0x1234])
+    control.write(EST_ERRORS, [1, 2, 3])
+    control.write(STATUS, [9])
+    control.read(THRESHOLD, count=3)
+
+    # Replies held off, then taken on a sparse pattern
+    cycle = 900
+    control.ready(cycle, 0)
+    control.read(LENGTH + 0x20, count=4, cycle=cycle)
+    control.write(LENGTH + 60, [0x101, 0x1F0, 0x0AA, 0x155])
+    control.read(LENGTH + 60, count=4)
+    control.ready(cycle + 200, 0x5A5A5A5A)
+    control.write(WINDOW, [3])
+    control.write(WINDOW, [0xC])
+    control.read(WINDOW)
+    control.ready(cycle + 400, 0x80000001)
+    control.read(LENGTH + 60, count=4)
+    control.read(SCRAMBLE_X0, count=2)
+    control.ready(cycle + 700, 0xFFFFFFFF)
+
+    # Back-to-back, one register after another
+    for address in (ID, THRESHOLD, WINDOW, LOCK, SCRAMBLE_X0, SCRAMBLE_X1, LENGTH + 63):
+        control.read(address)
+    control.write(SCRAMBLE_X0, [0x2AAAA, 0x15555])
+    control.read(SCRAMBLE_X0, count=2)
+    control.write(THRESHOLD, [96, 8, 0x302])
+    control.read(THRESHOLD, count=3)
+    control.read(STATUS, count=4)
+    return case
+
+
+def rate_case(name, rate, frequency, seed, lock=None):
+    case = Case(name, "symbol rate %.2f per clock with in_valid gaps" % rate)
+    stream = frames.Stream([short(20), short(13), short(26), short(18)], lead=1200, seed=seed)
+    case.place(stream, rate=rate, frequency=frequency, phase=0.2, esn0_db=28.0, seed=seed)
+    control = case.control
+    control_start(control)
+    if lock is not None:
+        control.write(LOCK, [lock], cycle=40)
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def case_rate_high():
+    return rate_case("rate_high", 0.95, 0.005, 51)
+
+
+def case_rate_mid():
+    # Counts of 0 read as 1, so one predicted hit declares lock and one miss drops it.
+    return rate_case("rate_mid", 0.85, -0.005, 52, lock=0x000)
+
+
+def case_low_rate():
+    case = Case("low_rate", "symbol rate 0.056 per clock, near the lowest supported rate")
+    # A short loaded length under MODCOD 29 keeps the run short: only the
+    # second header is flagged, and its first symbol must reach the output.
+    frame_list = [frames.Frame(29, 2, slots=12), frames.Frame(29, 2, slots=12)]
+    stream = frames.Stream(frame_list, lead=1100, seed=61)
+    case.place(stream, rate=0.056, frequency=0.001, phase=0.4, esn0_db=28.0, seed=61, even=True,
+               limit=stream.starts[1] + 400, lead_rate=2.0)
+    control = case.control
+    control_start(control)
+    control.write(LENGTH + 59, [12], cycle=40)
+    control.read(STATUS, count=4, cycle=quiet_cycle(case, 0, 3000), slack=400)
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def frequency_case(name, frequency, seed):
+    case = Case(name, "carrier offset %+.3f of the symbol rate" % frequency)
+    stream = frames.Stream([short(13), short(20), short(26), short(18), short(4)], lead=1200, seed=seed)
+    case.place(stream, rate=2.0, frequency=frequency, phase=0.7, esn0_db=30.0, seed=seed)
+    control = case.control
+    control_start(control)
+    control.read(FREQ, cycle=quiet_cycle(case, 3, 300), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def case_offset_high():
+    return frequency_case("offset_high", 0.01, 71)
+
+
+def case_offset_low():
+    return frequency_case("offset_low", -0.01, 72)
+
+
+def case_lane1():
+    case = Case("lane1", "frames in lane 1 with MODCOD changes, lock loss and reacquisition")
+    stream = frames.Stream([short(4), short(26), short(13), short(20), short(28), short(18), short(9), short(22),
+                            short(27)], lead=1201, seed=81)
+    cut_start = stream.starts[4] + 1500
+    # A strong carrier drives the outer rings into the 12-bit limits at the
+    # input and the derotator's saturation at the output.
+    case.place(stream, rate=2.0, frequency=0.004, phase=0.9, esn0_db=28.0, seed=81, cut=(cut_start, 1001),
+               amplitude=1800.0)
+    control = case.control
+    control_start(control)
+    control.write(LOCK, [0x102], cycle=40)
+    control.read(STATUS, cycle=quiet_cycle(case, 3, 300), slack=300)
+    control.read(STATUS, count=4, cycle=quiet_cycle(case, 7, 300), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def case_s2x():
+    case = Case("s2x", "DVB-S2X lengths loaded under reserved MODCOD 29, and an unloaded entry")
+    frame_list = [frames.Frame(29, 3, slots=40), frames.Frame(29, 3, slots=40), frames.Frame(29, 1, slots=120),
+                  frames.Frame(29, 3, slots=40), frames.Frame(31, 3, slots=40), frames.Frame(29, 3, slots=40),
+                  frames.Frame(29, 3, slots=40)]
+    stream = frames.Stream(frame_list, lead=1200, seed=91)
+    case.place(stream, rate=2.0, frequency=-0.003, phase=0.5, esn0_db=28.0, seed=91)
+    control = case.control
+    control_start(control)
+    control.write(LENGTH + 58, [120, 40], cycle=40)
+    control.write(WINDOW, [0])
+    control.read(LENGTH + 58, count=2)
+    control.read(LENGTH + 62, count=2)
+    control.read(STATUS, count=4, cycle=quiet_cycle(case, 4, 400), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+SCENARIOS = {
+    "workload": case_workload,
+    "core_reset": case_core_reset,
+    "decode_reset": case_decode_reset,
+    "ctrl_reset": case_ctrl_reset,
+    "packets": case_packets,
+    "rate_high": case_rate_high,
+    "rate_mid": case_rate_mid,
+    "low_rate": case_low_rate,
+    "offset_high": case_offset_high,
+    "offset_low": case_offset_low,
+    "lane1": case_lane1,
+    "s2x": case_s2x,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=str(CASES), help="folder of the cases")
+    parser.add_argument("--frames", action="store_true", help="list each sent frame against the model's output")
+    arguments = parser.parse_args()
+    names = arguments.names or list(SCENARIOS)
+    for name in names:
+        if name not in SCENARIOS:
+            parser.error("unknown case %s" % name)
+    for name in names:
+        started = time.time()
+        case = SCENARIOS[name]().build()
+        case.write(Path(arguments.out) / name)
+        result = case.result
+        flags = int(np.count_nonzero(result.out_frame))
+        pilots = int(np.count_nonzero(result.out_pilot))
+        modcods = sorted(set(result.out_modcod.tolist()) - {0})
+        print("%-12s %7d clocks, %2d frame flags, %5d pilot clocks, MODCODs %s out, %4.1f s"
+              % (name, len(case.stimulus.rst_n), flags, pilots, modcods, time.time() - started))
+        if arguments.frames:
+            for line in case.frame_report():
+                print("    " + line)
+
+
+if __name__ == "__main__":
+    main()
