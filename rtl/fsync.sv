@@ -231,6 +231,7 @@ module fsync #(
   logic [10:0] desc_push_last;
   logic        job_valid;
   logic        job_push;
+  logic        job_enqueue;
   logic [23:0] job_index;
   logic [10:0] job_first;
   logic        job_lane;
@@ -299,6 +300,7 @@ module fsync #(
     .desc_push_last     (desc_push_last),
     .job_valid          (job_valid),
     .job_push           (job_push),
+    .job_enqueue        (job_enqueue),
     .job_index          (job_index),
     .job_first          (job_first),
     .job_lane           (job_lane),
@@ -352,6 +354,7 @@ module fsync #(
     .scramble_x1     (scramble_x1),
     .job_valid       (job_valid),
     .job_push        (job_push),
+    .job_enqueue     (job_enqueue),
     .job_index       (job_index),
     .job_first       (job_first),
     .job_lane        (job_lane),

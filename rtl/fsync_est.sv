@@ -23,6 +23,7 @@ module fsync_est (
 
   input  logic        job_valid,
   input  logic        job_push,
+  input  logic        job_enqueue,
   input  logic [23:0] job_index,
   input  logic [10:0] job_first,
   input  logic        job_lane,
@@ -610,7 +611,9 @@ module fsync_est (
   logic [3:0]  queue_fill;
 
   assign queue_pop = est_pop && (queue_count != 4'd0);
-  assign queue_push = (engine_state == ENGINE_PUSH) && (queue_count < 4'(QUEUE_DEPTH) || queue_pop);
+  // A slow header still joins the chain but gets no entry
+  assign queue_push = (engine_state == ENGINE_PUSH) && (!block_header || job_enqueue)
+                      && (queue_count < 4'(QUEUE_DEPTH) || queue_pop);
   assign queue_fill = queue_pop ? queue_count - 4'd1 : queue_count;
 
   always_ff @(posedge clk) begin

@@ -68,6 +68,7 @@ module fsync_fly (
 
   output logic        job_valid,
   output logic        job_push,
+  output logic        job_enqueue,
   output logic [23:0] job_index,
   output logic [10:0] job_first,
   output logic        job_lane,
@@ -115,7 +116,6 @@ module fsync_fly (
   logic        decoding;
   logic        decode_predicted;
   logic        header_pass;
-  logic [23:0] decode_index;
   logic [23:0] last_index;
 
   // Decode result
@@ -147,6 +147,8 @@ module fsync_fly (
   logic [10:0] flag_addr;
   logic        flag_lane;
   logic [10:0] last_addr;
+  logic [10:0] header_span;
+  logic        header_slow;
 
   // Effective counts, 0 reads as 1
   logic [3:0] lock_target;
@@ -265,6 +267,22 @@ module fsync_fly (
       last_addr <= wr_addr;
   end
 
+  // A header that spans more than 1,664 clocks from its flag to its last
+  // symbol could never pass its own readiness test, so nothing of it is queued
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_span <= 11'd0;
+      header_slow <= 1'b0;
+    end else begin
+      if (wr_frame != 2'b00)
+        header_span <= 11'd1;
+      else if (header_span != 11'd2047)
+        header_span <= header_span + 11'd1;
+      if (last_marker)
+        header_slow <= (header_span > 11'd1664);
+    end
+  end
+
   // Decoder start
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -297,14 +315,12 @@ module fsync_fly (
 
   always_ff @(posedge clk) begin
     if (predicted_take) begin
-      decode_index <= predicted_index;
       hdr_start_index <= predicted_index;
       hdr_start_c1_re <= predicted_index[0] ? corr_c1_l1_re : corr_c1_l0_re;
       hdr_start_c1_im <= predicted_index[0] ? corr_c1_l1_im : corr_c1_l0_im;
       hdr_start_p_re <= predicted_index[0] ? corr_p_l1_re : corr_p_l0_re;
       hdr_start_p_im <= predicted_index[0] ? corr_p_l1_im : corr_p_l0_im;
     end else if (candidate_take) begin
-      decode_index <= cand_index;
       hdr_start_index <= cand_index;
       hdr_start_c1_re <= cand_c1_re;
       hdr_start_c1_im <= cand_c1_im;
@@ -363,7 +379,7 @@ module fsync_fly (
   logic        predict_next;
   logic [23:0] next_start;
 
-  assign next_start = decode_index + {8'd0, frame_length};
+  assign next_start = hdr_start_index + {8'd0, frame_length};
   assign predict_next = decide_now && (decode_predicted ? !drop : loaded);
 
   always_ff @(posedge clk) begin
@@ -454,18 +470,22 @@ module fsync_fly (
       flush_addr <= last_addr + 11'd384;
   end
 
+  // The job fields hold until the next decode or frame flag, far beyond the
+  // estimator's use of them
   always_ff @(posedge clk) begin
     if (decide_now) begin
       job_push <= !drop;
-      job_index <= decode_index;
-      job_first <= flag_addr;
-      job_lane <= flag_lane;
-      job_last <= last_addr;
-      job_pilots <= pilots;
-      job_phase <= result_phase;
-      job_freq <= result_freq;
+      job_enqueue <= !drop && !header_slow;
     end
   end
+
+  assign job_index = hdr_start_index;
+  assign job_first = flag_addr;
+  assign job_lane = flag_lane;
+  assign job_last = last_addr;
+  assign job_pilots = pilots;
+  assign job_phase = result_phase;
+  assign job_freq = result_freq;
 
   assign stat_locked = locked;
   assign stat_pred = predicted;
@@ -486,7 +506,7 @@ module fsync_fly (
   logic       queue_pop;
   logic [2:0] queue_fill;
 
-  assign queue_push = decide_now && decode_predicted && !drop && (queue_count < 3'(QUEUE_DEPTH) || queue_pop);
+  assign queue_push = decide_now && decode_predicted && !drop && !header_slow && (queue_count < 3'(QUEUE_DEPTH) || queue_pop);
   assign queue_pop = desc_pop && (queue_count != 3'd0);
   assign queue_fill = queue_pop ? queue_count - 3'd1 : queue_count;
 
