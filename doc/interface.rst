@@ -110,7 +110,7 @@ Address  Name          Mode  Reset        Content
 0x04     MISSES        RO    0            [15:0] predicted headers missed, wrapping
 0x05     TAG_ERRORS    RO    0            [15:0] frame flags without a descriptor
 0x06     EST_ERRORS    RO    0            [15:0] block starts without an estimate
-0x08     THRESHOLD     RW    96           [7:0] detection threshold ``T``
+0x08     THRESHOLD     RW    72           [7:0] detection threshold ``T``
 0x09     WINDOW        RW    8            [3:0] peak window ``W`` in valid clocks
 0x0A     LOCK          RW    0x302        [3:0] lock count, [11:8] unlock count
 0x0B     SCRAMBLE_X0   RW    0x00001      [17:0] x-sequence state at the code

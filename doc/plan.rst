@@ -144,17 +144,18 @@ the PLS code. Both sums are 16-bit. The magnitude used throughout is
 
     M(u) = mag(C_1(u)) + ... + mag(C_SPANS(u)) + mag(P(u))
 
-SPANS is 2 (see the cell count section).
+SPANS is 1 (see the cell count section).
 
 The power estimate ``E`` (20 bits, reset 0) is updated at every valid clock with
 the span-1 products of the two symbols that entered, ``e = |re| + |im|`` of both,
 as ``E = E - (E >> 8) + e``. The metric of hypothesis ``u`` is compared with the
 value of ``E`` after the update of the valid clock in which symbol ``u + 89``
 entered. ``u`` passes the threshold when ``1024 M(u) > T E``, with ``T`` the
-8-bit register THRESHOLD (default 96). With noise-free unit-power symbols
-(amplitude 724 on each axis) and SPANS = 2 a true header gives about
-``1024 M / E = 150``, random data about 27, and one data position in 10,000
-about 65, so the default sits between the two.
+8-bit register THRESHOLD (default 72). With unit-power symbols (amplitude 724
+on each axis) and SPANS = 1, a true header gives ``1024 M / E`` of 89 to 150
+from Es/N0 12 dB up to no noise, and data positions about 18 on average and
+below 55 in the reference model's runs, so the default sits between the two.
+With SPANS = 2 the figures are about 1.4 times higher.
 
 At each valid clock whose lane-0 symbol has stream index ``s``, two hypotheses
 are complete: ``s - 89`` (a frame in lane 1) and ``s - 88`` (a frame in lane 0).

@@ -48,7 +48,7 @@ def main(argv=None):
     command.add_argument("stimulus")
     command.add_argument("control", nargs="?")
     command.add_argument("-o", "--output", required=True)
-    command.add_argument("--spans", type=int, default=2)
+    command.add_argument("--spans", type=int, default=1)
     command.add_argument("-v", "--verbose", action="store_true")
     command.set_defaults(handler=expect)
 
@@ -56,7 +56,7 @@ def main(argv=None):
     command.add_argument("stimulus")
     command.add_argument("control", nargs="?")
     command.add_argument("--clocks", type=int, nargs="+", required=True)
-    command.add_argument("--spans", type=int, default=2)
+    command.add_argument("--spans", type=int, default=1)
     command.set_defaults(handler=registers)
 
     command = commands.add_parser("selftest", help="run the model's own checks")

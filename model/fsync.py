@@ -61,7 +61,7 @@ RESET_VALUES = {
     MISSES: 0,
     TAG_ERRORS: 0,
     EST_ERRORS: 0,
-    THRESHOLD: 96,
+    THRESHOLD: 72,
     WINDOW: 8,
     LOCK: 0x302,
     SCRAMBLE_X0: tables.X_RESET,
@@ -828,7 +828,7 @@ def active_clocks(rst_n):
     return rst_n & shifted_1 & shifted_2
 
 
-def run(rst_n, in_valid, in_i0, in_q0, in_i1, in_q1, writes=(), probe=(), spans=2):
+def run(rst_n, in_valid, in_i0, in_q0, in_i1, in_q1, writes=(), probe=(), spans=1):
     """Run the model on per-clock port values.
 
     writes is a list of (core clock, address, value), each landing in the

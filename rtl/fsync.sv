@@ -1,6 +1,6 @@
 // fsync: PL header frame synchronizer of one carrier channel
 module fsync #(
-  parameter int SPANS = 2
+  parameter int SPANS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

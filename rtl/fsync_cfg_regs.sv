@@ -42,7 +42,7 @@ module fsync_cfg_regs (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4653_0100;
-  localparam logic [7:0]  THRESHOLD_RESET = 8'd96;
+  localparam logic [7:0]  THRESHOLD_RESET = 8'd72;
   localparam logic [3:0]  WINDOW_RESET = 4'd8;
   localparam logic [3:0]  LOCK_COUNT_RESET = 4'd2;
   localparam logic [3:0]  UNLOCK_COUNT_RESET = 4'd3;

@@ -70,7 +70,7 @@ LENGTH = 0x40
 READ_ONLY = set(range(0x00, 0x07))
 MASKS = {THRESHOLD: 0xFF, WINDOW: 0xF, LOCK: 0xF0F, SCRAMBLE_X0: 0x3FFFF, SCRAMBLE_X1: 0x3FFFF}
 MASKS.update({LENGTH + index: 0x1FF for index in range(64)})
-DEFAULTS = {THRESHOLD: 96, WINDOW: 8, LOCK: 0x302, SCRAMBLE_X0: 0x00001, SCRAMBLE_X1: 0x01008}
+DEFAULTS = {THRESHOLD: 72, WINDOW: 8, LOCK: 0x302, SCRAMBLE_X0: 0x00001, SCRAMBLE_X1: 0x01008}
 DEFAULTS.update({LENGTH + index: tables.LENGTH_RESET[index] for index in range(64)})
 
 
@@ -544,7 +544,7 @@ def case_core_reset():
     control.read(THRESHOLD, cycle=ctrl_cycle_after(200))
 
     # Non-default setting that the reset must clear
-    control.write(THRESHOLD, [112], cycle=quiet_cycle(case, 1))
+    control.write(THRESHOLD, [84], cycle=quiet_cycle(case, 1))
 
     # Reset 3 clocks after the last header symbol of a locked frame
     reset_clock = case.clock_of(stream.starts[3] + 89) + 3
@@ -589,7 +589,7 @@ def case_ctrl_reset():
     control_start(control)
     x0, x1 = tables.scramble_states(code)
     control.write(SCRAMBLE_X0, [x0, x1], cycle=40)
-    control.write(THRESHOLD, [110])
+    control.write(THRESHOLD, [80])
     spare = LENGTH + 62
 
     # Reset while idle, so cmd_ready is high when it falls
@@ -618,7 +618,7 @@ def case_ctrl_reset():
     control.read(spare)
     control.read(THRESHOLD)
 
-    control.write(THRESHOLD, [120], cycle=quiet_cycle(case, 5))
+    control.write(THRESHOLD, [84], cycle=quiet_cycle(case, 5))
     control.read(STATUS, cycle=quiet_cycle(case, 5, 1000), slack=200)
     status_reads(case, len(case.stream.starts) - 1)
     return case
@@ -683,7 +683,7 @@ def case_packets():
         control.read(address)
     control.write(SCRAMBLE_X0, [0x2AAAA, 0x15555])
     control.read(SCRAMBLE_X0, count=2)
-    control.write(THRESHOLD, [96, 8, 0x302])
+    control.write(THRESHOLD, [72, 8, 0x302])
     control.read(THRESHOLD, count=3)
     control.read(STATUS, count=4)
     return case
@@ -742,7 +742,20 @@ def case_offset_high():
 
 
 def case_offset_low():
-    return frequency_case("offset_low", -0.01, 72)
+    case = Case("offset_low", "carrier offset -0.010 of the symbol rate, lock lost to a raised threshold and regained")
+    stream = frames.Stream([short(13), short(20), short(26), short(18), short(28), short(24, False), short(27),
+                            short(22), short(4)], lead=1200, seed=72)
+    case.place(stream, rate=2.0, frequency=-0.01, phase=0.7, esn0_db=30.0, seed=72)
+    control = case.control
+    control_start(control)
+
+    # Headers 3, 4 and 5 fail the raised threshold, so the third miss in a row
+    # drops lock under the default LOCK. The old threshold then applies at once.
+    control.write(THRESHOLD, [255], cycle=quiet_cycle(case, 2))
+    control.read(STATUS, cycle=quiet_cycle(case, 4, 300), slack=300)
+    control.write(THRESHOLD, [72], cycle=quiet_cycle(case, 5))
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
 
 
 def case_lane1():

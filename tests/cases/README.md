@@ -48,6 +48,6 @@ may meet the end of a core reset, the reply may carry status 4 instead (an A lin
 | rate_mid | 0.85 symbols per clock, below the interpolation limit |
 | low_rate | 0.056 symbols per clock, near the lowest supported rate |
 | offset_high | carrier offset of +0.01 of the symbol rate, the stated limit |
-| offset_low | carrier offset of -0.01 of the symbol rate, the stated limit |
+| offset_low | carrier offset of -0.01 of the symbol rate, three misses under a raised threshold drop lock, reacquisition |
 | lane1 | frames in lane 1 with MODCOD changes, lock lost after a signal dropout, reacquisition in lane 0 |
 | s2x | loaded lengths under reserved MODCOD 29 (normal and short), and an unloaded MODCOD 31 |
