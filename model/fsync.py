@@ -631,6 +631,8 @@ class WriteSide:
             descriptor = Descriptor(modcod, type_bits, frame["first"], frame["lane"], last)
             self.queue_events.append((clock, "descriptor", descriptor))
             self.push_entry(clock, "header", frame["first"], frame["lane"], last, values)
+        else:
+            self.log.set(FREQ, clock, self.chain.frequency & 0xFFFFFFFF)
 
         if with_pilots:
             self.pilot_blocks = [h + tables.pilot_block_start(j)

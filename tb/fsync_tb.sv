@@ -45,6 +45,7 @@ module fsync_tb;
   logic rsp_ready = 1'b0;
   wire [31:0] rsp_data;
   wire rsp_last;
+  // scan_out is not compared, since it carries chain data once the chains are stitched.
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
@@ -97,7 +98,7 @@ module fsync_tb;
   logic [31:0] reply_header [MAX_REPLIES];
   logic [31:0] reply_data [MAX_REPLIES][4];
   logic [31:0] reply_mask [MAX_REPLIES];
-  int reply_alternative [MAX_REPLIES];
+  bit reply_alternative [MAX_REPLIES];
 
   bit core_done = 1'b0;
 
@@ -149,7 +150,7 @@ module fsync_tb;
       case (kind)
         "C": begin
           tokens = $sscanf(line, "C %d %h %h", cycle, value, value2);
-          if (tokens != 3 || command_count >= MAX_COMMANDS) fail({path, ": bad command line ", line});
+          if (tokens != 3 || value2 > 1 || command_count >= MAX_COMMANDS) fail({path, ": bad command line ", line});
           else begin
             command_cycle[command_count] = cycle;
             command_data[command_count] = value;
@@ -297,7 +298,8 @@ module fsync_tb;
       if (expect_left == 0) begin
         code = $fscanf(expect_fd, "%h %h %h %h %h %h %h %h %h %d\n",
                        e_valid, e_i0, e_q0, e_i1, e_q1, e_frame, e_pilot, e_modcod, e_type, expect_left);
-        if (code != 10 || expect_left < 1) begin
+        if (code != 10 || expect_left < 1 || e_frame[3:2] != 0 || e_pilot[3:2] != 0 || e_modcod[7:5] != 0
+            || e_type[3:2] != 0) begin
           fail($sformatf("%s: no expected line for clock %0d", expect_path, clock));
           break;
         end

@@ -363,13 +363,13 @@ class Case:
         self.symbol_clock = None
 
     def place(self, stream, rate=2.0, frequency=0.0, phase=0.0, esn0_db=None, seed=1, reset_clocks=8,
-              idle_clocks=4, tail_clocks=LATENCY + 16, cut=None, limit=None, lead_rate=None, even=False,
-              amplitude=1024.0):
+              idle_clocks=4, tail_clocks=LATENCY + 16, cut=None, limit=None, even=False, amplitude=1024.0):
         """Put a frame stream through the channel onto the ports.
 
-        cut = (first, count) removes symbols as a signal dropout would, limit
-        ends the stream early, lead_rate sets the rate of the symbols before
-        the first frame, and even spaces the valid clocks evenly.
+        cut = (first, count) removes symbols as a signal dropout would, and
+        limit ends the stream early. rate is a number of symbols per clock, or
+        a list of (first symbol, rate) that changes it along the stream. even
+        spaces the valid clocks evenly.
         """
         symbols = stream.symbols
         starts = list(stream.starts)
@@ -389,11 +389,13 @@ class Case:
                                           esn0_db=esn0_db, seed=seed + 10)
 
         pairs = len(symbols) // 2
-        lead_pairs = starts[0] // 2 if lead_rate is not None and starts else 0
-        pattern = frames.valid_pattern(pairs - lead_pairs, rate, seed + 20, even)
-        if lead_pairs:
-            lead = frames.valid_pattern(lead_pairs, lead_rate, seed + 21)
-            pattern = np.concatenate([lead, pattern])
+        segments = rate if isinstance(rate, list) else [(0, rate)]
+        bounds = [first // 2 for first, _ in segments[1:]] + [pairs]
+        pieces = []
+        for index, ((first, segment_rate), end) in enumerate(zip(segments, bounds)):
+            piece = frames.valid_pattern(end - first // 2, segment_rate, seed + 20 + index, even)
+            pieces.append(piece)
+        pattern = np.concatenate(pieces)
         first_clock = reset_clocks + 2 + idle_clocks
         count = first_clock + len(pattern) + tail_clocks
         stimulus = frames.Stimulus(count)
@@ -683,13 +685,13 @@ def case_packets():
         control.read(address)
     control.write(SCRAMBLE_X0, [0x2AAAA, 0x15555])
     control.read(SCRAMBLE_X0, count=2)
-    control.write(THRESHOLD, [72, 8, 0x302])
+    control.write(THRESHOLD, [DEFAULTS[THRESHOLD], DEFAULTS[WINDOW], DEFAULTS[LOCK]])
     control.read(THRESHOLD, count=3)
     control.read(STATUS, count=4)
     return case
 
 
-def rate_case(name, rate, frequency, seed, lock=None):
+def rate_case(name, rate, frequency, seed, lock=None, window=None):
     case = Case(name, "symbol rate %.2f per clock with in_valid gaps" % rate)
     stream = frames.Stream([short(20), short(13), short(26), short(18)], lead=1200, seed=seed)
     case.place(stream, rate=rate, frequency=frequency, phase=0.2, esn0_db=28.0, seed=seed)
@@ -697,12 +699,14 @@ def rate_case(name, rate, frequency, seed, lock=None):
     control_start(control)
     if lock is not None:
         control.write(LOCK, [lock], cycle=40)
+    if window is not None:
+        control.write(WINDOW, [window], cycle=40)
     status_reads(case, len(case.stream.starts) - 1)
     return case
 
 
 def case_rate_high():
-    return rate_case("rate_high", 0.95, 0.005, 51)
+    return rate_case("rate_high", 0.95, 0.005, 51, window=15)
 
 
 def case_rate_mid():
@@ -711,18 +715,20 @@ def case_rate_mid():
 
 
 def case_low_rate():
-    case = Case("low_rate", "symbol rate 0.056 per clock, near the lowest supported rate")
-    # A short loaded length under MODCOD 29 keeps the run short: only the
-    # second header is flagged, and its first symbol must reach the output.
-    frame_list = [frames.Frame(29, 2, slots=12), frames.Frame(29, 2, slots=12)]
+    case = Case("low_rate", "symbol rate 0.056 per clock, near the lowest supported rate, then 0.05 below it")
+    # A short loaded length under MODCOD 29 keeps the run short. The first
+    # frame is found as a candidate, the second is flagged at 0.056, and the
+    # third header arrives at 0.05, too slowly for its descriptor.
+    frame_list = [frames.Frame(29, 2, slots=12) for _ in range(3)]
     stream = frames.Stream(frame_list, lead=1100, seed=61)
-    case.place(stream, rate=0.056, frequency=0.001, phase=0.4, esn0_db=28.0, seed=61, even=True,
-               limit=stream.starts[1] + 400, lead_rate=2.0)
+    starts = stream.starts
+    case.place(stream, rate=[(0, 2.0), (starts[0], 0.056), (starts[2], 0.05)], frequency=0.001, phase=0.4,
+               esn0_db=28.0, seed=61, even=True, limit=starts[2] + 150)
     control = case.control
     control_start(control)
     control.write(LENGTH + 59, [12], cycle=40)
-    control.read(STATUS, count=4, cycle=quiet_cycle(case, 0, 3000), slack=400)
-    status_reads(case, len(case.stream.starts) - 1)
+    status_reads(case, 1, offset=600)
+    status_reads(case, len(case.stream.starts) - 1, offset=600)
     return case
 
 
@@ -753,7 +759,7 @@ def case_offset_low():
     # drops lock under the default LOCK. The old threshold then applies at once.
     control.write(THRESHOLD, [255], cycle=quiet_cycle(case, 2))
     control.read(STATUS, cycle=quiet_cycle(case, 4, 300), slack=300)
-    control.write(THRESHOLD, [72], cycle=quiet_cycle(case, 5))
+    control.write(THRESHOLD, [DEFAULTS[THRESHOLD]], cycle=quiet_cycle(case, 5))
     status_reads(case, len(case.stream.starts) - 1)
     return case
 

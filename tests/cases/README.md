@@ -44,9 +44,9 @@ may meet the end of a core reset, the reply may carry status 4 instead (an A lin
 | decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset |
 | ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, under scrambling code 5 and a raised threshold |
 | packets | malformed, cut and back-to-back packets, every status, masked bits, held-off replies |
-| rate_high | 0.95 symbols per clock, just above the interpolation limit |
-| rate_mid | 0.85 symbols per clock, below the interpolation limit |
-| low_rate | 0.056 symbols per clock, near the lowest supported rate |
+| rate_high | 0.95 symbols per clock, just above the interpolation limit, with the widest peak window |
+| rate_mid | 0.85 symbols per clock, below the interpolation limit, with lock and unlock counts of 0 (read as 1) |
+| low_rate | 0.056 symbols per clock, near the lowest supported rate, then a header at 0.05 that is too slow for its descriptor |
 | offset_high | carrier offset of +0.01 of the symbol rate, the stated limit |
 | offset_low | carrier offset of -0.01 of the symbol rate, three misses under a raised threshold drop lock, reacquisition |
 | lane1 | frames in lane 1 with MODCOD changes, lock lost after a signal dropout, reacquisition in lane 0 |
