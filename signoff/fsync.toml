@@ -19,3 +19,11 @@ sdc = ["constraints/fsync_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+
+# Scan ports in functional mode: the chains are still connected there, so the
+# tester's shift budget applies to them as well
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
