@@ -1,0 +1,139 @@
+# fsync block flow
+
+THREADS ?= 4
+VT_ORDER ?= LVT RVT SLVT
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+BUILD := build/fsync
+TECH := build/tech
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RTL_FILES ?= $(shell $(PYTHON) flow/scripts/rtl_sources.py)
+RTL_INCLUDES ?= $(shell $(PYTHON) flow/scripts/rtl_sources.py --inc)
+SDC_FUNC := constraints/fsync_func.sdc
+SDC_SHIFT := constraints/fsync_shift.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/fsync_common.sdc
+
+export TMPDIR := /tmp
+export THREADS
+export TECH_DIR := $(abspath $(TECH))
+export FLOW_DIR := $(abspath flow)
+export OUT_DIR := $(abspath $(BUILD))
+export SDC_FILE := $(abspath $(SDC_FUNC))
+export SYNTH_NETLIST := $(abspath $(BUILD)/1_synth.v)
+export RTL_FILES RTL_INCLUDES
+
+STAGE = $(PYTHON) flow/scripts/stage.py --stamps $(STAMPS) --env THREADS,VT_ORDER --name
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+COMMON = flow/scripts/open.tcl $(TECH)/tech.tcl
+SETTINGS = flow/settings
+
+# Stream-out views, read from the technology set-up once it exists
+tech_value = $(shell sed -n 's/^set $(1) //p' $(TECH)/tech.tcl 2>/dev/null | tr -d '{}[]' | sed 's/^list //')
+LAYER_MAP = $(call tech_value,layer_map)
+STREAM_LEFS = $(call tech_value,tech_lef) $(call tech_value,cell_lefs) $(call tech_value,macro_lefs)
+STREAM_GDS = $(call tech_value,cell_gds)
+
+.PHONY: all tech synth scan floorplan pdn global place cts route final gds eco picture \
+	check-floorplan check-floorplan-bad ci clean
+
+all: place
+
+tech:
+	$(STAGE) tech --log $(LOGS)/0_tech.log --inputs flow/tech/setup.py \
+	  --outputs $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(TECH)/m7_bands.tcl \
+	  -- $(PYTHON) flow/tech/setup.py --out $(TECH) --vt $(VT_ORDER)
+
+synth: tech
+	$(STAGE) synth --log $(LOGS)/1_synth.log \
+	  --inputs $(RTL_FILES) flow/scripts/synth.tcl $(SETTINGS)/synth.tcl $(TECH)/tech.tcl \
+	  --outputs $(BUILD)/1_synth.v -- $(YOSYS) -c flow/scripts/synth.tcl
+
+scan: synth
+	$(STAGE) scan --log $(LOGS)/2_scan.log \
+	  --inputs $(BUILD)/1_synth.v flow/scripts/scan.tcl flow/scripts/scan_chains.tcl $(COMMON) \
+	  --outputs $(BUILD)/2_scan.odb -- $(OPENROAD_RUN) flow/scripts/scan.tcl
+
+floorplan: scan
+	$(STAGE) floorplan --log $(LOGS)/3_floorplan.log \
+	  --inputs $(BUILD)/2_scan.odb flow/scripts/floorplan.tcl flow/scripts/check_macros.tcl $(TECH)/m7_bands.tcl $(SETTINGS)/floorplan.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/3_floorplan.odb -- $(OPENROAD_RUN) flow/scripts/floorplan.tcl
+
+pdn: floorplan
+	$(STAGE) pdn --log $(LOGS)/4_pdn.log \
+	  --inputs $(BUILD)/3_floorplan.odb flow/scripts/pdn.tcl $(SETTINGS)/pdn.tcl $(TECH)/rc.tcl $(COMMON) \
+	  --outputs $(BUILD)/4_pdn.odb -- $(OPENROAD_RUN) flow/scripts/pdn.tcl
+
+global: pdn
+	$(STAGE) global --log $(LOGS)/5_1_global.log \
+	  --inputs $(BUILD)/4_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/check_macros.tcl \
+	    $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/5_1_global.odb -- $(OPENROAD_RUN) flow/scripts/global_place.tcl
+
+place: global
+	$(STAGE) place --log $(LOGS)/5_place.log \
+	  --inputs $(BUILD)/5_1_global.odb flow/scripts/place.tcl flow/scripts/report.tcl \
+	    $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/5_place.odb -- $(OPENROAD_RUN) flow/scripts/place.tcl
+
+cts: place
+	$(STAGE) cts --log $(LOGS)/6_cts.log \
+	  --inputs $(BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/report.tcl \
+	    $(SETTINGS)/cts.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/6_cts.odb -- $(OPENROAD_RUN) flow/scripts/cts.tcl
+
+route: cts
+	$(STAGE) route --log $(LOGS)/7_route.log \
+	  --inputs $(BUILD)/6_cts.odb flow/scripts/route.tcl flow/scripts/report.tcl \
+	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/7_route.odb -- $(OPENROAD_RUN) flow/scripts/route.tcl
+
+final: route
+	$(STAGE) final --log $(LOGS)/8_final.log \
+	  --inputs $(BUILD)/7_route.odb flow/scripts/final.tcl flow/scripts/report.tcl \
+	    $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v \
+	  -- $(OPENROAD_RUN) flow/scripts/final.tcl
+
+gds: final
+	$(STAGE) gds --log $(LOGS)/9_gds.log \
+	  --inputs $(BUILD)/8_final.def flow/scripts/stream_gds.py $(TECH)/tech.tcl \
+	  --outputs $(BUILD)/8_final.gds \
+	  -- klayout -zz -rd tech_file=$(LAYER_MAP) -rd def_file=$(BUILD)/8_final.def \
+	    -rd out_file=$(BUILD)/8_final.gds -rd top=fsync -rd "lef_files=$(STREAM_LEFS)" \
+	    -rd "gds_files=$(STREAM_GDS)" -r flow/scripts/stream_gds.py
+
+# ECO round on the routed database, with any edits in flow/eco/changes.tcl
+eco: final
+	$(STAGE) eco --log $(LOGS)/9_eco.log \
+	  --inputs $(BUILD)/8_final.odb flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
+	    $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/9_eco.odb -- $(OPENROAD_RUN) flow/scripts/eco.tcl
+
+# Layout picture of the latest checkpoint
+PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_place.odb $(BUILD)/6_cts.odb $(BUILD)/8_final.odb))
+picture:
+	$(OPENROAD) -exit -no_init -threads 1 -python flow/scripts/picture_boxes.py -- $(PICTURE_DB) $(BUILD)/reports/picture.boxes
+	klayout -zz -rd boxes_file=$(BUILD)/reports/picture.boxes -rd png_file=$(BUILD)/reports/fsync.png \
+	  -r flow/scripts/picture.py
+
+# Floorplan and scan targets on the latest placed database
+CHECKED_DB ?= $(firstword $(wildcard $(BUILD)/5_place.odb) $(BUILD)/5_1_global.odb)
+check-floorplan:
+	$(OPENROAD) -exit -no_init -threads 1 -python scripts/check_floorplan.py -- $(CHECKED_DB)
+
+# The same check after damaging the database in memory (DAMAGE = macro, band
+# or scan), which must fail
+DAMAGE ?= macro
+check-floorplan-bad:
+	$(OPENROAD) -exit -no_init -threads 1 -python scripts/check_floorplan.py -- $(CHECKED_DB) --damage $(DAMAGE)
+
+# CI: the flow through global placement and the floorplan check
+ci: global
+	$(MAKE) check-floorplan CHECKED_DB=$(BUILD)/5_1_global.odb
+
+clean:
+	rm -rf $(BUILD) $(TECH)

@@ -1,0 +1,36 @@
+# fsync routing on M2 to M7 around the M7 reservation
+
+set input_db $::env(OUT_DIR)/6_cts.odb
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $::env(TECH_DIR)/rc.tcl
+source $::env(TECH_DIR)/route_layers.tcl
+
+# Global route
+global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+write_stage_report global_route
+write_db $out_dir/7_1_global_route.odb
+
+# Antennas
+# The kit has no antenna rules, so this only confirms that nothing is flagged.
+check_antennas -report_file $report_dir/antenna.rpt
+
+# Detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $route_min_layer \
+  -top_routing_layer $route_max_layer -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+
+# Fill
+filler_placement $fillers
+global_connect
+check_placement
+
+write_db $out_dir/7_route.odb
+if {$violations} {
+  puts "route: $violations violations remain, see $report_dir/route_drc.rpt"
+}

@@ -1,0 +1,163 @@
+# Scan chain helpers shared by the scan and placement stages
+
+set scan_chains 16
+# The last chain carries the ctrl_clk flops, the others the clk flops.
+set ctrl_chain 15
+
+# Clock port behind a flop, through clock gates and clock buffers
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Split each domain's flops into balanced chains, in the order given
+proc assign_chains {flops} {
+  global scan_chains ctrl_chain
+  set core {}
+  set ctrl {}
+  foreach inst $flops {
+    switch -- [clock_port $inst] {
+      clk { lappend core $inst }
+      ctrl_clk { lappend ctrl $inst }
+      default { error "scan flop [$inst getName] is clocked by neither clk nor ctrl_clk" }
+    }
+  }
+  set chains [dict create $ctrl_chain $ctrl]
+  set core_chains [expr {$scan_chains - 1}]
+  set count [llength $core]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    dict set chains $chain [lrange $core $first $last]
+  }
+  return $chains
+}
+
+# A chain must not end on a synchronizer's first stage, so such a flop is
+# moved away from the end of its chain.
+proc move_sync_from_end {chain} {
+  set length [llength $chain]
+  for {set index [expr {$length - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *sync* [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0 || $index == $length - 1} {
+    return $chain
+  }
+  set flop [lindex $chain $index]
+  return [concat [lreplace $chain $index $index] [list $flop]]
+}
+
+# Connect the chains: scan_in[k], SI to QN along the chain, then the buffer
+# that synthesis left on scan_out[k].
+proc stitch_chains {block chains} {
+  foreach inst [scan_flops $block] {
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+  }
+  dict for {chain flops} $chains {
+    set flops [move_sync_from_end $flops]
+    if {![llength $flops]} {
+      error "scan chain $chain is empty"
+    }
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    connect_scan_out $block $chain $previous
+  }
+}
+
+# The port's own net. Buffer removal can leave several tied ports on one
+# net, so a port that shares its net gets a new one.
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
+    return $net
+  }
+  if {$net ne "NULL"} {
+    $bterm disconnect
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]]} {
+    set net [odb::dbNet_create $block ${name}_port]
+  }
+  $bterm connect $net
+  return $net
+}
+
+# scan_out[k] gets its own buffer from the chain's last QN. A buffer that is
+# already there is reused, any other driver (the tie cell) is taken off.
+proc connect_scan_out {block chain net} {
+  global port_buffer
+  set out_net [port_net $block "scan_out\[$chain\]"]
+  set buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    } else {
+      $iterm disconnect
+    }
+  }
+  if {$buffer eq ""} {
+    set master [[ord::get_db] findMaster $port_buffer]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    [$buffer findITerm Y] connect $out_net
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+proc write_chain_report {file_name chains} {
+  set file [open $file_name w]
+  dict for {chain flops} $chains {
+    set domain [expr {[llength $flops] ? [clock_port [lindex $flops 0]] : "none"}]
+    puts $file [format "chain %2d  %-8s %5d flops  last %s" $chain $domain [llength $flops] \
+      [expr {[llength $flops] ? [[lindex [move_sync_from_end $flops] end] getName] : "-"}]]
+  }
+  close $file
+}

@@ -1,0 +1,6 @@
+# Placement settings
+
+set place_density 0.62
+set place_slew_margin 20
+set place_cap_margin 20
+set place_setup_margin 0
