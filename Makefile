@@ -137,3 +137,16 @@ ci: global
 
 clean:
 	rm -rf $(BUILD) $(TECH)
+
+# Our own checks of the targets that the sign-off command does not measure
+include scripts/checks/checks.mk
+
+.PHONY: signoff
+
+# Everything to GDS, then the sign-off command and our own checks; both run
+# even when the first fails
+signoff: gds
+	@status=0; \
+	signoff run signoff/fsync.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

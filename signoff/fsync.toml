@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/fsync/1_synth.v"
-odb = "build/fsync/6_final.odb"
-gds = "build/fsync/6_final.gds"
+odb = "build/fsync/8_final.odb"
+gds = "build/fsync/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -60,3 +60,10 @@ scheme = "qualified"
 from = ["u_cfg.parser.read_data"]
 to = ["u_cfg.parser.words"]
 reason = "read data held by the core from before the acknowledge rises until the request falls, and taken only on the synchronized acknowledge"
+
+# Scan flops and their chains are made after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps every flop but the reset synchronizers for a scan flop and stitches the 16 chains after placement"

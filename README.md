@@ -75,7 +75,7 @@ installed kit at build time.
 
 The test command, which CI runs:
 
-    signoff run signoff/fsync.toml --only lock,design,bench,mutants
+    signoff run signoff/fsync.toml --only lock,design,bench,coverage,mutants
 
 The flow, one stage per script with a checkpoint after each (`build/` may be a
 link to a cache folder):
