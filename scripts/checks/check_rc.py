@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""RC correlation on the routed database: the flow's pre-extraction wire RC against extraction.
+
+Each net is counted on the layer that carries at least 70% of its routed
+length, and the totals of those nets are compared layer by layer.
+"""
+
+import argparse
+import re
+from pathlib import Path
+
+import checklib
+from checklib import CheckError
+
+NAME = "check-rc"
+HERE = Path(__file__).resolve().parent
+DATABASES = ("8_final.odb", "7_route.odb")
+CAP_LIMIT_PCT = 5.0
+RES_LIMIT_PCT = 10.0
+SLACK_LIMIT_PS = 20.0
+DOMINANT_SHARE = 0.7
+MIN_NETS = 20
+UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
+
+
+def read_spef(path):
+    """Total capacitance (fF) and resistance (ohm) of every net in a SPEF file."""
+    if not path.exists():
+        raise CheckError(f"no {path.name}")
+    names = {}
+    nets = {}
+    cap_unit = res_unit = None
+    section = None
+    net = None
+    with open(path) as spef:
+        for line in spef:
+            fields = line.split()
+            if not fields:
+                continue
+            key = fields[0]
+            if key == "*C_UNIT":
+                cap_unit = float(fields[1]) * UNITS[fields[2].upper()]
+            elif key == "*R_UNIT":
+                res_unit = float(fields[1]) * UNITS[fields[2].upper()]
+            elif key == "*NAME_MAP":
+                section = "names"
+            elif key == "*D_NET":
+                if cap_unit is None or res_unit is None:
+                    raise CheckError(f"{path.name} gives no units before its nets")
+                name = names.get(fields[1], fields[1]).replace("\\", "")
+                net = [float(fields[2]) * cap_unit, 0.0]
+                nets[name] = net
+                section = None
+            elif key == "*RES":
+                section = "res"
+            elif key in ("*CAP", "*CONN", "*END"):
+                section = None
+            elif section == "names" and re.match(r"^\*\d+$", key):
+                names[key] = fields[1]
+            elif key.startswith("*") and key not in ("*I", "*P"):
+                section = None if section == "names" else section
+            elif section == "res":
+                net[1] += float(fields[3]) * res_unit
+    if not nets:
+        raise CheckError(f"no nets in {path.name}")
+    return nets
+
+
+def dominant_layers(path):
+    layers = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        lengths = dict(zip(fields[1::2], map(float, fields[2::2])))
+        total = sum(lengths.values())
+        if total <= 0:
+            continue
+        layer = max(lengths, key=lengths.get)
+        if lengths[layer] >= DOMINANT_SHARE * total:
+            layers[fields[0].replace("\\", "")] = (layer, total)
+    return layers
+
+
+def compare(folder, values):
+    estimated = read_spef(folder / "estimated.spef")
+    extracted = read_spef(folder / "extracted.spef")
+    layers = dominant_layers(folder / "net_layers.txt")
+    totals = {}
+    for name, (layer, length) in layers.items():
+        if name not in estimated or name not in extracted:
+            continue
+        row = totals.setdefault(layer, [0, 0.0, 0.0, 0.0, 0.0, 0.0])
+        row[0] += 1
+        row[1] += length
+        for index in range(2):
+            row[2 + 2 * index] += estimated[name][index]
+            row[3 + 2 * index] += extracted[name][index]
+    if not totals:
+        raise CheckError("no net is in both parasitics files with a dominant layer")
+
+    rows = []
+    problems = []
+    for layer in sorted(totals, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
+        nets, length, est_c, ext_c, est_r, ext_r = totals[layer]
+        for kind, estimate, extract, limit in (("capacitance_ff", est_c, ext_c, CAP_LIMIT_PCT),
+                                                ("resistance_ohm", est_r, ext_r, RES_LIMIT_PCT)):
+            error = 100.0 * (estimate - extract) / extract if extract else float("inf")
+            if nets < MIN_NETS:
+                result = "not judged"
+            elif abs(error) <= limit:
+                result = "pass"
+            else:
+                result = "fail"
+                problems.append(f"{layer} {kind.split('_')[0]} {error:+.1f}%")
+            rows.append((f"{layer}_{kind}", nets, f"{length:.1f}", f"{estimate:.2f}", f"{extract:.2f}",
+                         f"{error:+.2f}", f"{limit:.0f}", result))
+
+    est_slack = checklib.number(values, "slack_estimated_ps")
+    ext_slack = checklib.number(values, "slack_extracted_ps")
+    difference = est_slack - ext_slack
+    result = "pass" if abs(difference) <= SLACK_LIMIT_PS else "fail"
+    if result == "fail":
+        problems.append(f"worst setup slack {est_slack:.1f} ps estimated against {ext_slack:.1f} ps extracted")
+    rows.append(("worst_setup_slack_ps", "", "", f"{est_slack:.2f}", f"{ext_slack:.2f}",
+                 f"{difference:+.2f}", f"{SLACK_LIMIT_PS:.0f}", result))
+    return rows, problems
+
+
+def write_record(path, database, rows):
+    lines = [f"# generated by scripts/checks/check_rc.py (make check-rc) from {database}; do not edit",
+             "item,nets,wire_um,estimated,extracted,error,limit,result"]
+    lines += [",".join(str(field) for field in row) for row in rows]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def synthetic(folder, cap_scale):
+    """Made-up parasitics of 30 M3 nets whose estimate has cap_scale times the extracted capacitance."""
+    folder.mkdir(parents=True, exist_ok=True)
+    layers = []
+    spefs = {"estimated": [], "extracted": []}
+    for index in range(30):
+        name = f"net_{index}"
+        layers.append(f"{name} M3 {10.0 + index:.1f} M2 0.5")
+        for kind, scale in (("estimated", cap_scale), ("extracted", 1.0)):
+            cap = 0.2 * (10 + index) * scale
+            spefs[kind].append(f"*D_NET {name} {cap:.5f}\n*CONN\n*CAP\n1 {name}:1 {cap:.5f}\n"
+                               f"*RES\n1 {name}:1 {name}:2 {0.03 * (10 + index):.5f}\n*END\n")
+    (folder / "net_layers.txt").write_text("\n".join(layers) + "\n")
+    for kind, nets in spefs.items():
+        (folder / f"{kind}.spef").write_text("*SPEF \"ieee 1481-1999\"\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n\n"
+                                             + "\n".join(nets))
+    return {"slack_estimated_ps": "-12.0", "slack_extracted_ps": "-20.0"}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", help="routed database (default: the final, else the routed one)")
+    parser.add_argument("--sdc", default=str(checklib.ROOT / "constraints" / "fsync_func.sdc"))
+    parser.add_argument("--record", help="correlation record (default: runs/rc_correlation.csv for the flow's database)")
+    parser.add_argument("--self-test", action="store_true",
+                        help="judge made-up parasitics 2%% and 8%% apart, which must pass and fail")
+    args = parser.parse_args()
+    folder = checklib.scratch("rc_bad" if args.self_test else "rc")
+
+    if args.self_test:
+        _, good = compare(folder / "good", synthetic(folder / "good", 1.02))
+        _, bad = compare(folder / "bad", synthetic(folder / "bad", 1.08))
+        ok = not good and bool(bad)
+        checklib.finish(NAME + " self-test", ok,
+                        f"made-up parasitics 2% apart {'passed' if not good else 'failed'}, "
+                        f"8% apart {'failed' if bad else 'passed'} ({'; '.join(bad) or 'no problem found'})")
+
+    database = Path(args.db) if args.db else checklib.latest(*DATABASES)
+    if database is None or not database.exists():
+        checklib.fail(NAME, "no routed database (7_route.odb or 8_final.odb) yet")
+
+    try:
+        env = {"CHECK_DB": str(database), "CHECK_SDC": args.sdc, "CHECK_RC": str(checklib.ROOT / "build/tech/rc.tcl"),
+               "CHECK_FOLDER": str(folder), "TECH_DIR": str(checklib.ROOT / "build" / "tech")}
+        output = checklib.openroad(HERE / "rc_correlation.tcl", folder / "rc.log", timeout=3600, env=env)
+        rows, problems = compare(folder, checklib.results(output))
+    except CheckError as error:
+        checklib.fail(NAME, f"{database.name}: could not run: {error}")
+
+    judged = [row for row in rows if row[-1] != "not judged"]
+    summary = ", ".join(f"{row[0].replace('_capacitance_ff', ' C').replace('_resistance_ohm', ' R')} {row[5]}%"
+                        for row in rows if row[0] != "worst_setup_slack_ps" and row[-1] != "not judged")
+    slack = rows[-1]
+    text = (f"{database.name}: {summary}; worst setup slack {slack[3]} ps estimated, {slack[4]} ps extracted "
+            f"({len(rows) - len(judged)} layer figures with under {MIN_NETS} nets not judged)")
+
+    record = Path(args.record) if args.record else None
+    if record is None and args.db is None:
+        record = checklib.ROOT / "runs" / "rc_correlation.csv"
+    if record:
+        write_record(record, database.relative_to(checklib.ROOT) if database.is_relative_to(checklib.ROOT)
+                     else database, rows)
+        text += f", record {record.name}"
+    checklib.finish(NAME, not problems, text + ("" if not problems else " -- " + "; ".join(problems)))
+
+
+if __name__ == "__main__":
+    checklib.guard(NAME, main)
