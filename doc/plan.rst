@@ -446,7 +446,12 @@ Clocks and test
 accesses cross one at a time through a request and acknowledge handshake with
 two-stage synchronizers, with the address and data held stable. In scan shift
 both clock ports carry 100 MHz, ``scan_en`` is 1 and every clock gate is open
-through its test enable. The 16 chains never mix the two domains.
+through its test enable. The 16 chains never mix the two domains: chains 0 to
+14 hold the 15,978 clk flops (1,065 or 1,066 each) and chain 15 the 232
+ctrl_clk flops. They are stitched by location after global placement, and no
+chain ends on a synchronizer's first stage. The four reset synchronizer flops
+stay out of the chains. ASAP7's scan flops have only an inverted output, so a
+chain inverts at every flop it passes.
 
 Cell count
 ----------

@@ -44,10 +44,9 @@ proc clock_net_root {net} {
     if {$driver eq ""} {
       return ""
     }
+    # Only buffers are walked through. A clock gate ends the walk, so the
+    # macros never land on a gated branch.
     set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       return ""
     }

@@ -104,8 +104,9 @@ proc stitch_chains {block chains} {
   }
 }
 
-# The port's own net. Buffer removal can leave several tied ports on one
-# net, so a port that shares its net gets a new one.
+# The port's own net. Buffer removal can leave a tied port on the tie cell's
+# net together with other ports or cell inputs (the unused macro data bits), so
+# a port that shares its net with any other load gets a new one.
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -113,7 +114,15 @@ proc port_net {block name} {
   }
   set net [$bterm getNet]
   if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
-    return $net
+    set shared 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set shared 1
+      }
+    }
+    if {!$shared} {
+      return $net
+    }
   }
   if {$net ne "NULL"} {
     $bterm disconnect
