@@ -68,17 +68,18 @@ def parse_liberty(paths, wanted):
 
 def expression(function):
     """A Liberty boolean function as a Verilog expression."""
-    tokens = re.findall(r"\w+|[!'*&+|^()]", function)
+    if re.search(r"[^\w\s!*&+|^()]", function):
+        raise ValueError(f"unsupported Liberty function {function}")
+    tokens = re.findall(r"\w+|[!*&+|^()]", function)
     out = []
     previous = None
     for token in tokens:
+        # Liberty allows a bare space for AND
         operand_start = re.match(r"\w", token) or token in ("(", "!")
-        if operand_start and previous is not None and (re.match(r"\w", previous) or previous in (")", "'")):
+        if operand_start and previous is not None and (re.match(r"\w", previous) or previous == ")"):
             out.append("&")
         if token == "!":
             out.append("~")
-        elif token == "'":
-            out[-1] = f"(~{out[-1]})"
         elif token in ("*", "&"):
             out.append("&")
         elif token in ("+", "|"):

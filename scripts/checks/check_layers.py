@@ -72,15 +72,21 @@ def check_settings():
     match = re.search(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)\s+-clock\s+(M\d)-(M\d)", route_layers.read_text())
     if not match:
         raise CheckError("no set_routing_layers -signal and -clock in build/tech/route_layers.tcl")
-    for kind, layer in (("signal", match.group(2)), ("clock", match.group(4))):
-        if LAYERS.index(layer) > top:
-            problems.append(f"{kind} routing reaches {layer}")
-    route_max = checklib.flow_settings().get("route_max_layer")
-    if route_max is None:
-        raise CheckError("no route_max_layer in the flow settings")
-    if route_max not in LAYERS or LAYERS.index(route_max) > top:
-        problems.append(f"route_max_layer is {route_max}")
-    return problems, f"signal {match.group(1)}-{match.group(2)}, clock {match.group(3)}-{match.group(4)}, detailed route to {route_max}"
+    tops = {"signal routing": match.group(2), "clock routing": match.group(4)}
+
+    # Any other top layer that the flow states must agree
+    tech = checklib.ROOT / "build" / "tech" / "tech.tcl"
+    if tech.exists():
+        stated = checklib.tcl_settings(tech).get("routing_layers")
+        if stated:
+            tops["technology set-up"] = stated.split()[-1]
+    stated = checklib.flow_settings().get("route_max_layer")
+    if stated:
+        tops["route_max_layer"] = stated
+    for source, layer in tops.items():
+        if layer not in LAYERS or LAYERS.index(layer) > top:
+            problems.append(f"{source} reaches {layer}")
+    return problems, f"signal {match.group(1)}-{match.group(2)}, clock {match.group(3)}-{match.group(4)}"
 
 
 def check_wires(values):

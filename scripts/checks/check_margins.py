@@ -50,7 +50,14 @@ def judge(reports, settings, signoff_report):
     margins = {}
     missing = [setting for _, _, setting in STAGES if setting not in settings]
     if missing:
-        raise CheckError(f"no written setup margin for {', '.join(missing)} in the flow settings")
+        found = []
+        for stage, summary, _ in STAGES:
+            try:
+                found.append(f"{stage} {stage_wns(reports / summary):.1f}")
+            except CheckError:
+                found.append(f"{stage} none")
+        raise CheckError(f"no written setup margin for {', '.join(missing)} in the flow settings "
+                         f"(setup WNS so far in ps: {', '.join(found)})")
     for stage, _, setting in STAGES:
         try:
             margins[stage] = float(settings[setting])

@@ -15,7 +15,9 @@ from checklib import CheckError
 NAME = "check-port-skew"
 HERE = Path(__file__).resolve().parent
 
-# A register passes within 5% of the period or 30 ps of its clock's mean arrival.
+# A register must lie within 5% of the period and within 30 ps of its clock's
+# mean arrival. Taking the tighter of the two keeps this early check at least
+# as strict as sign-off, whichever way its "5% or 30 ps" is read.
 SKEW_PCT = 5.0
 SKEW_PS = 30.0
 PORTS = ("clk {in_*} {out_*} "
@@ -52,7 +54,7 @@ def judge(values, arrivals):
     for clock in ("clk", "ctrl_clk"):
         registers = int(checklib.number(values, f"registers_{clock}"))
         period = checklib.number(values, f"period_{clock}")
-        limit = max(SKEW_PCT / 100 * period, SKEW_PS)
+        limit = min(SKEW_PCT / 100 * period, SKEW_PS)
         if registers == 0:
             problems.append(f"{clock}: no port registers found")
             continue

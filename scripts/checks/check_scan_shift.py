@@ -23,7 +23,8 @@ def trace_chains(database, folder):
                                env={"CHECK_DB": str(database), "CHECK_NETLIST": str(netlist)})
     values = checklib.results(output)
     unstitched = {key: value for key, value in values.items() if key.startswith("unstitched_")}
-    shared = [f"chain {key.split('_')[1]}: {value}" for key, value in sorted(values.items()) if key.startswith("shared_")]
+    crowded = [f"chain {key.split('_')[1]}: {value}" for key, value in sorted(values.items())
+               if key.startswith("crowded_")]
     chains = {}
     for chain in range(CHAINS):
         key = f"chain_{chain}"
@@ -32,7 +33,8 @@ def trace_chains(database, folder):
             chains[chain] = (int(length), int(parity))
     scan_flops = int(checklib.number(values, "scan_flops"))
     chained = int(checklib.number(values, "chained_flops"))
-    return netlist, chains, unstitched, shared, scan_flops, chained
+    first = values.get(f"first_{DAMAGED_CHAIN}")
+    return netlist, chains, unstitched, crowded, scan_flops, chained, first
 
 
 def liberty_files():
@@ -100,10 +102,10 @@ def main():
         checklib.fail(NAME, "no scanned database in build/fsync")
 
     try:
-        netlist, chains, unstitched, shared, scan_flops, chained = trace_chains(database, folder)
+        netlist, chains, unstitched, crowded, scan_flops, chained, first = trace_chains(database, folder)
         if args.self_test:
             folder = checklib.scratch("scan_shift/bad")
-            netlist = damage(netlist, folder)
+            netlist = damage(database, folder, first)
         if unstitched:
             chain, problem = sorted(unstitched.items())[0]
             raise CheckError(f"the chains are not stitched through: {len(unstitched)} of {CHAINS} broken, "
@@ -112,7 +114,7 @@ def main():
             raise CheckError(f"the chains hold {chained} of {scan_flops} scan flops")
         cycles = max(length for length, _ in chains.values()) + MARGIN_CYCLES
         driven, seen = simulate(netlist, folder, cycles)
-        problems = list(shared)
+        problems = list(crowded)
         for chain in range(CHAINS):
             length, parity = chains[chain]
             ok, text = measured_length(driven[chain], seen[chain], length, parity)
@@ -134,15 +136,20 @@ def main():
     checklib.finish(NAME, passed, text)
 
 
-def damage(netlist, folder):
-    """A copy of the netlist whose first flop of one chain takes its scan input from the next chain's port."""
-    text = netlist.read_text()
-    match = re.search(rf"\.SI\((scan_in\[{DAMAGED_CHAIN}\]|\\scan_in\[{DAMAGED_CHAIN}\]_port )\)", text)
-    if not match:
-        raise CheckError(f"can't find chain {DAMAGED_CHAIN}'s first scan input to damage")
-    bad = folder / "scan_netlist_bad.v"
-    bad.write_text(text[:match.start()] + f".SI(scan_in[{DAMAGED_CHAIN + 1}])" + text[match.end():])
-    return bad
+def damage(database, folder, first):
+    """A netlist whose first flop of one chain takes its scan input from the next chain's port."""
+    if not first:
+        raise CheckError(f"chain {DAMAGED_CHAIN} has no first flop to damage")
+    netlist = folder / "scan_netlist_bad.v"
+    script = folder / "damage.tcl"
+    script.write_text(f"read_db {database}\n"
+                      "set block [ord::get_db_block]\n"
+                      f"set pin [[$block findInst {{{first}}}] findITerm SI]\n"
+                      "$pin disconnect\n"
+                      f"$pin connect [[$block findBTerm {{scan_in[{DAMAGED_CHAIN + 1}]}}] getNet]\n"
+                      f"write_verilog {netlist}\n")
+    checklib.openroad(script, folder / "damage.log", timeout=900)
+    return netlist
 
 
 if __name__ == "__main__":

@@ -1,7 +1,8 @@
-"""Shared pieces of the project's own checks: results, tool runs and parsing."""
+"""Common pieces of the project's own checks: results, tool runs and parsing."""
 
 import os
 import re
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -47,21 +48,23 @@ def run(command, log, timeout, cwd=ROOT, env=None):
     full_env["TMPDIR"] = "/tmp"
     if env:
         full_env.update(env)
+    # The tool gets its own process group, so a time-out also ends what it started
     try:
-        process = subprocess.run(command, cwd=cwd, env=full_env, stdout=subprocess.PIPE,
-                                 stderr=subprocess.STDOUT, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired as error:
-        output = error.stdout or ""
-        if isinstance(output, bytes):
-            output = output.decode(errors="replace")
-        Path(log).write_text(output)
-        raise CheckError(f"{Path(command[0]).name} timed out after {timeout} s, log {log}")
+        process = subprocess.Popen(command, cwd=cwd, env=full_env, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, start_new_session=True)
     except OSError as error:
         raise CheckError(f"can't start {command[0]}: {error}")
-    Path(log).write_text(process.stdout)
+    try:
+        output, _ = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        Path(log).write_text(output or "")
+        raise CheckError(f"{Path(command[0]).name} timed out after {timeout} s, log {log}")
+    Path(log).write_text(output)
     if process.returncode != 0:
         raise CheckError(f"{Path(command[0]).name} exited with {process.returncode}, log {log}")
-    return process.stdout
+    return output
 
 
 def openroad(script, log, timeout, arguments=(), python=False, env=None):

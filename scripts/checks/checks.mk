@@ -1,7 +1,7 @@
 # The project's own sign-off checks, included from the Makefile
 
 CHECKS := scan-shift xprop utilization slvt layers port-skew rc margins
-CHECK_PYTHON ?= python3
+CHECK_PYTHON ?= python3 -B
 CHECK_SCRIPTS := scripts/checks
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECKS)) $(addsuffix -bad,$(addprefix check-,$(CHECKS)))

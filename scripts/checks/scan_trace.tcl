@@ -92,7 +92,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       }]
       set ports [lmap other [$port_net getBTerms] {$other getName}]
       if {[llength $sinks] || [llength $ports] > 1} {
-        puts "RESULT shared_$chain net [$port_net getName] of $target also reaches [llength $sinks] cell inputs ([lindex $sinks 0]) and ports $ports"
+        puts "RESULT crowded_$chain net [$port_net getName] of $target also reaches [llength $sinks] cell inputs ([lindex $sinks 0]) and ports $ports"
       }
       break
     }
@@ -101,6 +101,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     dict set seen [$target getName] 1
+    if {$length == 0} {
+      puts "RESULT first_$chain [$target getName]"
+    }
     incr length
     # QN inverts the shifted bit
     incr inversions
