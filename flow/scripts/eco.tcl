@@ -42,8 +42,7 @@ foreach inst $locked {
 global_route -end_incremental
 
 # Routing and fill
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $route_min_layer \
-  -top_routing_layer $route_max_layer -droute_end_iter 64
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iterations
 filler_placement $fillers
 global_connect
 check_placement

@@ -21,8 +21,7 @@ write_db $out_dir/7_1_global_route.odb
 check_antennas -report_file $report_dir/antenna.rpt
 
 # Detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $route_min_layer \
-  -top_routing_layer $route_max_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 
 # Fill

@@ -1,4 +1,3 @@
 # Routing settings
 
-set route_min_layer M2
-set route_max_layer M7
+set route_end_iterations 64
