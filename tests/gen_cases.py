@@ -706,7 +706,18 @@ def rate_case(name, rate, frequency, seed, lock=None, window=None):
 
 
 def case_rate_high():
-    return rate_case("rate_high", 0.95, 0.005, 51, window=15)
+    case = Case("rate_high", "symbol rate 0.95 per clock, frames in lane 1, then headers close to the threshold")
+    stream = frames.Stream([short(20), short(13), short(26), short(18), short(28), short(21)], lead=1201, seed=57)
+    case.place(stream, rate=0.95, frequency=0.005, phase=0.2, esn0_db=28.0, seed=57)
+    control = case.control
+    control_start(control)
+    control.write(WINDOW, [15], cycle=40)
+
+    # As in offset_high, but for lane 1: from header 3 on THRESHOLD is within
+    # 3% of the headers' 1024 M / E (103.1, 100.3, 103.7 in the model).
+    control.write(THRESHOLD, [103], cycle=quiet_cycle(case, 2))
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
 
 
 def case_rate_mid():
@@ -716,14 +727,16 @@ def case_rate_mid():
 
 def case_low_rate():
     case = Case("low_rate", "symbol rate 0.056 per clock, near the lowest supported rate, then 0.05 below it")
-    # A short loaded length under MODCOD 29 keeps the run short. The first
-    # frame is found as a candidate, the second is flagged at 0.056, and the
-    # third header arrives at 0.05, too slowly for its descriptor.
+    # A short loaded length under MODCOD 29 keeps the run short, and so does a
+    # faster body for the first frame, which is only found as a candidate. The
+    # second frame is flagged and runs at 0.056 throughout, and the third
+    # header arrives at 0.05, too slowly for its descriptor.
     frame_list = [frames.Frame(29, 2, slots=12) for _ in range(3)]
     stream = frames.Stream(frame_list, lead=1100, seed=61)
     starts = stream.starts
-    case.place(stream, rate=[(0, 2.0), (starts[0], 0.056), (starts[2], 0.05)], frequency=0.001, phase=0.4,
-               esn0_db=28.0, seed=61, even=True, limit=starts[2] + 150)
+    rates = [(0, 2.0), (starts[0], 0.056), (starts[0] + 90, 0.5), (starts[1], 0.056), (starts[2], 0.05)]
+    case.place(stream, rate=rates, frequency=0.001, phase=0.4, esn0_db=28.0, seed=61, even=True,
+               limit=starts[2] + 150)
     control = case.control
     control_start(control)
     control.write(LENGTH + 59, [12], cycle=40)
@@ -744,7 +757,21 @@ def frequency_case(name, frequency, seed):
 
 
 def case_offset_high():
-    return frequency_case("offset_high", 0.01, 71)
+    case = Case("offset_high", "carrier offset +0.010 of the symbol rate, then headers close to the threshold")
+    stream = frames.Stream([short(13), short(20), short(26), short(18), short(4), short(28), short(21), short(16),
+                            short(25)], lead=1200, seed=71)
+    case.place(stream, rate=2.0, frequency=0.01, phase=0.7, esn0_db=30.0, seed=71)
+    control = case.control
+    control_start(control)
+
+    # From header 3 on, THRESHOLD sits within about 1.5% of the headers' own
+    # 1024 M / E (105.0, 104.7, 110.4, 102.5, 102.9, 95.9 in the model), so
+    # two pass and two fail narrowly and the last three misses drop lock. Any
+    # error in the metric shows as a changed hit or miss.
+    control.write(THRESHOLD, [104], cycle=quiet_cycle(case, 2))
+    control.read(STATUS, cycle=quiet_cycle(case, 5, 300), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+    return case
 
 
 def case_offset_low():

@@ -43,11 +43,11 @@ may meet the end of a core reset, the reply may carry status 4 instead (an A lin
 | core_reset | accesses during a core reset, core reset 3 clocks after a locked header, old buffer words held back, reacquisition |
 | decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset |
 | ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, under scrambling code 5 and a raised threshold |
-| packets | malformed, cut and back-to-back packets, every status, masked bits, held-off replies |
-| rate_high | 0.95 symbols per clock, just above the interpolation limit, with the widest peak window |
+| packets | malformed, cut and back-to-back packets, statuses 0 to 3, masked bits, held-off replies |
+| rate_high | 0.95 symbols per clock, just above the interpolation limit, frames in lane 1, the widest peak window, then THRESHOLD within 3% of the headers |
 | rate_mid | 0.85 symbols per clock, below the interpolation limit, with lock and unlock counts of 0 (read as 1) |
-| low_rate | 0.056 symbols per clock, near the lowest supported rate, then a header at 0.05 that is too slow for its descriptor |
-| offset_high | carrier offset of +0.01 of the symbol rate, the stated limit |
+| low_rate | a flagged frame at 0.056 symbols per clock, near the lowest supported rate, then a header at 0.05 that is too slow for its descriptor |
+| offset_high | carrier offset of +0.01 of the symbol rate, the stated limit, then THRESHOLD within 1.5% of the headers so that hits and misses show any error in the metric |
 | offset_low | carrier offset of -0.01 of the symbol rate, three misses under a raised threshold drop lock, reacquisition |
-| lane1 | frames in lane 1 with MODCOD changes, lock lost after a signal dropout, reacquisition in lane 0 |
-| s2x | loaded lengths under reserved MODCOD 29 (normal and short), and an unloaded MODCOD 31 |
+| lane1 | frames in lane 1 with MODCOD changes, lock lost after a signal dropout, reacquisition in lane 0, a strong carrier that saturates the derotator |
+| s2x | loaded lengths under reserved MODCOD 29 (normal and short), an unloaded MODCOD 31, WINDOW 0 (read as 1) |
