@@ -6,6 +6,11 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties,
 on clk unless noted. Hold is the worst hold slack at the fast corner; before
 the clock tree it is taken with ideal clocks and is not a result. Cell area
 leaves out the 16 macros (5,617.9 um2). Cells leave out taps and end caps.
+The runs ending in -2 are one run of the flow on the frozen RTL with the flow
+of commit d2a051a: ``make gds THREADS=6`` through the clock tree, then the
+route stage's script at ten threads. Detailed routing had not finished when
+this table was written; its DRC figure is the router's count after its first
+pass.
 
 ==========  =========  ==========  =========  =====  =========  ========  =====  ==========  ======
 Run         Tree       Stage       WNS (ps)   TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
@@ -15,12 +20,22 @@ spans-s2    2e5fa41    synthesis   n/a        n/a    n/a        n/a       n/a   
 spans-s3    2e5fa41    synthesis   n/a        n/a    n/a        n/a       n/a    14,452.9    105,253
 place-s2    961bc76    placement   +6.6       0      (-12.7)    n/a       n/a    14,355      92,397
 place-s1    a7528be    placement   +34.9      0      (-12.6)    n/a       n/a    12,628.9    81,587
+place-2     d2a051a    placement   +16.8      0      (-12.5)    n/a       n/a    12,770.0    82,305
+cts-2       d2a051a    clock tree  +2.6       0      +5.0       n/a       n/a    13,654.5    90,519
+groute-2    d2a051a    glob. route -41.3      -575   -9.1       0         n/a    13,654.5    90,519
+droute-2    d2a051a    det. route  n/a        n/a    n/a        0         24,680 13,654.5    90,519
 ==========  =========  ==========  =========  =====  =========  ========  =====  ==========  ======
 
 Records:
 
 * ``spans.rst``: the SPANS trial and the choice of SPANS = 1.
 * ``place.rst``: the first placements on the real RTL.
+* ``cts_trial.rst``: the logic checks on the first clock-tree database, and
+  the two flow faults they found.
+* ``route.rst``: the first routing of the corrected netlist.
 
-``fsync_place.png`` is the placed layout of place-s1, and
-``place_worst_path.txt`` its worst path on clk.
+``fsync_place.png`` is the placed layout of place-s1 and
+``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout
+of cts-2, and ``groute_worst_path.txt`` the worst path of groute-2. In the
+pictures, the macros are red, the grey vertical bands are the M7
+reservation, and the standard cells are coloured by unit.

@@ -8,7 +8,7 @@ derotated and marked with frame and pilot flags, MODCOD and type. It is one flat
 block in ASAP7 at 1.0 GHz with 16 fakeram7_256x32 macros, built with our own
 Yosys and OpenROAD flow.
 
-![Placed layout: buffer banks along the north and south edges of the east half, correlator and decoder in the west half](runs/fsync_place.png)
+![Layout after the clock tree (run cts-2): the buffer macros in facing pairs along the north and south edges of the east half, the correlator and decoder in the west half, the grey bands the M7 reservation](runs/fsync_cts.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests
@@ -19,28 +19,29 @@ are in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 Figures come from the runs named in the last column, listed in
 [runs/README.rst](runs/README.rst). The function figures are from
-`signoff run --only lock,design,bench,coverage,mutants` on commit 51a7867.
+`signoff run --only design,bench,mutants` on commit 26c1d55 and `--only
+coverage` on commit 51a7867. The RTL has not changed since a7528be.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | WNS +34.9 ps, TNS 0 after placement, ideal clock | place-s1 |
-| Control clock | 400 MHz, 75 ps uncertainty | WNS +597.5 ps after placement | place-s1 |
-| Hold | met at SS and FF, 8 ps uncertainty | not measured yet: no clock tree | |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | +16.8 ps after placement, +2.6 ps after the clock tree, -41.3 ps (TNS -575 ps) with global-route parasitics; not routed | place-2, cts-2, groute-2 |
+| Control clock | 400 MHz, 75 ps uncertainty | +576.0 ps with global-route parasitics | groute-2 |
+| Hold | met at SS and FF, 8 ps uncertainty | +5.0 ps at FF after the clock tree, -9.1 ps with global-route parasitics | cts-2, groute-2 |
 | Throughput | 2 symbols per clock sustained | 2.0 | bench `test=workload` |
 | Latency | at most 2,072 clocks, the same for every symbol | 2,064 clocks, spread 0, every run | bench |
-| Cells | about 50,000 as placed | 81,587 (SPANS = 1) | place-s1 |
-| Utilization | 48% at the floorplan | 47.6% after placement | place-s1 |
-| Outline | 3:2 rectangle | die 241.5 x 164.2 um, core 239.8 x 159.8 um | place-s1 |
-| SLVT | at most 25% of cells | 0% | place-s1 |
-| Signal layers | M1 to M7, a third of M7 reserved | M7 bands in place; not routed yet | place-s1 |
-| Static IR drop | at most 2% per rail | not measured yet | |
+| Cells | about 50,000 as placed | 82,305 placed, 90,519 with the clock tree and hold buffers (SPANS = 1) | place-2, cts-2 |
+| Utilization | 48% at the floorplan | 47.5% at the floorplan, 50.3% after the clock tree | place-2, cts-2 |
+| Outline | 3:2 rectangle, fixed at RTL freeze | die 241.488 x 164.160 um, core 239.760 x 159.840 um | place-2 |
+| SLVT | at most 25% of cells | 0.03% (31 cells) | cts-2 |
+| Signal layers | M1 to M7, a third of M7 reserved | 20 bands of 3.968 um at 11.904 um, 32.9% of the M7 tracks; no global-route overflow | groute-2 |
+| Static IR drop | at most 2% per rail | not measured: no routed database | |
 | Coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
 
 ## Status
 
-The block is not signed off. What is done and what is open, as of the commit
-named above:
+The block is not signed off. RTL freeze is declared at commit a7528be, and
+the outline is fixed from it (`flow/settings/floorplan.tcl`).
 
 Closed:
 * Specification, interface and review table in doc/.
@@ -49,18 +50,28 @@ Closed:
   ([runs/spans.rst](runs/spans.rst)).
 * The testbench: twelve runs, all passing against the model on every symbol
   output on every clock, with coverage and mutants as above.
-* Constraints for both modes, and the flow through placement with timing met
-  at the slow corner.
+* Constraints for both modes and the flow through placement with setup met at
+  the slow corner. CI runs the test command, the flow to placement, the early
+  sign-off and the floorplan check.
+* Scan: 16 chains stitched by location (15 on clk, one on ctrl_clk), shifted
+  through in simulation by `make check-scan-shift`.
+* Our own checks of the targets that the sign-off command does not measure
+  (`scripts/checks/`, `make checks`), each seen to fail on a damaged input.
 
 Open:
-* The clock trees, routing, GDS and a whole sign-off run in both modes.
-* The cell count is 63% above the planned 50,000 even at SPANS = 1
+* Detailed routing, the ECO stage, GDS and a whole sign-off run in both modes
+  ([runs/route.rst](runs/route.rst)). Setup misses by 41 ps at global route in
+  the derotator multiply; the RTL fix is described there.
+* Stage setup margins are 0 in the flow settings, so `make check-margins`
+  fails until each stage carries its own.
+* The cell count is 65% above the planned 50,000 even at SPANS = 1
   ([runs/spans.rst](runs/spans.rst) lists where the cells go).
 * Header decoding needs a high Es/N0 (about 1% wrong headers at 20 dB in the
   reference model), and tracking holds to 0.01 of the symbol rate; both are
   stated as limits in the specification.
-* Surviving mutants: 4 of 30 and 2 of 20 (listed in the sign-off report) still
-  need better tests.
+* Five mutants survive: one CORDIC shift bit in the decoder, two flywheel
+  result-load conditions, the derotator's current_valid and the flywheel's
+  lane tracking. They need better tests.
 
 ## Tools
 
