@@ -522,7 +522,13 @@ def status_reads(case, frame, offset=300, slack=300):
 def case_workload():
     case = Case("workload", "sustained 2 symbols per clock, mixed MODCODs, acquisition and lock")
     stream = frames.Stream(mixed_frames(), lead=1200, seed=11)
-    case.place(stream, rate=2.0, frequency=0.002, phase=0.1, esn0_db=25.0, seed=11)
+
+    # The offset, level and phase were picked with the model so that one
+    # header's frequency angle and one extrapolated run each sit on a rounding
+    # edge. A one-bit slip in the CORDIC, or a data phase not reloaded at the
+    # end of a block, then changes output symbols. Check both again before
+    # changing any of the three.
+    case.place(stream, rate=2.0, frequency=0.001, phase=0.25, esn0_db=25.0, seed=11, amplitude=1250.0)
     control = case.control
     control_start(control)
     control.read(STATUS, cycle=quiet_cycle(case, 3, 300), slack=200)

@@ -39,7 +39,7 @@ may meet the end of a core reset, the reply may carry status 4 instead (an A lin
 
 | Case | What it covers |
 |---|---|
-| workload | two symbols per clock throughout, eight mixed frames with and without pilots, acquisition and lock |
+| workload | two symbols per clock throughout, eight mixed frames with and without pilots, acquisition and lock, with carrier, level and phase chosen so that a frequency estimate and an extrapolated run sit on rounding edges |
 | core_reset | accesses during a core reset, core reset 3 clocks after a locked header, old buffer words held back, reacquisition |
 | decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset |
 | ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, under scrambling code 5 and a raised threshold |
