@@ -19,8 +19,8 @@ are in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 Figures come from the runs named in the last column, listed in
 [runs/README.rst](runs/README.rst). The function figures are from
-`signoff run --only design,bench,mutants` on commit 26c1d55 and `--only
-coverage` on commit 51a7867. The RTL has not changed since a7528be.
+`signoff run --only design,bench` and `--only mutants` on commit 8b21ac4 and
+`--only coverage` on commit 51a7867. The RTL has not changed since a7528be.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ coverage` on commit 51a7867. The RTL has not changed since a7528be.
 | Signal layers | M1 to M7, a third of M7 reserved | 20 bands of 3.968 um at 11.904 um, 32.9% of the M7 tracks; no global-route overflow | groute-2 |
 | Static IR drop | at most 2% per rail | not measured: no routed database | |
 | Coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
 
 ## Status
 
@@ -69,9 +69,9 @@ Open:
 * Header decoding needs a high Es/N0 (about 1% wrong headers at 20 dB in the
   reference model), and tracking holds to 0.01 of the symbol rate; both are
   stated as limits in the specification.
-* Five mutants survive: one CORDIC shift bit in the decoder, two flywheel
-  result-load conditions, the derotator's current_valid and the flywheel's
-  lane tracking. They need better tests.
+* Three mutants survive, in the flywheel's result loads and lane tracking.
+  [runs/mutants.rst](runs/mutants.rst) gives for each the reason no input
+  reaches an output; that reasoning is not a proof.
 
 ## Tools
 
