@@ -23,7 +23,7 @@ in ``design.json``.
      - After a core reset the outputs stay at zero for 2,064 clocks, until the
        first word written after the reset reaches them. Our simulation model of
        the macro replaces the word on a write.
-     - bench ``test=core_reset``; gate simulation from all ones
+     - bench ``test=core_reset``; gate simulation of the synthesized netlist from all ones
    * - R2
      - At 500 MBd the next pilot block ends up to 1,530 symbols after a symbol
        that leaves 2,047 clocks after entry, so interpolation is impossible for
@@ -33,7 +33,7 @@ in ``design.json``.
        for every stretch, 0.77 for stretches between pilot blocks) and the
        lowest rate (0.054). Below the limit a stretch is extrapolated with the
        tracked frequency.
-     - bench ``test=rate_high``, ``test=rate_low``
+     - bench ``test=rate_high``, ``test=rate_mid``, ``test=low_rate``
    * - R3
      - 1 MHz offset at 2 GBd: pilot blocks 1,476 symbols apart advance 4.64 rad
        and a wrapped difference turns the wrong way.
@@ -41,7 +41,7 @@ in ``design.json``.
      - A tracked frequency, filtered across blocks and frames, chooses the
        unwrap branch. The decoder removes the header frequency and phase before
        the FHT. Accepted offsets are stated.
-     - bench ``test=freq_limits``, ``test=workload``
+     - bench ``test=offset_high``, ``test=offset_low``, ``test=workload``
    * - R4
      - ``ctrl_rst_n`` falls 1 ns after an edge with ``cmd_ready`` at 1. A
        synchronous reset leaves ``cmd_ready`` high at the next edge.
@@ -56,7 +56,7 @@ in ``design.json``.
      - After a control reset the parser drops words through the next
        ``cmd_last``. A packet whose length disagrees with its header is dropped
        with an error reply. Replies carry the command's tag.
-     - bench ``test=ctrl_packets``, ``test=ctrl_reset``
+     - bench ``test=packets``, ``test=ctrl_reset``
    * - R6
      - Locked with scrambling code 5, ``ctrl_rst_n`` pulses and the defaults
        reach the core.
@@ -70,7 +70,7 @@ in ``design.json``.
      - serious
      - A 64-entry length table, reset to the DVB-S2 values and loaded over the
        control network. An unloaded entry counts as a miss.
-     - bench ``test=s2x_length``
+     - bench ``test=s2x``
    * - R8
      - The first header is found after its first symbol was written, so it
        carries no flag, yet its descriptor is pushed and every later frame
@@ -79,14 +79,14 @@ in ``design.json``.
      - Descriptors and estimates are pushed only for flagged frames, tagged
        with the flag's write address and lane, and checked at the pop. The
        queues are flushed on loss of lock and on a core reset.
-     - bench ``test=lane1_reacquire``
+     - bench ``test=lane1``
    * - R9
      - Frames in lane 1: on the flag clock lane 0 still holds the previous
        frame's last symbol while ``out_modcod`` already shows the new MODCOD.
      - serious
      - ``out_modcod`` and ``out_type`` describe lane 0's frame and change with
        its first valid lane-0 symbol.
-     - bench ``test=lane1_reacquire``
+     - bench ``test=lane1``
    * - R10
      - One 67 um M7 band over an SRAM bank leaves only M6 straps to spread
        current, about 7.5% drop.
@@ -104,13 +104,13 @@ in ``design.json``.
      - A "confirmed" bit in the descriptor reached no output.
      - minor
      - Removed. Header misses are counted in MISSES.
-     - bench ``test=lane1_reacquire`` (status read)
+     - bench ``test=lane1`` (status reads)
    * - R13
      - Flops of the FHT behind a closed clock gate see no edge during reset and
        keep a stale result.
      - minor
      - The gate wrapper opens while its domain is in reset.
-     - bench ``test=core_reset`` (reset while a decode is pending)
+     - bench ``test=decode_reset``
    * - R14
      - The cell target counts cells as placed, after hold, repair and tree cells
        are added.
