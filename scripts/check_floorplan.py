@@ -235,18 +235,33 @@ def clock_port(inst):
     return None
 
 
+def on_scan_enable(block, net):
+    """True when the net is the scan_en port's own net or is buffered from it."""
+    port = block.findBTerm("scan_en")
+    port_net = port.getNet() if port is not None else None
+    for _ in range(64):
+        if net is None or port_net is None:
+            return False
+        if net.getName() == port_net.getName():
+            return True
+        driver = next((it for it in net.getITerms() if it.isOutputSignal()), None)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
+
+
 def check_scan(block):
-    scan_enable = block.findNet("scan_en")
     flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
     plain = [i for i in block.getInsts() if re.match(r"DFF(HQN|HQ|LQN|LQ)", i.getMaster().getName())]
     check(len(flops) > 0, "no scan flops")
     check(not plain, f"{len(plain)} flops are not scan flops, e.g. {plain[0].getName() if plain else ''}")
     for inst in flops:
-        if not check(inst.findITerm("SE").getNet() == scan_enable, f"{inst.getName()}/SE is not on scan_en"):
+        if not check(on_scan_enable(block, inst.findITerm("SE").getNet()), f"{inst.getName()}/SE is not on scan_en"):
             break
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("ICG"):
-            check(inst.findITerm("SE").getNet() == scan_enable, f"clock gate {inst.getName()} SE is not on scan_en")
+            check(on_scan_enable(block, inst.findITerm("SE").getNet()), f"clock gate {inst.getName()} SE is not on scan_en")
     seen = set()
     lengths = {}
     for chain in range(SCAN_CHAINS):
