@@ -7,35 +7,35 @@ behind it is in the specification.
 Ports
 -----
 
-=============  =====  =====  ========  ====  ==========================================
-Port           Dir    Width  Clock     Edge  Meaning
-=============  =====  =====  ========  ====  ==========================================
-clk            in     1                N     core clock, 1.0 GHz
-rst_n          in     1      async     N     core reset, active low
-in_valid       in     1      clk       W     both lanes hold a symbol
-in_i0, in_q0   in     12     clk       W     lane 0 symbol, the earlier one
-in_i1, in_q1   in     12     clk       W     lane 1 symbol
-out_valid      out    1      clk       E     both lanes hold a symbol
-out_i0, out_q0 out    12     clk       E     lane 0 symbol, derotated, zero when not valid
-out_i1, out_q1 out    12     clk       E     lane 1 symbol, derotated, zero when not valid
-out_frame      out    2      clk       E     bit l: first symbol of a PL frame in lane l
-out_pilot      out    2      clk       E     bit l: pilot symbol in lane l
-out_modcod     out    5      clk       E     MODCOD of lane 0's frame
-out_type       out    2      clk       E     TYPE of lane 0's frame (frame size, pilots)
-ctrl_clk       in     1                S     control clock, 400 MHz
-ctrl_rst_n     in     1      async     S     control reset, active low
-cmd_valid      in     1      ctrl_clk  S     command word offered
-cmd_ready      out    1      ctrl_clk  S     command word taken when both are 1
-cmd_data       in     32     ctrl_clk  S     command word
-cmd_last       in     1      ctrl_clk  S     last word of a command packet
-rsp_valid      out    1      ctrl_clk  S     reply word offered
-rsp_ready      in     1      ctrl_clk  S     reply word taken when both are 1
-rsp_data       out    32     ctrl_clk  S     reply word
-rsp_last       out    1      ctrl_clk  S     last word of a reply packet
-scan_en        in     1      both      S     scan shift enable
-scan_in        in     16     both      S     chain inputs
-scan_out       out    16     both      S     chain outputs
-=============  =====  =====  ========  ====  ==========================================
+==============  ===  =====  ========  ====  =============================================
+Port            Dir  Width  Clock     Edge  Meaning
+==============  ===  =====  ========  ====  =============================================
+clk             in   1                N     core clock, 1.0 GHz
+rst_n           in   1      async     N     core reset, active low
+in_valid        in   1      clk       W     both lanes hold a symbol
+in_i0, in_q0    in   12     clk       W     lane 0 symbol, the earlier one
+in_i1, in_q1    in   12     clk       W     lane 1 symbol
+out_valid       out  1      clk       E     both lanes hold a symbol
+out_i0, out_q0  out  12     clk       E     lane 0 symbol, derotated, zero when not valid
+out_i1, out_q1  out  12     clk       E     lane 1 symbol, derotated, zero when not valid
+out_frame       out  2      clk       E     bit l: first symbol of a PL frame in lane l
+out_pilot       out  2      clk       E     bit l: pilot symbol in lane l
+out_modcod      out  5      clk       E     MODCOD of lane 0's frame
+out_type        out  2      clk       E     TYPE of lane 0's frame (frame size, pilots)
+ctrl_clk        in   1                S     control clock, 400 MHz
+ctrl_rst_n      in   1      async     S     control reset, active low
+cmd_valid       in   1      ctrl_clk  S     command word offered
+cmd_ready       out  1      ctrl_clk  S     command word taken when both are 1
+cmd_data        in   32     ctrl_clk  S     command word
+cmd_last        in   1      ctrl_clk  S     last word of a command packet
+rsp_valid       out  1      ctrl_clk  S     reply word offered
+rsp_ready       in   1      ctrl_clk  S     reply word taken when both are 1
+rsp_data        out  32     ctrl_clk  S     reply word
+rsp_last        out  1      ctrl_clk  S     last word of a reply packet
+scan_en         in   1      both      S     scan shift enable
+scan_in         in   16     both      S     chain inputs
+scan_out        out  16     both      S     chain outputs
+==============  ===  =====  ========  ====  =============================================
 
 Samples are two's complement. The latency from ``in_*`` to ``out_*`` is 2,064
 clocks for every symbol. There is no backpressure on either symbol stream.

@@ -8,23 +8,22 @@ the clock tree it is taken with ideal clocks and is not a result. Cell area
 leaves out the 16 macros (5,617.9 um2). Cells leave out taps and end caps.
 The runs ending in -2 are one run of the flow on the frozen RTL with the flow
 of commit d2a051a: ``make gds THREADS=6`` through the clock tree, then the
-route stage's script at ten threads. Detailed routing had not finished when
-this table was written; its DRC figure is the router's count after its first
-pass.
+route stage's script at ten threads. Detailed routing was stopped in its
+second pass; its DRC figure is the router's count after the first pass.
 
-==========  =========  ==========  =========  =====  =========  ========  =====  ==========  ======
-Run         Tree       Stage       WNS (ps)   TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
-==========  =========  ==========  =========  =====  =========  ========  =====  ==========  ======
-spans-s1    2e5fa41    synthesis   n/a        n/a    n/a        n/a       n/a    11,456.6    84,292
-spans-s2    2e5fa41    synthesis   n/a        n/a    n/a        n/a       n/a    12,927.0    94,477
-spans-s3    2e5fa41    synthesis   n/a        n/a    n/a        n/a       n/a    14,452.9    105,253
-place-s2    961bc76    placement   +6.6       0      (-12.7)    n/a       n/a    14,355      92,397
-place-s1    a7528be    placement   +34.9      0      (-12.6)    n/a       n/a    12,628.9    81,587
-place-2     d2a051a    placement   +16.8      0      (-12.5)    n/a       n/a    12,770.0    82,305
-cts-2       d2a051a    clock tree  +2.6       0      +5.0       n/a       n/a    13,654.5    90,519
-groute-2    d2a051a    glob. route -41.3      -575   -9.1       0         n/a    13,654.5    90,519
-droute-2    d2a051a    det. route  n/a        n/a    n/a        0         24,680 13,654.5    90,519
-==========  =========  ==========  =========  =====  =========  ========  =====  ==========  ======
+========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
+Run       Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
+========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
+spans-s1  2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    11,456.6    84,292
+spans-s2  2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    12,927.0    94,477
+spans-s3  2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    14,452.9    105,253
+place-s2  961bc76  placement   +6.6      0     (-12.7)    n/a       n/a    14,355      92,397
+place-s1  a7528be  placement   +34.9     0     (-12.6)    n/a       n/a    12,628.9    81,587
+place-2   d2a051a  placement   +16.8     0     (-12.5)    n/a       n/a    12,770.0    82,305
+cts-2     d2a051a  clock tree  +2.6      0     +5.0       n/a       n/a    13,654.5    90,519
+groute-2  d2a051a  global      -41.3     -575  -9.1       0         n/a    13,654.5    90,519
+droute-2  d2a051a  detailed    n/a       n/a   n/a        0         3,130  13,654.5    90,519
+========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 
 Records:
 

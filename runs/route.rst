@@ -27,7 +27,19 @@ frozen for this pass. The clock tree starts with five delay buffers at the
 root (about 165 ps) that balance the register tree against the macro and
 clock-gate branches.
 
-Detailed routing's first pass left 24,680 violations after 34 minutes at ten
-threads, with 31.7 GB at its peak. An earlier attempt at four threads, beside
-other large jobs, was stopped by the kernel for lack of memory. No route has
-finished yet, so there is no final database, GDS or whole sign-off run.
+Detailed routing at ten threads took 31.7 GB at its peak (34 GB later). An
+earlier attempt at four threads, beside other large jobs, was stopped by the
+kernel for lack of memory. The router's violation count by pass:
+
+=========  ===========  ==========
+Pass       Violations   Minutes
+=========  ===========  ==========
+initial    24,680       34
+1st        3,130        39
+2nd        2,628 (30%)  stopped
+=========  ===========  ==========
+
+The run was stopped in its second pass, at the end of the working session, so
+there is no routed or final database, GDS, ECO round or whole sign-off run yet.
+The next run should start the router from this flow unchanged and let it
+finish; at this rate it needs about an hour more.

@@ -19,8 +19,8 @@ are in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 Figures come from the runs named in the last column, listed in
 [runs/README.rst](runs/README.rst). The function figures are from
-`signoff run --only design,bench` and `--only mutants` on commit 8b21ac4 and
-`--only coverage` on commit 51a7867. The RTL has not changed since a7528be.
+`signoff run --only lock,design,bench,coverage,mutants` on commit be60c9f.
+The RTL has not changed since a7528be.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Figures come from the runs named in the last column, listed in
 | SLVT | at most 25% of cells | 0.03% (31 cells) | cts-2 |
 | Signal layers | M1 to M7, a third of M7 reserved | 20 bands of 3.968 um at 11.904 um, 32.9% of the M7 tracks; no global-route overflow | groute-2 |
 | Static IR drop | at most 2% per rail | not measured: no routed database | |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | sign-off coverage |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
 
 ## Status
