@@ -90,9 +90,17 @@ route: cts
 	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_route.odb -- $(OPENROAD_RUN) flow/scripts/route.tcl
 
-final: route
+# ECO round on the routed database, with any edits in flow/eco/changes.tcl
+eco: route
+	$(STAGE) eco --log $(LOGS)/7_2_eco.log \
+	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl \
+	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
+	    $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/7_2_eco.odb -- $(OPENROAD_RUN) flow/scripts/eco.tcl
+
+final: eco
 	$(STAGE) final --log $(LOGS)/8_final.log \
-	  --inputs $(BUILD)/7_route.odb flow/scripts/final.tcl flow/scripts/report.tcl \
+	  --inputs $(BUILD)/7_2_eco.odb flow/scripts/final.tcl flow/scripts/report.tcl \
 	    $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v \
 	  -- $(OPENROAD_RUN) flow/scripts/final.tcl
@@ -105,13 +113,6 @@ gds: final
 	    -rd out_file=$(BUILD)/8_final.gds -rd top=fsync -rd "lef_files=$(STREAM_LEFS)" \
 	    -rd "gds_files=$(STREAM_GDS)" -r flow/scripts/stream_gds.py
 
-# ECO round on the routed database, with any edits in flow/eco/changes.tcl
-eco: final
-	$(STAGE) eco --log $(LOGS)/9_eco.log \
-	  --inputs $(BUILD)/8_final.odb flow/scripts/eco.tcl flow/scripts/report.tcl \
-	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
-	    $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
-	  --outputs $(BUILD)/9_eco.odb -- $(OPENROAD_RUN) flow/scripts/eco.tcl
 
 # Layout picture of the latest checkpoint
 PICTURE_DB ?= $(lastword $(wildcard $(BUILD)/5_place.odb $(BUILD)/6_cts.odb $(BUILD)/8_final.odb))

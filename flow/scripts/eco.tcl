@@ -1,7 +1,8 @@
 # fsync ECO round on the routed database: timing repair with extracted
-# parasitics, incremental routing and fill
+# parasitics, the changed nets routed again, the router's leftover violations
+# worked on, and fill. Edits of our own go in flow/eco/changes.tcl.
 
-set input_db $::env(OUT_DIR)/8_final.odb
+set input_db $::env(OUT_DIR)/7_route.odb
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
@@ -14,14 +15,24 @@ source $::env(TECH_DIR)/route_layers.tcl
 # Extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/9_eco_start.spef
-read_spef -corner slow $out_dir/9_eco_start.spef
-read_spef -corner fast $out_dir/9_eco_start.spef
+write_spef $out_dir/7_2_eco_start.spef
+read_spef -corner slow $out_dir/7_2_eco_start.spef
+read_spef -corner fast $out_dir/7_2_eco_start.spef
 write_stage_report eco_start
+
+# Cells as routed: master and place of each
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
 
 # Edits
 # Unchanged cells are locked so that only new and resized cells move.
 remove_fillers
+set before [cell_places $block]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -33,23 +44,51 @@ global_route -start_incremental
 if {[file exists $::env(FLOW_DIR)/eco/changes.tcl]} {
   source $::env(FLOW_DIR)/eco/changes.tcl
 }
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 2
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Nets of new, resized or moved cells lose their wires and are routed again
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed_nets [$net getName] $net
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets routed again"
 global_route -end_incremental
 
 # Routing and fill
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iterations
+# The router runs also when no cell changed, to work on the violations that
+# the route stage left.
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+set violations [detailed_route_num_drvs]
 filler_placement $fillers
 global_connect
 check_placement
 
-write_db $out_dir/9_eco.odb
+write_db $out_dir/7_2_eco.odb
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/9_eco.spef
-read_spef -corner slow $out_dir/9_eco.spef
-read_spef -corner fast $out_dir/9_eco.spef
+write_spef $out_dir/7_2_eco.spef
+read_spef -corner slow $out_dir/7_2_eco.spef
+read_spef -corner fast $out_dir/7_2_eco.spef
 write_stage_report eco
+if {$violations} {
+  puts "eco: $violations violations remain, see $report_dir/eco_drc.rpt"
+}

@@ -13,6 +13,18 @@ source $::env(TECH_DIR)/route_layers.tcl
 # Global route
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
+write_stage_report global_route_start
+
+# Timing repair on global-route parasitics
+# Placement estimates miss the routed wire by some 40 ps on the worst paths
+# (runs/route.rst), so setup and hold are repaired again here. The cells
+# that move are legalised and only their nets are routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
 write_stage_report global_route
 write_db $out_dir/7_1_global_route.odb
 

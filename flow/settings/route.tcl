@@ -1,3 +1,11 @@
 # Routing settings
 
 set route_end_iterations 64
+# Setup margin of the repair on global-route parasitics, in ps. Extraction
+# after detailed routing is expected to read better than global routing, so
+# this only covers the router's detours.
+set route_setup_margin 10
+# Written setup margin of the final stage, in ps: the slack that the
+# sign-off extraction may take from the flow's own extracted timing. The
+# final stage repairs nothing; the ECO stage works against it.
+set final_setup_margin 20
