@@ -121,6 +121,16 @@ picture:
 	klayout -zz -rd boxes_file=$(BUILD)/reports/picture.boxes -rd png_file=$(BUILD)/reports/fsync.png \
 	  -r flow/scripts/picture.py
 
+# Routed views for the records: a picture of the GDS, and the routed track
+# use per tile and layer from the final DEF
+.PHONY: routed-picture routing-map
+routed-picture:
+	klayout -zz -rd gds_file=$(BUILD)/8_final.gds -rd png_file=$(BUILD)/reports/fsync_routed.png \
+	  -r flow/scripts/gds_picture.py
+routing-map:
+	$(PYTHON) scripts/maps/routing_map.py $(BUILD)/8_final.def $(BUILD)/reports/routing_map.png \
+	  $(BUILD)/reports/routing_map.txt
+
 # Floorplan and scan targets on the latest placed database
 CHECKED_DB ?= $(firstword $(wildcard $(BUILD)/5_place.odb) $(BUILD)/5_1_global.odb)
 check-floorplan:
@@ -145,9 +155,9 @@ include scripts/checks/checks.mk
 .PHONY: signoff
 
 # Everything to GDS, then the sign-off command and our own checks; both run
-# even when the first fails
+# even when the first fails. RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: gds
 	@status=0; \
-	signoff run signoff/fsync.toml -j $(THREADS) || status=1; \
+	signoff run signoff/fsync.toml -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
