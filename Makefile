@@ -101,7 +101,7 @@ eco: route
 final: eco
 	$(STAGE) final --log $(LOGS)/8_final.log \
 	  --inputs $(BUILD)/7_2_eco.odb flow/scripts/final.tcl flow/scripts/report.tcl \
-	    $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
+	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v \
 	  -- $(OPENROAD_RUN) flow/scripts/final.tcl
 

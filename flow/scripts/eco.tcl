@@ -75,11 +75,18 @@ puts "eco: $changed_cells cells new, resized or moved; [dict size $changed_nets]
 global_route -end_incremental
 
 # Routing and fill
-# The router runs also when no cell changed, to work on the violations that
-# the route stage left.
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
-set violations [detailed_route_num_drvs]
-filler_placement $fillers
+# The router runs when a cell changed or the route stage left violations.
+set file [open $report_dir/route_violations.txt]
+regexp {route_violations (\d+)} [read $file] -> route_violations
+close $file
+if {$changed_cells || $route_violations} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+  set violations [detailed_route_num_drvs]
+} else {
+  puts "eco: no cell changed and the route stage left no violation, so nothing is routed"
+  set violations 0
+}
+filler_placement $route_fill_cells
 global_connect
 check_placement
 

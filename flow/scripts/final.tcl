@@ -12,7 +12,7 @@ source $::env(TECH_DIR)/rc.tcl
 # Views before extraction, which drops the router's patches
 write_db $out_dir/8_final.odb
 write_def $out_dir/8_final.def
-write_verilog -remove_cells [list $tap {*}$fillers] $out_dir/8_final.v
+write_verilog -remove_cells [list $tap {*}$fillers {*}$route_fill_cells] $out_dir/8_final.v
 
 # Extracted timing at both corners
 define_process_corner -ext_model_index 0 X

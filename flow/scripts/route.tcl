@@ -35,9 +35,13 @@ check_antennas -report_file $report_dir/antenna.rpt
 # Detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
 set violations [detailed_route_num_drvs]
+write_db $out_dir/7_1_detailed.odb
+set file [open $report_dir/route_violations.txt w]
+puts $file "route_violations $violations"
+close $file
 
 # Fill
-filler_placement $fillers
+filler_placement $route_fill_cells
 global_connect
 check_placement
 

@@ -9,3 +9,9 @@ set route_setup_margin 10
 # sign-off extraction may take from the flow's own extracted timing. The
 # final stage repairs nothing; the ECO stage works against it.
 set final_setup_margin 20
+# Fill after routing: plain fillers of every threshold flavour, since the
+# placer fills each gap with its neighbours' flavour (DPL-0050 with only the
+# LVT ones). No decap is added after routing, where its metal could break
+# spacing to the routed wires.
+set route_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
