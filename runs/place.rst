@@ -10,7 +10,7 @@ The banks sit along the north and south core edges of the east half, four
 mirrored pairs each with 14.5 um pin channels between them, and the
 correlator, decoder and flywheel fill the west half, as the picture shows.
 
-Both met setup at placement, so no RTL change was needed for this milestone:
+Both met setup at placement, so no RTL change was needed before routing:
 
 =========  ==========  ==========  ========  ===========  ==============
 Run        WNS clk     WNS ctrl    TNS       Utilization  Core (um)
