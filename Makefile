@@ -134,6 +134,13 @@ routing-map:
 	$(PYTHON) scripts/maps/routing_map.py $(BUILD)/8_final.def $(BUILD)/reports/routing_map.png \
 	  $(BUILD)/reports/routing_map.txt
 
+# Static drop map from the node voltages of the last whole sign-off run
+SIGNOFF_IR ?= build/signoff/fsync/ir
+.PHONY: drop-map
+drop-map:
+	$(PYTHON) scripts/maps/drop_map.py $(BUILD)/reports/drop_map.png $(BUILD)/reports/drop_map.txt \
+	  VDD=$(SIGNOFF_IR)/VDD.voltage.csv VSS=$(SIGNOFF_IR)/VSS.voltage.csv --supply 0.7
+
 # Floorplan and scan targets on the latest placed database
 CHECKED_DB ?= $(firstword $(wildcard $(BUILD)/5_place.odb) $(BUILD)/5_1_global.odb)
 check-floorplan:

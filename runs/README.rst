@@ -10,6 +10,13 @@ The runs ending in -2 are one run of the flow on the frozen RTL with the flow
 of commit d2a051a: ``make gds THREADS=6`` through the clock tree, then the
 route stage's script at ten threads. Detailed routing was stopped in its
 second pass; its DRC figure is the router's count after the first pass.
+The runs ending in -3 are one run of ``make gds THREADS=10`` with the flow of
+commit d1e9776 (its place and clock-tree stages were unchanged from
+1159df5); groute-3 is after the route stage's repair (-31.1 ps before it).
+droute-3 stopped in fill after reaching 0 violations, and the route stage
+ran again on cts-3's database with the same passes; final-4 is the final
+stage on that routed database, with the flow's own extraction. The whole
+sign-off run on final-4 is ``signoff.rst``.
 
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 Run       Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
@@ -23,6 +30,11 @@ place-2   d2a051a  placement   +16.8     0     (-12.5)    n/a       n/a    12,77
 cts-2     d2a051a  clock tree  +2.6      0     +5.0       n/a       n/a    13,654.5    90,519
 groute-2  d2a051a  global      -41.3     -575  -9.1       0         n/a    13,654.5    90,519
 droute-2  d2a051a  detailed    n/a       n/a   n/a        0         3,130  13,654.5    90,519
+place-3   d1e9776  placement   +23.7     0     (-12.5)    n/a       n/a    12,770.0    82,305
+cts-3     d1e9776  clock tree  +29.6     0     +5.0       n/a       n/a    13,657.7    90,555
+groute-3  d1e9776  global      +10.2     0     +5.0       0         n/a    13,671.6    90,740
+droute-3  d1e9776  detailed    n/a       n/a   n/a        0         0      13,671.6    90,740
+final-4   d1e9776  extracted   +27.0     0     -2.7       0         0      13,671.6    90,740
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 
 Records:
@@ -31,7 +43,10 @@ Records:
 * ``place.rst``: the first placements on the real RTL.
 * ``cts_trial.rst``: the logic checks on the first clock-tree database, and
   the two flow faults they found.
-* ``route.rst``: the first routing of the corrected netlist.
+* ``route.rst``: the first routing of the corrected netlist, and the
+  routing to GDS (runs -3 and final-4).
+* ``signoff.rst``: the whole sign-off run on final-4, both modes, with every
+  miss; ``signoff.csv`` holds its figures as the command recorded them.
 
 ``fsync_place.png`` is the placed layout of place-s1 and
 ``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout

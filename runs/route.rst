@@ -43,3 +43,102 @@ The run was stopped in its second pass, at the end of the working session, so
 there is no routed or final database, GDS, ECO round or whole sign-off run yet.
 The next run should start the router from this flow unchanged and let it
 finish; at this rate it needs about an hour more.
+
+Routing to GDS
+==============
+
+The flow of commit d1e9776 ran from synthesis with ``make gds THREADS=10``
+(runs place-3, cts-3, groute-3). Two changes against runs -2 came from
+groute-2: the route stage repairs setup and hold on global-route parasitics
+before detailed routing, and every stage states a setup margin (place 20 ps,
+clock tree 30 ps, route 10 ps, final 20 ps in ``flow/settings``).
+
+Global route, then repair (``build/fsync/logs/7_route.log``)::
+
+    [INFO GRT-0096] Final congestion report:
+    M2              555748        211667           38.09%             0 /  0 /  0
+    M3             1077410        299680           27.81%             0 /  0 /  0
+    M4              898722        138838           15.45%             0 /  0 /  0
+    M5              924253         35874            3.88%             0 /  0 /  0
+    M6              731440         35241            4.82%             0 /  0 /  0
+    M7              537047           946            0.18%             0 /  0 /  0
+    [INFO RSZ-0094] Found 447 endpoints with setup violations.
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -31.082 | ...
+        final |       0 |      41 |       29 |      0 |     0 |    +0.0% |   10.172 | ...
+    [INFO RSZ-0046] Found 151 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 156 hold buffers.
+
+With the repair, the worst setup slack with global-route parasitics went
+from -31.1 ps (TNS -1,672 ps) to +10.2 ps, and hold from -9.3 ps to +5.0 ps,
+for 29 buffers, 41 resized cells (37 of them a faster flavour) and 156 hold
+buffers.
+
+Detailed routing, violations after each pass (ten threads, 35.2 GB at the
+peak, 1 h 48 min in all):
+
+=========  ==========  =======
+Pass       Violations  Minutes
+=========  ==========  =======
+initial    24,557      30.6
+1st        3,188       38.3
+2nd        2,041       23.7
+3rd        43          12.6
+4th        5           1.1
+5th        5           0.1
+6th        0           2.0
+=========  ==========  =======
+
+Most violations of the early passes were M2 end-of-line keep-outs and
+rechecks at the cell pins (6,957 and 6,578 of 24,557), which the later
+passes cleared. The routed track use per 5 um tile (``make routing-map``,
+``routing_map.txt``) peaks at 54.7% on M4 and 47.1% on M3, so the router's
+time goes to pin access, not to congestion.
+
+The first run of this route (droute-3) reached the same 0 violations and
+then stopped in fill::
+
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+The fill list held only the LVT fillers, and the filler placer fills each
+gap with its neighbours' flavour. Nothing had been written, so the route
+ran again (droute-4, the same passes and counts) after commit d1e9776 gave
+fill the FILLER and FILLERxp5 cells of all three flavours, with no decap
+after routing, and wrote the routed database before fill.
+
+The ECO stage then read the routed database with extracted parasitics
+(``build/fsync/logs/7_2_eco.log``)::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 33 endpoints with hold violations.
+        final |       0 |      30 |            0 |    +0.0% |   5.030 |   0.000 | u_corr.carry_c1[0][236]$_DFF_P_/SI
+    eco: 32 cells new, resized or moved; 64 nets routed again
+
+Its detailed route, for those 64 nets, worked through the whole block again
+(20% of the initial pass in 9 minutes, at 32 GB, against 4 minutes for the
+same share of the first route), so it was stopped. The final stage now reads
+the routed database, and the 30 hold buffers are not in the GDS. The ECO
+round stays in ``make eco`` for a later run: it needs a detailed route that
+keeps the routed nets' wires (for example, routing only the destroyed nets
+in a region around each new buffer).
+
+Final (``make gds``, run final-4, extraction with the kit's rules at both
+corners in ``flow/scripts/final.tcl``):
+
+==================  ==========
+Figure              Value
+==================  ==========
+Setup WNS, clk      +27.0 ps
+Setup WNS, ctrl     +600.8 ps
+Setup TNS           0
+Hold WNS, SS / FF   +3.0 / -2.7 ps
+Hold TNS            -2.7 ps
+Cells               90,740
+SLVT                126 (0.14%)
+Utilization         50.3%
+==================  ==========
+
+Extracted setup slack came out 16.8 ps better than global route's after
+repair (+10.2 ps). The one hold miss at the fast corner runs from the
+``scan_in[0]`` port to the first flop of chain 0, in the correlator
+(``u_corr.g_delay[1].g_lane[1].line_im[0][80]``, slack -2.7 ps in
+functional mode), the kind of path the ECO round repaired.

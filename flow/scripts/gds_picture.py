@@ -29,6 +29,7 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds_file, False)
 view.clear_layers()
 for name, number, rgb in LAYERS:
@@ -37,6 +38,7 @@ for name, number, rgb in LAYERS:
     node.name = name
     node.fill_color = int(rgb[1:], 16)
     node.frame_color = int(rgb[1:], 16)
+    node.width = 0
     node.dither_pattern = 0
     node.transparent = True
     view.insert_layer(view.end_layers(), node)

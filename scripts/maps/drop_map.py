@@ -38,8 +38,8 @@ def read_nodes(path):
     if len(rows) < 2:
         raise MapError(f"{path}: no rows")
     header = rows[0]
-    x = pick(header, ["x", "x_um", "x0", "x1", "xmin"])
-    y = pick(header, ["y", "y_um", "y0", "y1", "ymin"])
+    x = pick(header, ["x location", "x", "x_um", "x0", "x1", "xmin"])
+    y = pick(header, ["y location", "y", "y_um", "y0", "y1", "ymin"])
     volts = pick(header, ["voltage", "voltage_v", "v", "volts", "volt"])
     layer = pick(header, ["layer"])
     if x is None or y is None or volts is None:

@@ -32,9 +32,15 @@ def read_def(path):
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     if not units or not die:
         raise MapError("no UNITS or DIEAREA line")
-    tracks = {}
-    for axis, step, layer in re.findall(r"^TRACKS ([XY]) -?\d+ DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M):
-        tracks.setdefault(layer, {})[axis] = int(step)
+    # Several patterns on one layer and axis (M2's seven offsets) add their
+    # tracks; a repeated identical line counts once. The pitch kept is the
+    # mean spacing of all tracks on that axis.
+    patterns = set(re.findall(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M))
+    density = {}
+    for axis, _, step, layer in patterns:
+        density.setdefault(layer, {}).setdefault(axis, 0.0)
+        density[layer][axis] += 1.0 / int(step)
+    tracks = {layer: {axis: 1.0 / value for axis, value in axes.items()} for layer, axes in density.items()}
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not nets:
         raise MapError("no NETS section")
