@@ -28,7 +28,7 @@ groute-3, final-4) and the whole sign-off run on its final database
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | +27.0 ps, TNS 0, extracted | sign-off slack on final-4 |
-| Control clock | 400 MHz, 75 ps uncertainty | met; worst clk setup above | sign-off slack on final-4 |
+| Control clock | 400 MHz, 75 ps uncertainty | +600.8 ps (the flow's extraction); met in the sign-off run | final-4, sign-off slack |
 | Hold | met at SS and FF, 8 ps uncertainty | +3.8 ps at SS; **-2.4 ps at FF on one of 33,129 endpoints** (scan_in[0] to chain 0), both modes | sign-off slack on final-4 |
 | Throughput | 2 symbols per clock sustained | 2.0 | bench `test=workload` |
 | Latency | at most 2,072 clocks, the same for every symbol | 2,064 clocks, spread 0, every run | bench |
@@ -44,10 +44,10 @@ groute-3, final-4) and the whole sign-off run on its final database
 
 ## Status
 
-The block is not signed off. The whole sign-off run on final-4 had reported
-every group but rtl, goals, levels, faults and record when this was written
-(its rtl proof was still running), so it has no verdict or runs/signoff.csv
-yet; the misses it had reported are listed in `signoff/pending`. RTL freeze is declared
+The block is not signed off: the whole sign-off run on final-4 ended
+SIGNOFF FAIL, with 24 groups passed and rtl, structure, slack and clocks
+failed; every miss, and each of our own checks that fails, is a row in
+`signoff/pending`. RTL freeze is declared
 at commit a7528be, and the outline is fixed from it
 (`flow/settings/floorplan.tcl`, derived in doc/plan.rst).
 
@@ -63,7 +63,8 @@ Closed:
   scan, clock trees, repair at global route, routing with no violation, fill,
   extraction and stream-out. CI runs the test command, the flow to placement,
   the early sign-off and the floorplan check.
-* The whole sign-off run in both modes, recorded in runs/signoff.csv.
+* The whole sign-off run in both modes, recorded in runs/signoff.csv;
+  stage setup margins hold against it (`make check-margins`).
 * Our own checks of the targets that the sign-off command does not measure
   (`scripts/checks/`, `make checks`), each seen to fail on a damaged input.
 
@@ -84,8 +85,11 @@ Open (each sign-off miss is a row in `signoff/pending`):
 * RC correlation (`make check-rc`, row `rc`): global-route estimates read
   12% to 69% more capacitance per layer than extraction (M2 +68.6%), against
   the 5% bar; the worst-path slack is within 16.8 ps of extraction (bar 20).
-* Stage margins (`make check-margins`) are judged against the whole run's
-  report, which was not finished.
+* The RTL comparison (`fsync:rtl`) is incomplete: 1,131 RTL registers and
+  976 netlist registers have no partner after synthesis, and 2,470 register
+  next states differ in the check's comparison. The bench passes on both
+  netlists (gatesim) and equiv passes; whether the differences are real is
+  not settled.
 * Detailed routing takes 1 h 48 min at ten threads and 35 GB; pin access on
   M2 is most of the work, not congestion (peak track use 55% on M4).
 * The cell count is 65% above the planned 50,000 even at SPANS = 1
