@@ -63,6 +63,9 @@ proc read_constraints {file} {
   if {$failed} {
     error "constraints $file: $message"
   }
+
+  # Clock slew target of the flow, tighter than the library's
+  set_max_transition -clock_path $::clock_max_slew [all_clocks]
 }
 
 # Timing setup checks

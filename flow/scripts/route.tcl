@@ -21,7 +21,7 @@ write_stage_report global_route_start
 # that move are legalised and only their nets are routed again.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing

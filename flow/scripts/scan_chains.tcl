@@ -90,6 +90,7 @@ proc stitch_chains {block chains} {
       $pin disconnect
     }
   }
+  remove_loadless_buffers $block
   dict for {chain flops} $chains {
     set flops [move_sync_from_end $flops]
     if {![llength $flops]} {
@@ -101,6 +102,38 @@ proc stitch_chains {block chains} {
       set previous [[$inst findITerm QN] getNet]
     }
     connect_scan_out $block $chain $previous
+  }
+}
+
+# Buffers left without a load
+# Timing-driven placement may have buffered the old SI nets. Once those pins
+# are off, such a buffer would keep its input on the scan_in port net, and
+# port_net would then give the port a new net while the netlist kept the old
+# name on the dead one.
+proc remove_loadless_buffers {block} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads} continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && ![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
   }
 }
 

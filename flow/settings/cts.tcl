@@ -5,3 +5,7 @@ set cts_hold_margin 5
 # Setup margin in ps: global-route parasitics cost 44 ps in run groute-2,
 # of which the route stage repairs the rest
 set cts_setup_margin 30
+# Clock slew target in ps at the slow corner. The specification allows 60 ps
+# at TT; run final-4 had 84.7 ps there on 22 leaf pins with no target of its own,
+# and extraction adds to the estimate.
+set clock_max_slew 50

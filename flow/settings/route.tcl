@@ -5,6 +5,9 @@ set route_end_iterations 64
 # after detailed routing is expected to read better than global routing, so
 # this only covers the router's detours.
 set route_setup_margin 10
+# Hold margin of the repair on global-route parasitics, in ps. Run final-4
+# repaired with 5 ps and missed by 2.4 ps at FF after extraction.
+set route_hold_margin 10
 # Written setup margin of the final stage, in ps: the slack that the
 # sign-off extraction may take from the flow's own extracted timing. The
 # final stage repairs nothing; the ECO stage works against it.

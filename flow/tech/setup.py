@@ -82,6 +82,38 @@ def rcx_layer(rules, metal):
     return resistance, capacitance
 
 
+# Wire RC fitted to extraction
+# Extracted over estimated totals per layer on the routed database of run
+# final-4 (runs/rc_correlation.csv), where the platform's values read 12% to 69%
+# high. The platform's resistance and capacitance per um of each layer are
+# scaled by these factors.
+RC_FIT = {
+    "M2": (0.6727, 0.5931),
+    "M3": (0.7426, 0.7178),
+    "M4": (0.8406, 0.8177),
+    "M5": (0.8967, 0.7129),
+    "M6": (0.9134, 0.8955),
+    "M7": (0.9356, 0.9388),
+}
+
+
+def fitted_layer_rc(set_rc):
+    """set_layer_rc lines for the fitted layers, from the platform's values."""
+    values = {}
+    pattern = r"^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)"
+    for line in Path(set_rc).read_text().splitlines():
+        match = re.match(pattern, line)
+        if match:
+            values[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    lines = []
+    for layer, (res_scale, cap_scale) in RC_FIT.items():
+        if layer not in values:
+            fail(f"{set_rc} gives no RC for {layer}")
+        res, cap = values[layer]
+        lines.append(f"set_layer_rc -layer {layer} -resistance {res * res_scale:.5e} -capacitance {cap * cap_scale:.5e}\n")
+    return lines
+
+
 def tcl_list(items):
     return "[list " + " ".join(f"{{{item}}}" for item in items) + "]"
 
@@ -189,6 +221,10 @@ def main():
     with open(out / "rc.tcl", "w") as f:
         f.write(header)
         f.write(f"source {{{set_rc}}}\n")
+        f.write("# Fitted to extraction (RC_FIT in flow/tech/setup.py)\n")
+        f.writelines(fitted_layer_rc(set_rc))
+        f.write("# Placement estimates: signal wires on the layers that carry most of them\n")
+        f.write("set_wire_rc -signal -layers {M2 M3 M4}\n")
         f.write("# The platform gives M8 and M9 no resistance, which stops the grid analysis\n")
         f.write(f"set_layer_rc -layer M8 -resistance {m8_res:.5e} -capacitance {m8_cap:.5e}\n")
         f.write(f"set_layer_rc -layer M9 -resistance {m9_res:.5e} -capacitance {m9_cap:.5e}\n")
