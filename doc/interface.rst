@@ -20,7 +20,7 @@ out_i0, out_q0  out  12     clk       E     lane 0 symbol, derotated, zero when 
 out_i1, out_q1  out  12     clk       E     lane 1 symbol, derotated, zero when not valid
 out_frame       out  2      clk       E     bit l: first symbol of a PL frame in lane l
 out_pilot       out  2      clk       E     bit l: pilot symbol in lane l
-out_modcod      out  5      clk       E     MODCOD of lane 0's frame
+out_modcod      out  6      clk       E     MODCOD of lane 0's frame, b0 in bit 5
 out_type        out  2      clk       E     TYPE of lane 0's frame (frame size, pilots)
 ctrl_clk        in   1                S     control clock, 400 MHz
 ctrl_rst_n      in   1      async     S     control reset, active low
@@ -101,7 +101,7 @@ ignored on a write. All registers live in the core domain.
 =======  ============  ====  ===========  ==============================================
 Address  Name          Mode  Reset        Content
 =======  ============  ====  ===========  ==============================================
-0x00     ID            RO    0x46530100   block identity and version
+0x00     ID            RO    0x46530200   block identity and version
 0x01     STATUS        RO    0            [0] locked, [1] prediction held,
                                           [7:4] hits in a row, [11:8] misses in a row
 0x02     FREQ          RO    0            tracked frequency, 24-bit signed,
@@ -115,11 +115,13 @@ Address  Name          Mode  Reset        Content
 0x0A     LOCK          RW    0x302        [3:0] lock count, [11:8] unlock count
 0x0B     SCRAMBLE_X0   RW    0x00001      [17:0] x-sequence state at the code
 0x0C     SCRAMBLE_X1   RW    0x01008      [17:0] x-sequence state 131,072 later
-0x40+i   LENGTH[i]     RW    see below    [8:0] slots for MODCOD i/2, frame size i%2
+0x40+i   LENGTH[i]     RW    see below    [8:0] slots for b0 i/64, MODCOD (i/2)%32,
+                                          frame size i%2, i = 0..127
 =======  ============  ====  ===========  ==============================================
 
-LENGTH resets to the DVB-S2 slot counts of the specification's flywheel table.
-Every other address is unknown.
+LENGTH[0] to LENGTH[63] reset to the DVB-S2 slot counts of the specification's
+flywheel table, and LENGTH[64] to LENGTH[127], the DVB-S2X codes, to 0
+(unloaded). Every other address is unknown.
 
 Where requests meet
 -------------------
@@ -137,7 +139,7 @@ Where requests meet
   allowed. It never hangs.
 * A command cut by a control reset: no reply. If its register access had
   already crossed to the core domain, the write takes effect. After the reset the
-  parser drops words up to and including the next ``cmd_last``.
+  parser takes the first word it accepts as the header of a new packet.
 * A reply stream held off: the parser waits, and commands wait behind it.
 * Counters and STATUS read while they change: the read returns the value at the
   core clock in which the access is carried out.
@@ -146,6 +148,6 @@ Integration notes
 -----------------
 
 The control network's ends of both streams must be reset with ``ctrl_rst_n``.
-Because the parser drops words through the next ``cmd_last`` after a control
-reset, the network's first word after the reset should be a lone word with
-``cmd_last`` set, which is dropped without a reply.
+The parser starts a new packet with the first word it accepts after a control
+reset, so a network end that kept part of an older packet across the reset
+would have that part parsed as a new command.

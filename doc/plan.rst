@@ -45,10 +45,18 @@ Frame format
 A PL frame starts with a 90-symbol header: the 26-symbol SOF (0x18D2E82, first
 bit the MSB) and the 64-symbol PLS code. Header bit ``y_k`` (k = 0..89) is sent as
 the pi/2-BPSK symbol ``(1 - 2 y_k) (1 + j) / sqrt(2)`` for even ``k`` and
-``(1 - 2 y_k) (-1 + j) / sqrt(2)`` for odd ``k``.
+``(1 - 2 y_k) (-1 + j) / sqrt(2)`` for odd ``k``. In a DVB-S2X header (b0 = 1
+below) the 64 PLS code symbols are turned by a quarter turn against the SOF,
+that is multiplied by ``j``.
 
-The PLS code carries seven bits: b1 to b5 are the MODCOD (b1 the MSB), b6 is
-the frame-size bit of TYPE (1 for short frames) and b7 the pilot bit of TYPE.
+The PLS code carries eight bits. b0 selects the DVB-S2X MODCODs, b1 to b5 are
+the MODCOD (b1 the MSB), b6 is the frame-size bit of TYPE (1 for short frames)
+and b7 the pilot bit of TYPE. b0 is sent only by the quarter turn, so a
+DVB-S2X header with b1 to b7 equal to those of a DVB-S2 one differs from it
+only in the phase of its PLS code. As an example, QPSK 13/45 of DVB-S2X is
+PLS code 132, with b0 = 1, MODCOD 1 and TYPE 0, while DVB-S2 QPSK 1/4 is
+b0 = 0, MODCOD 1 and TYPE 0. For DVB-S2X, b6 is simply the next bit of the
+code and the length table below gives the frame length of every code.
 b1 to b6 are encoded by the first-order Reed-Muller code (32,6) into
 ``c_i = b6 xor (b1 i0 xor b2 i1 xor b3 i2 xor b4 i3 xor b5 i4)``, i = 0..31, where
 ``i0`` is the least significant bit of ``i``. The 64 code bits are
@@ -185,26 +193,41 @@ clocks and the correlator latency of at most 16 clocks keep a candidate's header
 inside the line.
 
 The decoder gets the header's 90 symbols ``h_k = (a_k, b_k)`` and ``C_1`` and ``P``
-of its hypothesis. It works in these steps:
+of its hypothesis, and for a predicted header the tracked frequency ``F`` of the
+estimator. It works in these steps:
 
 1. Pilot bit: ``b7 = 1`` when ``Re(P) Re(C_1) + Im(P) Im(C_1) < 0``.
-2. Frequency: ``theta = angle(C_1 + P)`` for b7 = 0 and ``angle(C_1 - P)`` for
-   b7 = 1, a 16-bit phase (turns per symbol).
+2. Frequency, a 16-bit phase (turns per symbol). A predicted header takes the
+   tracked frequency, ``theta = F[23:8]``, with ``F`` as the estimator left it
+   after every block before this header. A header found by the correlator
+   takes ``theta = angle(C_1 + P)`` for b7 = 0 and ``angle(C_1 - P)`` for
+   b7 = 1.
 3. SOF phase: with ``psi_k = (theta k) mod 65536`` and ``(c, s)`` from the sine
    table at ``psi_k[15:6]``, ``g_k = ((a c + b s) >>> 8, (b c - a s) >>> 8)``
    removes the frequency. ``Phi = sum over k = 0..25 of (1 - 2 y_k) u_k`` with
    ``u_k = (gr + gi, gi - gr)`` for even ``k`` and ``(gi - gr, -(gr + gi))`` for odd
    ``k``, and ``phi0 = angle(Phi)``.
-4. Soft bits: ``g'_k`` as in step 3 with ``psi_k = (theta k + phi0) mod 65536``
-   for k = 26..89, ``soft_k = gr + gi`` for even ``k`` and ``gi - gr`` for odd ``k``,
-   descrambled as ``d_m = soft_26+m (1 - 2 e_m)``.
-5. Pair combining: ``c_i = d_2i + d_2i+1`` for b7 = 0 and ``d_2i - d_2i+1`` for
-   b7 = 1.
-6. FHT: ``F_v = sum over i of c_i (-1)^popcount(v and i)``, v = 0..31. The
-   winner ``v*`` is the first ``v`` with the largest ``|F_v|``. ``b6 = 1`` when
-   ``F_v* < 0``.
-7. MODCOD is ``v*`` with its five bits reversed (``v*`` bit 0 is b1, the MSB), and
-   TYPE is ``{b6, b7}``.
+4. Soft bits on two axes: ``g'_k`` as in step 3 with
+   ``psi_k = (theta k + phi0) mod 65536`` for k = 26..89. On the SOF's axis
+   (``x = 0``) ``soft_k = gr + gi`` for even ``k`` and ``gi - gr`` for odd ``k``. On
+   the turned axis (``x = 1``) ``soft_k = gi - gr`` for even ``k`` and
+   ``-(gr + gi)`` for odd ``k``. Each is descrambled as
+   ``d_m = soft_26+m (1 - 2 e_m)``.
+5. Pair combining on each axis: ``c_i = d_2i + d_2i+1`` for b7 = 0 and
+   ``d_2i - d_2i+1`` for b7 = 1.
+6. FHT on each axis: ``F_v = sum over i of c_i (-1)^popcount(v and i)``,
+   v = 0..31. The winner ``(x*, v*)`` is the first with the largest ``|F_v|``,
+   taking axis 0 before axis 1 and ``v`` in rising order. ``b0 = x*``, and
+   ``b6 = 1`` when ``F_v* < 0``.
+7. MODCOD is ``v*`` with its five bits reversed (``v*`` bit 0 is b1, the MSB),
+   extended by b0 as its bit 5, and TYPE is ``{b6, b7}``.
+
+The differential estimate of a found header comes from 57 terms, so acquisition
+needs a high Es/N0 (see the operating limits). Once a prediction is held, the
+tracked frequency comes from every header and pilot block since the chain
+restarted and leaves a far smaller error over the 77 symbols between the SOF's
+centre and the end of the PLS code. The carrier phase always comes from the
+coherent SOF sum of step 3, so a carrier at any phase decodes.
 
 ``angle(X, Y)`` is the CORDIC below on the sign-extended 24-bit inputs. The sine
 table has 1,024 entries, ``c = round(2047 cos(2 pi t / 1024))`` and
@@ -224,12 +247,12 @@ is negated and the angle starts at 32,768, else at 0. Then for i = 0..15, with
 Flywheel
 --------
 
-The flywheel turns a decoded MODCOD and frame-size bit into a slot count ``S``
-through the 64-entry length table (index ``2 MODCOD + b6``). The table resets to
-the DVB-S2 values of the table below and can be loaded by the control network,
-for example with DVB-S2X lengths under the reserved MODCODs. An entry of zero is
-unloaded. Signalling beyond the 7-bit PLS code, VL-SNR headers and super-frames
-are outside this design.
+The flywheel turns a decoded b0, MODCOD and frame-size bit into a slot count
+``S`` through the 128-entry length table (index ``64 b0 + 2 MODCOD + b6``). Entries
+0 to 63 reset to the DVB-S2 values of the table below and entries 64 to 127,
+the DVB-S2X codes, reset to zero. The control network loads the lengths of the
+DVB-S2X codes that a carrier uses. An entry of zero is unloaded. VL-SNR headers
+and super-frames are outside this design.
 
 ==========  ============  ===========
 MODCOD      normal ``S``  short ``S``
@@ -252,30 +275,47 @@ The flywheel is searching or locked, and it may hold a prediction.
   rising, are dropped too.
   Every PL frame is longer than that, and the rule keeps the choice of candidates
   independent of the decoder's pipeline, which must be idle again by then. When
-  the decode ends with a loaded length, the next frame start is predicted at
-  stream index ``u`` plus the frame length. An unloaded entry leaves it
-  searching.
+  the decode ends with a loaded length, the header is a found header. Its frame
+  is handed on like a predicted one, as below, and the next frame start is
+  predicted at stream index ``u`` plus the frame length. An unloaded entry leaves
+  the flywheel without a prediction.
 * With a prediction, candidates are ignored. At the predicted start the flywheel
   writes the frame flag with the symbol, and the header at that position is
   decoded. The header is a hit when its metric passes the threshold and a miss
-  otherwise. Its decoded length gives the next prediction and, for a frame with
-  pilots, the pilot flags written with its pilot symbols.
+  otherwise. Its decoded length gives the next prediction.
 * Searching, ``lock_count`` hits in a row declare lock. A miss while searching
   drops the prediction.
 * Locked, a hit clears the miss count and a miss counts. ``unlock_count`` misses
   in a row drop lock and the prediction and flush both queues.
 * A header whose length entry is unloaded counts as a miss and also drops the
-  prediction, since no next start can be predicted. Lock is then lost too.
+  prediction, since no next start can be predicted. While locked, lock is kept
+  until the miss count reaches ``unlock_count``. Without a prediction the
+  flywheel takes candidates as above, so the next header that the correlator
+  finds replaces the prediction. A found header changes neither count.
+
+For example, a locked carrier changes MODCOD with every frame and frame B's
+header is corrupted into an unloaded entry. B counts as a miss and its flag
+leaves without a descriptor. The correlator finds C's header about 45 clocks
+after C's first symbol was written, C is handed on as a found frame, and the
+prediction of D comes from C's length.
 
 ``lock_count`` and ``unlock_count`` come from register LOCK (defaults 2 and 3, 0
-read as 1). Once a flagged header is decoded, a descriptor (MODCOD, TYPE, the
-write address and lane of its flag, and the write address of its last symbol)
-is pushed into the descriptor queue, which holds four. A header that drops the
-prediction pushes neither its descriptor nor its estimate, so its flag leaves as
-a frame without a descriptor. The pilot flags of its frame are not written.
-Nor is anything pushed for a header whose last symbol was written more than
-1,664 clocks after its first (counted in clocks, not by address), because its
-readiness test below could never pass and the entry would block the queue.
+read as 1). Once a predicted or found header is decoded with a loaded length, a
+descriptor (b0, MODCOD, TYPE, whether it was found, the write address and lane
+of its first symbol, and the write address of its last symbol) is pushed into
+the descriptor queue, which holds four, and the header's estimate into the
+estimate queue. The flywheel writes the pilot flags with its frame's pilot
+symbols. A found frame's first symbol was written before its header was found,
+so it carries no frame flag in the buffer. The derotator marks it from its
+descriptor instead, and the RTL must end a found header's decode before the
+frame's first pilot symbol is written. A header that drops the prediction pushes
+neither its descriptor nor its estimate, so its flag leaves as a frame without a
+descriptor, and the pilot flags of its frame are not written.
+Nor is anything pushed for a predicted header whose last symbol was written more
+than 1,664 clocks after its first (counted in clocks, not by address), or for a
+found header whose last symbol was written more than 1,024 clocks after its
+first, because its readiness test below could never pass and the entry would
+block the queue.
 
 Settings that shape frame timing (THRESHOLD, WINDOW, LOCK, SCRAMBLE_X0 and
 SCRAMBLE_X1) take effect at the next frame flag that the flywheel writes, or at
@@ -285,15 +325,16 @@ ends, so a write takes effect for the next header decoded after it lands.
 Frequency and phase estimator
 -----------------------------
 
-The estimator works on the flagged blocks only: the header of every flagged
-frame and its pilot blocks. Each gets an entry in the estimate queue, which holds
+The estimator works on the blocks of the frames that are handed on: the header of
+every predicted or found frame and its flagged pilot blocks. Each gets an entry in the estimate queue, which holds
 eight. For each block it removes the known modulation, ``x_k = r_k conj(s_k)``
 scaled by sqrt(2), which in the 8-bit form is ``x = (a + b, b - a)`` turned by the
 known symbol's quarter turns and sign. Pilot symbols use ``R(i)`` from the
 programmed scrambling states. The header uses the SOF and the PLS code rebuilt
 from the decoded bits. In full, with ``(a, b)`` the 8-bit symbol and
-``v = (a + b, b - a)``, a header symbol gives ``x_k = (1 - 2 y_k) v (-j)^(k mod 2)``
-and a pilot symbol ``x = v (-j)^R(i)``.
+``v = (a + b, b - a)``, a header symbol gives ``x_k = (1 - 2 y_k) v (-j)^(k mod 2)``,
+turned further by ``-j`` for the PLS code symbols (k = 26..89) of a header with
+b0 = 1, and a pilot symbol ``x = v (-j)^R(i)``.
 
 * Phase of a block: ``phi_b = angle(sum of x_k)`` over the block.
 * Frequency of a header: ``Q = sum over k = 1..89 of x_k conj(W_k)`` where ``W_k``
@@ -334,9 +375,12 @@ carrier loop.
 Derotator
 ---------
 
-The derotator follows the flags of the words it reads. A frame flag starts the
-header block of 90 symbols, and a pilot flag after a symbol without one starts a
-pilot block. At the start of a block it pops the front entry of the estimate
+The derotator follows the flags of the words it reads. A frame starts at a word
+with the frame flag, or at a word whose write address and lane match the front
+descriptor when that descriptor is of a found header and passes its readiness
+test below. Either starts the header block of 90 symbols and sets the frame
+bit of its lane in ``out_frame``. A pilot flag after a symbol without one starts
+a pilot block. At the start of a block it pops the front entry of the estimate
 queue if its first-symbol address and lane match the word, and uses
 ``block_phase`` and ``block_slope`` for the block's symbols. At the first symbol
 after the block it decides how the symbols up to the next block are turned:
@@ -353,8 +397,9 @@ after the block it decides how the symbols up to the next block are turned:
 Within a run, each valid symbol takes the running phase and then advances it by
 the slope, lane 0 before lane 1. Invalid words leave the phase as it is. A block
 start whose entry does not match, or whose block fails its own readiness test
-(``R = 384`` for a header, ``R = 128`` for a pilot block, taken from the block's
-first symbol), keeps the running phase and slope and counts in EST_ERRORS. After a core reset the phase and slope are zero.
+(``R = 384`` for a predicted header, ``R = 1024`` for a found header,
+``R = 128`` for a pilot block, taken from the block's first symbol), keeps the
+running phase and slope and counts in EST_ERRORS. After a core reset the phase and slope are zero.
 
 A symbol is turned by ``t = phase[23:14]`` with ``(c, s)`` from the sine table:
 ``out_i = (I c + Q s + 1024) >>> 11`` and ``out_q = (Q c - I s + 1024) >>> 11``,
@@ -363,14 +408,15 @@ saturated to 12 bits. Output symbols are not descrambled.
 At a frame flag the derotator also pops the descriptor queue if the front
 descriptor's address and lane match and its header passes the same test with
 ``R = 384``. Otherwise the frame leaves with MODCOD 0 and TYPE 0 and counts in
-TAG_ERRORS. ``out_modcod`` and ``out_type`` describe lane 0's frame. They change
+TAG_ERRORS. A found header's descriptor is popped at the word that it marks,
+with ``R = 1024``. ``out_modcod`` carries b0 in bit 5 and the MODCOD in bits 4 to 0. ``out_modcod`` and ``out_type`` describe lane 0's frame. They change
 with the first valid lane-0 symbol of the new frame, which for a frame that
 starts in lane 1 is one valid clock after the frame flag.
 ``out_i*`` and ``out_q*`` are zero while ``out_valid`` is 0.
 
 The RTL must push every entry and descriptor before the derotator's test can
-first pass, that is within ``R`` clocks of the block's last write. An assertion
-in the derotator checks it.
+first pass, that is within ``R`` clocks of the block's last write, with the
+``R`` of its kind. An assertion in the derotator checks it.
 
 Operating limits
 ----------------
@@ -403,11 +449,15 @@ frequency removed, so it turns by half a turn once the offset passes 1/90 of
 the symbol rate over a header (1/36 over a pilot block). The demodulator's
 carrier loop, fed from FREQ, keeps the offset at fsync well inside this.
 
-Header decoding derotates the PLS code by ``theta``, an estimate from 57
-differential terms, so it needs a high Es/N0. The reference model decodes the
-wrong MODCOD or TYPE for 11% of headers at 16 dB, 1.3% at 20 dB and none of 300
-at 25 dB (with no frequency offset). Receivers that must acquire at low Es/N0
-need a better header frequency estimate than this version has. Once tracking, the pilot phases follow drift as long
+A header found by the correlator is derotated by ``theta``, an estimate from
+57 differential terms, so acquisition needs a high Es/N0. In the reference
+model's runs of the previous decoder, which used this estimate for every header,
+11% of headers decoded to a wrong MODCOD or TYPE at 16 dB, 1.3% at 20 dB and
+none of 300 at 25 dB (with no frequency offset). A wrong decode costs one
+acquisition attempt, since its prediction then misses. Once a prediction is
+held, headers are derotated by the tracked frequency. Trial frequencies around
+the acquisition estimate, which would lower the acquisition threshold, are not
+built. Once tracking, the pilot phases follow drift as long
 as the frequency moves less than 1/(2 Delta) turn per symbol between blocks.
 
 Resets
@@ -435,9 +485,10 @@ Control reset alone. While ``ctrl_rst_n`` is low, ``cmd_ready`` and ``rsp_valid`
 are 0. The parser, the reply logic and the control side of the domain crossing
 return to idle, and a command in progress gets no reply. The register file is in
 the core domain, so no setting changes. From the first control clock out of
-reset the parser accepts words and drops them up to and including the next
-``cmd_last``. A write whose access already crossed to the core domain takes
-effect.
+reset the parser takes the first word it accepts as the header of a new
+packet. The control network's ends of both streams must be reset with
+``ctrl_rst_n``, so no part of an older packet reaches the parser after the
+reset. A write whose access already crossed to the core domain takes effect.
 
 Clocks and test
 ---------------
