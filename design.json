@@ -60,14 +60,14 @@
       "+test=core_reset",
       "+test=decode_reset",
       "+test=ctrl_reset",
-      "+test=packets",
+      "+test=packets,weak_threshold",
       "+test=rate_high",
       "+test=rate_mid",
       "+test=low_rate",
-      "+test=offset_high",
+      "+test=offset_high,phase90",
       "+test=offset_low",
-      "+test=lane1",
-      "+test=s2x"
+      "+test=lane1,header_loss",
+      "+test=s2x,s2x_mix"
     ]
   },
   "spec": "doc/plan.rst",

@@ -123,3 +123,85 @@ in ``design.json``.
      - minor
      - The pin channels leave room for hold buffers on every macro input.
      - hold at the fast corner after routing
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more cases.
+Each held for the plan as written. Where the specification had already settled
+a case, the fix column says so and the test shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - A span-1 product cancels the carrier phase, so the SOF correlation
+       gives frequency only, and its angle from 57 differential terms leaves
+       about 0.02 rad per symbol of error at 10 dB Es/N0. Carried 77 symbols
+       from the SOF's centre to the end of the PLS code, that error spoils the
+       FHT, and a carrier at 90 degrees gives no soft values at all.
+     - serious
+     - The phase comes from a coherent sum over the SOF derotated by the
+       frequency estimate (already so in the specification). A predicted
+       header is now derotated by the tracked frequency. A found header still
+       uses the differential estimate, so acquisition needs a high Es/N0.
+       Trial frequencies around it are not built.
+     - bench ``test=phase90``; model selftest ``check_tracked_decoding``
+   * - R17
+     - After a core reset a weak carrier stays below the default threshold.
+       A lower THRESHOLD written by the host waits for a frame boundary that
+       never comes, so the block never acquires.
+     - serious
+     - Frame-timing settings take effect at once while no prediction is held
+       (already so in the specification and RTL).
+     - bench ``test=weak_threshold``
+   * - R18
+     - With the network's stream ends reset with ``ctrl_rst_n``, the first
+       word after a control reset is a packet header. The parser dropped it
+       and the rest of its packet, which then got no reply.
+     - serious
+     - The first word the parser accepts after a control reset starts a
+       packet, and resetting the network's ends with ``ctrl_rst_n`` is an
+       interface requirement.
+     - bench ``test=ctrl_reset`` (a command in the first control cycle after
+       each reset), and the bench's one-reply-per-command check
+   * - R19
+     - DVB-S2X codes carry an eighth PLS bit b0 as a quarter turn of the PLS
+       code. Decoding seven bits on the SOF's axis finds only noise for them,
+       and a code such as 132 (QPSK 13/45) would share MODCOD, TYPE and length
+       with DVB-S2 code 4.
+     - serious
+     - The decoder tries both axes and takes b0 from the larger FHT peak. The
+       length table has 128 entries indexed with b0, the descriptor carries
+       it, ``out_modcod`` has b0 in bit 5, and the header estimate turns the
+       PLS code back.
+     - bench ``test=s2x_mix`` (codes 3, 4, 131 and 132 among others)
+   * - R20
+     - A locked carrier changes MODCOD every frame. Frame B's header decodes
+       to an unloaded entry, so C's start is not predicted. The correlator
+       finds C's header, but only flagged frames had descriptors, so C left
+       without a frame flag or MODCOD.
+     - serious
+     - A header found by the correlator is handed on like a predicted one.
+       Its descriptor and estimate carry the write address and lane of its
+       first symbol, and the derotator marks the frame from them. An unloaded
+       entry while locked drops only the prediction, and lock lasts until the
+       miss count reaches the unlock count.
+     - bench ``test=header_loss``; model selftest ``check_found_frame``
+   * - R21
+     - After a core reset during full-rate traffic, the outputs were held at
+       0 only until the first new word reached the read register. For the
+       derotator's pipeline of 23 clocks after that, old words could leave
+       marked valid with old flags.
+     - serious
+     - The outputs stay at 0 until the first new word reaches the ports,
+       2,064 clocks after the first captured clock (already so in the
+       specification and RTL).
+     - bench ``test=core_reset`` (reset with flags in flight) and the bench's
+       own zero-output check after every core reset

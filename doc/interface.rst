@@ -131,6 +131,9 @@ Where requests meet
 * A write to THRESHOLD, WINDOW, LOCK or a SCRAMBLE register mid-frame: the
   register reads back the new value at once, and the core uses it from the next
   frame flag written, or at once while no prediction is held.
+* A write to THRESHOLD, WINDOW, LOCK or a SCRAMBLE register that lands while a
+  header found by the correlator is being decoded: it takes effect for that
+  frame or for the next one, and either is allowed.
 * A write to a LENGTH entry: a decode that ends after the write lands uses the
   new value. The flywheel reads the entry when the decode ends.
 * A register access while the core is in reset: status 4, nothing written. An

@@ -70,6 +70,9 @@ block of 36 symbols after every 16 slots, except after the last one, so it holds
 ``90 + 1476 j - 36``. The frame length is ``90 + 90 S + 36 P`` with pilots and
 ``90 + 90 S`` without. Pilot symbols are ``(1 + j) / sqrt(2)`` before scrambling.
 A dummy frame has MODCOD 0, 36 slots and never pilots, whatever its TYPE says.
+Only the DVB-S2 code with MODCOD 0 (b0 = 0) is a dummy frame. A DVB-S2X code
+whose MODCOD bits are 0 takes its length from its entry and has pilots when
+its TYPE says so.
 
 Every symbol after the header, pilots included, is multiplied by ``j^R(i)``, where
 ``i`` is the position minus 90. ``R(i) = 2 z((i + 131072) mod 262143) + z(i)`` with
@@ -291,7 +294,9 @@ The flywheel is searching or locked, and it may hold a prediction.
   prediction, since no next start can be predicted. While locked, lock is kept
   until the miss count reaches ``unlock_count``. Without a prediction the
   flywheel takes candidates as above, so the next header that the correlator
-  finds replaces the prediction. A found header changes neither count.
+  finds replaces the prediction. A found header changes neither count. Until a
+  header is found, STATUS shows lock without a prediction, with the miss count
+  kept and the hit count at 0.
 
 For example, a locked carrier changes MODCOD with every frame and frame B's
 header is corrupted into an unloaded entry. B counts as a miss and its flag
@@ -315,7 +320,10 @@ Nor is anything pushed for a predicted header whose last symbol was written more
 than 1,664 clocks after its first (counted in clocks, not by address), or for a
 found header whose last symbol was written more than 1,024 clocks after its
 first, because its readiness test below could never pass and the entry would
-block the queue.
+block the queue. Such a late header still gives the next prediction and feeds
+the tracked frequency, and the pilot flags and pilot estimates of its frame are
+written as for any other frame. The pilot blocks of a found frame use the
+scrambling states in force when its candidate is taken.
 
 Settings that shape frame timing (THRESHOLD, WINDOW, LOCK, SCRAMBLE_X0 and
 SCRAMBLE_X1) take effect at the next frame flag that the flywheel writes, or at
@@ -409,7 +417,9 @@ At a frame flag the derotator also pops the descriptor queue if the front
 descriptor's address and lane match and its header passes the same test with
 ``R = 384``. Otherwise the frame leaves with MODCOD 0 and TYPE 0 and counts in
 TAG_ERRORS. A found header's descriptor is popped at the word that it marks,
-with ``R = 1024``. ``out_modcod`` carries b0 in bit 5 and the MODCOD in bits 4 to 0. ``out_modcod`` and ``out_type`` describe lane 0's frame. They change
+with ``R = 1024``. A found frame never counts in TAG_ERRORS, and its header block
+counts in EST_ERRORS like any other block start whose entry does not match or
+is not ready. ``out_modcod`` carries b0 in bit 5 and the MODCOD in bits 4 to 0. ``out_modcod`` and ``out_type`` describe lane 0's frame. They change
 with the first valid lane-0 symbol of the new frame, which for a frame that
 starts in lane 1 is one valid clock after the frame flag.
 ``out_i*`` and ``out_q*`` are zero while ``out_valid`` is 0.

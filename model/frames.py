@@ -27,6 +27,8 @@ CONSTELLATIONS = {
 
 
 def constellation(modcod):
+    if modcod >= 32:
+        return CONSTELLATIONS["qpsk"]
     if 12 <= modcod <= 17:
         return CONSTELLATIONS["8psk"]
     if 18 <= modcod <= 23:
@@ -40,11 +42,13 @@ def header_symbols(modcod, type_bits):
     bits = np.array(tables.header_bits(modcod, type_bits))
     sign = 1 - 2 * bits
     base = np.where(np.arange(90) % 2 == 0, 1 + 1j, -1 + 1j)
+    if modcod >= 32:
+        base[26:] *= 1j
     return sign * base / math.sqrt(2)
 
 
 class Frame:
-    """One PL frame: MODCOD, TYPE (bit 1 short frame, bit 0 pilots), slot count."""
+    """One PL frame: MODCOD (b0 in bit 5), TYPE (bit 1 short frame, bit 0 pilots), slot count."""
 
     def __init__(self, modcod, type_bits=0, slots=None):
         self.modcod = modcod
@@ -57,7 +61,7 @@ class Frame:
 
     @property
     def pilots(self):
-        return bool(self.type_bits & 1) and self.modcod != 0
+        return tables.has_pilots(self.modcod, self.type_bits)
 
     @property
     def length(self):
@@ -207,5 +211,5 @@ def scramble_writes(code, clock):
 
 
 def length_write(clock, modcod, frame_size_bit, slots):
-    """Register write that loads one LENGTH entry."""
+    """Register write that loads one LENGTH entry of a 6-bit MODCOD (b0 in bit 5)."""
     return (clock, 0x40 + 2 * modcod + frame_size_bit, slots)

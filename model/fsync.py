@@ -19,6 +19,7 @@ READ_DELAY = 2051
 WRITE_DELAY = 3
 DEPTH = 2048
 HEADER_READY = 384
+FOUND_READY = 1024
 PILOT_READY = 128
 DESCRIPTOR_SLOTS = 4
 ESTIMATE_SLOTS = 8
@@ -41,7 +42,7 @@ SCRAMBLE_X0 = 0x0B
 SCRAMBLE_X1 = 0x0C
 LENGTH = 0x40
 
-ID_VALUE = 0x46530100
+ID_VALUE = 0x46530200
 
 WRITE_MASKS = {
     THRESHOLD: 0xFF,
@@ -50,7 +51,7 @@ WRITE_MASKS = {
     SCRAMBLE_X0: 0x3FFFF,
     SCRAMBLE_X1: 0x3FFFF,
 }
-for _index in range(64):
+for _index in range(tables.LENGTH_ENTRIES):
     WRITE_MASKS[LENGTH + _index] = 0x1FF
 
 RESET_VALUES = {
@@ -67,7 +68,7 @@ RESET_VALUES = {
     SCRAMBLE_X0: tables.X_RESET,
     SCRAMBLE_X1: 0x01008,
 }
-for _index in range(64):
+for _index in range(tables.LENGTH_ENTRIES):
     RESET_VALUES[LENGTH + _index] = tables.LENGTH_RESET[_index]
 
 ADDRESSES = sorted(RESET_VALUES)
@@ -257,14 +258,25 @@ def derotate_header(a, b, theta, offset, positions):
     return g_real, g_imag
 
 
-def decode_header(a, b, c1, pair):
+def tracked_theta(frequency):
+    """F[23:8] of the 24-bit tracked frequency as a 16-bit phase step."""
+    return (frequency & 0xFFFFFF) >> 8
+
+
+def decode_header(a, b, c1, pair, theta=None):
+    """MODCOD (b0 in bit 5) and TYPE of a header.
+
+    theta is the tracked frequency step of a predicted header. Without it the
+    step comes from C_1 and P, as for a header found by the correlator.
+    """
     c1_real, c1_imag = c1
     p_real, p_imag = pair
     pilot_bit = 1 if p_real * c1_real + p_imag * c1_imag < 0 else 0
-    if pilot_bit:
-        theta = angle(c1_real - p_real, c1_imag - p_imag)
-    else:
-        theta = angle(c1_real + p_real, c1_imag + p_imag)
+    if theta is None:
+        if pilot_bit:
+            theta = angle(c1_real - p_real, c1_imag - p_imag)
+        else:
+            theta = angle(c1_real + p_real, c1_imag + p_imag)
 
     positions = np.arange(26, dtype=np.int64)
     g_real, g_imag = derotate_header(a[:26], b[:26], theta, 0, positions)
@@ -275,28 +287,40 @@ def decode_header(a, b, c1, pair):
 
     positions = np.arange(26, 90, dtype=np.int64)
     g_real, g_imag = derotate_header(a[26:], b[26:], theta, phi0, positions)
-    soft = np.where(EVEN_HEADER[26:], g_real + g_imag, g_imag - g_real)
-    descrambled = soft * PLS_SIGN
-    if pilot_bit:
-        combined = descrambled[0::2] - descrambled[1::2]
-    else:
-        combined = descrambled[0::2] + descrambled[1::2]
+    even = EVEN_HEADER[26:]
+    axes = (np.where(even, g_real + g_imag, g_imag - g_real),
+            np.where(even, g_imag - g_real, -(g_real + g_imag)))
+    spectra = []
+    for soft in axes:
+        descrambled = soft * PLS_SIGN
+        if pilot_bit:
+            combined = descrambled[0::2] - descrambled[1::2]
+        else:
+            combined = descrambled[0::2] + descrambled[1::2]
+        spectra.append(HADAMARD @ combined)
 
-    spectrum = HADAMARD @ combined
+    # argmax keeps the first of equal magnitudes: axis 0 before axis 1, v rising
+    spectrum = np.concatenate(spectra)
     winner = int(np.argmax(np.abs(spectrum)))
     size_bit = 1 if spectrum[winner] < 0 else 0
-    return bit_reverse5(winner), (size_bit << 1) | pilot_bit
+    axis, v = divmod(winner, 32)
+    return (axis << 5) | bit_reverse5(v), (size_bit << 1) | pilot_bit
 
 
 # Estimator
+
+# PLS code symbols of a DVB-S2X header take one more -j
+TURNS_S2 = np.arange(90) % 2
+TURNS_S2X = TURNS_S2 + (np.arange(90) >= 26)
+
 
 def header_estimate(a, b, modcod, type_bits):
     sign = 1 - 2 * np.array(tables.header_bits(modcod, type_bits), dtype=np.int64)
     v_real = (a + b) * sign
     v_imag = (b - a) * sign
-    odd = ~EVEN_HEADER
-    x_real = np.where(odd, v_imag, v_real)
-    x_imag = np.where(odd, -v_real, v_imag)
+    turns = TURNS_S2X if modcod >= 32 else TURNS_S2
+    x_real = np.select([turns == 0, turns == 1], [v_real, v_imag], -v_real)
+    x_imag = np.select([turns == 0, turns == 1], [v_imag, -v_real], -v_imag)
     phase = angle(int(x_real.sum()), int(x_imag.sum()))
 
     sum_real = np.concatenate([[0], np.cumsum(x_real)])
@@ -325,11 +349,12 @@ def truncating_divide(numerator, denominator):
 
 
 class Entry:
-    __slots__ = ("kind", "first", "lane", "last", "block_phase", "block_slope",
+    __slots__ = ("kind", "found", "first", "lane", "last", "block_phase", "block_slope",
                  "data_phase", "has_prev", "prev_phase", "prev_slope")
 
-    def __init__(self, kind, first, lane, last):
+    def __init__(self, kind, first, lane, last, found=False):
         self.kind = kind
+        self.found = found
         self.first = first
         self.lane = lane
         self.last = last
@@ -339,14 +364,19 @@ class Entry:
 
 
 class Descriptor:
-    __slots__ = ("modcod", "type_bits", "first", "lane", "last")
+    __slots__ = ("modcod", "type_bits", "found", "first", "lane", "last")
 
-    def __init__(self, modcod, type_bits, first, lane, last):
+    def __init__(self, modcod, type_bits, found, first, lane, last):
         self.modcod = modcod
         self.type_bits = type_bits
+        self.found = found
         self.first = first
         self.lane = lane
         self.last = last
+
+    @property
+    def margin(self):
+        return FOUND_READY if self.found else HEADER_READY
 
 
 class Chain:
@@ -410,6 +440,7 @@ class Result:
         self.registers = RegisterLog()
         self.probe = {}
         self.events = []
+        self.flag_writes = {"frame": [], "pilot": []}
         self.stretches = {"interpolated": 0, "extrapolated": 0, "kept": 0}
 
     PORTS = ("out_valid", "out_i0", "out_q0", "out_i1", "out_q1",
@@ -550,9 +581,8 @@ class WriteSide:
     # flywheel
 
     def length_of(self, modcod, type_bits):
-        slots = self.registers[LENGTH + 2 * modcod + ((type_bits >> 1) & 1)] & 0x1FF
-        with_pilots = bool(type_bits & 1) and modcod != 0
-        return slots, with_pilots
+        slots = self.registers[LENGTH + tables.length_index(modcod, type_bits)] & 0x1FF
+        return slots, tables.has_pilots(modcod, type_bits)
 
     def count_header(self, clock, position):
         self.headers = (self.headers + 1) & 0xFFFF
@@ -570,67 +600,85 @@ class WriteSide:
         modcod, type_bits = decode_header(a, b, correlation.c1(u), correlation.pair(u))
         self.count_header(clock, u)
         slots, with_pilots = self.length_of(modcod, type_bits)
-        self.result.events.append(("candidate", clock, u, modcod, type_bits))
+        event = {"kind": "found", "clock": clock, "start": u, "modcod": modcod, "type": type_bits,
+                 "slots": slots, "pushed": False}
+        self.result.events.append(event)
         if slots:
-            self.prediction = u + tables.frame_length(slots, with_pilots)
-            self.flagged = False
-            self.hits = 0
-            self.misses = 0
+            first_clock = int(self.clocks[u >> 1])
+            last_clock = int(self.clocks[(u + 89) >> 1])
+            self.frame = {"start": u, "lane": u & 1, "first": (first_clock + WRITE_DELAY) % DEPTH,
+                          "clock": first_clock, "scramble": self.scramble}
+            timely = last_clock - first_clock <= DEPTH - FOUND_READY
+            last = (last_clock + WRITE_DELAY) % DEPTH
+
+            # A found frame is marked from its descriptor, which must be queued
+            # before the frame's first word is read.
+            if timely and clock > first_clock + READ_DELAY:
+                raise AssertionError("found header at %d decoded after its first word is read" % u)
+            event["pushed"] = timely
+            self.hand_on(clock, u, a, b, modcod, type_bits, slots, with_pilots, True, timely, last)
         self.status(clock)
 
     def predicted_header(self, clock, energy):
         correlation = self.correlation
         h = self.prediction
         a, b = correlation.header(h)
-        modcod, type_bits = decode_header(a, b, correlation.c1(h), correlation.pair(h))
+        theta = tracked_theta(self.chain.frequency)
+        modcod, type_bits = decode_header(a, b, correlation.c1(h), correlation.pair(h), theta)
         hit = 1024 * int(correlation.metric[h + 89]) > self.threshold * energy
         self.count_header(clock, h)
         slots, with_pilots = self.length_of(modcod, type_bits)
-        self.result.events.append(("header", clock, h, modcod, type_bits, hit))
+        event = {"kind": "predicted", "clock": clock, "start": h, "modcod": modcod, "type": type_bits,
+                 "slots": slots, "hit": hit, "theta": theta, "pushed": False}
+        self.result.events.append(event)
 
         drop = False
-        if not slots or not hit:
-            self.missed = (self.missed + 1) & 0xFFFF
-            self.log.set(MISSES, clock, self.missed)
-        if not slots:
-            drop = True
-        elif hit:
+        lose_lock = False
+        if slots and hit:
             self.hits = min(self.hits + 1, 15)
             self.misses = 0
             if not self.locked and self.hits >= self.lock_count:
                 self.locked = True
-        elif self.locked:
-            self.misses = min(self.misses + 1, 15)
-            self.hits = 0
-            if self.misses >= self.unlock_count:
-                drop = True
         else:
-            drop = True
-
-        last = (clock + WRITE_DELAY) % DEPTH
-        if drop:
+            self.missed = (self.missed + 1) & 0xFFFF
+            self.log.set(MISSES, clock, self.missed)
             if self.locked:
+                self.misses = min(self.misses + 1, 15)
+                self.hits = 0
+                lose_lock = self.misses >= self.unlock_count
+            drop = lose_lock or not self.locked or not slots
+
+        # An unloaded entry leaves no next start, but lock waits for the miss count.
+        if drop:
+            if lose_lock:
                 self.queue_events.append((clock + WRITE_DELAY + FLUSH_DELAY, "flush", None))
-            self.locked = False
+                self.locked = False
+            if not self.locked:
+                self.hits = 0
+                self.misses = 0
             self.prediction = None
             self.flagged = False
-            self.hits = 0
-            self.misses = 0
             self.pilot_blocks = []
             self.chain.restart()
             self.status(clock)
             return
 
+        # A header that took longer than its readiness margin to arrive could never be
+        # popped, so neither its descriptor nor its estimate enters a queue.
+        timely = clock - self.frame["clock"] <= DEPTH - HEADER_READY
+        event["pushed"] = timely
+        last = (clock + WRITE_DELAY) % DEPTH
+        self.hand_on(clock, h, a, b, modcod, type_bits, slots, with_pilots, False, timely, last)
+        self.status(clock)
+
+    def hand_on(self, clock, h, a, b, modcod, type_bits, slots, with_pilots, found, timely, last):
         frame = self.frame
         phase, frequency = header_estimate(a, b, modcod, type_bits)
         values = self.chain.add("header", h, 90, phase, frequency, with_pilots)
-
-        # A header that took longer than its readiness margin to arrive could never be
-        # popped, so neither its descriptor nor its estimate enters a queue.
-        if clock - frame["clock"] <= 2048 - HEADER_READY:
-            descriptor = Descriptor(modcod, type_bits, frame["first"], frame["lane"], last)
+        if timely:
+            descriptor = Descriptor(modcod, type_bits, found, frame["first"], frame["lane"], last)
             self.queue_events.append((clock, "descriptor", descriptor))
-            self.push_entry(clock, "header", frame["first"], frame["lane"], last, values)
+            self.push_entry(clock, "header", frame["first"], frame["lane"], last, values, found)
         else:
             self.log.set(FREQ, clock, self.chain.frequency & 0xFFFFFFFF)
 
@@ -639,7 +687,6 @@ class WriteSide:
                                  for j in range(1, tables.pilot_blocks(slots) + 1)]
         self.prediction = h + tables.frame_length(slots, with_pilots)
         self.flagged = False
-        self.status(clock)
 
     def pilot_done(self, block_start, clock):
         frame = self.frame
@@ -653,8 +700,8 @@ class WriteSide:
         last = (clock + WRITE_DELAY) % DEPTH
         self.push_entry(clock, "pilot", first, frame["lane"], last, values)
 
-    def push_entry(self, clock, kind, first, lane, last, values):
-        entry = Entry(kind, first, lane, last)
+    def push_entry(self, clock, kind, first, lane, last, values, found=False):
+        entry = Entry(kind, first, lane, last, found)
         entry.block_phase = values["block_phase"]
         entry.block_slope = values["block_slope"]
         entry.data_phase = values["data_phase"]
@@ -700,6 +747,7 @@ class ReadSide:
         stretches = result.stretches
         count = len(clocks)
         phases = np.zeros(2 * count, np.int64)
+        marks = np.zeros(2 * count, bool)
         last_output = 0
         type_changes = []
 
@@ -730,13 +778,21 @@ class ReadSide:
 
             for lane in (0, 1):
                 index = 2 * v + lane
-                is_frame = frame_flag[index]
                 is_pilot = pilot_flag[index]
+
+                # A found frame has no flag in the buffer and starts at its descriptor.
+                front = descriptors[0] if descriptors else None
+                is_found = (front is not None and front.found and front.first == here and front.lane == lane
+                            and ready(front.last, here, FOUND_READY))
+                is_frame = frame_flag[index] or is_found
+                if is_found:
+                    marks[index] = True
 
                 if is_frame:
                     front = estimates[0] if estimates else None
                     if (front is not None and front.kind == "header" and front.first == here
-                            and front.lane == lane and ready(front.last, here, HEADER_READY)):
+                            and front.lane == lane
+                            and ready(front.last, here, FOUND_READY if front.found else HEADER_READY)):
                         estimates.pop(0)
                         phase = front.block_phase
                         slope = front.block_slope
@@ -750,7 +806,7 @@ class ReadSide:
 
                     front = descriptors[0] if descriptors else None
                     if (front is not None and front.first == here and front.lane == lane
-                            and ready(front.last, here, HEADER_READY)):
+                            and ready(front.last, here, front.margin)):
                         descriptors.pop(0)
                         new_type = (front.modcod, front.type_bits)
                     else:
@@ -815,7 +871,7 @@ class ReadSide:
             out_q = np.clip((q_value * c - i_value * s + 1024) >> 11, -2048, 2047)
             getattr(result, "out_i%d" % lane)[output_clocks] = out_i & 0xFFF
             getattr(result, "out_q%d" % lane)[output_clocks] = out_q & 0xFFF
-            result.out_frame[output_clocks] |= frame_flag[symbols].astype(np.int64) << lane
+            result.out_frame[output_clocks] |= (frame_flag[symbols] | marks[symbols]).astype(np.int64) << lane
             result.out_pilot[output_clocks] |= pilot_flag[symbols].astype(np.int64) << lane
         self.type_changes = [item for item in type_changes if item[0] < self.end]
         return self
@@ -864,6 +920,8 @@ def run(rst_n, in_valid, in_i0, in_q0, in_i1, in_q1, writes=(), probe=(), spans=
         b[1::2] = samples_q1[valid] >> 4
         write = WriteSide(result, valid, a, b, segment_writes, spans).run()
         write.advance(end)
+        for kind, flags in (("frame", write.frame_flag), ("pilot", write.pilot_flag)):
+            result.flag_writes[kind].extend((valid[np.nonzero(flags)[0] // 2] + WRITE_DELAY).tolist())
         samples = ((samples_i0[valid], samples_q0[valid]), (samples_i1[valid], samples_q1[valid]))
         read = ReadSide(result, write, end, samples).run()
         all_type_changes.append((start, end, read.type_changes))

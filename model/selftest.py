@@ -67,23 +67,55 @@ def check_lengths():
             assert frames.Frame(modcod, 3).length == short_pilots
     for type_bits in range(4):
         assert frames.Frame(0, type_bits).length == 3330
-    return "lengths of MODCOD 0 to 28, both sizes, with and without pilots"
+    assert frames.Frame(32, 3, slots=20).length == 90 + 90 * 20 + 36
+
+    assert fsync.RESET_VALUES[fsync.ID] == 0x46530200
+    entries = [fsync.RESET_VALUES[fsync.LENGTH + index] for index in range(128)]
+    assert entries[:64] == [frames.Frame(i >> 1, 2 * (i & 1)).slots if (i >> 1) < 29 else 0 for i in range(64)]
+    assert entries[64:] == [0] * 64
+    assert tables.length_index(33, 2) == 67 and tables.pls_code(33, 2) == 134
+    return "lengths of MODCOD 0 to 28, both sizes, with and without pilots; LENGTH[64..127] reset to 0"
 
 
 def check_decoder():
     count = 0
-    for modcod in range(29):
+    for modcod in range(64):
         for type_bits in range(4):
             for frequency in (0.0, 0.02, -0.02):
-                frame = frames.Frame(modcod, type_bits)
+                frame = frames.Frame(modcod, type_bits, slots=1)
                 stream = frames.Stream([frame], lead=120, seed=modcod * 4 + type_bits)
                 i_value, q_value = frames.channel(stream.symbols[:256], frequency=frequency, phase=0.37)
                 correlation = fsync.Correlation(i_value >> 4, q_value >> 4, 2)
                 a, b = correlation.header(120)
-                decoded = fsync.decode_header(a, b, correlation.c1(120), correlation.pair(120))
-                assert decoded == (modcod, type_bits), (modcod, type_bits, frequency, decoded)
+                found = fsync.decode_header(a, b, correlation.c1(120), correlation.pair(120))
+                assert found == (modcod, type_bits), (modcod, type_bits, frequency, found)
+                theta = round(frequency * 65536) & 0xFFFF
+                predicted = fsync.decode_header(a, b, correlation.c1(120), correlation.pair(120), theta)
+                assert predicted == (modcod, type_bits), (modcod, type_bits, frequency, predicted)
                 count += 1
-    return "%d noise-free headers decoded to their MODCOD and TYPE" % count
+    return "%d noise-free headers of all 64 MODCODs decoded to their MODCOD and TYPE, both ways" % count
+
+
+def check_header_estimate():
+    worst = 0
+    for modcod in (1, 33, 18, 50):
+        for phase in (0.0, 0.25, 0.6):
+            frame = frames.Frame(modcod, 3, slots=1)
+            stream = frames.Stream([frame], lead=20, seed=modcod)
+            i_value, q_value = frames.channel(stream.symbols[:128], phase=phase)
+            a = (i_value >> 4)[20:110]
+            b = (q_value >> 4)[20:110]
+            estimate, frequency = fsync.header_estimate(a, b, modcod, 3)
+            error = (estimate - round(phase * 65536) + 32768) % 65536 - 32768
+            worst = max(worst, abs(error))
+            assert abs(frequency) < 200, (modcod, phase, frequency)
+
+            # Rebuilt with the other b0, half the symbols sit a quarter turn off.
+            other, _ = fsync.header_estimate(a, b, modcod ^ 32, 3)
+            error = (other - round(phase * 65536) + 32768) % 65536 - 32768
+            assert abs(error) > 4096, (modcod, phase, other)
+    assert worst < 200, worst
+    return "header phase rebuilt from either b0 within %d of 65,536" % worst
 
 
 def check_peak():
@@ -106,6 +138,51 @@ def locked_case(rate=2.0, frequency=0.002, lead=1601, seed=21):
     stimulus = frames.clock_stimulus(i_value, q_value, rate=rate, seed=seed)
     writes = [(20, fsync.WINDOW, 9)]
     return stream, stimulus, writes
+
+
+def short_lengths(clock):
+    """Writes that load every length entry with 24 to 34 slots, to keep frames short."""
+    return [(clock, fsync.LENGTH + index, 24 + index % 11) for index in range(tables.LENGTH_ENTRIES)]
+
+
+def mixed_codes(count, seed):
+    rng = np.random.default_rng(seed)
+    sequence = []
+    for _ in range(count):
+        modcod = int(rng.integers(0, 64))
+        type_bits = int(rng.integers(0, 4))
+        slots = 24 + tables.length_index(modcod, type_bits) % 11
+        sequence.append(frames.Frame(modcod, type_bits, slots=slots))
+    return sequence
+
+
+def tracked_decoding(count=120, seed=5, esn0_db=10.0, phase=0.25, frequency=0.001):
+    """Predicted headers of a long run against the sent codes, and the old decode of the same headers."""
+    stream = frames.Stream(mixed_codes(count, seed), lead=1300, seed=seed)
+    i_value, q_value = frames.channel(stream.symbols, frequency=frequency, phase=phase, esn0_db=esn0_db,
+                                      seed=seed + 1)
+    stimulus = frames.clock_stimulus(i_value, q_value, rate=2.0, seed=seed + 2)
+    result = fsync.run(*stimulus.ports(), writes=short_lengths(20))
+    correlation = fsync.Correlation(i_value >> 4, q_value >> 4, 1)
+    sent = {start: (frame.modcod, frame.type_bits) for start, frame in zip(stream.starts, stream.frames)}
+    predicted = [event for event in result.events if event["kind"] == "predicted" and event["start"] in sent]
+    wrong = 0
+    old_wrong = 0
+    for event in predicted:
+        start = event["start"]
+        wrong += (event["modcod"], event["type"]) != sent[start]
+        a, b = correlation.header(start)
+        old = fsync.decode_header(a, b, correlation.c1(start), correlation.pair(start))
+        old_wrong += old != sent[start]
+    return len(predicted), wrong, old_wrong
+
+
+def check_tracked_decoding():
+    count, wrong, old_wrong = tracked_decoding()
+    assert count >= 100, count
+    assert wrong == 0, "%d of %d predicted headers decoded wrong" % (wrong, count)
+    return ("%d predicted headers at Es/N0 10 dB and 90 degrees, none wrong with the tracked frequency; "
+            "the differential estimate gets %d wrong (%.0f%%)" % (count, old_wrong, 100.0 * old_wrong / count))
 
 
 def check_latency():
@@ -189,6 +266,43 @@ def check_locked_run():
             "FREQ %.5f; %d clocks in %.1f s" % (flagged, worst, frequency, result.count, elapsed))
 
 
+def check_found_frame():
+    # The fourth header carries a DVB-S2X code with no length loaded.
+    sequence = [frames.Frame(12, 3), frames.Frame(18, 1), frames.Frame(26, 2), frames.Frame(45, 3, slots=30),
+                frames.Frame(20, 3), frames.Frame(13, 2), frames.Frame(24, 3)]
+    stream = frames.Stream(sequence, lead=1301, seed=31)
+    i_value, q_value = frames.channel(stream.symbols, frequency=-0.002, phase=0.7, esn0_db=25, seed=31)
+    stimulus = frames.clock_stimulus(i_value, q_value, rate=2.0, seed=31)
+    result = fsync.run(*stimulus.ports())
+    clocks = stimulus.valid_clocks
+    starts = stream.starts
+
+    kinds = {event["start"]: event for event in result.events}
+    lost, found, again = (kinds.get(starts[k]) for k in (3, 4, 5))
+    assert lost is not None and lost["kind"] == "predicted" and lost["slots"] == 0, lost
+    assert found is not None and found["kind"] == "found" and found["pushed"], found
+    assert again is not None and again["kind"] == "predicted" and again["hit"], again
+
+    start = starts[4]
+    output = int(clocks[start // 2]) + fsync.LATENCY
+    lane = start & 1
+    assert result.out_frame[output] == 1 << lane, result.out_frame[output]
+    modcod_clock = output if lane == 0 else int(clocks[(start + 1) // 2]) + fsync.LATENCY
+    assert result.out_modcod[modcod_clock] == 20 and result.out_type[modcod_clock] == 3
+    pilots = [start + position for position in sequence[4].pilot_positions()]
+    assert all(result.out_pilot[int(clocks[symbol // 2]) + fsync.LATENCY] >> (symbol & 1) & 1
+               for symbol in pilots)
+
+    locked_from = int(clocks[starts[2] // 2]) + 200
+    status = result.register(fsync.STATUS)[locked_from:]
+    assert (status & 1).all(), "lock lost over the unloaded entry"
+    end = int(clocks[starts[6] // 2]) + fsync.LATENCY + 100
+    assert result.read(fsync.MISSES, end) == 1
+    assert result.read(fsync.TAG_ERRORS, end) == result.read(fsync.TAG_ERRORS, locked_from) + 1
+    assert result.read(fsync.EST_ERRORS, end) == result.read(fsync.EST_ERRORS, locked_from) + 1
+    return "an unloaded DVB-S2X entry keeps lock, the next frame leaves marked as found with its pilots"
+
+
 def check_reset():
     stream, stimulus, writes = locked_case()
     reset_clock = 30000
@@ -223,8 +337,8 @@ def check_files():
     return "stimulus and expected files read back unchanged"
 
 
-CHECKS = (check_tables, check_scrambling, check_lengths, check_decoder, check_peak,
-          check_latency, check_locked_run, check_reset, check_files)
+CHECKS = (check_tables, check_scrambling, check_lengths, check_decoder, check_header_estimate, check_peak,
+          check_tracked_decoding, check_latency, check_locked_run, check_found_frame, check_reset, check_files)
 
 
 def main():

@@ -95,7 +95,11 @@ def rm_code(modcod, frame_size_bit):
 
 
 def pls_bits(modcod, type_bits):
-    """The 64 scrambled PLS bits of header positions 26 to 89."""
+    """The 64 scrambled PLS bits of header positions 26 to 89.
+
+    modcod carries b0 in bit 5, which the bits do not show. A DVB-S2X code is
+    sent by turning its PLS symbols instead.
+    """
     frame_size_bit = (type_bits >> 1) & 1
     pilot_bit = type_bits & 1
     code = rm_code(modcod, frame_size_bit)
@@ -113,6 +117,8 @@ def header_bits(modcod, type_bits):
 # Frame lengths
 
 def dvbs2_slots(modcod, short):
+    if modcod >= 32:
+        return 0
     if modcod == 0:
         return 36
     if modcod <= 11:
@@ -126,7 +132,23 @@ def dvbs2_slots(modcod, short):
     return 0
 
 
-LENGTH_RESET = [dvbs2_slots(i >> 1, i & 1) for i in range(64)]
+LENGTH_ENTRIES = 128
+LENGTH_RESET = [dvbs2_slots(i >> 1, i & 1) for i in range(LENGTH_ENTRIES)]
+
+
+def length_index(modcod, type_bits):
+    """Length table entry of a 6-bit MODCOD (b0 in bit 5) and TYPE: 64 b0 + 2 MODCOD + b6."""
+    return 2 * modcod + ((type_bits >> 1) & 1)
+
+
+def has_pilots(modcod, type_bits):
+    """Pilot bit of TYPE, except for the DVB-S2 dummy frame."""
+    return bool(type_bits & 1) and modcod != 0
+
+
+def pls_code(modcod, type_bits):
+    """8-bit PLS code, b0 the MSB, from a 6-bit MODCOD and TYPE."""
+    return ((modcod >> 5) << 7) | ((modcod & 31) << 2) | type_bits
 
 
 def pilot_blocks(slots):

@@ -18,7 +18,7 @@ module fsync #(
   output logic [11:0] out_q1,
   output logic [1:0]  out_frame,
   output logic [1:0]  out_pilot,
-  output logic [4:0]  out_modcod,
+  output logic [5:0]  out_modcod,
   output logic [1:0]  out_type,
 
   input  logic        ctrl_clk,
@@ -102,7 +102,7 @@ module fsync #(
   logic [17:0] scramble_x0;
   logic [17:0] scramble_x1;
   logic        apply;
-  logic [5:0]  len_index;
+  logic [6:0]  len_index;
   logic [8:0]  len_slots;
   logic        stat_locked;
   logic        stat_pred;
@@ -165,6 +165,10 @@ module fsync #(
     .cand_p_im     (cand_p_im)
   );
 
+  // Tracked frequency, final for a predicted header once the estimator is ready
+  logic [23:0] track_freq;
+  logic        track_ready;
+
   // Header decoder
   logic        freeze_arm;
   logic [23:0] freeze_index;
@@ -174,39 +178,41 @@ module fsync #(
   logic [15:0] hdr_start_c1_im;
   logic [15:0] hdr_start_p_re;
   logic [15:0] hdr_start_p_im;
-  logic        hdr_start_estimate;
+  logic        hdr_start_predicted;
   logic        hdr_busy;
   logic        hdr_done;
-  logic [4:0]  hdr_modcod;
+  logic [5:0]  hdr_modcod;
   logic [1:0]  hdr_ptype;
   logic [15:0] hdr_phase;
   logic [23:0] hdr_freq;
 
   fsync_hdr u_hdr (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .in_valid_q     (in_valid_q),
-    .in_i0_q        (in_i0_q),
-    .in_q0_q        (in_q0_q),
-    .in_i1_q        (in_i1_q),
-    .in_q1_q        (in_q1_q),
-    .stream_index   (stream_index),
-    .freeze_arm     (freeze_arm),
-    .freeze_index   (freeze_index),
-    .start          (hdr_start),
-    .start_index    (hdr_start_index),
-    .start_c1_re    (hdr_start_c1_re),
-    .start_c1_im    (hdr_start_c1_im),
-    .start_p_re     (hdr_start_p_re),
-    .start_p_im     (hdr_start_p_im),
-    .start_estimate (hdr_start_estimate),
-    .busy           (hdr_busy),
-    .done           (hdr_done),
-    .modcod         (hdr_modcod),
-    .ptype          (hdr_ptype),
-    .hdr_phase      (hdr_phase),
-    .hdr_freq       (hdr_freq)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .in_valid_q      (in_valid_q),
+    .in_i0_q         (in_i0_q),
+    .in_q0_q         (in_q0_q),
+    .in_i1_q         (in_i1_q),
+    .in_q1_q         (in_q1_q),
+    .stream_index    (stream_index),
+    .freeze_arm      (freeze_arm),
+    .freeze_index    (freeze_index),
+    .start           (hdr_start),
+    .start_index     (hdr_start_index),
+    .start_c1_re     (hdr_start_c1_re),
+    .start_c1_im     (hdr_start_c1_im),
+    .start_p_re      (hdr_start_p_re),
+    .start_p_im      (hdr_start_p_im),
+    .start_predicted (hdr_start_predicted),
+    .track_freq      (track_freq),
+    .track_ready     (track_ready),
+    .busy            (hdr_busy),
+    .done            (hdr_done),
+    .modcod          (hdr_modcod),
+    .ptype           (hdr_ptype),
+    .hdr_phase       (hdr_phase),
+    .hdr_freq        (hdr_freq)
   );
 
   // Write pipeline stage 1 (data in the buffer, flags from the flywheel)
@@ -221,17 +227,20 @@ module fsync #(
 
   // Flywheel
   logic        desc_valid;
-  logic [4:0]  desc_modcod;
+  logic [5:0]  desc_modcod;
   logic [1:0]  desc_type;
+  logic        desc_found;
   logic [10:0] desc_addr;
   logic        desc_lane;
   logic [10:0] desc_last;
   logic        desc_pop;
   logic        desc_push;
   logic [10:0] desc_push_last;
+  logic        desc_push_found;
   logic        job_valid;
   logic        job_push;
   logic        job_enqueue;
+  logic        job_found;
   logic [23:0] job_index;
   logic [10:0] job_first;
   logic        job_lane;
@@ -245,87 +254,93 @@ module fsync #(
   logic        chain_restart;
 
   fsync_fly u_fly (
-    .clk                (clk),
-    .rst                (rst),
-    .in_valid_q         (in_valid_q),
-    .stream_index       (stream_index),
-    .corr_valid         (corr_valid),
-    .corr_index         (corr_index),
-    .corr_pass          (corr_pass),
-    .corr_c1_l0_re      (corr_c1_l0_re),
-    .corr_c1_l0_im      (corr_c1_l0_im),
-    .corr_c1_l1_re      (corr_c1_l1_re),
-    .corr_c1_l1_im      (corr_c1_l1_im),
-    .corr_p_l0_re       (corr_p_l0_re),
-    .corr_p_l0_im       (corr_p_l0_im),
-    .corr_p_l1_re       (corr_p_l1_re),
-    .corr_p_l1_im       (corr_p_l1_im),
-    .cand_valid         (cand_valid),
-    .cand_index         (cand_index),
-    .cand_c1_re         (cand_c1_re),
-    .cand_c1_im         (cand_c1_im),
-    .cand_p_re          (cand_p_re),
-    .cand_p_im          (cand_p_im),
-    .hdr_busy           (hdr_busy),
-    .hdr_done           (hdr_done),
-    .hdr_modcod         (hdr_modcod),
-    .hdr_ptype          (hdr_ptype),
-    .hdr_phase          (hdr_phase),
-    .hdr_freq           (hdr_freq),
-    .freeze_arm         (freeze_arm),
-    .freeze_index       (freeze_index),
-    .hdr_start          (hdr_start),
-    .hdr_start_index    (hdr_start_index),
-    .hdr_start_c1_re    (hdr_start_c1_re),
-    .hdr_start_c1_im    (hdr_start_c1_im),
-    .hdr_start_p_re     (hdr_start_p_re),
-    .hdr_start_p_im     (hdr_start_p_im),
-    .hdr_start_estimate (hdr_start_estimate),
-    .lock_count         (lock_count),
-    .unlock_count       (unlock_count),
-    .len_index          (len_index),
-    .len_slots          (len_slots),
-    .apply              (apply),
-    .wr_addr            (wr_addr),
-    .wr_frame           (wr_frame),
-    .wr_pilot           (wr_pilot),
-    .desc_valid         (desc_valid),
-    .desc_modcod        (desc_modcod),
-    .desc_type          (desc_type),
-    .desc_addr          (desc_addr),
-    .desc_lane          (desc_lane),
-    .desc_last          (desc_last),
-    .desc_pop           (desc_pop),
-    .desc_push          (desc_push),
-    .desc_push_last     (desc_push_last),
-    .job_valid          (job_valid),
-    .job_push           (job_push),
-    .job_enqueue        (job_enqueue),
-    .job_index          (job_index),
-    .job_first          (job_first),
-    .job_lane           (job_lane),
-    .job_last           (job_last),
-    .job_pilots         (job_pilots),
-    .job_phase          (job_phase),
-    .job_freq           (job_freq),
-    .flush_request      (flush_request),
-    .flush_addr         (flush_addr),
-    .queue_flush        (queue_flush),
-    .chain_restart      (chain_restart),
-    .stat_locked        (stat_locked),
-    .stat_pred          (stat_pred),
-    .stat_hits          (stat_hits),
-    .stat_misses        (stat_misses),
-    .ev_header          (ev_header),
-    .ev_miss            (ev_miss)
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .in_valid_q          (in_valid_q),
+    .stream_index        (stream_index),
+    .corr_valid          (corr_valid),
+    .corr_index          (corr_index),
+    .corr_pass           (corr_pass),
+    .corr_c1_l0_re       (corr_c1_l0_re),
+    .corr_c1_l0_im       (corr_c1_l0_im),
+    .corr_c1_l1_re       (corr_c1_l1_re),
+    .corr_c1_l1_im       (corr_c1_l1_im),
+    .corr_p_l0_re        (corr_p_l0_re),
+    .corr_p_l0_im        (corr_p_l0_im),
+    .corr_p_l1_re        (corr_p_l1_re),
+    .corr_p_l1_im        (corr_p_l1_im),
+    .cand_valid          (cand_valid),
+    .cand_index          (cand_index),
+    .cand_c1_re          (cand_c1_re),
+    .cand_c1_im          (cand_c1_im),
+    .cand_p_re           (cand_p_re),
+    .cand_p_im           (cand_p_im),
+    .hdr_busy            (hdr_busy),
+    .hdr_done            (hdr_done),
+    .hdr_modcod          (hdr_modcod),
+    .hdr_ptype           (hdr_ptype),
+    .hdr_phase           (hdr_phase),
+    .hdr_freq            (hdr_freq),
+    .freeze_arm          (freeze_arm),
+    .freeze_index        (freeze_index),
+    .hdr_start           (hdr_start),
+    .hdr_start_index     (hdr_start_index),
+    .hdr_start_c1_re     (hdr_start_c1_re),
+    .hdr_start_c1_im     (hdr_start_c1_im),
+    .hdr_start_p_re      (hdr_start_p_re),
+    .hdr_start_p_im      (hdr_start_p_im),
+    .hdr_start_predicted (hdr_start_predicted),
+    .lock_count          (lock_count),
+    .unlock_count        (unlock_count),
+    .len_index           (len_index),
+    .len_slots           (len_slots),
+    .apply               (apply),
+    .wr_addr             (wr_addr),
+    .wr_frame            (wr_frame),
+    .wr_pilot            (wr_pilot),
+    .desc_valid          (desc_valid),
+    .desc_modcod         (desc_modcod),
+    .desc_type           (desc_type),
+    .desc_found          (desc_found),
+    .desc_addr           (desc_addr),
+    .desc_lane           (desc_lane),
+    .desc_last           (desc_last),
+    .desc_pop            (desc_pop),
+    .desc_push           (desc_push),
+    .desc_push_last      (desc_push_last),
+    .desc_push_found     (desc_push_found),
+    .job_valid           (job_valid),
+    .job_push            (job_push),
+    .job_enqueue         (job_enqueue),
+    .job_found           (job_found),
+    .job_index           (job_index),
+    .job_first           (job_first),
+    .job_lane            (job_lane),
+    .job_last            (job_last),
+    .job_pilots          (job_pilots),
+    .job_phase           (job_phase),
+    .job_freq            (job_freq),
+    .flush_request       (flush_request),
+    .flush_addr          (flush_addr),
+    .queue_flush         (queue_flush),
+    .chain_restart       (chain_restart),
+    .stat_locked         (stat_locked),
+    .stat_pred           (stat_pred),
+    .stat_hits           (stat_hits),
+    .stat_misses         (stat_misses),
+    .ev_header           (ev_header),
+    .ev_miss             (ev_miss)
   );
 
-  // Estimator
+  // Estimator, which starts the scrambler of a candidate's frame at once
+  logic        candidate_start;
   logic        est_valid;
   logic [10:0] est_first;
   logic        est_lane;
   logic [10:0] est_last;
   logic        est_header;
+  logic        est_found;
   logic [23:0] est_block_phase;
   logic [23:0] est_block_slope;
   logic [23:0] est_data_phase;
@@ -336,6 +351,9 @@ module fsync #(
   logic        est_push;
   logic [10:0] est_push_last;
   logic        est_push_header;
+  logic        est_push_found;
+
+  assign candidate_start = hdr_start && !hdr_start_predicted;
 
   fsync_est u_est (
     .clk             (clk),
@@ -352,9 +370,12 @@ module fsync #(
     .wr_addr         (wr_addr),
     .scramble_x0     (scramble_x0),
     .scramble_x1     (scramble_x1),
+    .candidate_start (candidate_start),
+    .candidate_index (hdr_start_index[10:0]),
     .job_valid       (job_valid),
     .job_push        (job_push),
     .job_enqueue     (job_enqueue),
+    .job_found       (job_found),
     .job_index       (job_index),
     .job_first       (job_first),
     .job_lane        (job_lane),
@@ -369,6 +390,7 @@ module fsync #(
     .est_lane        (est_lane),
     .est_last        (est_last),
     .est_header      (est_header),
+    .est_found       (est_found),
     .est_block_phase (est_block_phase),
     .est_block_slope (est_block_slope),
     .est_data_phase  (est_data_phase),
@@ -379,8 +401,12 @@ module fsync #(
     .est_push        (est_push),
     .est_push_last   (est_push_last),
     .est_push_header (est_push_header),
-    .freq            (stat_freq)
+    .est_push_found  (est_push_found),
+    .freq            (track_freq),
+    .track_ready     (track_ready)
   );
+
+  assign stat_freq = track_freq;
 
   // Delay buffer
   logic        rd_valid;
@@ -427,7 +453,7 @@ module fsync #(
   logic [11:0] rot_q1;
   logic [1:0]  rot_frame;
   logic [1:0]  rot_pilot;
-  logic [4:0]  rot_modcod;
+  logic [5:0]  rot_modcod;
   logic [1:0]  rot_type;
 
   fsync_rot u_rot (
@@ -445,17 +471,20 @@ module fsync #(
     .desc_valid      (desc_valid),
     .desc_modcod     (desc_modcod),
     .desc_type       (desc_type),
+    .desc_found      (desc_found),
     .desc_addr       (desc_addr),
     .desc_lane       (desc_lane),
     .desc_last       (desc_last),
     .desc_push       (desc_push),
     .desc_push_last  (desc_push_last),
+    .desc_push_found (desc_push_found),
     .desc_pop        (desc_pop),
     .est_valid       (est_valid),
     .est_first       (est_first),
     .est_lane        (est_lane),
     .est_last        (est_last),
     .est_header      (est_header),
+    .est_found       (est_found),
     .est_block_phase (est_block_phase),
     .est_block_slope (est_block_slope),
     .est_data_phase  (est_data_phase),
@@ -465,6 +494,7 @@ module fsync #(
     .est_push        (est_push),
     .est_push_last   (est_push_last),
     .est_push_header (est_push_header),
+    .est_push_found  (est_push_found),
     .est_pop         (est_pop),
     .flush_request   (flush_request),
     .flush_addr      (flush_addr),
@@ -484,37 +514,37 @@ module fsync #(
 
   // Configuration
   fsync_cfg u_cfg (
-    .ctrl_clk        (ctrl_clk),
-    .ctrl_rst        (ctrl_rst),
-    .cmd_valid       (cmd_valid),
-    .cmd_ready       (cmd_ready),
-    .cmd_data        (cmd_data),
-    .cmd_last        (cmd_last),
-    .rsp_valid       (rsp_valid),
-    .rsp_ready       (rsp_ready),
-    .rsp_data        (rsp_data),
-    .rsp_last        (rsp_last),
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .apply           (apply),
-    .threshold       (threshold),
-    .window          (window),
-    .lock_count      (lock_count),
-    .unlock_count    (unlock_count),
-    .scramble_x0     (scramble_x0),
-    .scramble_x1     (scramble_x1),
-    .len_index       (len_index),
-    .len_slots       (len_slots),
-    .stat_locked     (stat_locked),
-    .stat_pred       (stat_pred),
-    .stat_hits       (stat_hits),
-    .stat_misses     (stat_misses),
-    .stat_freq       (stat_freq),
-    .ev_header       (ev_header),
-    .ev_miss         (ev_miss),
-    .ev_tag_error    (ev_tag_error),
-    .ev_est_error    (ev_est_error)
+    .ctrl_clk     (ctrl_clk),
+    .ctrl_rst     (ctrl_rst),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_data     (cmd_data),
+    .cmd_last     (cmd_last),
+    .rsp_valid    (rsp_valid),
+    .rsp_ready    (rsp_ready),
+    .rsp_data     (rsp_data),
+    .rsp_last     (rsp_last),
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .apply        (apply),
+    .threshold    (threshold),
+    .window       (window),
+    .lock_count   (lock_count),
+    .unlock_count (unlock_count),
+    .scramble_x0  (scramble_x0),
+    .scramble_x1  (scramble_x1),
+    .len_index    (len_index),
+    .len_slots    (len_slots),
+    .stat_locked  (stat_locked),
+    .stat_pred    (stat_pred),
+    .stat_hits    (stat_hits),
+    .stat_misses  (stat_misses),
+    .stat_freq    (stat_freq),
+    .ev_header    (ev_header),
+    .ev_miss      (ev_miss),
+    .ev_tag_error (ev_tag_error),
+    .ev_est_error (ev_est_error)
   );
 
   // Output register
@@ -525,7 +555,7 @@ module fsync #(
   logic [11:0] out_q1_q;
   logic [1:0]  out_frame_q;
   logic [1:0]  out_pilot_q;
-  logic [4:0]  out_modcod_q;
+  logic [5:0]  out_modcod_q;
   logic [1:0]  out_type_q;
 
   always_ff @(posedge clk) begin
@@ -533,7 +563,7 @@ module fsync #(
       out_valid_q <= 1'b0;
       out_frame_q <= 2'b0;
       out_pilot_q <= 2'b0;
-      out_modcod_q <= 5'd0;
+      out_modcod_q <= 6'd0;
       out_type_q <= 2'd0;
       out_i0_q <= 12'd0;
       out_q0_q <= 12'd0;

@@ -23,7 +23,7 @@ module fsync_cfg (
   output logic [17:0] scramble_x0,
   output logic [17:0] scramble_x1,
 
-  input  logic [5:0]  len_index,
+  input  logic [6:0]  len_index,
   output logic [8:0]  len_slots,
 
   input  logic        stat_locked,
@@ -40,7 +40,7 @@ module fsync_cfg (
 
   // Crossing
   logic        request;
-  logic [6:0]  access_address;
+  logic [7:0]  access_address;
   logic [17:0] access_data;
   logic        access_write;
   logic        acknowledge;

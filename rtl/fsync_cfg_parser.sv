@@ -2,7 +2,7 @@
 // We take words up to cmd_last and judge the packet as a whole, so a bad packet
 // gets its reply and nothing crosses. A good packet crosses one register at a time
 // with a four-phase request and acknowledge, and its reply starts once the last
-// access has ended. After a control reset the words up to the next cmd_last are dropped.
+// access has ended. After a control reset the first word taken starts a new packet.
 module fsync_cfg_parser (
   input  logic        ctrl_clk,
   input  logic        ctrl_rst,
@@ -18,7 +18,7 @@ module fsync_cfg_parser (
   output logic        rsp_last,
 
   output logic        request,
-  output logic [6:0]  access_address,
+  output logic [7:0]  access_address,
   output logic [17:0] access_data,
   output logic        access_write,
   input  logic        acknowledge,
@@ -59,7 +59,6 @@ module fsync_cfg_parser (
   phase_t      phase;
   logic        ready_q;
   logic        valid_q;
-  logic        discard;
   logic        in_packet;
   logic [2:0]  word_count;
   logic [3:0]  head_op;
@@ -96,7 +95,7 @@ module fsync_cfg_parser (
   assign expected_words = is_write ? head_count[2:0] : 3'd0;
   assign length_ok = word_count == expected_words;
 
-  // Address range: 0x00-0x06 read-only, 0x08-0x0C and 0x40-0x7F read-write
+  // Address range: 0x00-0x06 read-only, 0x08-0x0C and 0x40-0xBF read-write
   logic address_writable;
   logic address_known;
 
@@ -107,7 +106,7 @@ module fsync_cfg_parser (
     address_known = 1'b0;
     for (int i = 0; i < 4; i++) begin
       address = {1'b0, head_address} + 9'(i);
-      address_writable = (address >= 9'h008 && address <= 9'h00C) || address[8:6] == 3'b001;
+      address_writable = (address >= 9'h008 && address <= 9'h00C) || (address >= 9'h040 && address <= 9'h0BF);
       address_known = address_writable || address <= 9'h006;
       if (4'(i) < head_count && !(is_write ? address_writable : address_known)) begin
         address_ok = 1'b0;
@@ -141,7 +140,6 @@ module fsync_cfg_parser (
       phase <= RECEIVE;
       ready_q <= 1'b1;
       valid_q <= 1'b0;
-      discard <= 1'b1;
       in_packet <= 1'b0;
       request <= 1'b0;
       rsp_last <= 1'b0;
@@ -149,14 +147,10 @@ module fsync_cfg_parser (
       case (phase)
         RECEIVE: begin
           if (take) begin
-            if (discard) begin
-              discard <= !cmd_last;
-            end else begin
-              in_packet <= !cmd_last;
-              if (cmd_last) begin
-                ready_q <= 1'b0;
-                phase <= CHECK;
-              end
+            in_packet <= !cmd_last;
+            if (cmd_last) begin
+              ready_q <= 1'b0;
+              phase <= CHECK;
             end
           end
         end
@@ -221,7 +215,7 @@ module fsync_cfg_parser (
 
   // Packet words and read results
   always_ff @(posedge ctrl_clk) begin
-    if (phase == RECEIVE && take && !discard) begin
+    if (phase == RECEIVE && take) begin
       if (!in_packet) begin
         head_op <= cmd_data[31:28];
         head_count <= cmd_data[27:24];
@@ -247,14 +241,14 @@ module fsync_cfg_parser (
   always_ff @(posedge ctrl_clk) begin
     if (phase == CHECK) begin
       index <= 2'd0;
-      access_address <= head_address[6:0];
+      access_address <= head_address;
       access_data <= words[0][17:0];
       access_write <= is_write;
     end
 
     if (phase == WAIT && acknowledge_seen && !last_access) begin
       index <= index + 2'd1;
-      access_address <= access_address + 7'd1;
+      access_address <= access_address + 8'd1;
       access_data <= words[index + 2'd1][17:0];
     end
   end

@@ -11,7 +11,7 @@ module fsync_cfg_regs (
   input  logic        scan_en,
 
   input  logic        request,
-  input  logic [6:0]  access_address,
+  input  logic [7:0]  access_address,
   input  logic [17:0] access_data,
   input  logic        access_write,
   output logic        acknowledge,
@@ -26,7 +26,7 @@ module fsync_cfg_regs (
   output logic [17:0] scramble_x0,
   output logic [17:0] scramble_x1,
 
-  input  logic [5:0]  len_index,
+  input  logic [6:0]  len_index,
   output logic [8:0]  len_slots,
 
   input  logic        stat_locked,
@@ -41,7 +41,7 @@ module fsync_cfg_regs (
   input  logic        ev_est_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4653_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4653_0200;
   localparam logic [7:0]  THRESHOLD_RESET = 8'd72;
   localparam logic [3:0]  WINDOW_RESET = 4'd8;
   localparam logic [3:0]  LOCK_COUNT_RESET = 4'd2;
@@ -49,13 +49,15 @@ module fsync_cfg_regs (
   localparam logic [17:0] SCRAMBLE_X0_RESET = 18'h00001;
   localparam logic [17:0] SCRAMBLE_X1_RESET = 18'h01008;
 
-  // DVB-S2 slot counts, index 2 MODCOD + short
+  // DVB-S2 slot counts at index 2 MODCOD + short, DVB-S2X entries unloaded
   function automatic logic [8:0] length_reset(input int entry);
     int modcod;
     logic short_frame;
     modcod = entry / 2;
     short_frame = entry[0];
-    if (modcod == 0) begin
+    if (entry >= 64) begin
+      return 9'd0;
+    end else if (modcod == 0) begin
       return 9'd36;
     end else if (modcod <= 11) begin
       return short_frame ? 9'd90 : 9'd360;
@@ -105,7 +107,7 @@ module fsync_cfg_regs (
   end
 
   // Access held in the core domain
-  logic [6:0]  hold_address;
+  logic [7:0]  hold_address;
   logic [17:0] hold_data;
   logic        hold_write;
 
@@ -139,14 +141,14 @@ module fsync_cfg_regs (
       scramble_x1_reg <= SCRAMBLE_X1_RESET;
     end else if (write_strobe) begin
       case (hold_address)
-        7'h08: threshold_reg <= hold_data[7:0];
-        7'h09: window_reg <= hold_data[3:0];
-        7'h0A: begin
+        8'h08: threshold_reg <= hold_data[7:0];
+        8'h09: window_reg <= hold_data[3:0];
+        8'h0A: begin
           lock_count_reg <= hold_data[3:0];
           unlock_count_reg <= hold_data[11:8];
         end
-        7'h0B: scramble_x0_reg <= hold_data;
-        7'h0C: scramble_x1_reg <= hold_data;
+        8'h0B: scramble_x0_reg <= hold_data;
+        8'h0C: scramble_x1_reg <= hold_data;
         default: begin
         end
       endcase
@@ -184,15 +186,15 @@ module fsync_cfg_regs (
   end
 
   // Length table, one clock gate per entry
-  logic [8:0] length [64];
+  logic [8:0] length [128];
 
-  for (genvar entry = 0; entry < 64; entry++) begin : g_length
+  for (genvar entry = 0; entry < 128; entry++) begin : g_length
     logic       entry_clk;
     logic [8:0] slots;
 
     fsync_icg length_icg (
       .clk(clk),
-      .enable(write_strobe && hold_address == 7'(64 + entry)),
+      .enable(write_strobe && hold_address == 8'(64 + entry)),
       .in_reset(rst),
       .scan_en(scan_en),
       .gclk(entry_clk)
@@ -242,12 +244,18 @@ module fsync_cfg_regs (
   end
 
   // Read
+  logic        length_address;
+  logic [6:0]  length_entry;
   logic [8:0]  length_value;
   logic [31:0] other_value;
 
+  // Only known addresses reach us, so every address from 0x40 up is a LENGTH entry.
+  assign length_address = hold_address[7:6] != 2'b00;
+  assign length_entry = {hold_address[7], hold_address[5:0]};
+
   always_ff @(posedge clk) begin
     if (serving) begin
-      length_value <= length[hold_address[5:0]];
+      length_value <= length[length_entry];
     end
   end
 
@@ -271,7 +279,7 @@ module fsync_cfg_regs (
 
   always_ff @(posedge clk) begin
     if (finishing) begin
-      read_data <= hold_address[6] ? {23'd0, length_value} : other_value;
+      read_data <= length_address ? {23'd0, length_value} : other_value;
     end
   end
 

@@ -1,8 +1,10 @@
 // Frequency and phase estimator. Pilot blocks are descrambled and summed from
-// the write stream and their angle taken with the CORDIC. Header angles and
-// frequencies come from the decoder through the flywheel. One block at a time
-// then runs the tracked-frequency update (multiply, wrap, divide) and the
-// entry fields, and the entry is pushed into the estimate queue of eight.
+// the write stream and their angle taken with the CORDIC, and header angles
+// and frequencies come from the decoder through the flywheel. One block at a
+// time then runs the tracked-frequency update (multiply, wrap, divide) and the
+// entry fields, and the entry is pushed into the estimate queue of eight. A
+// found frame has no flag, so we start its scrambler from the candidate's
+// index and let it catch up with the stream.
 module fsync_est (
   input  logic        clk,
   input  logic        rst,
@@ -21,9 +23,13 @@ module fsync_est (
   input  logic [17:0] scramble_x0,
   input  logic [17:0] scramble_x1,
 
+  input  logic        candidate_start,
+  input  logic [10:0] candidate_index,
+
   input  logic        job_valid,
   input  logic        job_push,
   input  logic        job_enqueue,
+  input  logic        job_found,
   input  logic [23:0] job_index,
   input  logic [10:0] job_first,
   input  logic        job_lane,
@@ -39,6 +45,7 @@ module fsync_est (
   output logic        est_lane,
   output logic [10:0] est_last,
   output logic        est_header,
+  output logic        est_found,
   output logic [23:0] est_block_phase,
   output logic [23:0] est_block_slope,
   output logic [23:0] est_data_phase,
@@ -49,8 +56,10 @@ module fsync_est (
   output logic        est_push,
   output logic [10:0] est_push_last,
   output logic        est_push_header,
+  output logic        est_push_found,
 
-  output logic [23:0] freq
+  output logic [23:0] freq,
+  output logic        track_ready
 );
 
   localparam logic [17:0] Y0_STATE = 18'h3FFFF;
@@ -63,12 +72,18 @@ module fsync_est (
     wr_index <= pair_index;
   end
 
-  // Frame position of the next lane-0 symbol, held once past the header
+  // Frame position of the next lane-0 symbol, held once past the header. A
+  // candidate sets it from its index one clock ahead.
   logic [10:0] position;
+  logic [10:0] candidate_position;
+
+  assign candidate_position = {pair_index[9:0], 1'b0} - candidate_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= 11'd0;
+    end else if (candidate_start) begin
+      position <= candidate_position;
     end else if (wr_valid) begin
       if (wr_frame[0])
         position <= 11'd2;
@@ -81,7 +96,9 @@ module fsync_est (
 
   // PL scrambling generators. They are loaded in the middle of the header,
   // once the settings activated by the frame flag have reached the active
-  // registers, and step once per symbol from position 90.
+  // registers, and step once per symbol from position 90. A candidate loads
+  // them at position 90 while the stream is already further on, so they take
+  // up to two extra steps per clock until they are level with it.
   logic [17:0] x0_state;
   logic [17:0] x1_state;
   logic [17:0] y0_state;
@@ -89,10 +106,25 @@ module fsync_est (
   logic        generator_load;
   logic        step_one;
   logic        step_two;
+  logic [6:0]  behind;
+  logic [1:0]  catch_steps;
+  logic [2:0]  generator_steps;
 
   assign generator_load = wr_valid && (wr_frame == 2'b00) && (position[10:1] == 10'd25);
   assign step_one = wr_valid && (wr_frame == 2'b00) && (position == 11'd89);
   assign step_two = wr_valid && (wr_frame == 2'b00) && (position >= 11'd90);
+
+  assign catch_steps = (behind > 7'd1) ? 2'd2 : {1'b0, behind[0]};
+  assign generator_steps = {1'b0, catch_steps} + {1'b0, step_two, step_one};
+
+  always_ff @(posedge clk) begin
+    if (rst || generator_load)
+      behind <= 7'd0;
+    else if (candidate_start)
+      behind <= 7'(candidate_position - 11'd90);
+    else
+      behind <= behind - {5'd0, catch_steps};
+  end
 
   function automatic logic [17:0] x_step(input logic [17:0] state);
     return {state[7] ^ state[0], state[17:1]};
@@ -102,22 +134,37 @@ module fsync_est (
     return {state[10] ^ state[7] ^ state[5] ^ state[0], state[17:1]};
   endfunction
 
+  function automatic logic [17:0] x_steps(input logic [17:0] state, input logic [2:0] count);
+    logic [17:0] stepped;
+    stepped = state;
+    for (int step = 0; step < 4; step++) begin
+      if (3'(step) < count)
+        stepped = x_step(stepped);
+    end
+    return stepped;
+  endfunction
+
+  function automatic logic [17:0] y_steps(input logic [17:0] state, input logic [2:0] count);
+    logic [17:0] stepped;
+    stepped = state;
+    for (int step = 0; step < 4; step++) begin
+      if (3'(step) < count)
+        stepped = y_step(stepped);
+    end
+    return stepped;
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (generator_load) begin
+    if (generator_load || candidate_start) begin
       x0_state <= scramble_x0;
       x1_state <= scramble_x1;
       y0_state <= Y0_STATE;
       y1_state <= Y1_STATE;
-    end else if (step_two) begin
-      x0_state <= x_step(x_step(x0_state));
-      x1_state <= x_step(x_step(x1_state));
-      y0_state <= y_step(y_step(y0_state));
-      y1_state <= y_step(y_step(y1_state));
-    end else if (step_one) begin
-      x0_state <= x_step(x0_state);
-      x1_state <= x_step(x1_state);
-      y0_state <= y_step(y0_state);
-      y1_state <= y_step(y1_state);
+    end else begin
+      x0_state <= x_steps(x0_state, generator_steps);
+      x1_state <= x_steps(x1_state, generator_steps);
+      y0_state <= y_steps(y0_state, generator_steps);
+      y1_state <= y_steps(y1_state, generator_steps);
     end
   end
 
@@ -282,10 +329,20 @@ module fsync_est (
 
   // Pending jobs. The sources hold their values until their next block, long
   // after the engine is done, so only the requests are kept here.
+  logic pilot_busy;
   logic pilot_pending;
   logic header_pending;
   logic take_pilot;
   logic take_header;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pilot_busy <= 1'b0;
+    else if (block_first_pair)
+      pilot_busy <= 1'b1;
+    else if (cordic_done)
+      pilot_busy <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -327,8 +384,12 @@ module fsync_est (
   assign take_pilot = (engine_state == ENGINE_IDLE) && pilot_pending;
   assign take_header = (engine_state == ENGINE_IDLE) && header_pending && !pilot_pending;
 
+  // F is final once no block is summed, waits or runs in the engine
+  assign track_ready = !pilot_busy && !pilot_pending && !header_pending && (engine_state == ENGINE_IDLE);
+
   // Current block
   logic        block_header;
+  logic        block_found;
   logic [15:0] block_phi;
   logic [23:0] block_fb;
   logic [23:0] block_start;
@@ -472,6 +533,7 @@ module fsync_est (
   assign entry_lane = block_header ? job_lane : block_lane;
   assign entry_last = block_header ? job_last : block_last;
   assign block_pilots = block_header ? job_pilots : 1'b1;
+  assign block_found = block_header && job_found;
 
   // Anchor distance, 27 = (90 - 36) / 2 between a header and a pilot block
   always_ff @(posedge clk) begin
@@ -623,7 +685,7 @@ module fsync_est (
       queue_count <= queue_fill + {3'd0, queue_push};
   end
 
-  localparam int ENTRY_BITS = 145;
+  localparam int ENTRY_BITS = 146;
 
   logic [ENTRY_BITS-1:0] new_entry;
   logic [ENTRY_BITS-1:0] queue_entry [QUEUE_DEPTH];
@@ -633,6 +695,7 @@ module fsync_est (
     entry_lane,
     entry_last,
     block_header,
+    block_found,
     field_block_phase,
     tracked,
     field_data_phase,
@@ -681,6 +744,7 @@ module fsync_est (
   assign est_push = queue_push;
   assign est_push_last = entry_last;
   assign est_push_header = block_header;
+  assign est_push_found = block_found;
 
   assign est_valid = (queue_count != 4'd0);
   assign {
@@ -688,6 +752,7 @@ module fsync_est (
     est_lane,
     est_last,
     est_header,
+    est_found,
     est_block_phase,
     est_block_slope,
     est_data_phase,
@@ -695,5 +760,13 @@ module fsync_est (
     est_prev_phase,
     est_prev_slope
   } = queue_entry[0];
+
+`ifndef SYNTHESIS
+  // A candidate starts past its header and close enough for the catch-up count
+  always @(posedge clk) begin
+    if (!rst && candidate_start)
+      assert (candidate_position >= 11'd90 && candidate_position < 11'd218);
+  end
+`endif
 
 endmodule

@@ -1,12 +1,14 @@
-// Flywheel. Without a prediction it takes correlator candidates, subject to
-// the 1,024-symbol spacing rule, and has them decoded. A decoded length
-// predicts the next frame start, where the flywheel writes the frame flag,
-// has the header decoded and scores it as a hit or a miss for the lock and
-// unlock counts. Once a flagged header is decoded it writes the pilot flags of
-// its frame and pushes a descriptor and an estimator job.
+// Flywheel. Without a prediction it has correlator candidates decoded, subject
+// to the 1,024-symbol spacing rule, and a found header with a loaded length
+// predicts the next frame start. There it writes the frame flag, has the header
+// decoded and scores it for the lock and unlock counts. Every predicted or found
+// header with a loaded length gets its pilot flags, a descriptor and an
+// estimator job, and we take a found header's write addresses from a short
+// history of the pairs the correlator reported.
 module fsync_fly (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        in_valid_q,
   input  logic [23:0] stream_index,
@@ -31,7 +33,7 @@ module fsync_fly (
 
   input  logic        hdr_busy,
   input  logic        hdr_done,
-  input  logic [4:0]  hdr_modcod,
+  input  logic [5:0]  hdr_modcod,
   input  logic [1:0]  hdr_ptype,
   input  logic [15:0] hdr_phase,
   input  logic [23:0] hdr_freq,
@@ -44,11 +46,11 @@ module fsync_fly (
   output logic [15:0] hdr_start_c1_im,
   output logic [15:0] hdr_start_p_re,
   output logic [15:0] hdr_start_p_im,
-  output logic        hdr_start_estimate,
+  output logic        hdr_start_predicted,
 
   input  logic [3:0]  lock_count,
   input  logic [3:0]  unlock_count,
-  output logic [5:0]  len_index,
+  output logic [6:0]  len_index,
   input  logic [8:0]  len_slots,
   output logic        apply,
 
@@ -57,18 +59,21 @@ module fsync_fly (
   output logic [1:0]  wr_pilot,
 
   output logic        desc_valid,
-  output logic [4:0]  desc_modcod,
+  output logic [5:0]  desc_modcod,
   output logic [1:0]  desc_type,
+  output logic        desc_found,
   output logic [10:0] desc_addr,
   output logic        desc_lane,
   output logic [10:0] desc_last,
   input  logic        desc_pop,
   output logic        desc_push,
   output logic [10:0] desc_push_last,
+  output logic        desc_push_found,
 
   output logic        job_valid,
   output logic        job_push,
   output logic        job_enqueue,
+  output logic        job_found,
   output logic [23:0] job_index,
   output logic [10:0] job_first,
   output logic        job_lane,
@@ -120,7 +125,7 @@ module fsync_fly (
 
   // Decode result
   result_state_t result_state;
-  logic [4:0]  result_modcod;
+  logic [5:0]  result_modcod;
   logic [1:0]  result_type;
   logic [15:0] result_phase;
   logic [23:0] result_freq;
@@ -134,7 +139,7 @@ module fsync_fly (
   logic [15:0] length_sum;
   logic [15:0] frame_length;
 
-  // Frame tracker of the last flagged frame
+  // Frame tracker of the last flagged or found frame
   logic        tracking;
   logic        track_lane;
   logic [15:0] track_position;
@@ -144,9 +149,12 @@ module fsync_fly (
   logic [15:0] block_start;
   logic        previous_pilot;
   logic        last_marker;
-  logic [10:0] flag_addr;
-  logic        flag_lane;
-  logic [10:0] last_addr;
+  logic [10:0] frame_first;
+  logic        frame_lane;
+  logic [10:0] frame_last;
+  logic        first_wrap;
+  logic        last_wrap;
+  logic        found_slow;
   logic [10:0] header_span;
   logic        header_slow;
 
@@ -166,15 +174,92 @@ module fsync_fly (
   assign candidate_spaced = (candidate_distance >= 24'd1024) && (candidate_distance <= 24'h800000);
   assign candidate_take = cand_valid && !predicted && !decoding && !hdr_busy && candidate_spaced;
 
-  // Predicted header reaches the flywheel
+  // Predicted header reaches the flywheel, and the decode of a candidate
+  // starts one clock after its take
   logic predicted_take;
+  logic found_take;
 
   assign predicted_take = header_pending && !decoding && corr_valid && (corr_index == target_index);
+  assign found_take = hdr_start && !hdr_start_predicted;
 
   // Frame flag on the pair in the input register
   logic flag_now;
 
   assign flag_now = flag_pending && in_valid_q && ({predicted_index[23:1], 1'b0} == stream_index);
+
+  // Write stamps of the pairs the correlator reports. Its output trails the
+  // input register by ten clocks, so a reported pair was written nine clocks
+  // before the current stage-1 address. Bit 11 counts address wraps, so a
+  // header span of up to 4,095 clocks is measured exactly.
+  localparam logic [11:0] CORR_DELAY = 12'd9;
+
+  logic        stamp_wrap;
+  logic [11:0] corr_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stamp_wrap <= 1'b0;
+    else if (wr_addr == 11'd2047)
+      stamp_wrap <= !stamp_wrap;
+  end
+
+  assign corr_stamp = {stamp_wrap, wr_addr} - CORR_DELAY;
+
+  // Stamp history, newest pair in entry 0. A candidate leaves the peak tracker
+  // 1 to 15 reported pairs after its last pair and is read one clock later,
+  // so its last pair lies 1 to 16 entries back and its first pair 44 or 45
+  // further. Candidates are taken only without a prediction, so the history
+  // stops while one is held.
+  localparam int HISTORY = 62;
+
+  logic        history_enable;
+  logic        history_clk;
+  logic [11:0] history [HISTORY];
+  logic [5:0]  history_pair;
+
+  assign history_enable = corr_valid && !predicted;
+
+  fsync_icg u_history_icg (
+    .clk      (clk),
+    .enable   (history_enable),
+    .in_reset (rst),
+    .scan_en  (scan_en),
+    .gclk     (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history[0] <= corr_stamp;
+    for (int entry = 1; entry < HISTORY; entry++)
+      history[entry] <= history[entry - 1];
+    history_pair <= corr_index[6:1];
+  end
+
+  // First and last pair of the candidate being started, pairs u >> 1 and
+  // (u + 89) >> 1 of its first stream index u
+  logic [5:0]  last_distance;
+  logic [3:0]  last_tap;
+  logic [11:0] first_choices [16];
+  logic [11:0] last_choices [16];
+  logic [11:0] first_stamp;
+  logic [11:0] last_stamp;
+
+  assign last_distance = history_pair - hdr_start_index[6:1] - 6'd44 - {5'd0, hdr_start_index[0]};
+  assign last_tap = 4'(last_distance - 6'd1);
+
+  for (genvar tap = 0; tap < 16; tap++) begin : g_taps
+    assign first_choices[tap] = hdr_start_index[0] ? history[tap + 46] : history[tap + 45];
+    assign last_choices[tap] = history[tap + 1];
+  end
+
+  assign first_stamp = first_choices[last_tap];
+  assign last_stamp = last_choices[last_tap];
+
+  // Frame position of the input register pair for a found frame
+  logic [15:0] next_stream;
+  logic [15:0] found_position;
+
+  assign next_stream = in_valid_q ? stream_index[15:0] + 16'd2 : stream_index[15:0];
+  assign found_position = next_stream - {hdr_start_index[15:1], 1'b0};
 
   // Pilot flags of the tracked frame
   logic block_begin;
@@ -187,14 +272,21 @@ module fsync_fly (
   logic hit;
   logic miss_count_reached;
   logic drop;
+  logic counts_clear;
 
   assign hit = header_pass && loaded;
   assign miss_count_reached = locked && (({1'b0, misses} + 5'd1) >= {1'b0, unlock_target});
   assign drop = !loaded || (!header_pass && (!locked || miss_count_reached));
+  assign counts_clear = !hit && (!locked || miss_count_reached);
 
+  // Outcome of any decode
   logic decide_now;
+  logic frame_kept;
+  logic frame_slow;
 
   assign decide_now = (result_state == RESULT_DECIDE);
+  assign frame_kept = decode_predicted ? !drop : loaded;
+  assign frame_slow = decode_predicted ? header_slow : found_slow;
 
   // Write stage 1 flags
   always_ff @(posedge clk) begin
@@ -218,7 +310,8 @@ module fsync_fly (
     end
   end
 
-  // Frame tracker
+  // Frame tracker, started by a frame flag or by a candidate that may turn
+  // out to be a found header
   always_ff @(posedge clk) begin
     if (rst) begin
       tracking <= 1'b0;
@@ -230,10 +323,10 @@ module fsync_fly (
       block_start <= FIRST_PILOT;
       previous_pilot <= 1'b0;
     end else begin
-      if (flag_now) begin
+      if (flag_now || found_take) begin
         tracking <= 1'b1;
-        track_lane <= predicted_index[0];
-        track_position <= 16'd2;
+        track_lane <= flag_now ? predicted_index[0] : hdr_start_index[0];
+        track_position <= flag_now ? 16'd2 : found_position;
         pilot_enable <= 1'b0;
         blocks_left <= 5'd0;
         pairs_left <= 5'd0;
@@ -250,25 +343,38 @@ module fsync_fly (
           pairs_left <= pairs_left - 5'd1;
         end
       end
-      if (decide_now && decode_predicted && !drop && pilots) begin
+      if (decide_now && frame_kept && pilots) begin
         pilot_enable <= 1'b1;
         blocks_left <= pilot_blocks;
       end
     end
   end
 
-  // Addresses of the flag and of the header's last symbol
+  // Write addresses of the frame's first symbol and of the header's last
+  // symbol, from the write stage for a flagged frame and from the history
+  // for a candidate
   always_ff @(posedge clk) begin
     if (wr_frame != 2'b00) begin
-      flag_addr <= wr_addr;
-      flag_lane <= wr_frame[1];
+      frame_first <= wr_addr;
+      frame_lane <= wr_frame[1];
+    end else if (found_take) begin
+      frame_first <= first_stamp[10:0];
+      frame_lane <= hdr_start_index[0];
     end
     if (last_marker)
-      last_addr <= wr_addr;
+      frame_last <= wr_addr;
+    else if (found_take)
+      frame_last <= last_stamp[10:0];
+    if (found_take) begin
+      first_wrap <= first_stamp[11];
+      last_wrap <= last_stamp[11];
+    end
+    found_slow <= ({last_wrap, frame_last} - {first_wrap, frame_first}) > 12'd1024;
   end
 
-  // A header that spans more than 1,664 clocks from its flag to its last
-  // symbol could never pass its own readiness test, so nothing of it is queued
+  // A flagged header that spans more than 1,664 clocks from its flag to its
+  // last symbol could never pass its own readiness test, so nothing of it is
+  // queued. A found header has a limit of 1,024 clocks.
   always_ff @(posedge clk) begin
     if (rst) begin
       header_span <= 11'd0;
@@ -287,7 +393,7 @@ module fsync_fly (
   always_ff @(posedge clk) begin
     if (rst) begin
       hdr_start <= 1'b0;
-      hdr_start_estimate <= 1'b0;
+      hdr_start_predicted <= 1'b0;
       decoding <= 1'b0;
       decode_predicted <= 1'b0;
       header_pass <= 1'b0;
@@ -296,14 +402,14 @@ module fsync_fly (
       hdr_start <= 1'b0;
       if (predicted_take) begin
         hdr_start <= 1'b1;
-        hdr_start_estimate <= 1'b1;
+        hdr_start_predicted <= 1'b1;
         decoding <= 1'b1;
         decode_predicted <= 1'b1;
         header_pass <= predicted_index[0] ? corr_pass[1] : corr_pass[0];
         last_index <= predicted_index;
       end else if (candidate_take) begin
         hdr_start <= 1'b1;
-        hdr_start_estimate <= 1'b0;
+        hdr_start_predicted <= 1'b0;
         decoding <= 1'b1;
         decode_predicted <= 1'b0;
         last_index <= cand_index;
@@ -349,6 +455,7 @@ module fsync_fly (
     end
   end
 
+  // Index 64 b0 + 2 MODCOD + b6, with b0 in bit 5 of the decoded MODCOD
   always_ff @(posedge clk) begin
     if (result_state == RESULT_IDLE && hdr_done && decoding) begin
       result_modcod <= hdr_modcod;
@@ -360,7 +467,7 @@ module fsync_fly (
     if (result_state == RESULT_SLOTS) begin
       slots <= len_slots;
       loaded <= (len_slots != 9'd0);
-      pilots <= result_type[0] && (result_modcod != 5'd0);
+      pilots <= result_type[0] && (result_modcod != 6'd0);
     end
     if (result_state == RESULT_PARTS) begin
       pilot_blocks <= pilots ? 5'((slots - 9'd1) >> 4) : 5'd0;
@@ -375,12 +482,14 @@ module fsync_fly (
       frame_length <= length_sum + length_part2;
   end
 
-  // Prediction, hits, misses and lock
+  // Prediction, hits, misses and lock. Lock survives an unloaded entry until
+  // the miss count reaches the unlock count, and a found header leaves both
+  // counts alone.
   logic        predict_next;
   logic [23:0] next_start;
 
   assign next_start = hdr_start_index + {8'd0, frame_length};
-  assign predict_next = decide_now && (decode_predicted ? !drop : loaded);
+  assign predict_next = decide_now && frame_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -405,17 +514,19 @@ module fsync_fly (
           predicted <= 1'b0;
           flag_pending <= 1'b0;
           header_pending <= 1'b0;
-          locked <= 1'b0;
-          hits <= 4'd0;
-          misses <= 4'd0;
-        end else if (hit) begin
+        end
+        if (hit) begin
           hits <= (hits == 4'd15) ? hits : hits + 4'd1;
           misses <= 4'd0;
           if (({1'b0, hits} + 5'd1) >= {1'b0, lock_target})
             locked <= 1'b1;
+        end else if (counts_clear) begin
+          locked <= 1'b0;
+          hits <= 4'd0;
+          misses <= 4'd0;
         end else begin
           hits <= 4'd0;
-          misses <= (misses == 4'd15) ? misses : misses + 4'd1;
+          misses <= misses + 4'd1;
         end
       end
     end
@@ -457,8 +568,8 @@ module fsync_fly (
     end else begin
       ev_header <= hdr_done && decoding && (result_state == RESULT_IDLE);
       ev_miss <= decide_now && decode_predicted && !hit;
-      job_valid <= decide_now && decode_predicted;
-      flush_request <= decide_now && decode_predicted && drop && locked;
+      job_valid <= decide_now;
+      flush_request <= decide_now && decode_predicted && locked && !hit && miss_count_reached;
       chain_restart <= decide_now && decode_predicted && drop;
     end
   end
@@ -467,22 +578,23 @@ module fsync_fly (
   // the header's last write, the derotator times it
   always_ff @(posedge clk) begin
     if (decide_now)
-      flush_addr <= last_addr + 11'd384;
+      flush_addr <= frame_last + 11'd384;
   end
 
   // The job fields hold until the next decode or frame flag, far beyond the
   // estimator's use of them
   always_ff @(posedge clk) begin
     if (decide_now) begin
-      job_push <= !drop;
-      job_enqueue <= !drop && !header_slow;
+      job_push <= frame_kept;
+      job_enqueue <= frame_kept && !frame_slow;
+      job_found <= !decode_predicted;
     end
   end
 
   assign job_index = hdr_start_index;
-  assign job_first = flag_addr;
-  assign job_lane = flag_lane;
-  assign job_last = last_addr;
+  assign job_first = frame_first;
+  assign job_lane = frame_lane;
+  assign job_last = frame_last;
   assign job_pilots = pilots;
   assign job_phase = result_phase;
   assign job_freq = result_freq;
@@ -496,8 +608,9 @@ module fsync_fly (
   localparam int QUEUE_DEPTH = 4;
 
   logic [2:0]  queue_count;
-  logic [4:0]  queue_modcod [QUEUE_DEPTH];
+  logic [5:0]  queue_modcod [QUEUE_DEPTH];
   logic [1:0]  queue_type [QUEUE_DEPTH];
+  logic        queue_found [QUEUE_DEPTH];
   logic [10:0] queue_addr [QUEUE_DEPTH];
   logic        queue_lane [QUEUE_DEPTH];
   logic [10:0] queue_last [QUEUE_DEPTH];
@@ -506,7 +619,7 @@ module fsync_fly (
   logic       queue_pop;
   logic [2:0] queue_fill;
 
-  assign queue_push = decide_now && decode_predicted && !drop && !header_slow && (queue_count < 3'(QUEUE_DEPTH) || queue_pop);
+  assign queue_push = decide_now && frame_kept && !frame_slow && (queue_count < 3'(QUEUE_DEPTH) || queue_pop);
   assign queue_pop = desc_pop && (queue_count != 3'd0);
   assign queue_fill = queue_pop ? queue_count - 3'd1 : queue_count;
 
@@ -522,12 +635,14 @@ module fsync_fly (
       if (queue_push && (3'(slot) == queue_fill)) begin
         queue_modcod[slot] <= result_modcod;
         queue_type[slot] <= result_type;
-        queue_addr[slot] <= flag_addr;
-        queue_lane[slot] <= flag_lane;
-        queue_last[slot] <= last_addr;
+        queue_found[slot] <= !decode_predicted;
+        queue_addr[slot] <= frame_first;
+        queue_lane[slot] <= frame_lane;
+        queue_last[slot] <= frame_last;
       end else if (queue_pop && slot < QUEUE_DEPTH - 1) begin
         queue_modcod[slot] <= queue_modcod[slot + 1];
         queue_type[slot] <= queue_type[slot + 1];
+        queue_found[slot] <= queue_found[slot + 1];
         queue_addr[slot] <= queue_addr[slot + 1];
         queue_lane[slot] <= queue_lane[slot + 1];
         queue_last[slot] <= queue_last[slot + 1];
@@ -536,13 +651,43 @@ module fsync_fly (
   end
 
   assign desc_push = queue_push;
-  assign desc_push_last = last_addr;
+  assign desc_push_last = frame_last;
+  assign desc_push_found = !decode_predicted;
 
   assign desc_valid = (queue_count != 3'd0);
   assign desc_modcod = queue_modcod[0];
   assign desc_type = queue_type[0];
+  assign desc_found = queue_found[0];
   assign desc_addr = queue_addr[0];
   assign desc_lane = queue_lane[0];
   assign desc_last = queue_last[0];
+
+`ifndef SYNTHESIS
+  // Checks of the history: the correlator latency behind CORR_DELAY, and a
+  // candidate whose pairs were all recorded since the prediction was lost
+  logic [10:0] pair_written [256];
+  int          history_fill;
+
+  always @(posedge clk) begin
+    if (in_valid_q)
+      pair_written[stream_index[8:1]] <= wr_addr + 11'd1;
+    if (rst || predicted)
+      history_fill <= 0;
+    else if (corr_valid && history_fill < HISTORY)
+      history_fill <= history_fill + 1;
+
+    if (!rst && corr_valid)
+      assert (pair_written[corr_index[8:1]] == corr_stamp[10:0]);
+    if (!rst && found_take)
+      assert (last_distance >= 6'd1 && last_distance <= 6'd16 && int'(last_distance) + 45 < history_fill);
+  end
+
+  // A found frame gets its pilot flags only if its decode ends before the
+  // pair holding position 1,530 leaves the input register
+  always @(posedge clk) begin
+    if (!rst && decide_now && !decode_predicted && loaded)
+      assert (track_position + (in_valid_q ? 16'd2 : 16'd0) <= FIRST_PILOT);
+  end
+`endif
 
 endmodule

@@ -1,9 +1,11 @@
 // Capture line, PLS header decoder and header estimate. The line keeps the
 // latest 80 symbol pairs and freezes for a decode, and we then rotate it so
 // that the header passes fixed read taps, one symbol per clock. Pass 1 derotates
-// the SOF by theta and gives its phase, pass 2 derotates the PLS code into the
-// soft pairs of the FHT, and for a predicted header pass 3 rebuilds x_k from
-// the decoded bits for the block phase and the lag-1-to-31 autocorrelation.
+// the SOF by theta (the tracked frequency for a predicted header, the C1 and P
+// angle for a found one) and gives its phase, and pass 2 derotates the PLS code
+// into soft pairs on both axes, which run through the FHT one axis after the
+// other. Pass 3 then rebuilds x_k from the decoded bits for the block phase and
+// the lag-1-to-31 autocorrelation of every header.
 module fsync_hdr (
   input  logic        clk,
   input  logic        rst,
@@ -30,11 +32,16 @@ module fsync_hdr (
   input  logic [15:0] start_c1_im,
   input  logic [15:0] start_p_re,
   input  logic [15:0] start_p_im,
-  input  logic        start_estimate,
+  input  logic        start_predicted,
+  // The decoder steps by the top 16 bits of the tracked frequency
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [23:0] track_freq,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        track_ready,
 
   output logic        busy,
   output logic        done,
-  output logic [4:0]  modcod,
+  output logic [5:0]  modcod,
   output logic [1:0]  ptype,
   output logic [15:0] hdr_phase,
   output logic [23:0] hdr_freq
@@ -56,12 +63,11 @@ module fsync_hdr (
   localparam logic [3:0] PASS1 = 4'd3;
   localparam logic [3:0] PHI0 = 4'd4;
   localparam logic [3:0] PASS2 = 4'd5;
-  localparam logic [3:0] DECODE = 4'd6;
-  localparam logic [3:0] PASS3 = 4'd7;
-  localparam logic [3:0] SUMS = 4'd8;
-  localparam logic [3:0] ANGLES = 4'd9;
-  localparam logic [3:0] SCALE = 4'd10;
-  localparam logic [3:0] FINISH = 4'd11;
+  localparam logic [3:0] PASS3 = 4'd6;
+  localparam logic [3:0] SUMS = 4'd7;
+  localparam logic [3:0] ANGLES = 4'd8;
+  localparam logic [3:0] SCALE = 4'd9;
+  localparam logic [3:0] FINISH = 4'd10;
 
   localparam logic [2:0] OP_DOT_LOW = 3'd1;
   localparam logic [2:0] OP_DOT_HIGH = 3'd2;
@@ -161,7 +167,7 @@ module fsync_hdr (
   end
 
   // Decode request
-  logic        estimate;
+  logic        predicted;
   logic        odd_start;
   logic [7:0]  start_low;
   logic signed [15:0] c1_re;
@@ -171,7 +177,7 @@ module fsync_hdr (
 
   always_ff @(posedge clk) begin
     if (start && state == IDLE) begin
-      estimate <= start_estimate;
+      predicted <= start_predicted;
       start_low <= start_index[7:0];
       c1_re <= signed'(start_c1_re);
       c1_im <= signed'(start_c1_im);
@@ -241,8 +247,8 @@ module fsync_hdr (
     endcase
   end
 
-  // Angle units. A gives theta for C1 + P, then phi0 and phi_b. B gives theta
-  // for C1 - P and later the angle of Q.
+  // Angle units. A gives theta for C1 + P of a found header, then phi0 and
+  // phi_b. B gives theta for C1 - P and later the angle of Q.
   logic        angle_a_start;
   logic        angle_b_start;
   logic [23:0] angle_a_x;
@@ -315,16 +321,33 @@ module fsync_hdr (
     end
   end
 
-  // Pass 3: x_k = (1 - 2 y_k) (a + b, b - a) (-j)^(k mod 2), with x_(k-31)
+  // Pass 3: x_k = (1 - 2 y_k) (a + b, b - a) (-j)^(k mod 2), with x_(k-31).
+  // The PLS code of a header with b0 = 1 takes one more -j.
   logic        decoded;
+  logic        b0;
   logic [4:0]  word;
   logic        size_bit;
   logic        pilot_bit;
 
+  // Quarter turns r of x = v (-j)^r
+  function automatic logic [1:0] quarter_turns(input logic [6:0] k, input logic sent_one, input logic turned);
+    logic extra;
+    extra = turned && k >= 7'd26;
+    return {sent_one ^ (k[0] & extra), k[0] ^ extra};
+  endfunction
+
+  function automatic logic [19:0] turn(input logic signed [8:0] re, input logic signed [8:0] im, input logic [1:0] turns);
+    case (turns)
+      2'd0: return {10'(re), 10'(im)};
+      2'd1: return {10'(im), -10'(re)};
+      2'd2: return {-10'(re), -10'(im)};
+      default: return {-10'(im), 10'(re)};
+    endcase
+  endfunction
+
   logic        lag_issue_valid;
   logic signed [8:0] sum_v [2][2];
-  logic        flip_v [2];
-  logic        odd_v;
+  logic [1:0]  turns_v [2];
   logic        lag_used_v;
   logic [6:0]  k_v;
   logic        valid_v;
@@ -336,9 +359,8 @@ module fsync_hdr (
     sum_v[0][1] <= 9'(signed'(estimate_b)) - 9'(signed'(estimate_a));
     sum_v[1][0] <= 9'(signed'(lag_a)) + 9'(signed'(lag_b));
     sum_v[1][1] <= 9'(signed'(lag_b)) - 9'(signed'(lag_a));
-    flip_v[0] <= header_bit(issue_k, word, size_bit, pilot_bit);
-    flip_v[1] <= header_bit(issue_k - 7'd31, word, size_bit, pilot_bit);
-    odd_v <= issue_k[0];
+    turns_v[0] <= quarter_turns(issue_k, header_bit(issue_k, word, size_bit, pilot_bit), b0);
+    turns_v[1] <= quarter_turns(issue_k - 7'd31, header_bit(issue_k - 7'd31, word, size_bit, pilot_bit), b0);
     lag_used_v <= lag_issue_valid;
     k_v <= issue_k;
   end
@@ -349,23 +371,8 @@ module fsync_hdr (
   logic [6:0]        k_x;
 
   always_ff @(posedge clk) begin
-    // Even positions keep v and odd ones turn it by -j. The lag symbol has
-    // the other parity.
-    if (!odd_v) begin
-      x_now[0] <= flip_v[0] ? -10'(sum_v[0][0]) : 10'(sum_v[0][0]);
-      x_now[1] <= flip_v[0] ? -10'(sum_v[0][1]) : 10'(sum_v[0][1]);
-      x_lag[0] <= flip_v[1] ? -10'(sum_v[1][1]) : 10'(sum_v[1][1]);
-      x_lag[1] <= flip_v[1] ? 10'(sum_v[1][0]) : -10'(sum_v[1][0]);
-    end else begin
-      x_now[0] <= flip_v[0] ? -10'(sum_v[0][1]) : 10'(sum_v[0][1]);
-      x_now[1] <= flip_v[0] ? 10'(sum_v[0][0]) : -10'(sum_v[0][0]);
-      x_lag[0] <= flip_v[1] ? -10'(sum_v[1][0]) : 10'(sum_v[1][0]);
-      x_lag[1] <= flip_v[1] ? -10'(sum_v[1][1]) : 10'(sum_v[1][1]);
-    end
-    if (!lag_used_v) begin
-      x_lag[0] <= 10'sd0;
-      x_lag[1] <= 10'sd0;
-    end
+    {x_now[0], x_now[1]} <= turn(sum_v[0][0], sum_v[0][1], turns_v[0]);
+    {x_lag[0], x_lag[1]} <= lag_used_v ? turn(sum_v[1][0], sum_v[1][1], turns_v[1]) : 20'd0;
     k_x <= k_v;
   end
 
@@ -399,7 +406,7 @@ module fsync_hdr (
   logic signed [15:0] x_sum [2];
 
   always_ff @(posedge clk) begin
-    if (state == DECODE || state == PASS2) begin
+    if (state == PASS2) begin
       lag_window[0] <= 14'sd0;
       lag_window[1] <= 14'sd0;
       x_sum[0] <= 16'sd0;
@@ -628,19 +635,25 @@ module fsync_hdr (
       sof_done <= 1'b1;
   end
 
-  // Pass 2: descrambled soft bits d_m, pair sums c_i
-  logic signed [13:0] soft_even;
-  logic signed [14:0] pair_value;
+  // Pass 2: descrambled soft bits d_m and pair sums c_i on both axes. The
+  // turned axis reads gi - gr at even k and -(gr + gi) at odd k.
+  logic signed [13:0] soft_even [2];
+  logic signed [14:0] pair_value [2];
   logic               pair_valid;
 
   always_ff @(posedge clk) begin
-    if (g_valid && g_pls && !g_k[0])
-      soft_even <= g_pls_flip ? -g_plus : g_plus;
+    if (g_valid && g_pls && !g_k[0]) begin
+      soft_even[0] <= g_pls_flip ? -g_plus : g_plus;
+      soft_even[1] <= g_pls_flip ? -g_minus : g_minus;
+    end
     if (g_valid && g_pls && g_k[0]) begin
-      if (g_pls_flip ^ b7)
-        pair_value <= 15'(soft_even) - 15'(g_minus);
-      else
-        pair_value <= 15'(soft_even) + 15'(g_minus);
+      if (g_pls_flip ^ b7) begin
+        pair_value[0] <= 15'(soft_even[0]) - 15'(g_minus);
+        pair_value[1] <= 15'(soft_even[1]) + 15'(g_plus);
+      end else begin
+        pair_value[0] <= 15'(soft_even[0]) + 15'(g_minus);
+        pair_value[1] <= 15'(soft_even[1]) - 15'(g_plus);
+      end
     end
   end
 
@@ -653,18 +666,20 @@ module fsync_hdr (
 
   // FHT: a 16-point single-path delay-feedback pipeline (delays 8, 4, 2, 1)
   // takes c_0..15 then c_16..31, and a last butterfly against the first
-  // block, held 16 steps, gives F_w and F_(w+16) together at steps 35 to 50.
-  logic [5:0] fht_count;
+  // block, held 16 steps, gives F_w and F_(w+16) together. Axis 0 enters with
+  // pass 2 at steps 0 to 31 and axis 1 follows at steps 32 to 63, and their
+  // spectra leave at steps 35 to 50 and 67 to 82.
+  logic [6:0] fht_count;
   logic       fht_step;
   logic       fht_clk;
 
-  assign fht_step = pair_valid || (fht_count >= 6'd32 && fht_count <= 6'd50);
+  assign fht_step = pair_valid || (fht_count >= 7'd32 && fht_count <= 7'd82);
 
   always_ff @(posedge clk) begin
     if (state == SETUP)
-      fht_count <= 6'd0;
+      fht_count <= 7'd0;
     else if (fht_step)
-      fht_count <= fht_count + 6'd1;
+      fht_count <= fht_count + 7'd1;
   end
 
   fsync_icg u_fht_icg (
@@ -674,6 +689,20 @@ module fsync_hdr (
     .scan_en  (scan_en),
     .gclk     (fht_clk)
   );
+
+  // Axis 1 pairs wait in a line that shifts with the FHT and hands pair i on
+  // at step 32 + i. A pair fits in 14 bits because soft values stay within
+  // 2,048 in magnitude.
+  logic signed [13:0] turned_pairs [32];
+  logic signed [14:0] fht_input;
+
+  always_ff @(posedge fht_clk) begin
+    turned_pairs[0] <= 14'(pair_value[1]);
+    for (int tap = 1; tap < 32; tap++)
+      turned_pairs[tap] <= turned_pairs[tap - 1];
+  end
+
+  assign fht_input = fht_count[5] ? 15'(turned_pairs[31]) : pair_value[0];
 
   logic signed [15:0] fht_delay8 [8];
   logic signed [15:0] fht_out8;
@@ -722,11 +751,11 @@ module fsync_hdr (
     for (int tap = 1; tap < 8; tap++)
       fht_delay8[tap] <= fht_delay8[tap - 1];
     if (!second8) begin
-      fht_delay8[0] <= 16'(pair_value);
+      fht_delay8[0] <= 16'(fht_input);
       fht_out8 <= fht_delay8[7];
     end else begin
-      fht_delay8[0] <= fht_delay8[7] - 16'(pair_value);
-      fht_out8 <= fht_delay8[7] + 16'(pair_value);
+      fht_delay8[0] <= fht_delay8[7] - 16'(fht_input);
+      fht_out8 <= fht_delay8[7] + 16'(fht_input);
     end
 
     for (int tap = 1; tap < 4; tap++)
@@ -763,46 +792,67 @@ module fsync_hdr (
     fht_difference <= 19'(fht_first[15]) - 19'(fht_out1);
   end
 
-  // Argmax of |F_v|, the first v winning a tie: v = w and v = w + 16 are
-  // tracked apart and the lower half wins a tie at the end
+  // Argmax of |F_v|, the first (axis, v) winning a tie. Within an axis v = w
+  // and v = w + 16 are tracked apart. After axis 0 the upper tracker folds
+  // into the lower one, which goes on through axis 1 while the upper one
+  // starts again, and the lower one wins a tie at the end.
+  logic [5:0]  spectrum_offset;
   logic        spectrum_valid;
   logic [3:0]  spectrum_index;
+  logic        spectrum_axis;
   logic [17:0] magnitude_low;
   logic [17:0] magnitude_high;
   logic        negative_low;
   logic        negative_high;
   logic        magnitude_valid;
   logic [3:0]  magnitude_index;
+  logic        magnitude_axis;
   logic [17:0] best_low;
   logic [17:0] best_high;
-  logic [3:0]  best_low_index;
+  logic        best_low_axis;
+  logic [4:0]  best_low_index;
   logic [3:0]  best_high_index;
   logic        best_low_negative;
   logic        best_high_negative;
+  logic        axis_done;
   logic        search_done;
+
+  assign spectrum_offset = 6'(fht_count - 7'd35);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       spectrum_valid <= 1'b0;
       magnitude_valid <= 1'b0;
+      axis_done <= 1'b0;
       search_done <= 1'b0;
     end else begin
-      spectrum_valid <= fht_step && fht_count >= 6'd35;
+      spectrum_valid <= fht_step && fht_count >= 7'd35 && !spectrum_offset[4];
       magnitude_valid <= spectrum_valid;
-      search_done <= magnitude_valid && magnitude_index == 4'd15;
+      axis_done <= magnitude_valid && magnitude_index == 4'd15 && !magnitude_axis;
+      search_done <= magnitude_valid && magnitude_index == 4'd15 && magnitude_axis;
     end
   end
 
   always_ff @(posedge clk) begin
-    spectrum_index <= 4'(fht_count - 6'd35);
+    spectrum_index <= spectrum_offset[3:0];
+    spectrum_axis <= spectrum_offset[5];
     magnitude_index <= spectrum_index;
+    magnitude_axis <= spectrum_axis;
     magnitude_low <= 18'(fht_sum < 0 ? -fht_sum : fht_sum);
     magnitude_high <= 18'(fht_difference < 0 ? -fht_difference : fht_difference);
     negative_low <= fht_sum < 0;
     negative_high <= fht_difference < 0;
-    if (magnitude_valid && (magnitude_index == 4'd0 || magnitude_low > best_low)) begin
+    if (axis_done) begin
+      if (best_high > best_low) begin
+        best_low <= best_high;
+        best_low_axis <= 1'b0;
+        best_low_index <= {1'b1, best_high_index};
+        best_low_negative <= best_high_negative;
+      end
+    end else if (magnitude_valid && ((magnitude_index == 4'd0 && !magnitude_axis) || magnitude_low > best_low)) begin
       best_low <= magnitude_low;
-      best_low_index <= magnitude_index;
+      best_low_axis <= magnitude_axis;
+      best_low_index <= {1'b0, magnitude_index};
       best_low_negative <= negative_low;
     end
     if (magnitude_valid && (magnitude_index == 4'd0 || magnitude_high > best_high)) begin
@@ -812,7 +862,7 @@ module fsync_hdr (
     end
   end
 
-  // MODCOD is the winner with its bits reversed, TYPE is {b6, b7}
+  // MODCOD is b0 over the winner with its bits reversed, TYPE is {b6, b7}
   always_ff @(posedge clk) begin
     if (rst || state == SETUP) begin
       decoded <= 1'b0;
@@ -824,17 +874,19 @@ module fsync_hdr (
   always_ff @(posedge clk) begin
     if (search_done) begin
       if (best_high > best_low) begin
+        b0 <= 1'b1;
         word <= {1'b1, best_high_index};
         size_bit <= best_high_negative;
       end else begin
-        word <= {1'b0, best_low_index};
+        b0 <= best_low_axis;
+        word <= best_low_index;
         size_bit <= best_low_negative;
       end
       pilot_bit <= b7;
     end
   end
 
-  assign modcod = {word[0], word[1], word[2], word[3], word[4]};
+  assign modcod = {b0, word[0], word[1], word[2], word[3], word[4]};
   assign ptype = {size_bit, pilot_bit};
 
   // Pass 3 products: Q = sum of x_k conj(W_k), each part kept as a 15-bit low
@@ -907,8 +959,8 @@ module fsync_hdr (
   end
 
   // Sequencer
-  assign angle_a_start = (state == THETA && !theta_issued) || (state == PHI0 && sof_done && !angle_a_busy) || (state == SUMS && lag_done);
-  assign angle_b_start = (state == THETA && !theta_issued) || (state == SUMS && lag_done);
+  assign angle_a_start = (state == THETA && !theta_issued && !predicted) || (state == PHI0 && sof_done && !angle_a_busy) || (state == SUMS && lag_done);
+  assign angle_b_start = (state == THETA && !theta_issued && !predicted) || (state == SUMS && lag_done);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -938,7 +990,7 @@ module fsync_hdr (
   always_ff @(posedge clk) begin
     if (rst || state == SETUP)
       theta_ready <= 1'b0;
-    else if (state == THETA && angle_a_done)
+    else if (state == THETA && (predicted ? track_ready : angle_a_done))
       theta_ready <= 1'b1;
   end
 
@@ -966,9 +1018,14 @@ module fsync_hdr (
         end
         THETA: begin
           theta_issued <= 1'b1;
+          // A predicted header steps by the tracked frequency, taken once the
+          // estimator has no block update pending
+          if (predicted && track_ready && !theta_ready)
+            theta <= track_freq[23:8];
           if (theta_ready && dot_ready && aligned) begin
             state <= PASS1;
-            theta <= b7 ? angle_b : angle_a;
+            if (!predicted)
+              theta <= b7 ? angle_b : angle_a;
             psi <= 16'd0;
             issue_k <= 7'd0;
           end
@@ -990,12 +1047,8 @@ module fsync_hdr (
           issue_k <= issue_k + 7'd1;
           if (issue_k == 7'd89) begin
             issue_k <= 7'd0;
-            state <= estimate ? PASS3 : DECODE;
+            state <= PASS3;
           end
-        end
-        DECODE: begin
-          if (decoded)
-            state <= FINISH;
         end
         PASS3: begin
           if (issue) begin

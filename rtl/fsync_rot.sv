@@ -1,10 +1,10 @@
 // Derotator. It follows the frame and pilot flags of the words read from the
-// buffer: a block start pops its estimate (and at a frame flag the descriptor)
-// when address, lane and readiness agree, and the first symbol after a block
-// picks the interpolated or the extrapolated run. Each valid symbol takes the
-// running phase, which then advances by the slope, lane 0 before lane 1, and
-// is turned by the sine table. There are 12 register stages from the read
-// register to the output register in the top.
+// buffer, and a found frame, which has no flag, starts where the front
+// descriptor's address and lane meet a word. A block start pops its estimate
+// (and a frame start the descriptor) when address, lane and readiness agree,
+// and the first symbol after a block picks the interpolated or the
+// extrapolated run. Each valid symbol takes the running phase, which then
+// advances by the slope, and is turned by the sine table over 12 stages.
 module fsync_rot (
   input  logic        clk,
   input  logic        rst,
@@ -20,13 +20,15 @@ module fsync_rot (
   input  logic [10:0] rd_addr,
 
   input  logic        desc_valid,
-  input  logic [4:0]  desc_modcod,
+  input  logic [5:0]  desc_modcod,
   input  logic [1:0]  desc_type,
+  input  logic        desc_found,
   input  logic [10:0] desc_addr,
   input  logic        desc_lane,
   input  logic [10:0] desc_last,
   input  logic        desc_push,
   input  logic [10:0] desc_push_last,
+  input  logic        desc_push_found,
   output logic        desc_pop,
 
   input  logic        est_valid,
@@ -34,6 +36,7 @@ module fsync_rot (
   input  logic        est_lane,
   input  logic [10:0] est_last,
   input  logic        est_header,
+  input  logic        est_found,
   input  logic [23:0] est_block_phase,
   input  logic [23:0] est_block_slope,
   input  logic [23:0] est_data_phase,
@@ -43,6 +46,7 @@ module fsync_rot (
   input  logic        est_push,
   input  logic [10:0] est_push_last,
   input  logic        est_push_header,
+  input  logic        est_push_found,
   output logic        est_pop,
 
   input  logic        flush_request,
@@ -56,14 +60,16 @@ module fsync_rot (
   output logic [11:0] out_q1,
   output logic [1:0]  out_frame,
   output logic [1:0]  out_pilot,
-  output logic [4:0]  out_modcod,
+  output logic [5:0]  out_modcod,
   output logic [1:0]  out_type,
   output logic        ev_tag_error,
   output logic        ev_est_error
 );
 
+  // Readiness limits 2048 - R, with R = 128, 384 and 1024
   localparam logic [10:0] PILOT_READY = 11'd1920;
   localparam logic [10:0] HEADER_READY = 11'd1664;
+  localparam logic [10:0] FOUND_READY = 11'd1024;
 
   typedef enum logic [1:0] {
     EVENT_NONE,
@@ -77,6 +83,32 @@ module fsync_rot (
     BLOCK_HEADER,
     BLOCK_PILOT
   } block_t;
+
+  function automatic logic ready(input logic [10:0] last, input logic [10:0] here, input logic [10:0] limit);
+    logic [10:0] distance;
+    distance = last - here;
+    return distance <= limit;
+  endfunction
+
+  // Found frame start of the next word, tested one clock ahead against the
+  // front descriptor because the stage-1 events need it with the word
+  logic [10:0] next_addr;
+  logic [1:0]  found_start;
+  logic [1:0]  word_frame;
+
+  assign next_addr = rd_addr + 11'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      found_start <= 2'b00;
+    end else begin
+      found_start <= 2'b00;
+      if (desc_valid && desc_found && !desc_pop && (desc_addr == next_addr) && ready(desc_last, next_addr, FOUND_READY))
+        found_start <= desc_lane ? 2'b10 : 2'b01;
+    end
+  end
+
+  assign word_frame = rd_frame | found_start;
 
   // Stage registers. The symbols of stages 1 to 7 are loaded only for valid
   // words, the flags run to stage 11 and the output register is stage 12.
@@ -124,7 +156,7 @@ module fsync_rot (
       end
     end else begin
       valid[1] <= rd_valid;
-      frame[1] <= rd_valid ? rd_frame : 2'b0;
+      frame[1] <= rd_valid ? word_frame : 2'b0;
       pilot[1] <= rd_valid ? rd_pilot : 2'b0;
       for (int stage = 2; stage <= 11; stage++) begin
         valid[stage] <= valid[stage - 1];
@@ -147,7 +179,7 @@ module fsync_rot (
   logic [6:0] lane1_left;
 
   always_comb begin
-    if (rd_frame[0])
+    if (word_frame[0])
       lane0_event = EVENT_FRAME;
     else if (rd_pilot[0] && !previous_pilot)
       lane0_event = EVENT_PILOT;
@@ -170,7 +202,7 @@ module fsync_rot (
     else
       lane0_left = header_left;
 
-    if (rd_frame[1])
+    if (word_frame[1])
       lane1_event = EVENT_FRAME;
     else if (rd_pilot[1] && !rd_pilot[0])
       lane1_event = EVENT_PILOT;
@@ -251,12 +283,6 @@ module fsync_rot (
       pending_addr <= flush_addr;
   end
 
-  function automatic logic ready(input logic [10:0] last, input logic [10:0] here, input logic [10:0] limit);
-    logic [10:0] distance;
-    distance = last - here;
-    return distance <= limit;
-  endfunction
-
   event_t s2_event;
   logic   s2_lane;
   logic   s2_est_match;
@@ -264,9 +290,11 @@ module fsync_rot (
   logic   s2_est_next;
   logic   s2_desc_match;
 
-  logic   front_usable;
+  logic        front_usable;
+  logic [10:0] est_limit;
 
   assign front_usable = !flush_now && !queue_flush;
+  assign est_limit = !est_header ? PILOT_READY : est_found ? FOUND_READY : HEADER_READY;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -281,10 +309,10 @@ module fsync_rot (
       s2_lane <= s1_lane;
       s2_est_match <= front_usable && est_valid && (est_first == s1_addr) && (est_lane == s1_lane)
                       && (est_header == (s1_event == EVENT_FRAME));
-      s2_est_ready <= ready(est_last, s1_addr, est_header ? HEADER_READY : PILOT_READY);
+      s2_est_ready <= ready(est_last, s1_addr, est_limit);
       s2_est_next <= front_usable && est_valid && est_has_prev;
       s2_desc_match <= front_usable && desc_valid && (desc_addr == s1_addr) && (desc_lane == s1_lane)
-                       && ready(desc_last, s1_addr, HEADER_READY);
+                       && ready(desc_last, s1_addr, desc_found ? FOUND_READY : HEADER_READY);
     end
   end
 
@@ -347,13 +375,13 @@ module fsync_rot (
   end
 
   // MODCOD and TYPE of lane 0, a lane-1 frame changes them one valid word later
-  logic [6:0] word_format;
-  logic [6:0] pending_format;
+  logic [7:0] word_format;
+  logic [7:0] pending_format;
   logic       format_pending;
-  logic [6:0] s3_format [3:11];
-  logic [6:0] new_format;
+  logic [7:0] s3_format [3:11];
+  logic [7:0] new_format;
 
-  assign new_format = desc_take ? {desc_modcod, desc_type} : 7'd0;
+  assign new_format = desc_take ? {desc_modcod, desc_type} : 8'd0;
 
   always_comb begin
     if (s2_event == EVENT_FRAME && !s2_lane)
@@ -367,9 +395,9 @@ module fsync_rot (
   always_ff @(posedge clk) begin
     if (rst) begin
       format_pending <= 1'b0;
-      pending_format <= 7'd0;
+      pending_format <= 8'd0;
       for (int stage = 3; stage <= 11; stage++)
-        s3_format[stage] <= 7'd0;
+        s3_format[stage] <= 8'd0;
     end else begin
       s3_format[3] <= word_format;
       for (int stage = 4; stage <= 11; stage++)
@@ -501,7 +529,7 @@ module fsync_rot (
       out_valid <= 1'b0;
       out_frame <= 2'b0;
       out_pilot <= 2'b0;
-      out_modcod <= 5'd0;
+      out_modcod <= 6'd0;
       out_type <= 2'd0;
       out_i0 <= 12'd0;
       out_q0 <= 12'd0;
@@ -511,7 +539,7 @@ module fsync_rot (
       out_valid <= valid[11];
       out_frame <= frame[11];
       out_pilot <= pilot[11];
-      out_modcod <= s3_format[11][6:2];
+      out_modcod <= s3_format[11][7:2];
       out_type <= s3_format[11][1:0];
       out_i0 <= valid[11] ? result_i[0] : 12'd0;
       out_q0 <= valid[11] ? result_q[0] : 12'd0;
@@ -520,13 +548,43 @@ module fsync_rot (
     end
   end
 
+`ifndef SYNTHESIS
   // Every entry must be in its queue before the first word whose readiness
-  // test it would pass reaches stage 2
+  // test it would pass reaches stage 2, with R of its kind. A found descriptor
+  // is tested two words earlier, against the word after the read register.
+  logic [10:0] push_limit;
+  logic [10:0] desc_push_limit;
+
+  assign push_limit = !est_push_header ? PILOT_READY : est_push_found ? FOUND_READY : HEADER_READY;
+  assign desc_push_limit = desc_push_found ? FOUND_READY : HEADER_READY;
+
   always @(posedge clk) begin
     if (!rst && est_push)
-      assert (!ready(est_push_last, s1_addr, est_push_header ? HEADER_READY : PILOT_READY));
+      assert (!ready(est_push_last, s1_addr, push_limit));
     if (!rst && desc_push)
-      assert (!ready(desc_push_last, s1_addr, HEADER_READY));
+      assert (!ready(desc_push_last, s1_addr, desc_push_limit));
+    if (!rst && desc_push && desc_push_found)
+      assert (!ready(desc_push_last, next_addr, FOUND_READY));
   end
+
+  // A found frame start always finds its descriptor at stage 2
+  logic s1_found;
+  logic s2_found;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_found <= 1'b0;
+      s2_found <= 1'b0;
+    end else begin
+      s1_found <= rd_valid && (found_start != 2'b00);
+      s2_found <= s1_found;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && s2_found)
+      assert (desc_take);
+  end
+`endif
 
 endmodule

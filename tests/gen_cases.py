@@ -18,6 +18,7 @@ from model import tables  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 LATENCY = 2064
+DEPTH = 2048
 
 # Clock placement, as in tb/fsync_tb.sv
 CORE_PERIOD = 1.0
@@ -69,9 +70,9 @@ LENGTH = 0x40
 
 READ_ONLY = set(range(0x00, 0x07))
 MASKS = {THRESHOLD: 0xFF, WINDOW: 0xF, LOCK: 0xF0F, SCRAMBLE_X0: 0x3FFFF, SCRAMBLE_X1: 0x3FFFF}
-MASKS.update({LENGTH + index: 0x1FF for index in range(64)})
+MASKS.update({LENGTH + index: 0x1FF for index in range(tables.LENGTH_ENTRIES)})
 DEFAULTS = {THRESHOLD: 72, WINDOW: 8, LOCK: 0x302, SCRAMBLE_X0: 0x00001, SCRAMBLE_X1: 0x01008}
-DEFAULTS.update({LENGTH + index: tables.LENGTH_RESET[index] for index in range(64)})
+DEFAULTS.update({LENGTH + index: tables.LENGTH_RESET[index] for index in range(tables.LENGTH_ENTRIES)})
 
 
 def core_clock_before(cycle):
@@ -165,10 +166,6 @@ class Control:
         words[-1] = (words[-1][0], 1)
         return self.packet(words, cycle, reply=reply, effect=True)
 
-    def lone_last(self, cycle=None):
-        """The word that closes whatever a control reset cut, as the integration notes ask."""
-        return self.packet([(0, 1)], cycle, reply=False)
-
 
 class Timeline:
     """Turns the control items into timed lines, register writes and expected replies."""
@@ -186,7 +183,7 @@ class Timeline:
     def reset_state(self, low, high):
         """'in', 'out' or 'both' for a landing window against the core reset."""
         high = min(high, len(self.in_reset) - 1)
-        window = self.in_reset[low:high + 1]
+        window = self.in_reset[max(low, 0):high + 1]
         if window.all():
             return "in"
         if not window.any():
@@ -287,6 +284,7 @@ class Timeline:
             free_low = taken_low + 2
             free_high = reply_high + 2
         lines.sort(key=lambda line: (line[0], line[1]))
+        self.done = free_high
         return [text for _, _, text in lines], writes, replies
 
     def ready_wait(self, cycle, words, changes, resets):
@@ -361,6 +359,8 @@ class Case:
         self.stimulus = None
         self.stream = None
         self.symbol_clock = None
+        self.checks = []
+        self.notes = []
 
     def place(self, stream, rate=2.0, frequency=0.0, phase=0.0, esn0_db=None, seed=1, reset_clocks=8,
               idle_clocks=4, tail_clocks=LATENCY + 16, cut=None, limit=None, even=False, amplitude=1024.0):
@@ -422,20 +422,59 @@ class Case:
             guard.append((self.clock_of(start) - HEADER_GUARD_BEFORE, self.clock_of(start + 89) + HEADER_GUARD_AFTER))
         return guard
 
+    def frame_output(self, index):
+        """Output clock, frame bit of its lane, MODCOD and TYPE with which sent frame `index` leaves."""
+        start = self.stream.starts[index]
+        lane = start % 2
+        clock = self.clock_of(start) + LATENCY
+        after = self.clock_of(start + 1) + LATENCY if lane else clock
+        result = self.result
+        if after >= result.count:
+            return None
+        return clock, (result.out_frame[clock] >> lane) & 1, result.out_modcod[after], result.out_type[after]
+
     def frame_report(self):
         """Each sent frame against the flag, MODCOD and TYPE that the model puts out for it."""
         lines = []
-        result = self.result
-        for start, frame in zip(self.stream.starts, self.stream.frames):
-            lane = start % 2
-            clock = self.clock_of(start) + LATENCY
-            if clock + 1 >= result.count:
+        for index, (start, frame) in enumerate(zip(self.stream.starts, self.stream.frames)):
+            output = self.frame_output(index)
+            if output is None:
                 continue
-            after = self.clock_of(start + 1) + LATENCY if lane else clock
             lines.append("symbol %6d lane %d MODCOD %2d TYPE %d -> clock %6d flag %d MODCOD %2d TYPE %d"
-                         % (start, lane, frame.modcod, frame.type_bits, clock, result.out_frame[clock],
-                            result.out_modcod[after], result.out_type[after]))
+                         % ((start, start % 2, frame.modcod, frame.type_bits) + output))
         return lines
+
+    def expect_frames(self, indices):
+        """Fail unless each frame leaves marked, with its MODCOD and TYPE and its pilot flags exactly."""
+        result = self.result
+        for index in indices:
+            frame = self.stream.frames[index]
+            output = self.frame_output(index)
+            if output is None or output[1:] != (1, frame.modcod, frame.type_bits):
+                raise ValueError("%s: frame %d (MODCOD %d TYPE %d) leaves as %s"
+                                 % (self.name, index, frame.modcod, frame.type_bits, output))
+            start = self.stream.starts[index]
+            symbols = np.arange(start, min(start + frame.length, len(self.symbol_clock)))
+            clocks = self.symbol_clock[symbols] + LATENCY
+            inside = clocks < result.count
+            flagged = (result.out_pilot[clocks[inside]] >> (symbols[inside] % 2)) & 1
+            expected = np.isin(symbols[inside] - start, frame.pilot_positions())
+            if not np.array_equal(flagged.astype(bool), expected):
+                raise ValueError("%s: pilot flags of frame %d differ from its pilot positions" % (self.name, index))
+
+    def correlation(self):
+        """The model's correlator over the symbols of a case without core resets."""
+        stimulus = self.stimulus
+        valid = np.nonzero(stimulus.in_valid)[0]
+        a = np.empty(2 * len(valid), np.int64)
+        b = np.empty(2 * len(valid), np.int64)
+        for lane, (i_port, q_port) in enumerate(((stimulus.in_i0, stimulus.in_q0), (stimulus.in_i1, stimulus.in_q1))):
+            a[lane::2] = core_model.signed12(i_port[valid]) >> 4
+            b[lane::2] = core_model.signed12(q_port[valid]) >> 4
+        return core_model.Correlation(a, b, 1)
+
+    def events(self, kind):
+        return {event["start"]: event for event in self.result.events if event["kind"] == kind}
 
     def core_reset(self, first_clock, length):
         self.stimulus.rst_n[first_clock:first_clock + length] = 0
@@ -449,10 +488,16 @@ class Case:
         lines, writes_again, replies = timeline.schedule(result)
         if writes_again != writes:
             raise ValueError("register writes moved between the two passes")
+        if core_clock_before(timeline.done) >= len(stimulus.rst_n):
+            raise ValueError("the last reply may come after the run ends (ctrl cycle %d)" % timeline.done)
         self.result = result
         self.lines = lines
         self.writes = writes
         self.replies = replies
+        for check in self.checks:
+            note = check(self)
+            if note:
+                self.notes.append(note)
         return self
 
     def write(self, folder):
@@ -497,10 +542,12 @@ def mixed_frames():
 
 
 def control_start(control):
-    """Both streams come out of their first reset together with the core."""
+    """Both streams come out of their first reset together with the core.
+
+    The first command is offered from the control cycle in which the reset ends.
+    """
     control.reset(0, 3)
-    control.lone_last(cycle=4)
-    control.read(ID, cycle=16)
+    control.read(ID, cycle=3)
 
 
 def quiet_cycle(case, frame, offset=700):
@@ -546,8 +593,7 @@ def case_core_reset():
 
     # Accesses while the first core reset still holds
     control.reset(0, 3)
-    control.lone_last(cycle=4)
-    control.read(ID, cycle=16)
+    control.read(ID, cycle=3)
     control.write(THRESHOLD, [77], cycle=40)
     control.read(THRESHOLD, cycle=ctrl_cycle_after(200))
 
@@ -561,7 +607,24 @@ def case_core_reset():
     control.read(THRESHOLD, cycle=ctrl_cycle_after(first_active - 2 - LANDING_FIRST))
     control.read(THRESHOLD, cycle=ctrl_cycle_after(first_active + 100))
     status_reads(case, len(case.stream.starts) - 1)
+    case.checks.append(lambda case: flags_in_flight(case, reset_clock, first_active))
     return case
+
+
+def flags_in_flight(case, reset_clock, first_active):
+    """The reset must meet unread frame and pilot flags, and none of them may leave."""
+    result = case.result
+    unread = {kind: [clock for clock in clocks if reset_clock - (DEPTH - 1) <= clock < reset_clock]
+              for kind, clocks in result.flag_writes.items()}
+    if not unread["frame"] or not unread["pilot"]:
+        raise ValueError("core_reset: no frame or pilot flag in the buffer at the reset")
+    if not case.stimulus.in_valid[reset_clock - 4:reset_clock].all():
+        raise ValueError("core_reset: the reset does not meet full-rate traffic")
+    quiet = slice(reset_clock, first_active + LATENCY)
+    for port in core_model.Result.PORTS:
+        if getattr(result, port)[quiet].any():
+            raise ValueError("core_reset: %s not 0 after the reset" % port)
+    return "reset meets %d frame flags and %d pilot flags not yet read" % (len(unread["frame"]), len(unread["pilot"]))
 
 
 def case_decode_reset():
@@ -600,20 +663,20 @@ def case_ctrl_reset():
     control.write(THRESHOLD, [80])
     spare = LENGTH + 62
 
-    # Reset while idle, so cmd_ready is high when it falls
+    # Reset while idle, so cmd_ready is high when it falls. Each reset is
+    # followed by a command offered from the cycle in which it ends, which the
+    # parser must take as a new packet and answer.
     cycle = quiet_cycle(case, 2)
     control.reset(cycle, 4)
-    control.lone_last(cycle=cycle + 4)
-    control.read(THRESHOLD)
+    control.read(THRESHOLD, cycle=cycle + 4)
     control.read(SCRAMBLE_X0, count=2)
 
-    # Reset between the header and the data word of a write
+    # Reset between the header and the data word of a write, which writes nothing
     cycle = quiet_cycle(case, 3)
     header = command_header(WRITE, 1, spare, control.next_tag())
     control.packet([(header, 0)], cycle=cycle, reply=False, note="cut write header")
     control.reset(cycle + 3, 3)
-    control.packet([(0x1AB, 1)], cycle=cycle + 6, reply=False, note="tail of the cut write")
-    control.read(spare)
+    control.read(spare, cycle=cycle + 6)
 
     # Reset while a write's reply is held off; the write has crossed and takes effect
     cycle = quiet_cycle(case, 4)
@@ -621,10 +684,8 @@ def case_ctrl_reset():
     control.write(spare, [0x55], cycle=cycle + 2, reply=False)
     control.reset(cycle + 60, 4)
     control.ready(cycle + 64, 0xFFFFFFFF)
-    stale = command_header(READ, 1, THRESHOLD, control.next_tag())
-    control.packet([(stale, 1)], cycle=cycle + 64, reply=False, note="read dropped after the reset")
+    control.read(THRESHOLD, cycle=cycle + 64)
     control.read(spare)
-    control.read(THRESHOLD)
 
     control.write(THRESHOLD, [84], cycle=quiet_cycle(case, 5))
     control.read(STATUS, cycle=quiet_cycle(case, 5, 1000), slack=200)
@@ -645,6 +706,7 @@ def case_packets():
     control.read(THRESHOLD, count=3)
     control.read(ID, count=4)
     control.read(LENGTH, count=4)
+    control.read(LENGTH + 62, count=4)
 
     # Operation and count errors
     control.packet([(command_header(3, 1, THRESHOLD, tag()), 0), (0x12, 1)])
@@ -664,7 +726,7 @@ def case_packets():
     # Address errors
     control.read(0x07)
     control.read(SCRAMBLE_X1, count=2)
-    control.read(0x7E, count=4)
+    control.read(LENGTH + 126, count=4)
     control.read(0x20)
     control.write(ID, [0x1234])
     control.write(EST_ERRORS, [1, 2, 3])
@@ -672,7 +734,7 @@ def case_packets():
     control.read(THRESHOLD, count=3)
 
     # Replies held off, then taken on a sparse pattern
-    cycle = 900
+    cycle = 1200
     control.ready(cycle, 0)
     control.read(LENGTH + 0x20, count=4, cycle=cycle)
     control.write(LENGTH + 60, [0x101, 0x1F0, 0x0AA, 0x155])
@@ -687,8 +749,10 @@ def case_packets():
     control.ready(cycle + 700, 0xFFFFFFFF)
 
     # Back-to-back, one register after another
-    for address in (ID, THRESHOLD, WINDOW, LOCK, SCRAMBLE_X0, SCRAMBLE_X1, LENGTH + 63):
+    for address in (ID, THRESHOLD, WINDOW, LOCK, SCRAMBLE_X0, SCRAMBLE_X1, LENGTH + 63, LENGTH + 127):
         control.read(address)
+    control.write(LENGTH + 126, [0xFFFFFE5A, 0x1C3])
+    control.read(LENGTH + 125, count=3)
     control.write(SCRAMBLE_X0, [0x2AAAA, 0x15555])
     control.read(SCRAMBLE_X0, count=2)
     control.write(THRESHOLD, [DEFAULTS[THRESHOLD], DEFAULTS[WINDOW], DEFAULTS[LOCK]])
@@ -734,8 +798,9 @@ def case_rate_mid():
 def case_low_rate():
     case = Case("low_rate", "symbol rate 0.056 per clock, near the lowest supported rate, then 0.05 below it")
     # A short loaded length under MODCOD 29 keeps the run short, and so does a
-    # faster body for the first frame, which is only found as a candidate. The
-    # second frame is flagged and runs at 0.056 throughout, and the third
+    # faster body for the first frame. Its header is found by the correlator
+    # but spans about 1,590 clocks, too many for a found frame's descriptor.
+    # The second frame is flagged and runs at 0.056 throughout, and the third
     # header arrives at 0.05, too slowly for its descriptor.
     frame_list = [frames.Frame(29, 2, slots=12) for _ in range(3)]
     stream = frames.Stream(frame_list, lead=1100, seed=61)
@@ -748,6 +813,20 @@ def case_low_rate():
     control.write(LENGTH + 59, [12], cycle=40)
     status_reads(case, 1, offset=600)
     status_reads(case, len(case.stream.starts) - 1, offset=600)
+
+    def check(case):
+        found = case.events("found")
+        predicted = case.events("predicted")
+        starts = case.stream.starts
+        if starts[0] not in found or found[starts[0]]["pushed"] or not found[starts[0]]["slots"]:
+            raise ValueError("low_rate: header 0 is not a found header too slow for its descriptor")
+        if not predicted.get(starts[1], {}).get("pushed") or predicted.get(starts[2], {}).get("pushed", True):
+            raise ValueError("low_rate: header 1 must be handed on and header 2 must not")
+        case.expect_frames([1])
+        if case.frame_output(0)[1] or case.frame_output(2)[1:] != (1, 0, 0):
+            raise ValueError("low_rate: a header too slow for its descriptor leaves with one")
+        return "found header 0 and predicted header 2 too slow, frame 1 handed on"
+    case.checks.append(check)
     return case
 
 
@@ -833,6 +912,165 @@ def case_s2x():
     return case
 
 
+def case_s2x_mix():
+    case = Case("s2x_mix", "DVB-S2 and DVB-S2X codes that differ only in b0, DVB-S2X lengths loaded after reset")
+
+    # PLS codes 134, 6, 134, 7, 135, 7, 3, 131, 132 and 4. The DVB-S2X codes
+    # share b1 to b7 with their DVB-S2 twins, so only the turned axis tells
+    # them apart. Code 3 is the dummy frame, without pilots whatever its TYPE
+    # says, while code 131 has MODCOD bits 0 but is no dummy and carries the
+    # pilots of its TYPE. The last frame is cut after its header.
+    s2x = 32
+    frame_list = [frames.Frame(s2x | 1, 2, slots=30), frames.Frame(1, 2), frames.Frame(s2x | 1, 2, slots=30),
+                  frames.Frame(1, 3), frames.Frame(s2x | 1, 3, slots=30), frames.Frame(1, 3),
+                  frames.Frame(0, 3), frames.Frame(s2x, 3, slots=20),
+                  frames.Frame(s2x | 1, 0, slots=24), frames.Frame(1, 0)]
+    stream = frames.Stream(frame_list, lead=1200, seed=93)
+    case.place(stream, rate=2.0, frequency=0.002, phase=0.1, esn0_db=25.0, seed=93, limit=stream.starts[9] + 2000)
+    control = case.control
+    control_start(control)
+    control.write(LENGTH + 65, [20, 24, 30], cycle=40)
+    control.read(LENGTH + 64, count=4)
+    control.read(STATUS, cycle=quiet_cycle(case, 4, 300), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+
+    def check(case):
+        case.expect_frames(range(len(case.stream.starts)))
+        if not {1, s2x | 1, 0, s2x} <= set(case.result.out_modcod.tolist()):
+            raise ValueError("s2x_mix: out_modcod bit 5 does not separate the twins")
+        if case.stream.frames[6].pilots or not case.stream.frames[7].pilots:
+            raise ValueError("s2x_mix: code 3 must be a dummy frame and code 131 must have pilots")
+        return "every frame leaves with its 6-bit MODCOD (0, 1, 32 and 33 seen), code 131 with its pilots"
+    case.checks.append(check)
+    return case
+
+
+def case_header_loss():
+    case = Case("header_loss", "a locked carrier loses one header to an unloaded code and finds the next frame")
+
+    # Frame 4 carries PLS code 203 (DVB-S2X, no length loaded), as a header
+    # corrupted in flight would. Frame 5 must be found by the correlator and
+    # handed on, frame 6 predicted from it, and lock must hold throughout.
+    lost = frames.Frame(32 | 18, 3, slots=45)
+    frame_list = [short(13), short(20), short(26), short(18), lost, short(28), short(16), short(22)]
+    stream = frames.Stream(frame_list, lead=1200, seed=97)
+    case.place(stream, rate=2.0, frequency=-0.002, phase=0.35, esn0_db=25.0, seed=97)
+    control = case.control
+    control_start(control)
+    control.read(STATUS, count=4, cycle=quiet_cycle(case, 4, 500), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+
+    def check(case):
+        starts = case.stream.starts
+        predicted = case.events("predicted")
+        found = case.events("found")
+        if starts[4] not in predicted or predicted[starts[4]]["slots"] != 0:
+            raise ValueError("header_loss: frame 4 is not a predicted header with an unloaded entry")
+        if starts[5] not in found or not found[starts[5]]["pushed"]:
+            raise ValueError("header_loss: frame 5 is not handed on as a found frame")
+        if starts[6] not in predicted or not predicted[starts[6]]["hit"]:
+            raise ValueError("header_loss: frame 6 is not predicted again")
+        case.expect_frames([0, 1, 2, 3, 5, 6, 7])
+        output = case.frame_output(4)
+        if output[1:] != (1, 0, 0):
+            raise ValueError("header_loss: frame 4 leaves as %s" % (output,))
+        status = case.result.register(STATUS)
+        locked = case.clock_of(starts[2] + 89) + 1
+        if not (status[locked:] & 1).all():
+            raise ValueError("header_loss: lock lost")
+        held = status[case.clock_of(starts[4] + 89) + 1]
+        return "frame 4 missed with lock kept (STATUS %03x), frame 5 found, frame 6 predicted" % held
+    case.checks.append(check)
+    return case
+
+
+def metric_sides(case, low, high):
+    """1024 M / E of every sent header, which must pass `low` and fail `high`."""
+    correlation = case.correlation()
+    ratios = []
+    for index, start in enumerate(case.stream.starts):
+        metric = int(correlation.metric[start + 89])
+        energy = int(correlation.power[(start + 89) // 2])
+        if not low * energy < 1024 * metric <= high * energy:
+            raise ValueError("%s: header %d has 1024 M / E = %.1f, outside %d..%d"
+                             % (case.name, index, 1024.0 * metric / energy, low, high))
+        ratios.append(1024.0 * metric / energy)
+    return ratios
+
+
+# At Es/N0 1 dB the seven headers of seed 267 give 1024 M / E of 62.5 to 69.7
+# in the model, between this value and the default.
+WEAK_THRESHOLD = 61
+
+
+def case_weak_threshold(esn0_db=1.0, seed=267):
+    case = Case("weak_threshold", "a weak carrier below the default threshold acquires once THRESHOLD is lowered")
+    frame_list = [short(26), short(24), short(27), short(25), short(28), short(26), short(24)]
+    stream = frames.Stream(frame_list, lead=1200, seed=seed)
+    case.place(stream, rate=2.0, frequency=0.0005, phase=0.3, esn0_db=esn0_db, seed=seed)
+    control = case.control
+    control_start(control)
+
+    # Headers 0 and 1 go by under the default threshold. The new value lands
+    # while searching and takes effect at once.
+    write = control.write(THRESHOLD, [WEAK_THRESHOLD], cycle=quiet_cycle(case, 1))
+    control.read(STATUS, cycle=quiet_cycle(case, 4, 300), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+
+    def check(case):
+        ratios = metric_sides(case, WEAK_THRESHOLD, DEFAULTS[THRESHOLD])
+        landed = [clock for clock, address, _ in case.writes if address == THRESHOLD][0]
+        early = [event for event in case.result.events if event["clock"] <= landed]
+        if early or case.result.out_frame[:landed + LATENCY].any():
+            raise ValueError("weak_threshold: a header was taken before THRESHOLD was lowered")
+        case.expect_frames(range(2, len(case.stream.starts)))
+        return "1024 M / E of the headers %s" % " ".join("%.1f" % ratio for ratio in ratios)
+    case.checks.append(check)
+    return case
+
+
+def case_phase90():
+    case = Case("phase90", "carrier phase 90 degrees at Es/N0 10 dB, predicted headers decoded with the tracked frequency")
+    s2x = 32
+    frame_list = [short(26), frames.Frame(s2x | 5, 3, slots=20), short(24), frames.Frame(s2x | 24, 1, slots=18),
+                  short(27, False), frames.Frame(s2x | 9, 2, slots=20), short(25), frames.Frame(s2x | 14, 3, slots=20),
+                  short(28), frames.Frame(s2x | 26, 0, slots=18), short(26)]
+    stream = frames.Stream(frame_list, lead=1200, seed=103)
+    case.place(stream, rate=2.0, frequency=0.002, phase=0.25, esn0_db=10.0, seed=103)
+    control = case.control
+    control_start(control)
+    cycle = 40
+    for frame in frame_list:
+        if frame.modcod & s2x:
+            control.write(LENGTH + tables.length_index(frame.modcod, frame.type_bits), [frame.slots], cycle=cycle)
+            cycle = None
+    control.read(STATUS, cycle=quiet_cycle(case, 5, 300), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+
+    def check(case):
+        correlation = case.correlation()
+        predicted = case.events("predicted")
+        sent = 0
+        old_wrong = 0
+        for start, frame in zip(case.stream.starts, case.stream.frames):
+            if start not in predicted:
+                continue
+            sent += 1
+            event = predicted[start]
+            if (event["modcod"], event["type"]) != (frame.modcod, frame.type_bits):
+                raise ValueError("phase90: predicted header at %d decoded as %d/%d, sent %d/%d"
+                                 % (start, event["modcod"], event["type"], frame.modcod, frame.type_bits))
+            a, b = correlation.header(start)
+            old = core_model.decode_header(a, b, correlation.c1(start), correlation.pair(start))
+            old_wrong += old != (frame.modcod, frame.type_bits)
+        if sent < len(case.stream.starts) - 3:
+            raise ValueError("phase90: only %d headers predicted" % sent)
+        return ("%d predicted headers decoded right, %d of them wrong with the differential estimate"
+                % (sent, old_wrong))
+    case.checks.append(check)
+    return case
+
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -846,6 +1084,10 @@ SCENARIOS = {
     "offset_low": case_offset_low,
     "lane1": case_lane1,
     "s2x": case_s2x,
+    "s2x_mix": case_s2x_mix,
+    "header_loss": case_header_loss,
+    "weak_threshold": case_weak_threshold,
+    "phase90": case_phase90,
 }
 
 
@@ -867,8 +1109,10 @@ def main():
         flags = int(np.count_nonzero(result.out_frame))
         pilots = int(np.count_nonzero(result.out_pilot))
         modcods = sorted(set(result.out_modcod.tolist()) - {0})
-        print("%-12s %7d clocks, %2d frame flags, %5d pilot clocks, MODCODs %s out, %4.1f s"
+        print("%-14s %7d clocks, %2d frame flags, %5d pilot clocks, MODCODs %s out, %4.1f s"
               % (name, len(case.stimulus.rst_n), flags, pilots, modcods, time.time() - started))
+        for note in case.notes:
+            print("    " + note)
         if arguments.frames:
             for line in case.frame_report():
                 print("    " + line)

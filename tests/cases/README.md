@@ -22,10 +22,10 @@ edge of ctrl_clk, which the bench places 1.3 ns + 2.5 c ns into the run.
 | File | Line | Meaning |
 |---|---|---|
 | stim.txt | `RST VALID I0 Q0 I1 Q1 COUNT` | port values sampled at COUNT consecutive edges |
-| expect.txt | `VALID I0 Q0 I1 Q1 FRAME PILOT MODCOD TYPE COUNT` | output values after COUNT consecutive edges |
+| expect.txt | `VALID I0 Q0 I1 Q1 FRAME PILOT MODCOD TYPE COUNT` | output values after COUNT consecutive edges; MODCOD is the 6-bit out_modcod, b0 in bit 5, two digits (00 to 3f) |
 | ctrl.txt | `C CYCLE DATA LAST` | command word, offered from CYCLE on, or straight after the previous word when CYCLE is 0 |
 | ctrl.txt | `Y CYCLE PATTERN` | from CYCLE on, rsp_ready at cycle c is bit (c mod 32) of PATTERN |
-| ctrl.txt | `X CYCLE LEVEL` | ctrl_rst_n from CYCLE on; a word still on offer when it falls is withdrawn |
+| ctrl.txt | `X CYCLE LEVEL` | ctrl_rst_n from CYCLE on; a word still on offer when it falls is withdrawn, and the first word offered after it rises is the header of a new packet |
 | ctrl.txt | `R N HEADER D0 D1 D2 D3 MASK` | next reply packet: HEADER, then N data words compared under MASK |
 | ctrl.txt | `A N HEADER D0 D1 D2 D3 MASK` | another reply allowed in place of the R line above it |
 | ctrl.txt | `W CLOCK ADDRESS VALUE` | register write as the model applies it (the bench skips these lines) |
@@ -34,20 +34,31 @@ The generator keeps every setting clear of header capture and decoding, and read
 the status registers only where their value holds across the crossing, so a case
 does not depend on the exact latency of the register crossing. Where an access
 may meet the end of a core reset, the reply may carry status 4 instead (an A line).
+Every case offers its first command in the control cycle in which the first
+control reset ends, and that command is answered.
+
+The generator also checks what each directed case is for against the model
+(for example that a frame leaves marked with its MODCOD, or that a header's
+metric sits on the intended side of a threshold) and stops with an error when
+it does not hold.
 
 ## Cases
 
 | Case | What it covers |
 |---|---|
 | workload | two symbols per clock throughout, eight mixed frames with and without pilots, acquisition and lock, with carrier, level and phase chosen so that a frequency estimate and an extrapolated run sit on rounding edges |
-| core_reset | accesses during a core reset, core reset 3 clocks after a locked header, old buffer words held back, reacquisition |
+| core_reset | accesses during a core reset, core reset at full rate 3 clocks after a locked header with a frame flag and two pilot blocks still in the buffer, old buffer words held back, reacquisition |
 | decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset |
-| ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, under scrambling code 5 and a raised threshold |
-| packets | malformed, cut and back-to-back packets, statuses 0 to 3, masked bits, held-off replies |
+| ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, each followed by a command in the cycle the reset ends, under scrambling code 5 and a raised threshold |
+| packets | malformed, cut and back-to-back packets, statuses 0 to 3, masked bits, held-off replies, LENGTH reads across entries 63 and 64 and up to entry 127 |
 | rate_high | 0.95 symbols per clock, just above the interpolation limit, frames in lane 1, the widest peak window, then THRESHOLD within 3% of the headers |
 | rate_mid | 0.85 symbols per clock, below the interpolation limit, with lock and unlock counts of 0 (read as 1) |
-| low_rate | a flagged frame at 0.056 symbols per clock, near the lowest supported rate, then a header at 0.05 that is too slow for its descriptor |
+| low_rate | a found header at 0.056 symbols per clock that spans more than 1,024 clocks and gets no descriptor, a flagged frame at 0.056, near the lowest supported rate, then a predicted header at 0.05 that is too slow for its descriptor |
 | offset_high | carrier offset of +0.01 of the symbol rate, the stated limit, then THRESHOLD within 1.5% of the headers so that hits and misses show any error in the metric |
 | offset_low | carrier offset of -0.01 of the symbol rate, three misses under a raised threshold drop lock, reacquisition |
 | lane1 | frames in lane 1 with MODCOD changes, lock lost after a signal dropout, reacquisition in lane 0, a strong carrier that saturates the derotator |
-| s2x | loaded lengths under reserved MODCOD 29 (normal and short), an unloaded MODCOD 31, WINDOW 0 (read as 1) |
+| s2x | loaded lengths under reserved MODCOD 29 (normal and short), an unloaded MODCOD 31 in a locked carrier whose next frame is found, WINDOW 0 (read as 1) |
+| s2x_mix | DVB-S2X PLS codes 131, 132, 134 and 135 beside DVB-S2 codes 3, 4, 6 and 7 with the same b1 to b7, DVB-S2X lengths loaded after reset, b0 in out_modcod bit 5, the dummy frame (code 3) without pilots and code 131 with them |
+| header_loss | a locked carrier changing MODCOD every frame, one header with an unloaded DVB-S2X code (a miss with lock kept), the next frame found by the correlator and handed on, the one after predicted again |
+| weak_threshold | Es/N0 1 dB, every header's 1024 M / E between 61 and the default 72, no frame taken until THRESHOLD 61 is written while searching, then acquisition and lock |
+| phase90 | carrier phase 90 degrees, offset 0.002 of the symbol rate, Es/N0 10 dB, DVB-S2 and DVB-S2X codes, every predicted header decoded with the tracked frequency |
