@@ -508,7 +508,7 @@ accesses cross one at a time through a request and acknowledge handshake with
 two-stage synchronizers, with the address and data held stable. In scan shift
 both clock ports carry 100 MHz, ``scan_en`` is 1 and every clock gate is open
 through its test enable. The 16 chains never mix the two domains: chains 0 to
-14 hold the 15,978 clk flops (1,065 or 1,066 each) and chain 15 the 232
+14 hold the 17,832 clk flops (1,188 or 1,189 each) and chain 15 the 232
 ctrl_clk flops. They are stitched by location after global placement, and no
 chain ends on a synchronizer's first stage. The four reset synchronizer flops
 stay out of the chains. ASAP7's scan flops have only an inverted output, so a
@@ -537,24 +537,26 @@ Derived sizes
 -------------
 
 The floorplan stage measures the scanned netlist and sizes the core from it.
-For SPANS = 1 (run place-s1) that is 12,421 um2 of standard cells, about 259
-um2 of taps and 5,618 um2 of macros, 18,298 um2 in all. At 48% the core needs
-38,121 um2, which at 3:2 is 239.1 x 159.4 um. Rounded up to the row height
-(0.27 um) and the placement site, the core is 239.76 x 159.84 um and the die
-241.49 x 164.16 um. The outline is fixed at RTL freeze from these figures.
+For SPANS = 1 and the RTL of run place-6 that is 13,477 um2 of standard cells,
+about 266 um2 of taps and 5,618 um2 of macros, 19,361 um2 in all. At 48% the
+core needs 40,335 um2, which at 3:2 is 246.0 x 164.0 um. Rounded to a height
+that is a multiple of 2.16 um and a width that is a multiple of 0.432 um (which
+keeps rows, sites and the M4 to M6 tracks on one grid), the core is
+246.24 x 164.16 um and the die 247.97 x 168.48 um. The outline is fixed at RTL
+freeze from these figures.
 
 The macros are 8.36 x 42 um with every pin on one long edge. Each bank is a row
 of eight along its core edge, alternately mirrored, so banks 0 and 1, 2 and 3,
 4 and 5, 6 and 7 face each other across a channel and the pairs abut back to
 back. The eight macros take 66.9 um, and the four channels share the rest of
-the east half, 13.2 um each. A channel holds the address, enable and data
+the east half, 14.0 um each. A channel holds the address, enable and data
 registers of its two macros (about 130 flops), the first level of the read
 select and the hold buffers of every macro input, about a quarter of its area
-at the planned density. Between the banks 75.8 um of height remain for the
+at the planned density. Between the banks 80.2 um of height remain for the
 derotator, the estimator and the output registers.
 
 The M7 reservation is a band of M7 obstruction 3.968 um wide (62 tracks)
-every 11.904 um, 20 bands over the whole die height, so a third of the M7 tracks stay free for the chip's
+every 11.904 um, 21 bands across the die, so a third of the M7 tracks stay free for the chip's
 buses and the M8 straps still reach M6 through the gaps at least every 12 um.
 The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um (M5 every 2.16 um
 over the banks), short M7 landings between the bands, and M8 (every 12 um)
