@@ -65,7 +65,7 @@
       "+test=rate_mid",
       "+test=low_rate",
       "+test=offset_high,phase90",
-      "+test=offset_low",
+      "+test=offset_low,axis_tie",
       "+test=lane1,header_loss",
       "+test=s2x,s2x_mix"
     ]

@@ -1,37 +1,78 @@
 Mutants
 =======
 
-The mutants check draws 30 mutants over all modules and 20 more in control
-logic. After the move to SPANS = 1 the draw changed and 25 of 30 were caught,
-below the bar of 26. Two runs were then given a threshold within a few percent
-of the headers' own ``1024 M / E`` (offset_high for lane 0, rate_high for lane
-1), so that one wrong bit in a correlator sum turns a hit into a miss: 27 of 30
-and 18 of 20. The workload run then got a carrier offset of 0.001, a level of
-1,250 and a phase of 0.25 turn, chosen so that the two survivors below reach
-the outputs: 28 of 30 and 19 of 20 (``signoff run --only mutants -j 4``).
+On the RTL of d069bd3 the mutants check (``signoff run signoff/fsync.toml
+--only mutants -j 4``) caught 27 of 30 mutants over all modules and 18 of 20
+in control logic, above the bars of 26 and 14, and left five survivors. Three
+of them now have a test. The other two cannot reach an output, as explained
+below.
 
-Caught by the new workload settings:
+=========================  ========  ========
+Draw                       Before    After
+=========================  ========  ========
+All modules (bar 26)       27 of 30  29 of 30
+Control logic (bar 14)     18 of 20  19 of 20
+=========================  ========  ========
 
-* ``fsync_cordic.sv:112``, a shift bit of the decoder's CORDIC stuck at 1. It
-  changes the last sign decisions of the frequency angle when y is within a
-  step of zero, so it moves F at the first block after a chain restart.
-* ``fsync_rot.sv:307``, ``current_valid`` stuck at 0. With an odd F the reload
-  of ``data_phase`` at the end of a block differs from the running phase by one
-  LSB, which shows only where the phase sits on a sine-table step inside an
-  extrapolated stretch.
+The after column is from the run with lock, design, bench, coverage and
+mutants together. All 12 bench runs pass, coverage is 99.7% of lines and
+99.5% of branches, and the check reports::
 
-Still surviving, with the reason no input can change an output:
+    note: survivor 19 (all): rtl/fsync_fly.sv:460: 'result_state == RESULT_IDLE && hdr_done && decoding' stuck at 1 ...
+    note: survivor 102 (control): rtl/fsync_fly.sv:587: u_fly.decide_now inverted as the condition of 'if (decide_now) begin', in the logic of u_fly.job_found
 
-* ``fsync_fly.sv:353``, the load condition of ``result_modcod`` stuck at 1. The
-  decoder's MODCOD settles at least two clocks before its done and holds until
-  the next decode starts, which cannot happen before the flywheel has read it,
-  so loading it every clock gives the same value at both reads.
-* ``fsync_fly.sv:353``, the load condition of ``len_index`` inverted. For the
-  same reason the register already holds the final MODCOD and TYPE at done and
-  keeps them through the table lookup.
-* ``fsync_fly.sv:233``, ``flag_now`` inverted in the lane tracking. Every frame
-  length is even, so a predicted chain never changes lane, and the tracked lane
-  matters again only after the 32,768-clock position counter wraps, where the
-  next flag's own marker overwrites the fields before a decode reads them.
+Caught by new tests
+-------------------
 
-These three are left as survivors. No test is written for them.
+``fsync_hdr.sv:846``, bit 1 of ``best_high`` stuck at 0 where the upper
+tracker folds into the lower one after axis 0. The folded peak then loses up
+to 2, so an axis-1 peak that ties with it wins. No case had two peaks that
+close. We added the case axis_tie, in which a DVB-S2 header (MODCOD 13) has its
+PLS code turned by about an eighth of a turn, halfway to its DVB-S2X twin
+(code 45). Its peaks at v = 22 on the two axes tie exactly at 33,398, which
+has bit 1 set. The rule that axis 0 wins a tie gives MODCOD 13, while the
+mutant gives code 45, whose length entry is unloaded. The generator checks
+the tie on the model's spectrum. The case runs paired with offset_low.
+
+``fsync_cfg_regs.sv:146``, bit 6 of ``hold_address`` stuck at 0 in the LOCK
+decode, so a write to LENGTH[10] (0x4A) also writes the unlock count. No case
+wrote LENGTH entries 8 to 12. The packets case now writes those five entries
+and reads back THRESHOLD to SCRAMBLE_X1 and the entries. Under the mutant LOCK
+reads 0x902 instead of 0x302.
+
+``fsync_rot.sv:335``, ``current_valid`` stuck at 0. An extrapolated run then
+keeps the phase running on from the block instead of loading ``data_phase``.
+With an odd F the two differ by one step of the 24-bit phase, which shows
+only where a symbol's phase sits exactly on a sine-table step. The workload
+settings that showed this on the previous RTL no longer do. axis_tie also
+carries a normal frame and a short frame without pilots, without noise, at
+an offset of 0.0013 and a phase of 0.8 turn, where one symbol of each
+extrapolated run (output clocks 17,897 and 20,499) sits on such a step. The
+generator runs the model a second time with the running phase in place of
+``data_phase`` and stops if no output changes.
+
+Left as survivors
+-----------------
+
+``fsync_fly.sv:460``, the load condition of ``result_modcod`` stuck at 1. The
+decoder sets its MODCOD at ``search_done`` in pass 3, at least 95 clocks
+before ``done``, and holds it until the next decode reaches pass 3. The
+flywheel reads ``result_modcod`` two and six clocks after ``done``, for the
+pilot flags and the descriptor, and the next decode cannot start before that
+decision clears ``decoding``. Loading it on every clock gives the same value
+at both reads. After a core reset the first read again comes after a
+``done``, so the stale value is never read.
+
+``fsync_fly.sv:587``, the enable of ``job_found`` inverted. The register then
+follows ``!decode_predicted`` on every clock except the decision. The
+estimator reads it once, when it pushes the header's entry. ``decode_predicted``
+changes only when a decode starts, and none can start between a decision and
+that push. After a kept header the flywheel holds a prediction, so candidates
+are ignored, and the predicted header comes a frame length later. With frames
+of at least 1,024 symbols, which the candidate spacing rule assumes, the next
+decode starts at least 512 clocks after this one started, even at two symbols
+per clock. A decode takes at most about 350 clocks, so at least 160 clocks
+pass after the decision. An estimator pass takes about 50 clocks, so the push
+comes within about 100 clocks even behind a pilot block's pass. Over the 16 cases that carry frames the push came at
+most 50 clocks after the decision, and the next decode started at least 567
+clocks after it.

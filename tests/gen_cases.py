@@ -571,10 +571,9 @@ def case_workload():
     stream = frames.Stream(mixed_frames(), lead=1200, seed=11)
 
     # The offset, level and phase were picked with the model so that one
-    # header's frequency angle and one extrapolated run each sit on a rounding
-    # edge. A one-bit slip in the CORDIC, or a data phase not reloaded at the
-    # end of a block, then changes output symbols. Check both again before
-    # changing any of the three.
+    # header's frequency angle sits on a rounding edge, where a one-bit slip in
+    # the CORDIC changes output symbols. Check it again before changing any of
+    # the three.
     case.place(stream, rate=2.0, frequency=0.001, phase=0.25, esn0_db=25.0, seed=11, amplitude=1250.0)
     control = case.control
     control_start(control)
@@ -695,7 +694,7 @@ def case_ctrl_reset():
 
 def case_packets():
     case = Case("packets", "malformed, back-to-back and cut command packets under a stalled reply stream")
-    stream = frames.Stream([], lead=4000, seed=41)
+    stream = frames.Stream([], lead=5000, seed=41)
     case.place(stream, rate=1.0, esn0_db=10.0, seed=41)
     control = case.control
     control_start(control)
@@ -757,6 +756,15 @@ def case_packets():
     control.read(SCRAMBLE_X0, count=2)
     control.write(THRESHOLD, [DEFAULTS[THRESHOLD], DEFAULTS[WINDOW], DEFAULTS[LOCK]])
     control.read(THRESHOLD, count=3)
+
+    # LENGTH entries 8 to 12 share their low address bits with the timing
+    # settings, which must read back unchanged after them
+    control.write(LENGTH + 8, [0x3C5A7, 0x2B4E3, 0x1D9F6, 0x35E4B])
+    control.write(LENGTH + 12, [0x2A7D3])
+    control.read(THRESHOLD, count=3)
+    control.read(SCRAMBLE_X0, count=2)
+    control.read(LENGTH + 8, count=4)
+    control.read(LENGTH + 12)
     control.read(STATUS, count=4)
     return case
 
@@ -1071,6 +1079,103 @@ def case_phase90():
     return case
 
 
+def header_spectrum(a, b, theta, pilot_bit):
+    """FHT of both axes of a header, steps 2 to 6 of the decoder, axis 0 first."""
+    positions = np.arange(26, dtype=np.int64)
+    g_real, g_imag = core_model.derotate_header(a[:26], b[:26], theta, 0, positions)
+    even = core_model.EVEN_HEADER[:26]
+    u_real = np.where(even, g_real + g_imag, g_imag - g_real)
+    u_imag = np.where(even, g_imag - g_real, -(g_real + g_imag))
+    phi0 = core_model.angle(int(np.sum(core_model.SOF_SIGN * u_real)), int(np.sum(core_model.SOF_SIGN * u_imag)))
+
+    positions = np.arange(26, 90, dtype=np.int64)
+    g_real, g_imag = core_model.derotate_header(a[26:], b[26:], theta, phi0, positions)
+    even = core_model.EVEN_HEADER[26:]
+    spectra = []
+    for soft in (np.where(even, g_real + g_imag, g_imag - g_real), np.where(even, g_imag - g_real, -(g_real + g_imag))):
+        descrambled = soft * core_model.PLS_SIGN
+        if pilot_bit:
+            combined = descrambled[0::2] - descrambled[1::2]
+        else:
+            combined = descrambled[0::2] + descrambled[1::2]
+        spectra.append(core_model.HADAMARD @ combined)
+    return np.concatenate(spectra)
+
+
+def unreloaded_outputs(case):
+    """Output clocks that change when every block's data phase is the phase running on past its last symbol.
+
+    The model is run again with the estimator's data phase replaced, which is
+    what a derotator that skipped the reload at the end of a block would use.
+    """
+    original = core_model.Chain.add
+
+    def running_on(chain, kind, start, length, phase, header_frequency, with_pilots):
+        values = original(chain, kind, start, length, phase, header_frequency, with_pilots)
+        values["data_phase"] = (values["block_phase"] + length * values["block_slope"]) & 0xFFFFFF
+        return values
+
+    core_model.Chain.add = running_on
+    try:
+        other = core_model.run(*case.stimulus.ports(), writes=case.writes)
+    finally:
+        core_model.Chain.add = original
+    changed = np.zeros(case.result.count, bool)
+    for port in core_model.Result.PORTS:
+        changed |= getattr(other, port) != getattr(case.result, port)
+    return np.nonzero(changed)[0]
+
+
+# Turn and gain of the PLS code of the tied header, found with the model for
+# the offset and phase of case axis_tie
+TIE_TURN = 0.12542
+TIE_GAIN = 1.02
+
+
+def case_axis_tie():
+    case = Case("axis_tie", "a header halfway between DVB-S2 and DVB-S2X whose FHT peaks tie, long extrapolated runs")
+    frame_list = [short(20), short(26), short(18), short(13), frames.Frame(24, 0), short(28), short(22, False),
+                  short(4)]
+    stream = frames.Stream(frame_list, lead=1200, seed=111)
+
+    # Header 3 has its PLS code turned by about an eighth of a turn against the
+    # SOF, halfway to its DVB-S2X twin (code 45). Its peaks at v = 22 on the two
+    # axes tie exactly at a magnitude with bit 1 set, so only the rule that
+    # axis 0 wins a tie makes it MODCOD 13, and a held magnitude that loses a
+    # low bit hands the win to axis 1.
+    start = stream.starts[3]
+    stream.symbols[start + 26:start + 90] *= TIE_GAIN * np.exp(2j * math.pi * TIE_TURN)
+
+    # Without noise the tracked frequency moves by a few steps from block to
+    # block. This offset and phase leave it odd at the start of an extrapolated
+    # run in which a symbol's phase lands on a sine-table step, so the one-step
+    # difference between the reloaded data phase and the running phase shows.
+    case.place(stream, rate=2.0, frequency=0.0013, phase=0.8, esn0_db=None, seed=111)
+    control = case.control
+    control_start(control)
+    status_reads(case, len(case.stream.starts) - 1)
+
+    def check(case):
+        event = case.events("predicted").get(start)
+        if event is None or (event["modcod"], event["type"]) != (13, 3):
+            raise ValueError("axis_tie: header 3 is not a predicted header decoded as MODCOD 13 TYPE 3")
+        a, b = case.correlation().header(start)
+        magnitudes = np.abs(header_spectrum(a, b, event["theta"], event["type"] & 1))
+        order = np.argsort(-magnitudes, kind="stable")
+        peak = int(magnitudes[order[0]])
+        if list(order[:2]) != [22, 32 + 22] or magnitudes[order[1]] != peak or not peak & 2:
+            raise ValueError("axis_tie: header 3 peaks %s, not a tie of v = 22 on both axes with bit 1 set"
+                             % [(int(v), int(magnitudes[v])) for v in order[:3]])
+        case.expect_frames(range(len(case.stream.starts)))
+        changed = unreloaded_outputs(case)
+        if not len(changed):
+            raise ValueError("axis_tie: no output depends on the data phase reload")
+        return ("header 3 peaks tie at %d, decoded as MODCOD 13; %d output clocks depend on the data phase reload"
+                % (peak, len(changed)))
+    case.checks.append(check)
+    return case
+
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1088,6 +1193,7 @@ SCENARIOS = {
     "header_loss": case_header_loss,
     "weak_threshold": case_weak_threshold,
     "phase90": case_phase90,
+    "axis_tie": case_axis_tie,
 }
 
 

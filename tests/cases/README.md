@@ -46,11 +46,11 @@ it does not hold.
 
 | Case | What it covers |
 |---|---|
-| workload | two symbols per clock throughout, eight mixed frames with and without pilots, acquisition and lock, with carrier, level and phase chosen so that a frequency estimate and an extrapolated run sit on rounding edges |
+| workload | two symbols per clock throughout, eight mixed frames with and without pilots, acquisition and lock, with carrier, level and phase chosen so that a frequency estimate sits on a rounding edge |
 | core_reset | accesses during a core reset, core reset at full rate 3 clocks after a locked header with a frame flag and two pilot blocks still in the buffer, old buffer words held back, reacquisition |
 | decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset |
 | ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, each followed by a command in the cycle the reset ends, under scrambling code 5 and a raised threshold |
-| packets | malformed, cut and back-to-back packets, statuses 0 to 3, masked bits, held-off replies, LENGTH reads across entries 63 and 64 and up to entry 127 |
+| packets | malformed, cut and back-to-back packets, statuses 0 to 3, masked bits, held-off replies, LENGTH reads across entries 63 and 64 and up to entry 127, writes to LENGTH entries 8 to 12 that leave THRESHOLD to SCRAMBLE_X1 unchanged |
 | rate_high | 0.95 symbols per clock, just above the interpolation limit, frames in lane 1, the widest peak window, then THRESHOLD within 3% of the headers |
 | rate_mid | 0.85 symbols per clock, below the interpolation limit, with lock and unlock counts of 0 (read as 1) |
 | low_rate | a found header at 0.056 symbols per clock that spans more than 1,024 clocks and gets no descriptor, a flagged frame at 0.056, near the lowest supported rate, then a predicted header at 0.05 that is too slow for its descriptor |
@@ -62,3 +62,4 @@ it does not hold.
 | header_loss | a locked carrier changing MODCOD every frame, one header with an unloaded DVB-S2X code (a miss with lock kept), the next frame found by the correlator and handed on, the one after predicted again |
 | weak_threshold | Es/N0 1 dB, every header's 1024 M / E between 61 and the default 72, no frame taken until THRESHOLD 61 is written while searching, then acquisition and lock |
 | phase90 | carrier phase 90 degrees, offset 0.002 of the symbol rate, Es/N0 10 dB, DVB-S2 and DVB-S2X codes, every predicted header decoded with the tracked frequency |
+| axis_tie | a DVB-S2 header with its PLS code turned by about an eighth of a turn, whose FHT peaks on the two axes tie exactly and go to axis 0, then a normal frame and a short frame without pilots whose extrapolated runs depend on the data phase reloaded at the end of the header |
