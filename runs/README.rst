@@ -17,6 +17,13 @@ droute-3 stopped in fill after reaching 0 violations, and the route stage
 ran again on cts-3's database with the same passes; final-4 is the final
 stage on that routed database, with the flow's own extraction. The whole
 sign-off run on final-4 is ``signoff.rst``.
+The runs ending in -5 are one run of ``make gds THREADS=10`` with the flow
+of commit 6a81a86 on the RTL of a7528be. It was stopped at the start of
+detailed routing when the RTL moved to d069bd3, and its report files were
+not kept, so only the figures below, read off the logs during the run,
+remain (n/r where a figure was not read). groute-5 is after the route stage's repair (+12.0 ps before it as
+well, against -31.1 ps in groute-3, which is the effect of the fitted wire
+RC in ``rc_fit.rst``).
 
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 Run       Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
@@ -35,6 +42,9 @@ cts-3     d1e9776  clock tree  +29.6     0     +5.0       n/a       n/a    13,65
 groute-3  d1e9776  global      +10.2     0     +5.0       0         n/a    13,671.6    90,740
 droute-3  d1e9776  detailed    n/a       n/a   n/a        0         0      13,671.6    90,740
 final-4   d1e9776  extracted   +27.0     0     -2.7       0         0      13,671.6    90,740
+place-5   6a81a86  placement   +29.1     0     n/r        n/a       n/a    12,709      81,739
+cts-5     6a81a86  clock tree  +29.7     0     +4.9       n/a       n/a    n/r         89,412
+groute-5  6a81a86  global      +12.0     0     +9.4       0         n/a    13,641      90,832
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 
 Records:
