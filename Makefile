@@ -90,20 +90,17 @@ route: cts
 	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_route.odb -- $(OPENROAD_RUN) flow/scripts/route.tcl
 
-# ECO round on the routed database, with any edits in flow/eco/changes.tcl.
-# Not yet in the chain to GDS: its detailed route on the routed block worked
-# through the whole block again (20% in 9 minutes at 32 GB), so the final
-# stage reads the routed database directly (runs/route.rst).
+# ECO round on the routed database, with any edits in flow/eco/changes.tcl
 eco: route
 	$(STAGE) eco --log $(LOGS)/7_2_eco.log \
 	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl \
-	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
+	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/eco.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
 	    $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_2_eco.odb -- $(OPENROAD_RUN) flow/scripts/eco.tcl
 
-final: route
+final: eco
 	$(STAGE) final --log $(LOGS)/8_final.log \
-	  --inputs $(BUILD)/7_route.odb flow/scripts/final.tcl flow/scripts/report.tcl \
+	  --inputs $(BUILD)/7_2_eco.odb flow/scripts/final.tcl flow/scripts/report.tcl \
 	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v \
 	  -- $(OPENROAD_RUN) flow/scripts/final.tcl

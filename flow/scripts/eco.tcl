@@ -44,8 +44,11 @@ global_route -start_incremental
 if {[file exists $::env(FLOW_DIR)/eco/changes.tcl]} {
   source $::env(FLOW_DIR)/eco/changes.tcl
 }
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 2
+# Rebuffering builds each net's tree from global routes, which the routed
+# database lacks (RSZ-0074), so setup is repaired by sizing and swaps only.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

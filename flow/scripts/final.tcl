@@ -1,6 +1,6 @@
 # fsync final database, extracted timing and views
 
-set input_db $::env(OUT_DIR)/7_route.odb
+set input_db $::env(OUT_DIR)/7_2_eco.odb
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
