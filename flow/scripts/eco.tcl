@@ -1,16 +1,19 @@
-# fsync ECO round on the routed database: timing repair with extracted
-# parasitics, the changed nets routed again, the router's leftover violations
-# worked on, and fill. Edits of our own go in flow/eco/changes.tcl.
+# fsync ECO round on the routed database: setup and hold repaired on
+# extracted parasitics by threshold swaps alone. The flavours of a cell share
+# its footprint and pin shapes, so every routed wire stays valid and nothing
+# is placed or routed again. Rerouting after new buffers turned into a full
+# reroute of the block on top of the old wires (1.4 million violations after
+# 60% of the first pass), which is why this stage adds no cell.
 
 set input_db $::env(OUT_DIR)/7_route.odb
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(TECH_DIR)/rc.tcl
-source $::env(TECH_DIR)/route_layers.tcl
 
 # Extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
@@ -20,85 +23,101 @@ read_spef -corner slow $out_dir/7_2_eco_start.spef
 read_spef -corner fast $out_dir/7_2_eco_start.spef
 write_stage_report eco_start
 
-# Cells as routed: master and place of each
-proc cell_places {block} {
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Flavour of a master and its twin in another flavour
+proc flavour_of {name} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+    return $flavour
   }
-  return $places
+  return ""
 }
 
-# Edits
-# Unchanged cells are locked so that only new and resized cells move.
-remove_fillers
-set before [cell_places $block]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc twin {master flavour} {
+  set name [$master getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour" twin_name
+  set twin [$::db findMaster $twin_name]
+  if {$twin eq "NULL" || $twin_name eq $name} {
+    return ""
   }
-}
-global_route -start_incremental
-if {[file exists $::env(FLOW_DIR)/eco/changes.tcl]} {
-  source $::env(FLOW_DIR)/eco/changes.tcl
-}
-# Rebuffering builds each net's tree from global routes, which the routed
-# database lacks (RSZ-0074), so setup is repaired by sizing and swaps only.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  return $twin
 }
 
-# Nets of new, resized or moved cells lose their wires and are routed again
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set changed_nets [$net getName] $net
+# Cells that drive the data path of a timing path, macros left out. Flops
+# are left out of setup swaps, since a faster flop would also shorten the
+# hold of its scan shift path. A path found by find_timing_paths is read
+# before the next search, which frees it.
+proc path_cells {path with_flops} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || (!$with_flops && [$master isSequential])} continue
+    if {[flavour_of [$master getName]] eq ""} continue
+    lappend cells $inst
   }
+  return $cells
 }
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets routed again"
-global_route -end_incremental
 
-# Routing and fill
-# The router runs when a cell changed or the route stage left violations.
-set file [open $report_dir/route_violations.txt]
-regexp {route_violations (\d+)} [read $file] -> route_violations
-close $file
-if {$changed_cells || $route_violations} {
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
-  set violations [detailed_route_num_drvs]
-} else {
-  puts "eco: no cell changed and the route stage left no violation, so nothing is routed"
-  set violations 0
+proc worst_path {side corner} {
+  return [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
 }
-filler_placement $route_fill_cells
-global_connect
-check_placement
+
+# Setup: every cell on the worst path one flavour faster, until the margin holds
+set faster {R L L SL}
+set setup_swaps 0
+for {set round 0} {$round < $eco_setup_rounds} {incr round} {
+  if {[worst_slack max -corner slow] >= $eco_setup_margin} break
+  set swapped 0
+  foreach inst [path_cells [worst_path max slow] 0] {
+    set flavour [flavour_of [[$inst getMaster] getName]]
+    if {![dict exists $faster $flavour]} continue
+    set target [twin [$inst getMaster] [dict get $faster $flavour]]
+    if {$target eq ""} continue
+    $inst swapMaster $target
+    incr swapped
+  }
+  incr setup_swaps $swapped
+  if {!$swapped} {
+    puts "eco: no faster flavour left on the worst setup path"
+    break
+  }
+}
+puts [format "eco: %d setup swaps in %d rounds, setup %.1f ps" $setup_swaps $round [worst_slack max -corner slow]]
+
+# Hold: cells on the worst hold path one flavour slower, one at a time, each
+# kept only if setup still holds its margin
+set slower {SL L L R}
+set hold_swaps 0
+set tried [dict create]
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+  if {[worst_slack min -corner fast] >= $eco_hold_margin} break
+  set progress 0
+  foreach inst [lreverse [path_cells [worst_path min fast] 1]] {
+    if {[dict exists $tried [$inst getName]]} continue
+    dict set tried [$inst getName] 1
+    set master [$inst getMaster]
+    set flavour [flavour_of [$master getName]]
+    if {![dict exists $slower $flavour]} continue
+    set target [twin $master [dict get $slower $flavour]]
+    if {$target eq ""} continue
+    $inst swapMaster $target
+    if {[worst_slack max -corner slow] < $eco_setup_margin} {
+      $inst swapMaster $master
+      continue
+    }
+    incr hold_swaps
+    set progress 1
+    break
+  }
+  if {!$progress} {
+    puts "eco: no swap left on the worst hold path"
+    break
+  }
+}
+puts [format "eco: %d hold swaps, hold %.1f ps at the fast corner" $hold_swaps [worst_slack min -corner fast]]
 
 write_db $out_dir/7_2_eco.odb
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/7_2_eco.spef
-read_spef -corner slow $out_dir/7_2_eco.spef
-read_spef -corner fast $out_dir/7_2_eco.spef
 write_stage_report eco
-if {$violations} {
-  puts "eco: $violations violations remain, see $report_dir/eco_drc.rpt"
-}

@@ -5,3 +5,6 @@
 # sign-off extraction.
 set eco_setup_margin 10
 set eco_hold_margin 5
+# Rounds of threshold swaps, each on the worst path of the moment
+set eco_setup_rounds 300
+set eco_hold_rounds 300
