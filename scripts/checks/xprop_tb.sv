@@ -193,9 +193,10 @@ module xprop_tb;
     repeat (4) @(posedge ctrl_clk);
     checking = 1'b1;
 
-    // The parser drops everything up to the first cmd_last after a reset
+    // The first word after a reset is a packet header, here with no valid operation
     send(32'h00000000, 1'b1);
     idle(4);
+    replies_expected = 1;
 
     // Reads and writes of every kind
     send(32'h11000001, 1'b1);
@@ -208,7 +209,7 @@ module xprop_tb;
     send(32'h00000302, 1'b0);
     send(32'h00000001, 1'b1);
     send(32'h11000b07, 1'b1);
-    replies_expected = 7;
+    replies_expected += 7;
 
     // Malformed packets: short, long, unknown address, bad operation
     send(32'h21000808, 1'b1);
@@ -228,7 +229,7 @@ module xprop_tb;
     idle(6);
     send(32'h00000005, 1'b1);
     send(32'h11000b0e, 1'b1);
-    replies_expected += 1;
+    replies_expected += 2;
 
     // A read in the first cycles after the core reset ends
     wait (core_clock == core_reset_at + 7);
