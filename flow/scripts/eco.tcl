@@ -56,7 +56,7 @@ proc path_cells {path with_flops} {
     set master [$inst getMaster]
     if {[$master isBlock] || (!$with_flops && [$master isSequential])} continue
     if {[flavour_of [$master getName]] eq ""} continue
-    lappend cells $inst
+    lappend cells [list $inst $pin]
   }
   return $cells
 }
@@ -71,7 +71,8 @@ set setup_swaps 0
 for {set round 0} {$round < $eco_setup_rounds} {incr round} {
   if {[worst_slack max -corner slow] >= $eco_setup_margin} break
   set swapped 0
-  foreach inst [path_cells [worst_path max slow] 0] {
+  foreach cell [path_cells [worst_path max slow] 0] {
+    set inst [lindex $cell 0]
     set flavour [flavour_of [[$inst getMaster] getName]]
     if {![dict exists $faster $flavour]} continue
     set target [twin [$inst getMaster] [dict get $faster $flavour]]
@@ -87,17 +88,47 @@ for {set round 0} {$round < $eco_setup_rounds} {incr round} {
 }
 puts [format "eco: %d setup swaps in %d rounds, setup %.1f ps" $setup_swaps $round [worst_slack max -corner slow]]
 
-# Hold: cells on the worst hold path one flavour slower, one at a time, each
-# kept only if setup still holds its margin
+# Slew: the driver of every pin over its slew limit one flavour faster, since
+# extraction raises the slew of a few long nets past what repair at global
+# route left
+set slew_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  if {[sta::max_slew_violation_count] == 0} break
+  set swapped 0
+  foreach line [split [capture_output {report_check_types -max_slew -violators}] "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set flavour [flavour_of [[$inst getMaster] getName]]
+      if {![dict exists $faster $flavour]} continue
+      set target [twin [$inst getMaster] [dict get $faster $flavour]]
+      if {$target eq ""} continue
+      $inst swapMaster $target
+      incr swapped
+    }
+  }
+  incr slew_swaps $swapped
+  if {!$swapped} break
+}
+puts "eco: $slew_swaps slew swaps, [sta::max_slew_violation_count] pins over their slew limit"
+
+# Hold: cells on the worst hold path one flavour slower, one at a time.
+# Only cells whose output has setup room are tried, and a swap that still
+# costs setup its margin is undone.
 set slower {SL L L R}
 set hold_swaps 0
+set hold_undone 0
 set tried [dict create]
 for {set round 0} {$round < $eco_hold_rounds} {incr round} {
   if {[worst_slack min -corner fast] >= $eco_hold_margin} break
   set progress 0
-  foreach inst [lreverse [path_cells [worst_path min fast] 1]] {
+  foreach cell [lreverse [path_cells [worst_path min fast] 1]] {
+    lassign $cell inst pin
     if {[dict exists $tried [$inst getName]]} continue
     dict set tried [$inst getName] 1
+    if {[get_property $pin slack_max] < $eco_setup_margin + $eco_hold_setup_room} continue
     set master [$inst getMaster]
     set flavour [flavour_of [$master getName]]
     if {![dict exists $slower $flavour]} continue
@@ -106,8 +137,11 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     $inst swapMaster $target
     if {[worst_slack max -corner slow] < $eco_setup_margin} {
       $inst swapMaster $master
+      puts "eco: hold swap of [$inst getName] undone"
+      incr hold_undone
       continue
     }
+    puts "eco: hold swap of [$inst getName] to [$target getName]"
     incr hold_swaps
     set progress 1
     break
@@ -117,7 +151,7 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     break
   }
 }
-puts [format "eco: %d hold swaps, hold %.1f ps at the fast corner" $hold_swaps [worst_slack min -corner fast]]
+puts [format "eco: %d hold swaps, %d undone, hold %.1f ps at the fast corner" $hold_swaps $hold_undone [worst_slack min -corner fast]]
 
 write_db $out_dir/7_2_eco.odb
 write_stage_report eco
