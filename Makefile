@@ -96,11 +96,11 @@ eco: route
 	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/eco.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
 	    $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
-	  --outputs $(BUILD)/7_2_eco.odb -- $(OPENROAD_RUN) flow/scripts/eco.tcl
+	  --outputs $(BUILD)/7_2_eco_swaps.tcl -- $(OPENROAD_RUN) flow/scripts/eco.tcl
 
 final: eco
 	$(STAGE) final --log $(LOGS)/8_final.log \
-	  --inputs $(BUILD)/7_2_eco.odb flow/scripts/final.tcl flow/scripts/report.tcl \
+	  --inputs $(BUILD)/7_route.odb $(BUILD)/7_2_eco_swaps.tcl flow/scripts/final.tcl flow/scripts/report.tcl \
 	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v \
 	  -- $(OPENROAD_RUN) flow/scripts/final.tcl

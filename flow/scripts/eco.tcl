@@ -3,7 +3,9 @@
 # its footprint and pin shapes, so every routed wire stays valid and nothing
 # is placed or routed again. Rerouting after new buffers turned into a full
 # reroute of the block on top of the old wires (1.4 million violations after
-# 60% of the first pass), which is why this stage adds no cell.
+# 60% of the first pass), which is why this stage adds no cell. Extraction
+# drops the router's patches from the database, so the stage writes its swaps
+# as a list, and the final stage applies them to the routed database.
 
 set input_db $::env(OUT_DIR)/7_route.odb
 source $::env(FLOW_DIR)/scripts/open.tcl
@@ -14,6 +16,12 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(TECH_DIR)/rc.tcl
+
+# Masters as routed
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
@@ -153,5 +161,18 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
 }
 puts [format "eco: %d hold swaps, %d undone, hold %.1f ps at the fast corner" $hold_swaps $hold_undone [worst_slack min -corner fast]]
 
-write_db $out_dir/7_2_eco.odb
 write_stage_report eco
+
+# Swap list for the final stage
+set file [open $out_dir/7_2_eco_swaps.tcl w]
+puts $file "# Threshold swaps of the ECO stage, written by flow/scripts/eco.tcl"
+set swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $routed_masters [$inst getName]] ne $master} {
+    puts $file [list eco_swap [$inst getName] $master]
+    incr swaps
+  }
+}
+close $file
+puts "eco: $swaps cells in the swap list"

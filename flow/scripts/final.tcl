@@ -1,10 +1,21 @@
 # fsync final database, extracted timing and views
 
-set input_db $::env(OUT_DIR)/7_2_eco.odb
+set input_db $::env(OUT_DIR)/7_route.odb
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
 set block [ord::get_db_block]
+
+# Threshold swaps of the ECO stage
+proc eco_swap {name master_name} {
+  set inst [$::block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "ECO swap of $name to $master_name: no such cell or master"
+  }
+  $inst swapMaster $master
+}
+source $::env(OUT_DIR)/7_2_eco_swaps.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(TECH_DIR)/rc.tcl
