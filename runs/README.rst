@@ -24,6 +24,14 @@ not kept, so only the figures below, read off the logs during the run,
 remain (n/r where a figure was not read). groute-5 is after the route stage's repair (+12.0 ps before it as
 well, against -31.1 ps in groute-3, which is the effect of the fitted wire
 RC in ``rc_fit.rst``).
+The runs ending in -6 are one run of ``make gds THREADS=10`` with the flow
+of 6a81a86 on the RTL of d069bd3 (tree ff4439e); groute-6 is after the route
+stage's repair (+1.2 ps before it). final-6 is the final stage on the routed
+database. final-7 is the same routed database after the ECO stage of commit
+0c3a36f (threshold swaps only) and the final stage again; its database had
+lost the router's patches in the ECO stage's extraction, and it was
+replaced by final-8, where the final stage applies the ECO's swap list to
+the routed database (commit 3a0e04d, ``route.rst``).
 
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 Run       Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
@@ -45,6 +53,13 @@ final-4   d1e9776  extracted   +27.0     0     -2.7       0         0      13,67
 place-5   6a81a86  placement   +29.1     0     n/r        n/a       n/a    12,709      81,739
 cts-5     6a81a86  clock tree  +29.7     0     +4.9       n/a       n/a    n/r         89,412
 groute-5  6a81a86  global      +12.0     0     +9.4       0         n/a    13,641      90,832
+place-6   ff4439e  placement   +23.1     0     (-13.0)    n/a       n/a    13,802.4    88,596
+cts-6     ff4439e  clock tree  +28.9     0     +4.9       n/a       n/a    14,729.4    97,031
+groute-6  ff4439e  global      +10.2     0     +9.8       0         n/a    14,845.0    98,616
+droute-6  ff4439e  detailed    n/a       n/a   n/a        0         0      14,845.0    98,616
+final-6   ff4439e  extracted   -52.0     -2540 -8.1       0         0      14,845.0    98,616
+final-7   0c3a36f  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
+final-8   3a0e04d  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 
 Records:
@@ -53,13 +68,19 @@ Records:
 * ``place.rst``: the first placements on the real RTL.
 * ``cts_trial.rst``: the logic checks on the first clock-tree database, and
   the two flow faults they found.
-* ``route.rst``: the first routing of the corrected netlist, and the
-  routing to GDS (runs -3 and final-4).
-* ``signoff.rst``: the whole sign-off run on final-4, both modes, with every
+* ``route.rst``: the first routing of the corrected netlist, the routing to
+  GDS (runs -3 and final-4), and the routing of the RTL of d069bd3 with the
+  ECO stage (runs -6 to final-8).
+* ``rc_fit.rst``: the wire RC fitted to extraction, before and after.
+* ``mutants.rst``: the surviving mutants and the tests written for them.
+* ``rtl_check.rst``: why the RTL comparison leaves registers unpaired, and
+  the synthesis change that pairs them.
+* ``signoff.rst``: the whole sign-off run on final-8, both modes, with every
   miss; ``signoff.csv`` holds its figures as the command recorded them.
 
 ``fsync_place.png`` is the placed layout of place-s1 and
 ``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout
-of cts-2, and ``groute_worst_path.txt`` the worst path of groute-2. In the
+of cts-2, and ``groute_worst_path.txt`` the worst path of groute-2.
+``fsync_routed.png`` and ``routing_map.*`` are from final-8. In the
 pictures, the macros are red, the grey vertical bands are the M7
 reservation, and the standard cells are coloured by unit.

@@ -142,3 +142,108 @@ repair (+10.2 ps). The one hold miss at the fast corner runs from the
 ``scan_in[0]`` port to the first flop of chain 0, in the correlator
 (``u_corr.g_delay[1].g_lane[1].line_im[0][80]``, slack -2.7 ps in
 functional mode), the kind of path the ECO round repaired.
+
+Routing the RTL of d069bd3
+==========================
+
+The RTL moved to d069bd3 (DVB-S2X b0, tracked frequency for predicted
+headers, found frames handed on), and the flow of commit 6a81a86 ran from
+synthesis with ``make gds THREADS=10`` (runs place-6 to final-6). Against
+runs -3, that flow removes loadless buffers before scan stitching, holds the
+clock tree to a 50 ps slew target, repairs hold to 10 ps at global route and
+estimates wires with the RC fitted to final-4's extraction (``rc_fit.rst``).
+
+The scan ports now reach their chains. On the clock-tree database every
+``scan_in`` port net has its own name and one load, and no ``scan_in`` port
+net was renamed. A trial of structure, equiv and crossings on that database
+passed all three.
+
+==========  ========  ==========  =========  ========
+Stage       WNS (ps)  TNS (ps)    Hold fast  Cells
+==========  ========  ==========  =========  ========
+place-6     +23.1     0           (ideal)    88,596
+cts-6       +28.9     0           +4.9       97,031
+groute-6    +1.2      0           -0.9       97,031
+(repaired)  +10.2     0           +9.8       98,616
+final-6     -52.0     -2,539.8    -8.1       98,616
+==========  ========  ==========  =========  ========
+
+The route stage's repair inserted 1,585 hold buffers for the 10 ps margin at
+the fast corner. Global routing had no overflow (M2 38.1%, M3 27.6%, M4 15.9%
+of the tracks). Detailed routing took 90 minutes at ten threads and 37.6 GB
+at the peak, with 28,115, 3,523, 2,337, 45, 8, 8 and 0 violations after the
+passes.
+
+With the wire RC fitted, global route no longer reads pessimistic, and the
+extracted slack came out 62 ps worse than global route's, where final-4 came
+out 17 ps better. The 83 setup misses of final-6 are mostly one tree
+(``build/fsync/reports/final_paths.txt``)::
+
+    max slow: 83 violating endpoints
+      u_core_rst_sync.u_sync_stage2/QN        64
+      u_hdr.u_angle_a.step_hot[0]/QN          13
+      u_rot.g_symbols[7].held[25]/QN           3
+    -51.95 u_core_rst_sync.u_sync_stage2/QN -> u_corr.g_pair[0].g_part[0].g_stage[17].held[0]/D
+
+The core reset's synchronized release fans out through six placement
+buffers (fan-outs 16 to 94, slews up to 179 ps) to the correlator's
+synchronous resets, and its synchronizer sits 70 ps later on the clock tree
+than the correlator's gated branch. Eight hold misses at the fast corner, the
+worst -8.1 ps, are on the inputs of one buffer macro (lane 0, bank 4).
+
+The ECO stage first repaired on extracted parasitics with buffering
+(``repair_timing``), which stopped with RSZ-0074, since a routed database
+holds no global routes to build a buffer tree from. Without buffering it
+fixed setup by 55 resizes and 64 hold buffers, but the detailed route of
+the 275 touched nets then routed the whole block again on top of the old
+wires (1.4 million violations at 60% of its first pass), and it was stopped.
+
+The ECO stage now swaps threshold flavours only. The three flavours of a
+cell share its footprint and pin shapes, so no cell moves and no wire
+changes. Setup takes every cell on the worst path one flavour faster (RVT to
+LVT, LVT to SLVT, flops left out so that no scan path loses hold) until the
+10 ps margin holds. Hold then takes cells on the worst fast-corner path one
+flavour slower, one at a time, and keeps a swap only if setup keeps its
+margin (``build/fsync/logs/7_2_eco.log``)::
+
+    eco: 423 setup swaps in 25 rounds, setup 11.0 ps
+    eco: no swap left on the worst hold path
+    eco: 41 hold swaps, hold 4.1 ps at the fast corner
+
+The hold misses sat on the lane-0 bank-4 macro inputs behind chains of
+RVT hold buffers, so only their flops could go slower. The last path has no
+swap left at 4.1 ps, short of the 5 ps margin but above zero.
+
+That first version of the stage (commit 0c3a36f) wrote its database after
+extraction, and extraction drops the router's patches (the short M2 and M3
+rectangles that give vias their end caps). The final stage then streamed a
+GDS without them (final-7). The sign-off run on final-7 was stopped once drc
+and lvs had failed on it::
+
+    fail rule/V1.M2.EN.2: 24846 of 'enclosure of V1 by M2 on one side : 5nm'
+    fail rule/M3.S.6: 1440 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS
+
+The routing map was garbled on final-7's DEF for the same reason. The ECO
+stage now writes its swaps as a list (``build/fsync/7_2_eco_swaps.tcl``, 465
+cells), and the final stage applies them to the routed database before it
+writes any view (final-8). The same run's slew step swapped one driver
+faster (31 to 27 pins over the limit in the flow's view, see below), and no
+hold swap had to be undone. drc and lvs pass on final-8.
+
+=========================  ==========  ==========
+Figure                     final-6     final-8
+=========================  ==========  ==========
+Setup WNS, clk             -52.0 ps    +11.0 ps
+Setup TNS                  -2,539.8    0
+Hold WNS, FF               -8.1 ps     +4.1 ps
+Hold WNS, SS               +7.1 ps     +7.1 ps
+SLVT cells                 220 (0.2%)  490 (0.5%)
+Cells                      98,616      98,616
+=========================  ==========  ==========
+
+Not fixed by the stage: 31 load pins of one placement buffer (``place8412``)
+exceed the 320 ps slew limit after extraction, the worst at 351 ps. Only a
+stronger or second buffer would cure that, which needs placement and
+routing. A slew margin in the route stage's repair is the likely fix for the
+next run.

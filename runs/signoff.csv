@@ -2,16 +2,16 @@ name,figure,value
 fsync,bench_latency_cycles,2064
 fsync,bench_latency_spread_cycles,0
 fsync,bench_symbols_per_cycle,2
-fsync,cell_area_um2,13671.6
-fsync,core_area_um2,38323.2
-fsync,die_area_um2,39642.7
-fsync,excepted_endpoints,644
+fsync,cell_area_um2,14845
+fsync,core_area_um2,40422.8
+fsync,die_area_um2,41777.6
+fsync,excepted_endpoints,648
 fsync,exceptions,9
-fsync,hold_slack_ns,-0.002385
+fsync,hold_slack_ns,0.001369
 fsync,max_delays_ns,13.5
 fsync,period_ns,1
-fsync,power_mw,126.139
-fsync,setup_slack_ns,0.027007
-fsync,synth_cells,84940
-fsync,timed_endpoints,66494
-fsync,wire_length_um,417516
+fsync,power_mw,126.3
+fsync,setup_slack_ns,0.01098
+fsync,synth_cells,91896
+fsync,timed_endpoints,74042
+fsync,wire_length_um,439895

@@ -2,13 +2,13 @@
 
 fsync is the PL header frame synchronizer of one carrier channel of a wideband
 DVB-S2X demodulator. It takes two symbols per clock from timing recovery, finds
-and decodes every PL header, estimates the carrier phase over the header and the
-pilot blocks, and hands every symbol to the demapper 2,064 clocks later,
-derotated and marked with frame and pilot flags, MODCOD and type. It is one flat
-block in ASAP7 at 1.0 GHz with 16 fakeram7_256x32 macros, built with our own
-Yosys and OpenROAD flow.
+and decodes every PL header (DVB-S2 and DVB-S2X MODCODs), estimates the carrier
+phase over the header and the pilot blocks, and hands every symbol to the
+demapper 2,064 clocks later, derotated and marked with frame and pilot flags,
+MODCOD and type. It is one flat block in ASAP7 at 1.0 GHz with 16
+fakeram7_256x32 macros, built with our own Yosys and OpenROAD flow.
 
-![Routed layout of run final-4, signal metals M2 to M7 of the GDS: the buffer macros in facing pairs along the north and south edges of the east half, the correlator and decoder in the west half](runs/fsync_routed.png)
+![Routed layout of run final-8, signal metals M2 to M7 of the GDS: the buffer macros in facing pairs along the north and south edges of the east half, the correlator and decoder in the west half](runs/fsync_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests
@@ -19,85 +19,95 @@ are in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 Figures come from the runs named in the last column, listed in
 [runs/README.rst](runs/README.rst). The layout figures are from one run of
-`make gds THREADS=10` with the flow of commit d1e9776 (runs place-3, cts-3,
-groute-3, final-4) and the whole sign-off run on its final database
-(`signoff run signoff/fsync.toml -j 10 --record`, both modes, every group;
-[runs/signoff.rst](runs/signoff.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). The RTL has not changed since a7528be.
+`make gds THREADS=10` on the RTL of d069bd3 with the flow of commit 6a81a86
+through routing (runs place-6 to droute-6), then the ECO and final stages of
+commit 3a0e04d on that routed database (run final-8), and the whole sign-off
+run on final-8 (`signoff run signoff/fsync.toml -j 10 --record`, both modes,
+every group; [runs/signoff.rst](runs/signoff.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)), which also gives the function
+figures (bench, coverage, mutants). The RTL has not changed since d069bd3,
+and the tests since 50f2613.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | +27.0 ps, TNS 0, extracted | sign-off slack on final-4 |
-| Control clock | 400 MHz, 75 ps uncertainty | +600.8 ps (the flow's extraction); met in the sign-off run | final-4, sign-off slack |
-| Hold | met at SS and FF, 8 ps uncertainty | +3.8 ps at SS; **-2.4 ps at FF on one of 33,129 endpoints** (scan_in[0] to chain 0), both modes | sign-off slack on final-4 |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | +11.0 ps, TNS 0, extracted | sign-off slack on final-8 |
+| Control clock | 400 MHz, 75 ps uncertainty | +663.1 ps (the flow's extraction); met in the sign-off run | final-8, sign-off slack |
+| Hold | met at SS and FF, 8 ps uncertainty | +1.4 ps at SS, +3.5 ps at FF, both modes (scan input to the first flop of its chain) | sign-off slack on final-8 |
 | Throughput | 2 symbols per clock sustained | 2.0 | bench `test=workload` |
 | Latency | at most 2,072 clocks, the same for every symbol | 2,064 clocks, spread 0, every run | bench |
-| Cells | about 50,000 as placed | 82,305 placed, 90,740 routed (SPANS = 1); synthesis 84,940 | place-3, final-4 |
-| Utilization | 48% at the floorplan | 47.5% at the floorplan, 50.8% final | `make check-utilization` on final-4 |
-| Outline | 3:2 rectangle, fixed at RTL freeze | die 241.488 x 164.160 um, core 239.760 x 159.840 um | place-3 |
-| SLVT | at most 25% of cells | 0.14% (126 cells) | `make check-slvt` on final-4 |
-| Signal layers | M1 to M7, a third of M7 reserved | signals M2 to M7, clocks M4 to M7; 20 bands of 3.968 um at 11.904 um, 32.9% of the M7 tracks | `make check-layers` on final-4 |
-| Routing | no violation | 0 router violations after six passes | droute-3, final-4 |
-| Static IR drop | at most 2% per rail | 0.86% on VDD, 0.85% on VSS at 126 mW (TT, workload activity, 2 mW per macro), fed at the ten M9 pin shapes of each net | sign-off ir and power on final-4 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
+| Cells | about 50,000 as placed | 88,596 placed, 98,616 routed (SPANS = 1); synthesis 91,912 | place-6, final-8 |
+| Utilization | 48% at the floorplan | 47.65% at the floorplan, 51.04% final | `make check-utilization` on final-8 |
+| Outline | 3:2 rectangle, fixed at RTL freeze | die 247.968 x 168.480 um, core 246.240 x 164.160 um | place-6 |
+| SLVT | at most 25% of cells | 0.5% (490 cells) | `make check-slvt` on final-8 |
+| Signal layers | M1 to M7, a third of M7 reserved | signals M2 to M7, clocks M4 to M7; 21 bands of 3.968 um at 11.904 um, 33.6% of the M7 tracks | `make check-layers` on final-8 |
+| Routing | no violation | 0 router violations after seven passes | droute-6 |
+| Static IR drop | at most 2% per rail | 1.09% on VDD, 1.50% on VSS at 126.3 mW (TT, workload activity, macros at their stated power), fed at the ten M9 pin shapes of each net | sign-off ir and power on final-8 |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 
 ## Status
 
-The block is not signed off: the whole sign-off run on final-4 ended
-SIGNOFF FAIL, with 24 groups passed and rtl, structure, slack and clocks
-failed; every miss, and each of our own checks that fails, is a row in
-`signoff/pending`. RTL freeze is declared
-at commit a7528be, and the outline is fixed from it
-(`flow/settings/floorplan.tcl`, derived in doc/plan.rst).
+The block is not signed off. The whole sign-off run on final-8 ended
+SIGNOFF FAIL, with 25 groups passed, clocks failed, and rtl and electrical
+open on their pending rows. The clock slew miss has had its pending rows
+since then. Every miss, and each of our own checks that fails, is a row in
+`signoff/pending`. RTL freeze is declared at commit
+d069bd3, and the outline is fixed from it (`flow/settings/floorplan.tcl`,
+derived in doc/plan.rst).
 
 Closed:
-* Specification, interface and review table in doc/.
+* Specification, interface and review tables (first and second review) in doc/.
 * Bit-exact reference model (`model/`) and the cases it generates (`tests/cases/`).
 * The whole RTL at full size, SPANS = 1, chosen from the placed cell counts
-  ([runs/spans.rst](runs/spans.rst)).
+  ([runs/spans.rst](runs/spans.rst)), with DVB-S2X MODCODs (b0 from the PLS
+  code's quarter turn), the tracked frequency for predicted headers, found
+  frames handed on to the outputs, and the first word after a control reset
+  taken as a packet header.
 * The testbench: twelve runs, all passing against the model on every symbol
   output on every clock, with coverage and mutants as above; the gate-level
   runs of the synthesised and final netlists pass.
 * Constraints for both modes; the flow from RTL to GDS (`make gds`), with
-  scan, clock trees, repair at global route, routing with no violation, fill,
-  extraction and stream-out. CI runs the test command, the flow to placement,
-  the early sign-off and the floorplan check.
-* The whole sign-off run in both modes, recorded in runs/signoff.csv;
-  stage setup margins hold against it (`make check-margins`).
+  scan, clock trees with a 50 ps slew target, repair at global route,
+  routing with no violation, an ECO stage of threshold swaps on extracted
+  parasitics, fill, extraction and stream-out. CI runs the test command, the
+  flow to placement, the early sign-off and the floorplan check.
+* The scan chains are whole in the final netlist (`make check-scan-shift`:
+  16 chains, 18,064 scan flops, 1,289 shift cycles).
+* The whole sign-off run in both modes, recorded in runs/signoff.csv.
 * Our own checks of the targets that the sign-off command does not measure
   (`scripts/checks/`, `make checks`), each seen to fail on a damaged input.
 
 Open (each sign-off miss is a row in `signoff/pending`):
-* Two scan ports are cut from their chains in the final netlist
-  (`fsync:structure`, and chains 0 and 8 in `make check-scan-shift`):
-  timing-driven global placement left a buffer with no load on the nets of
-  scan_in[0] and scan_in[8], the stitching then gave those ports new nets,
-  and the netlist names the dead nets after the ports. The database's chains
-  are whole. The fix (remove loadless buffers before stitching) reruns the
-  flow from global placement.
-* Hold misses by 2.4 ps at FF on that same scan_in[0] path
-  (`fsync:slack`). The ECO stage repairs it on extracted parasitics, but its
-  detailed route reworks the whole block, so the GDS is from before it
-  ([runs/route.rst](runs/route.rst)).
-* Clock slew at TT: 84.7 ps against 60 ps on 22 of 16,214 clock pins
-  (`fsync:clocks`); the flow sets no clock slew target of its own.
-* RC correlation (`make check-rc`, row `rc`): global-route estimates read
-  12% to 69% more capacitance per layer than extraction (M2 +68.6%), against
-  the 5% bar; the worst-path slack is within 16.8 ps of extraction (bar 20).
-* The RTL comparison (`fsync:rtl`) is incomplete: 1,131 RTL registers and
-  976 netlist registers have no partner after synthesis, and 2,470 register
-  next states differ in the check's comparison. The bench passes on both
-  netlists (gatesim) and equiv passes; whether the differences are real is
-  not settled.
-* Detailed routing takes 1 h 48 min at ten threads and 35 GB; pin access on
-  M2 is most of the work, not congestion (peak track use 55% on M4).
-* The cell count is 65% above the planned 50,000 even at SPANS = 1
+* Clock slew at TT: 71.2 ps against 60 ps on 21 of 18,068 clock pins
+  (`fsync:clocks`), although the flow now builds the tree to a 50 ps target.
+* Data slew: 27 loads of one placement buffer at up to 355 ps against
+  320 ps after extraction (`fsync:electrical`). The ECO stage only swaps
+  threshold flavours, which no longer fixes this net; a slew margin in the
+  route stage's repair is the likely fix.
+* The RTL comparison (`fsync:rtl`) pairs the flops of unpacked arrays with
+  the wrong elements, because synthesis widens the arrays into wide memory
+  words first. Mapping the arrays to flops before synthesis paired every
+  register in a trial to the scan stage ([runs/rtl_check.rst](runs/rtl_check.rst));
+  the change needs a full run and is not in the flow yet.
+* RC correlation (`make check-rc`, row `rc`): after the per-layer fit,
+  capacitance is within 5% but on M5 (+6.1%), and resistance reads 24% high
+  on M2 and 14% on M3 ([runs/rc_fit.rst](runs/rc_fit.rst)). With the fit,
+  global route no longer reads pessimistic, and final-6 lost 62 ps of setup
+  to extraction, which the ECO stage won back with 423 threshold swaps.
+* Hold at the fast corner is +3.5 ps in the sign-off run, and the ECO stage
+  stopped at +4.1 ps in its own view, short of its 5 ps margin.
+* Acquisition still decodes found headers with the differential frequency
+  estimate. Trial frequencies around it are not built, so acquisition needs a
+  high Es/N0 (doc/plan.rst states the limit); predicted headers use the
+  tracked frequency.
+* out_modcod is 6 bits wide (b0 in bit 5), one more than the plan's port
+  list, to carry the DVB-S2X MODCODs.
+* The cell count is 80% above the planned 50,000 even at SPANS = 1
   ([runs/spans.rst](runs/spans.rst) lists where the cells go).
 * Header decoding needs a high Es/N0 (about 1% wrong headers at 20 dB in the
   reference model), and tracking holds to 0.01 of the symbol rate; both are
   stated as limits in the specification.
-* Three mutants survive, in the flywheel's result loads and lane tracking.
+* Two mutants survive, in the flywheel's MODCOD load and found flag.
   [runs/mutants.rst](runs/mutants.rst) gives for each the reason no input
   reaches an output; that reasoning is not a proof.
 
@@ -125,8 +135,10 @@ link to a cache folder):
     make signoff RECORD=1     # the same, recording the figures in runs/signoff.csv
     make routed-picture routing-map   # GDS picture and routed track use of the final run
 
-A routed run needs about 35 GB at THREADS=10 and two and a half hours from
-synthesis to GDS on 15 cores; the whole sign-off run about 40 minutes more.
+A routed run needs about 38 GB at THREADS=10 and about two hours from
+synthesis to GDS on 15 cores (detailed routing 90 minutes); the whole
+sign-off run about 70 minutes more.
 
-A stage is rebuilt when the content of its inputs changes. The reference model
-and the cases: `python3 -m model selftest` and `python3 tests/gen_cases.py`.
+A stage is rebuilt when the content of its inputs changes, and THREADS is one
+of those inputs. The reference model and the cases: `python3 -m model selftest`
+and `python3 tests/gen_cases.py`.
