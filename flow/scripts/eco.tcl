@@ -73,20 +73,27 @@ proc worst_path {side corner} {
   return [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
 }
 
+proc make_faster {inst} {
+  set faster {R L L SL}
+  set flavour [flavour_of [[$inst getMaster] getName]]
+  if {![dict exists $faster $flavour]} {
+    return 0
+  }
+  set target [twin [$inst getMaster] [dict get $faster $flavour]]
+  if {$target eq ""} {
+    return 0
+  }
+  $inst swapMaster $target
+  return 1
+}
+
 # Setup: every cell on the worst path one flavour faster, until the margin holds
-set faster {R L L SL}
 set setup_swaps 0
 for {set round 0} {$round < $eco_setup_rounds} {incr round} {
   if {[worst_slack max -corner slow] >= $eco_setup_margin} break
   set swapped 0
   foreach cell [path_cells [worst_path max slow] 0] {
-    set inst [lindex $cell 0]
-    set flavour [flavour_of [[$inst getMaster] getName]]
-    if {![dict exists $faster $flavour]} continue
-    set target [twin [$inst getMaster] [dict get $faster $flavour]]
-    if {$target eq ""} continue
-    $inst swapMaster $target
-    incr swapped
+    incr swapped [make_faster [lindex $cell 0]]
   }
   incr setup_swaps $swapped
   if {!$swapped} {
@@ -108,13 +115,7 @@ for {set round 0} {$round < 4} {incr round} {
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
       set iterm [sta::sta_to_db_pin $driver]
       if {$iterm eq "NULL"} continue
-      set inst [$iterm getInst]
-      set flavour [flavour_of [[$inst getMaster] getName]]
-      if {![dict exists $faster $flavour]} continue
-      set target [twin [$inst getMaster] [dict get $faster $flavour]]
-      if {$target eq ""} continue
-      $inst swapMaster $target
-      incr swapped
+      incr swapped [make_faster [$iterm getInst]]
     }
   }
   incr slew_swaps $swapped
