@@ -84,7 +84,7 @@ def rcx_layer(rules, metal):
 
 # Wire RC fitted to extraction
 # Extracted over estimated totals per layer on the routed database of run
-# final-4 (runs/rc_correlation.csv), where the platform's values read 12% to 69%
+# final-4 (before table in runs/rc_fit.rst), where the platform's values read 12% to 69%
 # high. The platform's resistance and capacitance per um of each layer are
 # scaled by these factors.
 RC_FIT = {
