@@ -118,6 +118,14 @@ Each miss is a row in ``signoff/pending``.
   stage's written margin in ps: place to clock tree -5.8/20, clock tree to
   route +18.7/30, route to final -0.8/10, final to sign-off +0.0/20.
 
+With the clock slew rows added, ``signoff run signoff/fsync.toml --only
+clocks,electrical -j 4`` with its own output folder on the same database
+reported::
+
+    OPEN  electrical   7 of 13 items passed, 509 s
+    OPEN  clocks       14 of 16 items passed, 870 s
+    SIGNOFF PARTIAL fsync (not signed off): 0 passed; open: clocks, electrical; ...
+
 Worst paths and maps
 --------------------
 
