@@ -50,7 +50,8 @@ and the tests since 50f2613.
 The block is not signed off. The whole sign-off run on final-8 ended
 SIGNOFF FAIL, with 25 groups passed, clocks failed, and rtl and electrical
 open on their pending rows. The clock slew miss has had its pending rows
-since then. Every miss, and each of our own checks that fails, is a row in
+since then, and a run of the clocks and electrical groups alone on the same
+database reported both open. Every miss, and each of our own checks that fails, is a row in
 `signoff/pending`. RTL freeze is declared at commit
 d069bd3, and the outline is fixed from it (`flow/settings/floorplan.tcl`,
 derived in doc/plan.rst).
