@@ -103,7 +103,7 @@ Open (each sign-off miss is a row in `signoff/pending`):
   tracked frequency.
 * out_modcod is 6 bits wide (b0 in bit 5), one more than the plan's port
   list, to carry the DVB-S2X MODCODs.
-* The cell count is 80% above the planned 50,000 even at SPANS = 1
+* The cell count is 77% above the planned 50,000 as placed (88,596) even at SPANS = 1
   ([runs/spans.rst](runs/spans.rst) lists where the cells go).
 * Header decoding needs a high Es/N0 (about 1% wrong headers at 20 dB in the
   reference model), and tracking holds to 0.01 of the symbol rate; both are
