@@ -101,8 +101,10 @@ Each miss is a row in ``signoff/pending``.
 * ``clocks``: clock slew 71.2 ps against 60 ps at TT on 21 of 18,068 clock
   pins, both modes (worst at ``u_hdr.magnitude_low[17]``). The flow now
   builds and repairs the tree to a 50 ps target, which halved the misses'
-  excess against final-4 (84.7 ps on 22 pins) but did not clear them after
-  extraction. The leaf nets concerned are not yet traced.
+  excess against final-4 (84.7 ps on 22 pins) but did not clear them. The
+  target is not enforced: in the flow's own extraction the worst pin reads
+  107.9 ps at SS behind ``clkbuf_leaf_474_clk_regs`` (BUFx8, 13 sinks), and
+  the flow's slew check counts no clock pin over 50 ps.
 * ``electrical``: 27 load pins of one placement buffer over the 320 ps
   data slew limit (worst 340.6 ps at SS, 355.3 ps at FF), both modes. The
   ECO stage swapped that buffer to a faster flavour, which took four pins

@@ -68,7 +68,7 @@ Closed:
   output on every clock, with coverage and mutants as above; the gate-level
   runs of the synthesised and final netlists pass.
 * Constraints for both modes; the flow from RTL to GDS (`make gds`), with
-  scan, clock trees with a 50 ps slew target, repair at global route,
+  scan, clock trees, repair at global route,
   routing with no violation, an ECO stage of threshold swaps on extracted
   parasitics, fill, extraction and stream-out. CI runs the test command, the
   flow to placement, the early sign-off and the floorplan check.
@@ -80,7 +80,9 @@ Closed:
 
 Open (each sign-off miss is a row in `signoff/pending`):
 * Clock slew at TT: 71.2 ps against 60 ps on 21 of 18,068 clock pins
-  (`fsync:clocks`), although the flow now builds the tree to a 50 ps target.
+  (`fsync:clocks`). The flow sets a 50 ps clock slew target, but its repair
+  and its check do not see it (the worst leaf net reads 107.9 ps at SS in the
+  flow's own extraction).
 * Data slew: 27 loads of one placement buffer at up to 355 ps against
   320 ps after extraction (`fsync:electrical`). The ECO stage only swaps
   threshold flavours, which no longer fixes this net; a slew margin in the
