@@ -149,9 +149,10 @@ Routing the RTL of d069bd3
 The RTL moved to d069bd3 (DVB-S2X b0, tracked frequency for predicted
 headers, found frames handed on), and the flow of commit 6a81a86 ran from
 synthesis with ``make gds THREADS=10`` (runs place-6 to final-6). Against
-runs -3, that flow removes loadless buffers before scan stitching, holds the
-clock tree to a 50 ps slew target, repairs hold to 10 ps at global route and
-estimates wires with the RC fitted to final-4's extraction (``rc_fit.rst``).
+runs -3, that flow removes loadless buffers before scan stitching, sets a
+50 ps clock slew target (which its repair does not see, as the sign-off run
+showed), repairs hold to 10 ps at global route and estimates wires with the
+RC fitted to final-4's extraction (``rc_fit.rst``).
 
 The scan ports now reach their chains. On the clock-tree database every
 ``scan_in`` port net has its own name and one load, and no ``scan_in`` port
