@@ -87,3 +87,9 @@ max = 2072
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline fixed at RTL freeze: core 246.240 x 164.160 um from the 48%
+# sizing, in a 3:2 die with the present 2.16 um margin at most
+[[goal]]
+figure = "die_area_um2"
+max = 42579
