@@ -14,6 +14,7 @@
     "rtl/fsync_icg.sv",
     "rtl/fsync_rot.sv",
     "rtl/fsync_rot_lane.sv",
+    "rtl/fsync_rst_copy.sv",
     "rtl/fsync_rst_sync.sv",
     "rtl/fsync_sine.sv",
     "rtl/fsync_sine_rom.sv",
@@ -57,7 +58,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset,reset_edges",
       "+test=decode_reset",
       "+test=ctrl_reset",
       "+test=packets,weak_threshold",

@@ -23,7 +23,8 @@ in ``design.json``.
      - After a core reset the outputs stay at zero for 2,064 clocks, until the
        first word written after the reset reaches them. Our simulation model of
        the macro replaces the word on a write.
-     - bench ``test=core_reset``; gate simulation of the synthesized netlist from all ones
+     - bench ``test=core_reset,reset_edges``; gate simulation of the
+       synthesized netlist from all ones
    * - R2
      - At 500 MBd the next pilot block ends up to 1,530 symbols after a symbol
        that leaves 2,047 clocks after entry, so interpolation is impossible for
@@ -48,7 +49,8 @@ in ``design.json``.
      - serious
      - Reset synchronizers of DFFASRHQNx1, and ``out_valid``, ``cmd_ready`` and
        ``rsp_valid`` gated by their output.
-     - bench ``test=core_reset``, ``test=ctrl_reset`` (reset between edges)
+     - bench ``test=core_reset,reset_edges``, ``test=ctrl_reset`` (reset
+       between edges)
    * - R5
      - A write's header is taken, ``ctrl_rst_n`` pulses, and the data word is
        then parsed as a header.
@@ -203,5 +205,44 @@ a case, the fix column says so and the test shows it.
      - The outputs stay at 0 until the first new word reaches the ports,
        2,064 clocks after the first captured clock (already so in the
        specification and RTL).
-     - bench ``test=core_reset`` (reset with flags in flight) and the bench's
-       own zero-output check after every core reset
+     - bench ``test=core_reset,reset_edges`` (reset with flags in flight) and
+       the bench's own zero-output check after every core reset
+
+Reset distribution
+------------------
+
+The core reset's distribution changed after the routed run final-6, which also
+changes the reset timing at the ports. Its case is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - In run final-6, 64 of the 83 setup misses at the slow corner, and most
+       of the 62 ps lost from global route to extraction, were on the
+       synchronized core reset. Its release reached the correlator's
+       synchronous resets within one clock through six placement buffers
+       (fan-outs 16 to 94, slews up to 179 ps), from a synchronizer placed
+       70 ps late on the clock tree. The net reached 3,412 gate inputs and,
+       through them, the resets of 4,418 registers (correlator 1,164,
+       configuration 1,205 on the ``clk`` side, decoder 1,154, estimator 235,
+       delay buffer 187, derotator 144, flywheel 61 and the top level 268).
+     - serious
+     - One registered copy of the synchronized reset for each unit and one for
+       the top level, each placed among its unit's registers, so the release
+       has a clock of its own to cross the block. Every unit leaves reset at
+       the same clock, one later than before, so the first captured clock is
+       the fourth that sees ``rst_n`` high. Every output, ``out_modcod`` and
+       ``out_type`` included, is gated by the synchronizer and still falls
+       with ``rst_n``.
+     - bench ``test=core_reset,reset_edges`` (first pair captured after a
+       reset, one- and two-clock resets, register accesses on the control
+       edges either side of the release) and ``test=decode_reset``. Setup at
+       the slow corner in the next routed run, which has not been made on
+       this RTL.

@@ -123,6 +123,44 @@ LENGTH[0] to LENGTH[63] reset to the DVB-S2 slot counts of the specification's
 flywheel table, and LENGTH[64] to LENGTH[127], the DVB-S2X codes, to 0
 (unloaded). Every other address is unknown.
 
+Resets
+------
+
+``rst_n`` and ``ctrl_rst_n`` are asserted asynchronously and released through a
+two-stage synchronizer in their own clock domain, and a reset of one domain
+leaves the other working. Below, ``f`` is the first ``clk`` edge after ``rst_n``
+falls and ``e`` the first after it rises, so ``e = f`` when ``rst_n`` pulses low
+between two edges. ``r`` is the first ``ctrl_clk`` edge after ``ctrl_rst_n``
+rises.
+
+=============================  =====================================================
+Ports                          During and after a core reset
+=============================  =====================================================
+every ``out_*`` port           0 from the fall of ``rst_n``, before clock ``f``
+``in_*``                       ignored at clocks ``f`` to ``e + 2``, captured again
+                               from clock ``e + 3``
+``out_valid``, flags and data  0 up to clock ``e + 2,066``, and the pair captured at
+                               clock ``e + 3`` leaves right after clock ``e + 2,067``
+``out_modcod``, ``out_type``   0 until the first frame that leaves with a descriptor
+registers                      reset values from clock ``f + 1``
+=============================  =====================================================
+
+A command whose last word is taken at a ``ctrl_clk`` edge after clock ``f + 1``
+and before clock ``e + 3`` gets status 4 and writes nothing. A command whose last
+word is taken at an edge after clock ``e + 3`` is carried out. A command taken
+before clock ``f + 1`` whose register access has not ended by then meets the
+reset (see below). These bounds are exact in a simulation whose ``ctrl_clk``
+edges never coincide with ``clk`` edges. In silicon a synchronizer that resolves
+late can move either bound by one ``ctrl_clk`` period.
+
+=============================  =====================================================
+Ports                          During and after a control reset
+=============================  =====================================================
+``cmd_ready``, ``rsp_valid``   0 from the fall of ``ctrl_rst_n``
+``cmd_ready``                  1 again after edge ``r + 1``, so the first command
+                               word can be taken at edge ``r + 2``
+=============================  =====================================================
+
 Where requests meet
 -------------------
 
@@ -136,10 +174,11 @@ Where requests meet
   frame or for the next one, and either is allowed.
 * A write to a LENGTH entry: a decode that ends after the write lands uses the
   new value. The flywheel reads the entry when the decode ends.
-* A register access while the core is in reset: status 4, nothing written. An
-  access whose crossing meets the core reset ends with status 4 or completes;
-  which one depends on where in the crossing the reset lands, and either is
-  allowed. It never hangs.
+* A register access while the core is in reset: status 4, nothing written, with
+  the bounds given in Resets. An access whose crossing meets the core reset ends
+  with status 4 or completes, depending on where in the crossing the reset
+  lands, and either is allowed. It never hangs. A write carried out at clock
+  ``f`` is undone by the reset at the next clock.
 * A command cut by a control reset: no reply. If its register access had
   already crossed to the core domain, the write takes effect. After the reset the
   parser takes the first word it accepts as the header of a new packet.

@@ -475,21 +475,48 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage synchronizer of DFFASRHQNx1 flops, which stay out of the
-scan chains. Every other flop resets synchronously from the synchronizer's
-output, or not at all. ``out_valid``, ``cmd_ready`` and ``rsp_valid`` are gated by
-the synchronizer output, so they fall with the reset pin.
+scan chains. In the control domain every other flop resets synchronously from
+the synchronizer's output, or not at all. In the core domain the synchronizer's
+output is registered once more for each unit (top level, correlator, decoder,
+flywheel, estimator, delay buffer, derotator and the core side of the
+configuration unit), and each unit's flops reset synchronously from its own
+copy. The copies sit among their unit's registers, so no net has to carry the
+release across the block within one clock, and they are scanned like any other
+flop. Every core output and the two control handshakes (``cmd_ready``,
+``rsp_valid``) are gated by their domain's synchronizer output, so they fall
+with the reset pin and not one edge later. A clock gate opens while its domain
+is in reset, so gated flops see the reset too.
 
-Core reset alone. While ``rst_n`` is low, ``out_valid``, ``out_frame`` and
-``out_pilot`` are 0, the inputs are ignored and no word is written. Every core
-register takes its default: the register file, the flywheel (searching, no
-prediction), both queues (empty), the estimator chain, the derotator (phase and
-slope zero) and the counters. If ``rst_n`` is first seen high at clock ``e``, the
-registers leave reset at clock ``e + 2``, which is the first clock whose inputs
-are captured. The outputs stay at zero (``out_valid``, flags, data, MODCOD and
-TYPE) for the next 2,064 clocks, until the first word written after the reset
-reaches them, because the SRAM words are never cleared. While the core is in
-reset the control side answers every register access with status 4. A clock
-gate opens while its domain is in reset, so gated flops see the reset too.
+Core reset alone. Let ``f`` be the first clock after ``rst_n`` falls and ``e``
+the first clock after it rises (``e = f`` for a pulse between two edges). The
+units still run at clock ``f`` and take their defaults at every clock from
+``f + 1`` to ``e + 2``. The defaults are the register file's reset values, a
+flywheel that is searching with no prediction, empty queues, a restarted
+estimator chain, a derotator phase and slope of zero and cleared counters. Every
+unit leaves reset at clock ``e + 3``, which is the first clock whose inputs are
+captured. What the units capture or write at clock ``f`` never reaches the
+outputs. The SRAM words are never cleared, so the delay buffer's fill counter
+holds the outputs at zero until the first word written after the reset reaches
+the read register, and the pair captured at clock ``e + 3`` is the first to
+leave. For example, with ``rst_n`` low at clocks 100 and 101:
+
+===========  ====================================================
+Clock        Core
+===========  ====================================================
+before 100   every output falls with ``rst_n``
+100          the units run as usual (``f``)
+101 to 104   the units take their defaults (``e`` is 102)
+105          the first clock whose inputs are captured
+2,169        the pair captured at clock 105 leaves
+===========  ====================================================
+
+The configuration unit clears a core-active flag while the core is in reset and
+sets it at clock ``e + 3``, and the control side reads the flag through a
+two-stage synchronizer on ``ctrl_clk``. The parser answers a command with status
+4 when the flag was clear at the edge that took the command's last word. If a
+register request from before the reset is still up at clock ``e + 3``, the flag
+stays clear until the request falls, so that request is never served after the
+reset. The interface specification gives the resulting port timing.
 
 Control reset alone. While ``ctrl_rst_n`` is low, ``cmd_ready`` and ``rsp_valid``
 are 0. The parser, the reply logic and the control side of the domain crossing

@@ -171,9 +171,10 @@ def clock_stimulus(i_value, q_value, rate=2.0, seed=4, reset_clocks=8, idle_cloc
                    tail_clocks=LATENCY + 8, even=False, idle_samples="random"):
     """Place a symbol sequence on the ports after a core reset.
 
-    The first reset_clocks clocks hold rst_n low. Symbols start idle_clocks
-    after the first clock whose inputs are captured. Sample ports on invalid
-    clocks carry seeded random values or hold the last symbol.
+    The first reset_clocks clocks hold rst_n low. Symbols start
+    idle_clocks + 2 clocks after the first clock that sees rst_n high, which
+    leaves idle_clocks - 1 captured clocks without a symbol. Sample ports on
+    invalid clocks carry seeded random values or hold the last symbol.
     """
     if len(i_value) % 2:
         i_value = np.append(i_value, 0)

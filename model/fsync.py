@@ -28,6 +28,10 @@ ESTIMATE_SLOTS = 8
 # header's last symbol. Every entry of an earlier block is in the queue by then.
 FLUSH_DELAY = HEADER_READY
 
+# The first clock captured after a core reset is the fourth that sees rst_n
+# high: two synchronizer stages, then the registered reset copy in each unit.
+RELEASE_CLOCKS = 3
+
 ID = 0x00
 STATUS = 0x01
 FREQ = 0x02
@@ -880,10 +884,13 @@ class ReadSide:
 # Top level
 
 def active_clocks(rst_n):
-    rst_n = np.asarray(rst_n, dtype=np.int64) != 0
-    shifted_1 = np.concatenate([[False], rst_n[:-1]])
-    shifted_2 = np.concatenate([[False, False], rst_n[:-2]])[:len(rst_n)]
-    return rst_n & shifted_1 & shifted_2
+    """Clocks whose inputs are captured: the fourth clock that sees rst_n high, and on."""
+    high = np.asarray(rst_n, dtype=np.int64) != 0
+    active = high.copy()
+    for shift in range(1, RELEASE_CLOCKS + 1):
+        active[shift:] &= high[:-shift]
+        active[:shift] = False
+    return active
 
 
 def run(rst_n, in_valid, in_i0, in_q0, in_i1, in_q1, writes=(), probe=(), spans=1):
@@ -925,8 +932,10 @@ def run(rst_n, in_valid, in_i0, in_q0, in_i1, in_q1, writes=(), probe=(), spans=
         samples = ((samples_i0[valid], samples_q0[valid]), (samples_i1[valid], samples_q1[valid]))
         read = ReadSide(result, write, end, samples).run()
         all_type_changes.append((start, end, read.type_changes))
-        if end < count:
-            result.registers.reset(end)
+        # The units still run at the first clock that sees rst_n low and take
+        # their defaults from the next one.
+        if end + 1 < count:
+            result.registers.reset(end + 1)
 
     for start, end, changes in all_type_changes:
         modcod = 0

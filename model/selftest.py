@@ -197,12 +197,12 @@ def check_latency():
     assert result.out_i0[marked + 2064] == (0x123 * 2047 + 1024) >> 11
     assert result.out_q1[marked + 2064] == ((-512 * 2047 + 1024) >> 11) & 0xFFF
 
-    stimulus.in_valid[6] = 1
     stimulus.in_valid[7] = 1
+    stimulus.in_valid[8] = 1
     result = fsync.run(*stimulus.ports())
-    assert result.out_valid[7 + 2064] == 1 and result.out_valid[6 + 2064] == 0
-    assert not result.out_valid[:7 + 2064].any()
-    return "a marked symbol leaves 2,064 clocks after capture, and the first capture is at e + 2"
+    assert result.out_valid[8 + 2064] == 1 and result.out_valid[7 + 2064] == 0
+    assert not result.out_valid[:8 + 2064].any()
+    return "a marked symbol leaves 2,064 clocks after capture, and the first capture is at e + 3"
 
 
 def check_locked_run():
@@ -308,14 +308,18 @@ def check_reset():
     reset_clock = 30000
     stimulus.rst_n[reset_clock:reset_clock + 3] = 0
     result = fsync.run(*stimulus.ports(), writes=writes)
-    assert result.in_reset[reset_clock - 1:reset_clock + 6].tolist() == [False] + [True] * 5 + [False]
-    quiet = slice(reset_clock, reset_clock + 5 + 2064)
+    assert result.in_reset[reset_clock - 1:reset_clock + 7].tolist() == [False] + [True] * 6 + [False]
+    first = reset_clock + 6
+    assert stimulus.in_valid[first - 1] and stimulus.in_valid[first]
+    quiet = slice(reset_clock, first + 2064)
     for name in fsync.Result.PORTS:
         assert not getattr(result, name)[quiet].any(), name
+    assert result.out_valid[first + 2064] == 1
+    assert result.read(fsync.WINDOW, reset_clock) == 9
     assert result.read(fsync.HEADERS, reset_clock + 1) == 0
-    assert result.read(fsync.WINDOW, reset_clock - 1) == 9
     assert result.read(fsync.WINDOW, reset_clock + 1) == 8
-    return "outputs and registers cleared by a core reset in mid-traffic"
+    return ("outputs and registers cleared by a core reset in mid-traffic, "
+            "first pair captured at the fourth clock that sees rst_n high")
 
 
 def check_files():

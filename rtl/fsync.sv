@@ -60,8 +60,30 @@ module fsync #(
     .rst_n_sync (ctrl_rst_n_sync)
   );
 
-  assign rst = ~core_rst_n_sync;
   assign ctrl_rst = ~ctrl_rst_n_sync;
+
+  // Core reset distribution: one registered copy of the synchronized reset
+  // for each unit, placed among that unit's registers, so that no net carries
+  // the release across the block within one clock. Every copy is one stage
+  // behind the synchronizer, so all units leave reset on the same clock. The
+  // output gating below stays on the synchronizer itself, so the outputs
+  // still fall as soon as rst_n falls.
+  logic rst_corr;
+  logic rst_hdr;
+  logic rst_fly;
+  logic rst_est;
+  logic rst_dbuf;
+  logic rst_rot;
+  logic rst_cfg;
+
+  fsync_rst_copy u_rst_top  (.clk(clk), .rst_n_sync(core_rst_n_sync), .rst(rst));
+  fsync_rst_copy u_rst_corr (.clk(clk), .rst_n_sync(core_rst_n_sync), .rst(rst_corr));
+  fsync_rst_copy u_rst_hdr  (.clk(clk), .rst_n_sync(core_rst_n_sync), .rst(rst_hdr));
+  fsync_rst_copy u_rst_fly  (.clk(clk), .rst_n_sync(core_rst_n_sync), .rst(rst_fly));
+  fsync_rst_copy u_rst_est  (.clk(clk), .rst_n_sync(core_rst_n_sync), .rst(rst_est));
+  fsync_rst_copy u_rst_dbuf (.clk(clk), .rst_n_sync(core_rst_n_sync), .rst(rst_dbuf));
+  fsync_rst_copy u_rst_rot  (.clk(clk), .rst_n_sync(core_rst_n_sync), .rst(rst_rot));
+  fsync_rst_copy u_rst_cfg  (.clk(clk), .rst_n_sync(core_rst_n_sync), .rst(rst_cfg));
 
   // Input register
   logic        in_valid_q;
@@ -137,7 +159,7 @@ module fsync #(
     .SPANS (SPANS)
   ) u_corr (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_corr),
     .scan_en       (scan_en),
     .in_valid_q    (in_valid_q),
     .in_i0_q       (in_i0_q),
@@ -188,7 +210,7 @@ module fsync #(
 
   fsync_hdr u_hdr (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_hdr),
     .scan_en         (scan_en),
     .in_valid_q      (in_valid_q),
     .in_i0_q         (in_i0_q),
@@ -255,7 +277,7 @@ module fsync #(
 
   fsync_fly u_fly (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_fly),
     .scan_en             (scan_en),
     .in_valid_q          (in_valid_q),
     .stream_index        (stream_index),
@@ -357,7 +379,7 @@ module fsync #(
 
   fsync_est u_est (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_est),
     .scan_en         (scan_en),
     .pair_index      (stream_index[23:1]),
     .wr_valid        (wr_valid),
@@ -420,7 +442,7 @@ module fsync #(
 
   fsync_dbuf u_dbuf (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_dbuf),
     .scan_en    (scan_en),
     .in_valid_q (in_valid_q),
     .in_i0_q    (in_i0_q),
@@ -458,7 +480,7 @@ module fsync #(
 
   fsync_rot u_rot (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_rot),
     .scan_en         (scan_en),
     .rd_valid        (rd_valid),
     .rd_i0           (rd_i0),
@@ -525,7 +547,7 @@ module fsync #(
     .rsp_data     (rsp_data),
     .rsp_last     (rsp_last),
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_cfg),
     .scan_en      (scan_en),
     .apply        (apply),
     .threshold    (threshold),
@@ -591,7 +613,9 @@ module fsync #(
   assign out_q0 = out_q0_q & {12{core_rst_n_sync}};
   assign out_i1 = out_i1_q & {12{core_rst_n_sync}};
   assign out_q1 = out_q1_q & {12{core_rst_n_sync}};
-  assign out_modcod = out_modcod_q;
-  assign out_type = out_type_q;
+  // MODCOD and TYPE fall with rst_n too: their register clears one clock
+  // after the synchronizer, on the unit reset copy.
+  assign out_modcod = out_modcod_q & {6{core_rst_n_sync}};
+  assign out_type = out_type_q & {2{core_rst_n_sync}};
 
 endmodule

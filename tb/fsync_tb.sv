@@ -15,8 +15,9 @@ module fsync_tb;
   localparam int LATENCY = 2064;
   localparam int HISTORY = 4096;
 
-  // A core reset edge reaches the control side through the reset and
-  // core-active synchronizers, so replies this close to one may carry status 4.
+  // A core reset edge reaches the control side through the reset synchronizer,
+  // the reset copy and the core-active synchronizer, so replies this close to
+  // one may carry status 4. The case files hold the exact bounds.
   localparam real RESET_MARGIN = 20.0;
 
   real period_ns = 1.0;
@@ -310,7 +311,7 @@ module fsync_tb;
     logic [3:0] e_frame, e_pilot;
     logic [7:0] e_modcod;
     logic [3:0] e_type;
-    logic [2:0] reset_history;
+    logic [3:0] reset_history;
     int clock;
     int capture_time [$];
     int latency;
@@ -351,7 +352,7 @@ module fsync_tb;
     symbol_count = 0;
     first_valid = -1;
     last_valid = -1;
-    reset_history = 3'b000;
+    reset_history = '0;
     stim_left = 0;
     expect_left = 0;
     clock = 0;
@@ -392,24 +393,23 @@ module fsync_tb;
       in_q0 = s_q0;
       in_i1 = s_i1;
       in_q1 = s_q1;
-      // The handshake, flags and data must clear with the reset pin, before
-      // the next edge. MODCOD and TYPE may wait for that edge.
+      // Every output must clear with the reset pin, before the next edge
       if (rst_n && !s_rst) begin
         rst_n = 1'b0;
         core_reset_count++;
         core_fall_time = $realtime;
         shadow_reset();
         #(period_ns / 4.0);
-        if ({out_valid, out_frame, out_pilot, out_i0, out_q0, out_i1, out_q1} !== '0)
-          fail($sformatf("clock %0d: a quarter period after rst_n fell, valid %b frame %b pilot %b data %03h %03h %03h %03h",
-                         clock, out_valid, out_frame, out_pilot, out_i0, out_q0, out_i1, out_q1));
+        if ({out_valid, out_frame, out_pilot, out_i0, out_q0, out_i1, out_q1, out_modcod, out_type} !== '0)
+          fail($sformatf("clock %0d: a quarter period after rst_n fell, %s", clock,
+                         port_text({out_valid, out_i0, out_q0, out_i1, out_q1, out_frame, out_pilot, out_modcod, out_type})));
       end
       if (!rst_n && s_rst) core_rise_time = $realtime;
       rst_n = s_rst;
       stim_left--;
 
       @(posedge clk);
-      reset_history = {reset_history[1:0], s_rst};
+      reset_history = {reset_history[2:0], s_rst};
       @(negedge clk);
 
       if (expect_left == 0) begin
@@ -429,15 +429,15 @@ module fsync_tb;
         fail($sformatf("clock %0d: outputs differ (%s)\n  expected %s\n  got      %s", clock,
                        test_name, port_text(want_word), port_text(got_word)));
 
-      // Capture after a core reset starts at the third clock that sees rst_n high
+      // Capture after a core reset starts at the fourth clock that sees rst_n high
       if (!s_rst) begin
         reset_seen = 1'b1;
         capture_start = -1;
         frame_tracked = 1'b0;
         lane1_start = 1'b0;
       end
-      else if (reset_history == 3'b111 && capture_start < 0) capture_start = clock;
-      valid_history[clock % HISTORY] = s_rst && reset_history == 3'b111 && s_valid;
+      else if (reset_history == 4'b1111 && capture_start < 0) capture_start = clock;
+      valid_history[clock % HISTORY] = reset_history == 4'b1111 && s_valid;
 
       // Every port stays 0 from the reset until the first captured word leaves
       if (reset_seen && (capture_start < 0 || clock < capture_start + LATENCY)) begin
@@ -515,7 +515,7 @@ module fsync_tb;
 
       // Latency of every symbol, k-th captured input against k-th output
       if (!s_rst) capture_time.delete();
-      else if (reset_history == 3'b111 && s_valid) capture_time.push_back(clock);
+      else if (reset_history == 4'b1111 && s_valid) capture_time.push_back(clock);
       if (out_valid === 1'b1) begin
         if (capture_time.size() == 0) fail($sformatf("clock %0d: out_valid without a captured input", clock));
         else begin

@@ -47,10 +47,6 @@ HEADER_GUARD_AFTER = 240
 STATUS_GUARD_BEFORE = 400
 STATUS_GUARD_AFTER = 64
 
-# The control side learns of a core reset through a synchronizer, so an access
-# taken up to this many core clocks after the reset ends may still get status 4.
-RESET_SEEN_AFTER = 12
-
 READ = 1
 WRITE = 2
 
@@ -180,13 +176,22 @@ class Timeline:
         high = core_clock_before(taken_high) + LANDING_LAST + LANDING_PER_REGISTER * max(count - 1, 0)
         return low, high
 
-    def reset_state(self, low, high):
-        """'in', 'out' or 'both' for a landing window against the core reset."""
-        high = min(high, len(self.in_reset) - 1)
-        window = self.in_reset[max(low, 0):high + 1]
-        if window.all():
+    def reset_state(self, taken_low, taken_high, landing_high):
+        """'in', 'out' or 'both' for an access against the core reset.
+
+        The parser answers with status 4 when the last core edge before the
+        control edge that takes the command's last word lies between the second
+        clock that sees rst_n low and the clock before the first captured one.
+        in_reset starts one clock earlier, at the first clock that sees rst_n
+        low. Any other access crosses, and may meet a reset that starts before
+        it has surely landed.
+        """
+        first = core_clock_before(taken_low)
+        last = core_clock_before(taken_high)
+        if self.in_reset[max(first - 1, 0):last + 1].all():
             return "in"
-        if not window.any():
+        high = min(landing_high, len(self.in_reset) - 1)
+        if not self.in_reset[first:high + 1].any():
             return "out"
         return "both"
 
@@ -247,7 +252,7 @@ class Timeline:
             status = command.status
             alternatives = []
             if status == 0:
-                state = self.reset_state(core_clock_before(taken_low) - RESET_SEEN_AFTER, landing_high)
+                state = self.reset_state(taken_low, taken_high, landing_high)
                 if state == "in":
                     status = 4
                 elif state == "both":
@@ -334,7 +339,7 @@ class Timeline:
             low, high = self.landing(cycle, cycle, command.count)
             high = min(high, result.count - 1)
             if all(self.quiet(command.address + k, low, high, result) for k in range(command.count)):
-                if self.reset_state(low - RESET_SEEN_AFTER, high) != "both":
+                if self.reset_state(cycle, cycle, high) != "both":
                     return cycle
         raise ValueError("no quiet time for %s between ctrl cycles %d and %d" % (command.note, first, last))
 
@@ -477,7 +482,9 @@ class Case:
         return {event["start"]: event for event in self.result.events if event["kind"] == kind}
 
     def core_reset(self, first_clock, length):
+        """rst_n low for `length` clocks. Returns the first clock captured after it."""
         self.stimulus.rst_n[first_clock:first_clock + length] = 0
+        return first_clock + length + core_model.RELEASE_CLOCKS
 
     def build(self):
         stimulus = self.stimulus
@@ -601,8 +608,7 @@ def case_core_reset():
 
     # Reset 3 clocks after the last header symbol of a locked frame
     reset_clock = case.clock_of(stream.starts[3] + 89) + 3
-    case.core_reset(reset_clock, 10)
-    first_active = reset_clock + 10 + 2
+    first_active = case.core_reset(reset_clock, 10)
     control.read(THRESHOLD, cycle=ctrl_cycle_after(first_active - 2 - LANDING_FIRST))
     control.read(THRESHOLD, cycle=ctrl_cycle_after(first_active + 100))
     status_reads(case, len(case.stream.starts) - 1)
@@ -619,11 +625,22 @@ def flags_in_flight(case, reset_clock, first_active):
         raise ValueError("core_reset: no frame or pilot flag in the buffer at the reset")
     if not case.stimulus.in_valid[reset_clock - 4:reset_clock].all():
         raise ValueError("core_reset: the reset does not meet full-rate traffic")
+    first_pair(case, "core_reset", reset_clock, first_active)
+    return "reset meets %d frame flags and %d pilot flags not yet read" % (len(unread["frame"]), len(unread["pilot"]))
+
+
+def first_pair(case, name, reset_clock, first_active):
+    """Symbols on the last clock before the first captured one and on it. Only the second may leave."""
+    result = case.result
+    if not case.stimulus.in_valid[first_active - 1:first_active + 1].all():
+        raise ValueError("%s: no symbols on clocks %d and %d around the end of the reset"
+                         % (name, first_active - 1, first_active))
     quiet = slice(reset_clock, first_active + LATENCY)
     for port in core_model.Result.PORTS:
         if getattr(result, port)[quiet].any():
-            raise ValueError("core_reset: %s not 0 after the reset" % port)
-    return "reset meets %d frame flags and %d pilot flags not yet read" % (len(unread["frame"]), len(unread["pilot"]))
+            raise ValueError("%s: %s not 0 after the reset" % (name, port))
+    if result.out_valid[first_active + LATENCY] != 1:
+        raise ValueError("%s: the first pair captured after the reset does not leave" % name)
 
 
 def case_decode_reset():
@@ -641,11 +658,92 @@ def case_decode_reset():
     # Locked: one clock after the last symbol of a predicted header, held long
     # enough for accesses to meet it
     second_reset = case.clock_of(stream.starts[4] + 89) + 1
-    case.core_reset(second_reset, 300)
+    second_active = case.core_reset(second_reset, 300)
     control.read(HEADERS, count=2, cycle=ctrl_cycle_after(second_reset - 300), slack=100)
     control.write(WINDOW, [5], cycle=ctrl_cycle_after(second_reset + 40))
-    control.read(WINDOW, cycle=ctrl_cycle_after(second_reset + 302))
+    control.read(WINDOW, cycle=ctrl_cycle_after(second_active))
     status_reads(case, len(case.stream.starts) - 1)
+    return case
+
+
+def aligned_reset(case, clock, length, edge):
+    """Core reset from `clock` or a little later, with a control edge next to its end.
+
+    edge "before" puts a control edge in the last clock before the first captured
+    one, and "after" in the first captured clock. Returns the first clock of the
+    reset, the first captured clock and the control cycle of that edge.
+    """
+    for start in range(clock, clock + 4):
+        first_active = start + length + core_model.RELEASE_CLOCKS
+        target = first_active - 1 if edge == "before" else first_active
+        cycle = ctrl_cycle_after(target)
+        if core_clock_before(cycle) == target:
+            case.core_reset(start, length)
+            return start, first_active, cycle
+    raise ValueError("no control edge next to the end of a reset from clock %d" % clock)
+
+
+def reply_status(case, command):
+    """Status of the one reply line that the case allows for `command`, None if it allows several."""
+    for index, (kind, line) in enumerate(case.replies):
+        header = int(line.split()[1], 16)
+        if kind == "R" and header & 0xFF == command.tag:
+            if index + 1 < len(case.replies) and case.replies[index + 1][0] == "A":
+                return None
+            return header >> 28
+    raise ValueError("no reply line for %s" % command.note)
+
+
+def case_reset_edges():
+    case = Case("reset_edges", "short core resets at full rate, accesses on the control edges either side of their ends")
+    stream = frames.Stream([short(13), short(26), short(20), short(18), short(28), short(4), short(24), short(16)],
+                           lead=1200, seed=27)
+    case.place(stream, rate=2.0, frequency=0.002, phase=0.45, esn0_db=28.0, seed=27)
+    control = case.control
+    control_start(control)
+    control.write(THRESHOLD, [70, 6], cycle=quiet_cycle(case, 0))
+
+    # One clock of rst_n low. The read is taken at the last control edge
+    # before the first captured clock, while the core is still in reset.
+    reset_a, active_a, cycle = aligned_reset(case, case.clock_of(stream.starts[1] + 2000), 1, "before")
+    last_in_reset = control.read(THRESHOLD, cycle=cycle)
+    last_in_reset.note = "read at the end of reset A"
+    control.read(THRESHOLD, count=2, cycle=cycle + 100)
+
+    # Two clocks low. The write's data word is taken at the first control
+    # edge after the first captured clock, so it must be carried out.
+    control.write(THRESHOLD, [66], cycle=quiet_cycle(case, 3))
+    reset_b, active_b, cycle = aligned_reset(case, case.clock_of(stream.starts[4] + 2000), 2, "after")
+    first_out = control.write(WINDOW, [5], cycle=cycle - 1)
+    first_out.note = "write at the end of reset B"
+    control.read(THRESHOLD, count=2, cycle=cycle + 100)
+
+    # One clock low, timed so that a read's register request reaches the core
+    # in the last clocks of the reset. Either status is allowed, and exactly
+    # one reply must come. The parser raises the request two control edges
+    # after the one that takes the command, and the core sees it two clocks
+    # later.
+    cycle = quiet_cycle(case, 6)
+    request_seen = core_clock_before(cycle + 2) + 2
+    reset_c = request_seen - 2
+    active_c = case.core_reset(reset_c, 1)
+    control.read(WINDOW, cycle=cycle)
+    control.read(THRESHOLD, count=2, cycle=cycle + 100)
+    status_reads(case, len(case.stream.starts) - 1)
+
+    def check(case):
+        for name, start, first_active in (("reset A", reset_a, active_a), ("reset B", reset_b, active_b),
+                                          ("reset C", reset_c, active_c)):
+            first_pair(case, "reset_edges " + name, start, first_active)
+        for command, clock in ((last_in_reset, active_a - 1), (first_out, active_b)):
+            if core_clock_before(command.cycle + len(command.words) - 1) != clock:
+                raise ValueError("reset_edges: %s is not taken right after clock %d" % (command.note, clock))
+        if reply_status(case, last_in_reset) != 4 or reply_status(case, first_out) != 0:
+            raise ValueError("reset_edges: the accesses at the ends of resets A and B are not settled")
+        return ("a read at the edge before clock %d (status 4), a write at the edge after clock %d (status 0), "
+                "a request reaching the core at clock %d of a reset ending at %d"
+                % (active_a, active_b, request_seen, active_c))
+    case.checks.append(check)
     return case
 
 
@@ -1180,6 +1278,7 @@ SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
     "decode_reset": case_decode_reset,
+    "reset_edges": case_reset_edges,
     "ctrl_reset": case_ctrl_reset,
     "packets": case_packets,
     "rate_high": case_rate_high,

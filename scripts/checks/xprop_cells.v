@@ -1,4 +1,4 @@
-// Four-state models of the two kit cells that the RTL instantiates
+// Four-state models of the three kit cells that the RTL instantiates
 
 module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
   output QN;
@@ -17,6 +17,17 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
     else
       state <= ~D;
   end
+
+  assign QN = state;
+endmodule
+
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output QN;
+  input D, CLK;
+  reg state;
+
+  always @(posedge CLK)
+    state <= ~D;
 
   assign QN = state;
 endmodule

@@ -32,8 +32,12 @@ edge of ctrl_clk, which the bench places 1.3 ns + 2.5 c ns into the run.
 
 The generator keeps every setting clear of header capture and decoding, and reads
 the status registers only where their value holds across the crossing, so a case
-does not depend on the exact latency of the register crossing. Where an access
-may meet the end of a core reset, the reply may carry status 4 instead (an A line).
+does not depend on the exact latency of the register crossing. The status of an
+access near a core reset follows the bounds in the interface specification
+(section Resets): status 4 alone when the command's last word is taken while the
+core is in reset, status 0 alone when it is taken after the core has left reset
+and lands before the next reset, and either (an A line) when its crossing may meet
+the start of a reset.
 Every case offers its first command in the control cycle in which the first
 control reset ends, and that command is answered.
 
@@ -47,8 +51,9 @@ it does not hold.
 | Case | What it covers |
 |---|---|
 | workload | two symbols per clock throughout, eight mixed frames with and without pilots, acquisition and lock, with carrier, level and phase chosen so that a frequency estimate sits on a rounding edge |
-| core_reset | accesses during a core reset, core reset at full rate 3 clocks after a locked header with a frame flag and two pilot blocks still in the buffer, old buffer words held back, reacquisition |
-| decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset |
+| core_reset | accesses during a core reset, core reset at full rate 3 clocks after a locked header with a frame flag and two pilot blocks still in the buffer, old buffer words held back, symbols on the last clock before the first captured one and on it, reacquisition |
+| decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset, a read taken at the first control edge after the core leaves reset |
+| reset_edges | core resets of one and two clocks at full rate, with symbols on the last clock before the first captured one and on it, a read taken at the last control edge before the core leaves reset (status 4) and a write taken at the first edge after it (status 0), and a one-clock reset that a read's register request reaches in its last clocks |
 | ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, each followed by a command in the cycle the reset ends, under scrambling code 5 and a raised threshold |
 | packets | malformed, cut and back-to-back packets, statuses 0 to 3, masked bits, held-off replies, LENGTH reads across entries 63 and 64 and up to entry 127, writes to LENGTH entries 8 to 12 that leave THRESHOLD to SCRAMBLE_X1 unchanged |
 | rate_high | 0.95 symbols per clock, just above the interpolation limit, frames in lane 1, the widest peak window, then THRESHOLD within 3% of the headers |
