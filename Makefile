@@ -143,8 +143,8 @@ CHECKED_DB ?= $(firstword $(wildcard $(BUILD)/5_place.odb) $(BUILD)/5_1_global.o
 check-floorplan:
 	$(OPENROAD) -exit -no_init -threads 1 -python scripts/check_floorplan.py -- $(CHECKED_DB)
 
-# The same check after damaging the database in memory (DAMAGE = macro, band
-# or scan), which must fail
+# The same check after damaging the database in memory (DAMAGE = macro, band,
+# scan or die), which must fail
 DAMAGE ?= macro
 check-floorplan-bad:
 	$(OPENROAD) -exit -no_init -threads 1 -python scripts/check_floorplan.py -- $(CHECKED_DB) --damage $(DAMAGE)

@@ -69,6 +69,9 @@ def damage(block, kind):
     elif kind == "scan":
         inst = next(i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH"))
         inst.findITerm("SE").disconnect()
+    elif kind == "die":
+        die = block.getDieArea()
+        block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + block.getDbUnitsPerMicron() * 10, die.yMax()))
     else:
         sys.exit(f"check_floorplan: unknown damage {kind}")
 
@@ -77,6 +80,12 @@ def check_outline(block, floorplan_block):
     core = block.getCoreArea()
     width, height = um(block, core.dx()), um(block, core.dy())
     check(abs(width / height - ASPECT) < 0.03, f"core aspect {width / height:.3f}, expected {ASPECT}")
+    # The die is the block's outline in its LEF abstract, so it keeps the
+    # plan's 3:2 as well.
+    die = block.getDieArea()
+    die_width, die_height = um(block, die.dx()), um(block, die.dy())
+    check(abs(die_width / die_height - ASPECT) < 0.005, f"die aspect {die_width / die_height:.4f}, expected {ASPECT}")
+    notes.append(f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.0f} um2)")
     used = 0.0
     for inst in floorplan_block.getInsts():
         used += area_um2(floorplan_block, inst.getMaster())
@@ -336,7 +345,7 @@ def main():
     arguments = [a for a in sys.argv[1:] if a != "--"]
     parser = argparse.ArgumentParser()
     parser.add_argument("db")
-    parser.add_argument("--damage", choices=["macro", "band", "scan"])
+    parser.add_argument("--damage", choices=["macro", "band", "scan", "die"])
     parser.add_argument("--tech", default="build/tech")
     args = parser.parse_args(arguments)
 

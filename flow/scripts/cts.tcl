@@ -24,9 +24,33 @@ foreach inst [$block getInsts] {
 # Trees
 # Dummy loads are left out because the tree builder finds no physical master
 # for its dummy inverter in this kit (CTS-0118).
+# Leaf cluster diameter
+# Twice the diameter of a disc that holds one cluster's sinks at the mean
+# register density of the free core, so clusters in sparse regions stay
+# short instead of reaching across them.
+set dbu [$block getDbUnitsPerMicron]
+set sinks 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  } elseif {[$master isSequential]} {
+    incr sinks
+  }
+}
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $macro_area}]
+set register_density [expr {$sinks / $free_area}]
+set cluster_diameter [expr {2.0 * 2.0 * sqrt($cts_leaf_sinks / (3.14159 * $register_density))}]
+puts [format "cts: %d registers on %.0f um2, %.3f per um2, leaf clusters of %d sinks within %.1f um" \
+  $sinks $free_area $register_density $cts_leaf_sinks $cluster_diameter]
+
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $cts_leaf_sinks \
+  -sink_clustering_max_diameter $cluster_diameter -sink_clustering_buffer $cts_leaf_buffer \
+  -repair_clock_nets -dont_use_dummy_load
 repair_clock_nets
 
 # Macro clocks onto the register tree
@@ -68,14 +92,24 @@ foreach inst [$block getInsts] {
   lappend registers [list $x $y $net [dict get $roots $name]]
 }
 
+# Each macro gets a leaf buffer of its own beside its clock pin, driven from
+# the net that drives its nearest register leaf. The macro clock then has as
+# many stages as its neighbours' and no register leaf carries the 25 fF pin:
+# hung straight on a leaf, macro pins read up to 189 ps at TT in final-8.
+set macro_buffer [[ord::get_db] findMaster $cts_leaf_buffer]
+set macro_leaves 0
 dict for {name root} $macro_clocks {
   set inst [$block findInst $name]
-  lassign [$inst getLocation] macro_x macro_y
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    lassign [$inst getLocation] pin_x pin_y
+  }
   set best ""
   foreach register $registers {
     lassign $register x y net register_root
     if {$register_root ne $root} continue
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -84,8 +118,30 @@ dict for {name root} $macro_clocks {
   if {$best eq ""} {
     error "no register clock net of $root near $name"
   }
-  [$inst findITerm clk] connect $best
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+    error "register leaf [$best getName] near $name has no buffer driving it"
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$macro_leaves]
+  set leaf [odb::dbNet_create $block clknet_macro_$macro_leaves]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $pin disconnect
+  $pin connect $leaf
+  set box [$inst getBBox]
+  $buffer setLocation [expr {[$box xMin] - [$macro_buffer getWidth] - 2 * $dbu}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr macro_leaves
 }
+puts "cts: $macro_leaves macro clock pins on leaf buffers of their own"
 
 # Constraints again with the tree in place
 set ::clock_tree_built 1
@@ -96,6 +152,7 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.txt
+write_stage_report cts_start
 write_db $out_dir/6_1_tree.odb
 
 # Setup at the slow corner, then hold at both corners

@@ -47,7 +47,7 @@ if {[llength $floorplan_fixed_core]} {
 
 # The die leaves a margin round the core so that the outer rails and their
 # vias stay inside it.
-set margin_x 0.864
+set margin_x 3.24
 set margin_y 2.16
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -15,11 +15,12 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -congestio
 estimate_parasitics -global_routing
 write_stage_report global_route_start
 
-# Timing repair on global-route parasitics
+# Repair on global-route parasitics
 # Placement estimates miss the routed wire by some 40 ps on the worst paths
-# (runs/route.rst), so setup and hold are repaired again here. The cells
-# that move are legalised and only their nets are routed again.
+# (runs/route.rst), so slew, setup and hold are repaired again here. The
+# cells that move are legalised and only their nets are routed again.
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
 detailed_placement

@@ -22,6 +22,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $synth_top
 
+# Arrays to flops, one register word per array element, before the generic
+# synthesis merges an array into wide memory words: the flop names then follow
+# the RTL's elements, which the RTL-to-netlist comparison pairs by name.
+yosys proc
+memory_collect
+memory_map
+
 # Coarse synthesis, flat
 # Booth multipliers and Kogge-Stone carry chains keep the arithmetic inside
 # the 1 ns clock, where the default ripple structures do not.

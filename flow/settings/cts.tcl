@@ -9,3 +9,12 @@ set cts_setup_margin 30
 # at TT; run final-4 had 84.7 ps there on 22 leaf pins with no target of its own,
 # and extraction adds to the estimate.
 set clock_max_slew 50
+# Leaf clusters: sinks on each leaf buffer and the leaf buffer. The cluster
+# diameter follows from the register density of the placement in cts.tcl.
+# The stock clustering of run -6 let leaf nets span up to 69 um where
+# registers are sparse, and those leaves broke the clock slew limit.
+set cts_leaf_sinks 12
+set cts_leaf_buffer BUFx8_ASAP7_75t_L
+# Clock slew target at TT in ps, checked on the flow's extraction. The
+# specification allows 60 ps.
+set clock_slew_target_tt 50

@@ -5,9 +5,15 @@ set route_end_iterations 64
 # after detailed routing is expected to read better than global routing, so
 # this only covers the router's detours.
 set route_setup_margin 10
+# Slew and capacitance margins of the repair on global-route parasitics, in
+# percent of the limit. In final-8 one placement buffer's 27 loads read up
+# to 355 ps after extraction against the 320 ps limit, about 11% over what
+# this repair had left.
+set route_slew_margin 20
+set route_cap_margin 20
 # Hold margin of the repair on global-route parasitics, in ps. Run final-4
 # repaired with 5 ps and missed by 2.4 ps at FF after extraction.
-set route_hold_margin 10
+set route_hold_margin 15
 # Written setup margin of the final stage, in ps: the slack that the
 # sign-off extraction may take from the flow's own extracted timing. The
 # final stage repairs nothing; the ECO stage works against it.
