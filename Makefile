@@ -43,7 +43,7 @@ all: place
 
 tech:
 	$(STAGE) tech --log $(LOGS)/0_tech.log --inputs flow/tech/setup.py \
-	  --outputs $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(TECH)/m7_bands.tcl \
+	  --outputs $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(TECH)/m7_bands.tcl \
 	  -- $(PYTHON) flow/tech/setup.py --out $(TECH) --vt $(VT_ORDER)
 
 synth: tech
@@ -87,7 +87,7 @@ cts: place
 route: cts
 	$(STAGE) route --log $(LOGS)/7_route.log \
 	  --inputs $(BUILD)/6_cts.odb flow/scripts/route.tcl flow/scripts/report.tcl \
-	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
+	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_route.odb -- $(OPENROAD_RUN) flow/scripts/route.tcl
 
 # ECO round on the routed database, with any edits in flow/eco/changes.tcl
@@ -95,15 +95,26 @@ eco: route
 	$(STAGE) eco --log $(LOGS)/7_2_eco.log \
 	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl \
 	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/eco.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
-	    $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
+	    $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_2_eco_swaps.tcl -- $(OPENROAD_RUN) flow/scripts/eco.tcl
 
+# The stage stops when a clock pin is over the flow's slew target at TT
 final: eco
 	$(STAGE) final --log $(LOGS)/8_final.log \
 	  --inputs $(BUILD)/7_route.odb $(BUILD)/7_2_eco_swaps.tcl flow/scripts/final.tcl flow/scripts/report.tcl \
-	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
-	  --outputs $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v \
-	  -- $(OPENROAD_RUN) flow/scripts/final.tcl
+	    flow/scripts/clock_slew.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v $(BUILD)/8_final.spef \
+	  -- sh -c '$(OPENROAD_RUN) flow/scripts/final.tcl && $(MAKE) --no-print-directory check-clock-slew CHECK_DB=$(BUILD)/8_final.odb'
+
+# Clock pin slew at TT on a database and its extraction, in both modes
+CHECK_DB ?= $(BUILD)/8_final.odb
+CHECK_SPEF ?= $(basename $(CHECK_DB)).spef
+.PHONY: check-clock-slew
+check-clock-slew:
+	@status=0; for sdc in $(abspath $(SDC_FUNC) $(SDC_SHIFT)); do \
+	  CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) CHECK_SDC=$$sdc \
+	    timeout 900 $(OPENROAD_RUN) flow/scripts/clock_slew.tcl || status=1; \
+	done; exit $$status
 
 gds: final
 	$(STAGE) gds --log $(LOGS)/9_gds.log \

@@ -31,9 +31,7 @@ Bars are 5% on capacitance and 10% on resistance. The estimated worst
 setup slack on final-7 is 11.58 ps against 10.98 ps extracted. Capacitance
 now holds on every layer but M5 (+6.1%, 308 nets). Resistance on M2 and M3
 still reads 24% and 14% high after scaling by 0.67 and 0.74, so it does not
-scale with wire length alone. The short M2 and M3 nets' resistance is
-probably mostly in their vias, which the per-layer values leave out. This
-was not examined further, and ``make check-rc`` still fails on it.
+scale with wire length alone. The next section finds the cause.
 
 With the same netlist and placement settings, setup at global route on the
 old RTL moved from -31.1 ps (groute-3) to +12.0 ps (groute-5) before the
@@ -43,3 +41,94 @@ global route's (groute-6 +10.2 ps, final-6 -52.0 ps), where final-4 had
 come out 17 ps above. The loss was on the core reset's fan-out tree
 (``route.rst``). The route stage's setup margin of 10 ps no longer covers
 what detailed routing adds on such nets.
+
+
+Vias in the global-route estimate
+=================================
+
+We took the SPEF files that ``make check-rc`` wrote on final-8 (the routed
+database of run -6 with the ECO's swaps) and compared them net by net. Both
+files carry via resistance, and extraction takes the same 17.2 ohm per V1
+to V3 cut as the estimate. The difference is in where the vias sit. The
+estimate leaves a via stack beside most pins that ends in a node with no
+pin, so it carries no current, and the check summed it with the rest. On
+M3 nets the estimate's network holds 0.22 V1 and 1.91 V2 vias per net
+between the pins and 1.77 V1 and 0.38 V2 in dead ends, while the detailed
+route has 2.06 V1 and 3.68 V2 per net. V1 lies on no driver-to-load path of
+the estimate at all, where the detailed route has one at every pin.
+
+The check now drops dead-end branches on both sides and compares the
+resistance of the wire that joins the pins. Extraction has almost none to
+drop (1,911,260 of 1,911,264 ohm on M2). On that reading the estimate is
+2% to 7% low, and 17% to 27% low with its vias left out. Vias are missing
+from it, not added, and per-layer wire values cannot fit that.
+``flow/tech/setup.py`` now writes ``build/tech/via_rc.tcl``, which gives
+the estimate's vias from V2 up 1.36 times the platform's resistance and
+scales M5 capacitance by a further 0.934. The via factor is the one common
+factor that best fits the joining resistance of M2 to M6 (least squares on
+the relative errors). A factor per via layer fitted them all to 0.4% but
+fitted the resistance from driver to each load no better (M2 -7.8%
+against -7.2%), so we kept one. ``rc.tcl`` is unchanged byte for
+byte, and placement and the clock tree need not run again. Both factors were
+fitted on final-8, the same database the table below judges, since no
+other routed database was at hand. The next routed run is the first test
+on other data.
+
+Every line of ``via_rc.tcl`` names its corner. OpenRCX reads its via
+resistance from the database, and ``set_layer_rc -via`` without
+``-corner`` writes it there. In a trial on final-8 with V1 and V2 set to
+30 ohm that way, the extracted SPEF showed 30 ohm vias in place of
+17.2 ohm ones. A fit without corners would have changed the very
+extraction it is fitted to. Wire R and C set the same way left the
+extraction unchanged.
+
+Resistance, estimate against extraction, final-8:
+
+=======  ===============  ==============  ==============  ==============
+Layer    Old check        Dead ends       Dead ends       Fitted vias
+         (all resistors)  dropped         dropped,        (``via_rc``)
+                                          no vias
+=======  ===============  ==============  ==============  ==============
+M2       +24.2%           -2.4%           -16.7%          +1.2%
+M3       +14.1%           -5.5%           -25.4%          +2.1%
+M4       +3.5%            -7.4%           -27.3%          +0.3%
+M5       -0.3%            -6.5%           -21.2%          -0.9%
+M6       -0.5%            -6.2%           -21.8%          +0.1%
+=======  ===============  ==============  ==============  ==============
+
+Capacitance with ``via_rc.tcl`` reads M2 +4.5%, M3 -4.5%, M4 -3.6%,
+M5 +0.0% (was +6.1%) and M6 +2.0%. M2 and M3 pass about half a point inside
+the 5% bar and were left alone. The
+column without vias was computed from the same SPEF files with the via
+resistors taken out, not from a separate estimate.
+
+Worst setup slack, estimate against extraction:
+
+=========================  ==================  ==================
+Database                   Platform vias       Fitted vias
+=========================  ==================  ==================
+final-8 (after the ECO)    11.58 / 10.98 ps    11.47 / 10.98 ps
+run -6 routed, before ECO  10.52 / -51.95 ps   8.55 / -51.95 ps
+=========================  ==================  ==================
+
+On final-8 the two worst paths are different paths. The ECO made the cells
+on the worst extracted paths faster, and on final-8 the reset path of
+final-6 reads +162.2 ps estimated against +99.9 ps extracted. ``make check-rc``
+therefore now judges the routed database before the ECO, and on run -6 it
+fails on slack alone::
+
+    check-rc: FAIL 7_route.odb: M2 C +4.52%, M2 R +1.19%, M3 C -4.46%, M3 R +2.05%,
+    M4 C -3.59%, M4 R +0.33%, M5 C +0.04%, M5 R -0.89%, M6 C +1.99%, M6 R +0.10%;
+    worst setup slack 8.55 ps estimated, -51.95 ps extracted ...
+
+The 60 ps sit on the core reset's buffer tree (``route.rst``). On its six
+buffer nets, with 16 to 94 loads each, extraction reads 7% to 37% more wire
+capacitance than the estimate and 33% to 78% more resistance to the
+farthest load. The router's trees on these nets are much longer than
+global routing's. Layer values cannot fix that for a few nets, and it is
+left to the route stage's margin or to a shallower reset tree.
+
+Not done: the flow has not run with ``via_rc.tcl``, so no route stage has
+repaired on the new estimate. On run -6's routed database the estimate from
+the stored guides misses the route to 2,596 pins on 442 nets (EST-0026),
+2,528 of them scan-enable pins. These nets are still counted.

@@ -16,6 +16,7 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(TECH_DIR)/rc.tcl
+source $::env(TECH_DIR)/via_rc.tcl
 
 # Masters as routed
 set routed_masters [dict create]

@@ -19,6 +19,7 @@ source $::env(OUT_DIR)/7_2_eco_swaps.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(TECH_DIR)/rc.tcl
+source $::env(TECH_DIR)/via_rc.tcl
 
 # Views before extraction, which drops the router's patches
 write_db $out_dir/8_final.odb

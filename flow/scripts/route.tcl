@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(TECH_DIR)/rc.tcl
+source $::env(TECH_DIR)/via_rc.tcl
 source $::env(TECH_DIR)/route_layers.tcl
 
 # Global route

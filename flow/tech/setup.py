@@ -97,20 +97,54 @@ RC_FIT = {
 }
 
 
-def fitted_layer_rc(set_rc):
-    """set_layer_rc lines for the fitted layers, from the platform's values."""
-    values = {}
-    pattern = r"^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)"
+def platform_rc(set_rc):
+    """The platform's wire RC per layer and resistance per via layer."""
+    wires = {}
+    vias = {}
     for line in Path(set_rc).read_text().splitlines():
-        match = re.match(pattern, line)
+        match = re.match(r"^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)", line)
         if match:
-            values[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-    lines = []
+            wires[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+        match = re.match(r"^set_layer_rc -via (V\d) -resistance (\S+)", line)
+        if match:
+            vias[match.group(1)] = float(match.group(2))
+    return wires, vias
+
+
+def fitted_layer_rc(set_rc):
+    """Fitted resistance and capacitance per um of each layer in RC_FIT."""
+    wires, _ = platform_rc(set_rc)
+    values = {}
     for layer, (res_scale, cap_scale) in RC_FIT.items():
-        if layer not in values:
+        if layer not in wires:
             fail(f"{set_rc} gives no RC for {layer}")
-        res, cap = values[layer]
-        lines.append(f"set_layer_rc -layer {layer} -resistance {res * res_scale:.5e} -capacitance {cap * cap_scale:.5e}\n")
+        res, cap = wires[layer]
+        values[layer] = (res * res_scale, cap * cap_scale)
+    return values
+
+
+# Global-route estimate after routing
+# The estimate joins each pin to its route above the V1 via, so V1 lies on
+# no driver-to-load path, and its routes have fewer vias than the detailed
+# route. The vias above V1 therefore carry the platform's resistance times
+# VIA_FIT, and M5 capacitance is scaled once more by ROUTE_CAP_FIT. Both are
+# fitted to the extraction of run final-8 (runs/rc_fit.rst).
+VIA_FIT = {"V2": 1.36, "V3": 1.36, "V4": 1.36, "V5": 1.36, "V6": 1.36, "V7": 1.36}
+ROUTE_CAP_FIT = {"M5": 0.934}
+
+
+def route_rc_lines(set_rc):
+    """Body of via_rc.tcl: per-corner RC of the global-route estimate."""
+    _, vias = platform_rc(set_rc)
+    layers = fitted_layer_rc(set_rc)
+    lines = []
+    for via, scale in VIA_FIT.items():
+        if via not in vias:
+            fail(f"{set_rc} gives no resistance for {via}")
+        lines.append(f"  set_layer_rc -via {via} -resistance {vias[via] * scale:.5e} -corner $corner\n")
+    for layer, scale in ROUTE_CAP_FIT.items():
+        res, cap = layers[layer]
+        lines.append(f"  set_layer_rc -layer {layer} -resistance {res:.5e} -capacitance {cap * scale:.5e} -corner $corner\n")
     return lines
 
 
@@ -222,12 +256,22 @@ def main():
         f.write(header)
         f.write(f"source {{{set_rc}}}\n")
         f.write("# Fitted to extraction (RC_FIT in flow/tech/setup.py)\n")
-        f.writelines(fitted_layer_rc(set_rc))
+        for layer, (res, cap) in fitted_layer_rc(set_rc).items():
+            f.write(f"set_layer_rc -layer {layer} -resistance {res:.5e} -capacitance {cap:.5e}\n")
         f.write("# Placement estimates: signal wires on the layers that carry most of them\n")
         f.write("set_wire_rc -signal -layers {M2 M3 M4}\n")
         f.write("# The platform gives M8 and M9 no resistance, which stops the grid analysis\n")
         f.write(f"set_layer_rc -layer M8 -resistance {m8_res:.5e} -capacitance {m8_cap:.5e}\n")
         f.write(f"set_layer_rc -layer M9 -resistance {m9_res:.5e} -capacitance {m9_cap:.5e}\n")
+
+    # Extraction takes its via resistance from the database, where
+    # set_layer_rc without -corner would write it, so every line names a corner.
+    with open(out / "via_rc.tcl", "w") as f:
+        f.write(header)
+        f.write("# Global-route estimate after routing (VIA_FIT and ROUTE_CAP_FIT in flow/tech/setup.py)\n")
+        f.write("foreach corner [sta::scenes] {\n")
+        f.writelines(route_rc_lines(set_rc))
+        f.write("}\n")
 
     with open(out / "route_layers.tcl", "w") as f:
         f.write(header)

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Setup slack lost from each flow stage to the next, against that stage's written margin."""
+"""Setup slack lost from each flow stage's result to the next stage's first timing, against that stage's margin."""
 
 import argparse
 import json
+import os
 import re
 import tempfile
 from pathlib import Path
@@ -11,15 +12,23 @@ import checklib
 from checklib import CheckError
 
 NAME = "check-margins"
+SIGNOFF = "signoff"
 
-# Stage, its summary in build/fsync/reports and the setting that holds its margin in ps.
-# The last step is from the flow's own extracted timing to the sign-off run.
-STAGES = [
-    ("place", "place_summary.txt", "place_setup_margin"),
-    ("cts", "cts_summary.txt", "cts_setup_margin"),
-    ("route", "global_route_summary.txt", "route_setup_margin"),
-    ("final", "final_summary.txt", "final_setup_margin"),
+# Stage, the summary of its result, the summary of the next stage before it
+# repairs anything, and the setting that holds the stage's margin in ps.
+# The ECO's result is read again after the final stage applies its swaps
+# and extracts, and the final stage's result is compared with the sign-off run.
+STEPS = [
+    ("place", "place_summary.txt", "cts_start_summary.txt", "place_setup_margin"),
+    ("cts", "cts_summary.txt", "global_route_start_summary.txt", "cts_setup_margin"),
+    ("route", "global_route_summary.txt", "eco_start_summary.txt", "route_setup_margin"),
+    ("eco", "eco_summary.txt", "final_summary.txt", "eco_setup_margin"),
+    ("final", "final_summary.txt", SIGNOFF, "final_setup_margin"),
 ]
+
+# Every report in the order the flow writes it
+ORDER = ["place_summary.txt", "cts_start_summary.txt", "cts_summary.txt", "global_route_start_summary.txt",
+         "global_route_summary.txt", "eco_start_summary.txt", "eco_summary.txt", "final_summary.txt", SIGNOFF]
 
 
 def stage_wns(path):
@@ -46,55 +55,100 @@ def signoff_wns(path):
     return 1000.0 * min(float(value) for value in slacks)
 
 
+def report_path(reports, signoff_report, name):
+    return signoff_report if name == SIGNOFF else reports / name
+
+
+def read_wns(reports, signoff_report, name):
+    path = report_path(reports, signoff_report, name)
+    return signoff_wns(path) if name == SIGNOFF else stage_wns(path)
+
+
+def label(name):
+    return name.replace("_summary.txt", "")
+
+
 def judge(reports, settings, signoff_report):
-    margins = {}
-    missing = [setting for _, _, setting in STAGES if setting not in settings]
+    missing = [setting for *_, setting in STEPS if setting not in settings]
     if missing:
-        found = []
-        for stage, summary, _ in STAGES:
-            try:
-                found.append(f"{stage} {stage_wns(reports / summary):.1f}")
-            except CheckError:
-                found.append(f"{stage} none")
-        raise CheckError(f"no written setup margin for {', '.join(missing)} in the flow settings "
-                         f"(setup WNS so far in ps: {', '.join(found)})")
-    for stage, _, setting in STAGES:
+        raise CheckError(f"no written setup margin for {', '.join(missing)} in the flow settings")
+    margins = {}
+    for stage, *_, setting in STEPS:
         try:
             margins[stage] = float(settings[setting])
         except ValueError:
             raise CheckError(f"{setting} is not a number: {settings[setting]}")
 
-    slacks = [(stage, stage_wns(reports / summary), reports / summary) for stage, summary, _ in STAGES]
-    slacks.append(("signoff", signoff_wns(signoff_report), signoff_report))
-
-    # Every figure must come from one run, so each file is younger than the one before it
-    for (stage, _, path), (next_stage, _, next_path) in zip(slacks, slacks[1:]):
-        if next_path.stat().st_mtime < path.stat().st_mtime:
-            raise CheckError(f"{next_path.name} is older than {path.name}, so they are not from one run")
-
     problems = []
     steps = []
-    for (stage, slack, _), (next_stage, next_slack, _) in zip(slacks, slacks[1:]):
-        lost = slack - next_slack
-        steps.append(f"{stage}->{next_stage} {lost:+.1f}/{margins[stage]:.0f}")
+    for stage, result, start, _ in STEPS:
+        try:
+            lost = read_wns(reports, signoff_report, result) - read_wns(reports, signoff_report, start)
+        except CheckError as error:
+            steps.append(f"{label(result)}->{label(start)} none/{margins[stage]:.0f}")
+            problems.append(f"{stage}: {error}")
+            continue
+        steps.append(f"{label(result)}->{label(start)} {lost:+.1f}/{margins[stage]:.0f}")
         if lost > margins[stage]:
-            problems.append(f"{stage} to {next_stage} loses {lost:.1f} ps against a margin of {margins[stage]:.0f} ps")
-    text = "slack lost/margin in ps: " + ", ".join(steps)
-    return problems, text
+            problems.append(f"{label(result)} to {label(start)} loses {lost:.1f} ps against a margin of "
+                            f"{margins[stage]:.0f} ps")
+
+    # Every figure must come from one run, so no report is older than one the flow writes before it
+    present = [report_path(reports, signoff_report, name) for name in ORDER]
+    present = [path for path in present if path.exists()]
+    for earlier, later in zip(present, present[1:]):
+        if later.stat().st_mtime < earlier.stat().st_mtime:
+            problems.append(f"{later.name} is older than {earlier.name}, so they are not from one run")
+
+    return problems, "slack lost/margin in ps: " + ", ".join(steps)
 
 
-def synthetic(folder, losses):
-    """Reports, settings and a sign-off report whose steps lose the given ps, margins 20 ps each."""
+def synthetic(folder, losses, leave_out=(), stale=None):
+    """Reports and a sign-off report whose five steps lose the given ps, margins 20 ps each.
+
+    Each stage's repair brings the slack back to 30 ps. Files are dated in
+    the flow's order, except that stale is dated a day early.
+    """
     folder.mkdir(parents=True, exist_ok=True)
-    settings = {setting: "20" for _, _, setting in STAGES}
-    slack = 50.0
-    for (stage, summary, _), lost in zip(STAGES, [0.0] + losses[:-1]):
-        slack -= lost
-        (folder / summary).write_text(f"setup_wns_slow {slack:10.1f} ps\n")
-    slack -= losses[-1]
+    settings = {setting: "20" for *_, setting in STEPS}
+    slacks = {}
+    for (stage, result, start, _), lost in zip(STEPS, losses):
+        slacks.setdefault(result, 30.0)
+        slacks[start] = slacks[result] - lost
     report = folder / "report.json"
-    report.write_text(json.dumps({"verdict": "FAIL", "figures": {"setup_slack_func_SS_ns": slack / 1000}}))
+    for index, name in enumerate(ORDER):
+        if name in leave_out:
+            continue
+        path = report if name == SIGNOFF else folder / name
+        if name == SIGNOFF:
+            path.write_text(json.dumps({"verdict": "FAIL", "figures": {"setup_slack_func_SS_ns": slacks[name] / 1000}}))
+        else:
+            path.write_text(f"setup_wns_slow {slacks[name]:10.1f} ps\n")
+        date = 1.0e9 + 60 * index - (86400 if name == stale else 0)
+        os.utime(path, (date, date))
     return settings, report
+
+
+def self_test():
+    cases = [
+        ("within its margins", [5.0, 10.0, 5.0, 5.0, 10.0], (), None),
+        ("with 62 ps lost from global route to the ECO's extraction", [5.0, 10.0, 62.0, 5.0, 10.0], (), None),
+        ("without cts_start_summary.txt", [5.0, 10.0, 5.0, 5.0, 10.0], ("cts_start_summary.txt",), None),
+        ("with an old global_route_start_summary.txt", [5.0, 10.0, 5.0, 5.0, 10.0], (),
+         "global_route_start_summary.txt"),
+    ]
+    verdicts = []
+    with tempfile.TemporaryDirectory(dir=checklib.scratch("margins")) as temporary:
+        for index, (title, losses, leave_out, stale) in enumerate(cases):
+            folder = Path(temporary) / f"case_{index}"
+            settings, report = synthetic(folder, losses, leave_out, stale)
+            problems, text = judge(folder, settings, report)
+            verdicts.append((title, problems, text))
+    good = not verdicts[0][1]
+    bad = all(problems for _, problems, _ in verdicts[1:])
+    lines = [f"made-up run {title} {'failed' if problems else 'passed'} ({'; '.join(problems) or text})"
+             for title, problems, text in verdicts]
+    checklib.finish(NAME + " self-test", good and bad, "; ".join(lines))
 
 
 def main():
@@ -102,20 +156,12 @@ def main():
     parser.add_argument("--reports", default=str(checklib.BUILD / "reports"))
     parser.add_argument("--signoff-report", default=str(checklib.ROOT / "build/signoff/fsync/report.json"))
     parser.add_argument("--self-test", action="store_true",
-                        help="judge made-up reports whose clock-tree step loses 35 ps against 20")
+                        help="judge made-up reports: one within its margins, which must pass, and one each with "
+                             "a loss over its margin, a missing report and an old report, which must fail")
     args = parser.parse_args()
 
     if args.self_test:
-        with tempfile.TemporaryDirectory(dir=checklib.scratch("margins")) as temporary:
-            settings, report = synthetic(Path(temporary) / "good", [5.0, 10.0, 15.0, 20.0])
-            good, good_text = judge(Path(temporary) / "good", settings, report)
-            settings, report = synthetic(Path(temporary) / "bad", [5.0, 35.0, 15.0, 20.0])
-            bad, bad_text = judge(Path(temporary) / "bad", settings, report)
-        ok = not good and bool(bad)
-        checklib.finish(NAME + " self-test", ok,
-                        f"made-up run within its margins {'passed' if not good else 'failed'} ({good_text}); "
-                        f"with a 35 ps loss after the clock tree {'failed' if bad else 'passed'} "
-                        f"({'; '.join(bad) or bad_text})")
+        self_test()
 
     try:
         problems, text = judge(Path(args.reports), checklib.flow_settings(), Path(args.signoff_report))

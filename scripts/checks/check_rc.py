@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""RC correlation on the routed database: the flow's pre-extraction wire RC against extraction.
-
-Each net is counted on the layer that carries at least 70% of its routed
-length, and the totals of those nets are compared layer by layer.
-"""
+"""RC correlation on the routed database: the global-route estimate against extraction, layer by layer."""
 
 import argparse
 import re
@@ -14,7 +10,10 @@ from checklib import CheckError
 
 NAME = "check-rc"
 HERE = Path(__file__).resolve().parent
-DATABASES = ("8_final.odb", "7_route.odb")
+# The ECO stage makes cells on the worst extracted paths faster, so on its
+# database the two worst slacks belong to different paths. The routed
+# database before the ECO is judged, and the final one only when it is missing.
+DATABASES = ("7_route.odb", "8_final.odb")
 CAP_LIMIT_PCT = 5.0
 RES_LIMIT_PCT = 10.0
 SLACK_LIMIT_PS = 20.0
@@ -24,7 +23,7 @@ UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
 
 
 def read_spef(path):
-    """Total capacitance (fF) and resistance (ohm) of every net in a SPEF file."""
+    """Capacitance (fF) and resistance (ohm) of every net in a SPEF file."""
     if not path.exists():
         raise CheckError(f"no {path.name}")
     names = {}
@@ -48,22 +47,53 @@ def read_spef(path):
                 if cap_unit is None or res_unit is None:
                     raise CheckError(f"{path.name} gives no units before its nets")
                 name = names.get(fields[1], fields[1]).replace("\\", "")
-                net = [float(fields[2]) * cap_unit, 0.0]
+                net = {"cap": float(fields[2]) * cap_unit, "pins": set(), "resistors": []}
                 nets[name] = net
                 section = None
+            elif key == "*CONN":
+                section = "conn"
             elif key == "*RES":
                 section = "res"
-            elif key in ("*CAP", "*CONN", "*END"):
+            elif key in ("*CAP", "*END"):
                 section = None
             elif section == "names" and re.match(r"^\*\d+$", key):
                 names[key] = fields[1]
-            elif key.startswith("*") and key not in ("*I", "*P"):
+            elif section == "conn" and key in ("*I", "*P"):
+                net["pins"].add(fields[1])
+            elif key.startswith("*"):
                 section = None if section == "names" else section
             elif section == "res":
-                net[1] += float(fields[3]) * res_unit
+                net["resistors"].append((fields[1], fields[2], float(fields[3]) * res_unit))
     if not nets:
         raise CheckError(f"no nets in {path.name}")
-    return nets
+    return {name: (net["cap"], joining_resistance(net["pins"], net["resistors"])) for name, net in nets.items()}
+
+
+def joining_resistance(pins, resistors):
+    """Total resistance of the wire that joins a net's pins.
+
+    The global-route estimate leaves a via stack beside most pins that ends
+    in a node without a pin and carries no current. Such dead-end branches
+    are dropped on both sides before the resistance is summed.
+    """
+    ends = {}
+    for index, (first, second, _) in enumerate(resistors):
+        ends.setdefault(first, set()).add(index)
+        ends.setdefault(second, set()).add(index)
+    dropped = set()
+    loose = [node for node, members in ends.items() if len(members) == 1 and node not in pins]
+    while loose:
+        node = loose.pop()
+        if len(ends[node]) != 1:
+            continue
+        index = ends[node].pop()
+        dropped.add(index)
+        first, second, _ = resistors[index]
+        other = second if first == node else first
+        ends[other].discard(index)
+        if len(ends[other]) == 1 and other not in pins:
+            loose.append(other)
+    return sum(value for index, (_, _, value) in enumerate(resistors) if index not in dropped)
 
 
 def dominant_layers(path):
@@ -133,18 +163,27 @@ def write_record(path, database, rows):
     path.write_text("\n".join(lines) + "\n")
 
 
-def synthetic(folder, cap_scale):
-    """Made-up parasitics of 30 M3 nets whose estimate has cap_scale times the extracted capacitance."""
+def synthetic(folder, cap_scale, res_scale=1.0):
+    """Made-up parasitics of 30 M3 nets whose estimate has the given capacitance and
+    joining resistance against extraction."""
     folder.mkdir(parents=True, exist_ok=True)
     layers = []
     spefs = {"estimated": [], "extracted": []}
     for index in range(30):
         name = f"net_{index}"
         layers.append(f"{name} M3 {10.0 + index:.1f} M2 0.5")
-        for kind, scale in (("estimated", cap_scale), ("extracted", 1.0)):
-            cap = 0.2 * (10 + index) * scale
-            spefs[kind].append(f"*D_NET {name} {cap:.5f}\n*CONN\n*CAP\n1 {name}:1 {cap:.5f}\n"
-                               f"*RES\n1 {name}:1 {name}:2 {0.03 * (10 + index):.5f}\n*END\n")
+        for kind, cap_factor, res_factor in (("estimated", cap_scale, res_scale), ("extracted", 1.0, 1.0)):
+            cap = 0.2 * (10 + index) * cap_factor
+            wire = 0.03 * (10 + index) * res_factor
+            resistors = [f"u{index}a:Y {name}:1 0.02", f"{name}:1 {name}:2 {wire - 0.02:.5f}", f"{name}:2 u{index}b:A 0.01"]
+            # a quarter of the resistance again in dead-end stacks of two vias, as the estimate has
+            if kind == "estimated":
+                stub = wire / 16
+                resistors += [f"{name}:1 {name}:3 {stub:.5f}", f"{name}:3 {name}:4 {stub:.5f}",
+                              f"{name}:2 {name}:5 {stub:.5f}", f"{name}:5 {name}:6 {stub:.5f}"]
+            body = "\n".join(f"{number} {resistor}" for number, resistor in enumerate(resistors, 1))
+            spefs[kind].append(f"*D_NET {name} {cap:.5f}\n*CONN\n*I u{index}a:Y O *D INVx1\n*I u{index}b:A I *D INVx1\n"
+                               f"*CAP\n1 {name}:1 {cap:.5f}\n*RES\n{body}\n*END\n")
     (folder / "net_layers.txt").write_text("\n".join(layers) + "\n")
     for kind, nets in spefs.items():
         (folder / f"{kind}.spef").write_text("*SPEF \"ieee 1481-1999\"\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n\n"
@@ -154,29 +193,37 @@ def synthetic(folder, cap_scale):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--db", help="routed database (default: the final, else the routed one)")
+    parser.add_argument("--db", help="routed database (default: the routed one, else the final)")
     parser.add_argument("--sdc", default=str(checklib.ROOT / "constraints" / "fsync_func.sdc"))
     parser.add_argument("--record", help="correlation record (default: runs/rc_correlation.csv for the flow's database)")
     parser.add_argument("--self-test", action="store_true",
-                        help="judge made-up parasitics 2%% and 8%% apart, which must pass and fail")
+                        help="judge made-up parasitics, 2%% apart with dead-end vias, which must pass, "
+                             "and 8%% apart in capacitance or 15%% in resistance, which must fail")
     args = parser.parse_args()
     folder = checklib.scratch("rc_bad" if args.self_test else "rc")
 
     if args.self_test:
-        _, good = compare(folder / "good", synthetic(folder / "good", 1.02))
-        _, bad = compare(folder / "bad", synthetic(folder / "bad", 1.08))
-        ok = not good and bool(bad)
+        _, good = compare(folder / "good", synthetic(folder / "good", 1.02, 1.02))
+        _, bad_cap = compare(folder / "bad_cap", synthetic(folder / "bad_cap", 1.08))
+        _, bad_res = compare(folder / "bad_res", synthetic(folder / "bad_res", 1.0, 1.15))
+        ok = not good and bool(bad_cap) and bool(bad_res)
         checklib.finish(NAME + " self-test", ok,
-                        f"made-up parasitics 2% apart {'passed' if not good else 'failed'}, "
-                        f"8% apart {'failed' if bad else 'passed'} ({'; '.join(bad) or 'no problem found'})")
+                        f"made-up parasitics 2% apart {'passed' if not good else 'failed'} "
+                        f"({'; '.join(good) or 'no problem found'}), "
+                        f"8% apart in capacitance {'failed' if bad_cap else 'passed'} ({'; '.join(bad_cap) or 'no problem found'}), "
+                        f"15% apart in resistance {'failed' if bad_res else 'passed'} ({'; '.join(bad_res) or 'no problem found'})")
 
     database = Path(args.db) if args.db else checklib.latest(*DATABASES)
     if database is None or not database.exists():
         checklib.fail(NAME, "no routed database (7_route.odb or 8_final.odb) yet")
 
     try:
-        env = {"CHECK_DB": str(database), "CHECK_SDC": args.sdc, "CHECK_RC": str(checklib.ROOT / "build/tech/rc.tcl"),
-               "CHECK_FOLDER": str(folder), "TECH_DIR": str(checklib.ROOT / "build" / "tech")}
+        tech = checklib.ROOT / "build" / "tech"
+        for name in ("rc.tcl", "via_rc.tcl"):
+            if not (tech / name).exists():
+                raise CheckError(f"no build/tech/{name}, run make tech")
+        env = {"CHECK_DB": str(database), "CHECK_SDC": args.sdc, "CHECK_RC": str(tech / "rc.tcl"),
+               "CHECK_VIA_RC": str(tech / "via_rc.tcl"), "CHECK_FOLDER": str(folder), "TECH_DIR": str(tech)}
         output = checklib.openroad(HERE / "rc_correlation.tcl", folder / "rc.log", timeout=3600, env=env)
         rows, problems = compare(folder, checklib.results(output))
     except CheckError as error:

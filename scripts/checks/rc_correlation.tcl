@@ -11,6 +11,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 source $::env(CHECK_RC)
+source $::env(CHECK_VIA_RC)
 
 proc worst_setup_ps {} {
   set worst ""
