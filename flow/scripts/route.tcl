@@ -20,6 +20,12 @@ write_stage_report global_route_start
 # Placement estimates miss the routed wire by some 40 ps on the worst paths
 # (runs/route.rst), so slew, setup and hold are repaired again here. The
 # cells that move are legalised and only their nets are routed again.
+# The macros' data inputs lost about 6 ps of hold from global route to
+# extraction in final-8, where other endpoints lost little, so their clock
+# pins carry extra hold uncertainty in this repair only.
+set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_name"] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $route_macro_hold_margin}] $macro_clock_pins
+
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp

@@ -12,8 +12,14 @@ set route_setup_margin 10
 set route_slew_margin 20
 set route_cap_margin 20
 # Hold margin of the repair on global-route parasitics, in ps. Run final-4
-# repaired with 5 ps and missed by 2.4 ps at FF after extraction.
-set route_hold_margin 15
+# repaired with 5 ps and missed by 2.4 ps at FF after extraction. At 15 ps,
+# 7,506 endpoints (most of them scan inputs) needed repair, and the repair
+# made no step in 30 minutes.
+set route_hold_margin 10
+# Extra hold margin at the macros' data inputs, in ps, on top of the route
+# hold margin, and the specification's hold uncertainty that it adds to
+set route_macro_hold_margin 10
+set clock_hold_uncertainty 8
 # Written setup margin of the final stage, in ps: the slack that the
 # sign-off extraction may take from the flow's own extracted timing. The
 # final stage repairs nothing; the ECO stage works against it.
