@@ -93,7 +93,7 @@ route: cts
 # ECO round on the routed database, with any edits in flow/eco/changes.tcl
 eco: route
 	$(STAGE) eco --log $(LOGS)/7_2_eco.log \
-	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl \
+	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl flow/scripts/clock_slew.tcl \
 	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/eco.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
 	    $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_2_eco_swaps.tcl -- $(OPENROAD_RUN) flow/scripts/eco.tcl

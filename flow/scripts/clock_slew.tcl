@@ -101,7 +101,7 @@ while {[llength $drivers]} {
       }
     }
     if {[llength $outputs]} {
-      set class tree
+      set class [expr {[get_property $driver is_port] ? "port" : "tree"}]
       lappend drivers {*}$outputs
     } elseif {[[dict get $masters [get_property $cell ref_name]] isBlock]} {
       set class macro
@@ -121,8 +121,8 @@ if {[llength $unannotated]} {
 set totals [dict create port 0 tree 0 register 0 macro 0 other 0]
 set over [dict create port 0 tree 0 register 0 macro 0 other 0]
 set worst [dict create port 0.0 tree 0.0 register 0.0 macro 0.0 other 0.0]
-# A clock port's own slew is the constraints' driving cell, which the chip
-# sets, so it is reported and not judged.
+# A clock port's net is driven by the constraints' driving cell, which the
+# chip sets, so its slew is reported and not judged.
 foreach record $records {
   lassign $record slew name class
   dict incr totals $class
