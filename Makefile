@@ -170,12 +170,16 @@ clean:
 # Our own checks of the targets that the sign-off command does not measure
 include scripts/checks/checks.mk
 
+# Hand-off views of the final database, and their read-back
+include flow/views.mk
+
 .PHONY: signoff
 
-# Everything to GDS, then the sign-off command and our own checks; both run
-# even when the first fails. RECORD=1 writes the run's figures to runs/signoff.csv.
+# Everything to GDS, then the sign-off command, our own checks and the
+# hand-off views; each runs even when an earlier one fails. RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: gds
 	@status=0; \
 	signoff run signoff/fsync.toml -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views check-views || status=1; \
 	exit $$status

@@ -1,0 +1,444 @@
+fsync integration notes
+=======================
+
+The demodulator chip holds four copies of fsync, one for each carrier channel.
+Each copy takes symbols from timing recovery, which abuts its west edge, and
+hands them to the demapper on its east edge. The control network reaches it on
+the south edge. A copy is one flat ASAP7 block with 16 fakeram7_256x32 macros,
+clocked at 1.0 GHz (``clk``) and 400 MHz (``ctrl_clk``).
+
+The block goes to integration as its final database together with the flow
+scripts, the technology set-up and the wire RC correlation record, and with the
+views listed below. The figures quoted here come from run final-8, which did
+not sign off (run record *Whole sign-off run*) and was built on the earlier,
+narrower die. They are collected in the tables under Figures, which the
+release run will replace.
+
+Views
+-----
+
+``make views`` writes the views from the final database into
+``build/fsync/views``, and ``make check-views`` reads each of them back
+against that database. ``make signoff`` runs both.
+
+==================================================  =====================================================
+File                                                Contents
+==================================================  =====================================================
+``fsync.gds``                                       The whole layout, M1 to M9. The 16 macro instances
+                                                    refer to an empty fakeram7_256x32 cell, because the
+                                                    kit has no layout for the macro.
+``fsync.lef``                                       Abstract of the block
+``fsync.v``                                         Final netlist without tap and filler cells, with the
+                                                    scan chains stitched
+``fsync_ss.spef``, ``fsync_ff.spef``,               Extracted parasitics, the same extraction each
+``fsync_tt.spef``
+``fsync_func.sdc``, ``fsync_shift.sdc``             Constraints of each mode, every value resolved
+``fsync_<mode>_<corner>_max.lib``, ``_min.lib``     Timing models, func and shift at SS, FF and TT
+==================================================  =====================================================
+
+The abstract's outline is the die. The signal pins are the placed pins on M4
+and M5, and VDD and VSS are the M9 straps. M1 to M6 and M8 are obstructed over
+the whole die except for one minimum spacing round each signal pin, so that
+the chip can reach the pins from outside the edge. M7 is obstructed outside
+the 21 reserved bands, and the bands are left open because the block has no
+wire, via or strap in them. M9 holds only the supply pins. The LEF gives no
+symmetry, so the block is placed in R0 only.
+
+Each SDC is the project's constraints as read on the final database with SS,
+FF and TT loaded, written back by write_sdc. The port delays refer to the
+clock pin of the register nearest the mean clock arrival at all three
+corners, so one file serves every corner and needs only ``fsync.v`` and the
+libraries. Times are in ps and capacitances in fF. With a corner's SPEF it
+gives the same worst setup and hold slack as the project's constraints on the
+database.
+
+The kit has a single set of extraction rules, and the SPEF files of the
+corners carry the same wire values. The block's DRC and LVS took each macro as
+its LEF pins, and the chip's checks will have to do the same. Note that the
+kit's simulation model of the macro ORs the new data into the old word on a
+write. A chip simulation that includes fsync must use a model whose write
+replaces the word, like ours in ``sim/fakeram7_256x32.sv``, or the outputs
+will not match.
+
+Placing the block
+-----------------
+
+The core is 246.240 x 164.160 um and was fixed at RTL freeze. Around it the
+die keeps a margin of 2.160 um on the north and south edges, which holds the
+outer rails and their vias. The die has to be a 3:2 rectangle like the core.
+Its width is then 1.5 x 168.480 = 252.720 um, and the east and west margins
+come to (252.720 - 246.240) / 2 = 3.240 um. The die is therefore 252.720 x
+168.480 um (42,578 um2), with the core from (3.240, 2.160) to (249.480,
+166.320) um. The specification's limit on the die area is 42,579 um2.
+
+The macros sit in the east half of the core, lane 0 along the north edge and
+lane 1 along the south edge, and they draw most of the block's current. The
+correlator and decoder fill the west half next to the symbol inputs. The block
+has been analysed in R0 orientation only. Neither the M7 bands nor the M9
+straps are symmetric about the block's centre, and a mirrored copy would put
+them at other places on the chip's track grid.
+
+Pins
+~~~~
+
+==========  =====  ====  ===========================================  =============================================
+Edge        Layer  Pins  Ports                                        Span
+==========  =====  ====  ===========================================  =============================================
+West        M4     49    ``in_valid``, ``in_i0``, ``in_q0``,          whole edge, 2 um clear of the corners
+                         ``in_i1``, ``in_q1``
+East        M4     61    ``out_*``                                    between the banks, 46.16 to 122.32 um from
+                                                                      the south edge
+North       M5     2     ``clk``, ``rst_n``                           within 5 um of the vertical centre line
+South       M5     105   ``ctrl_clk``, ``ctrl_rst_n``, ``cmd_*``,     west half, from 2 um to 2 um short of the
+                         ``rsp_*``, ``scan_*``                        centre line
+==========  =====  ====  ===========================================  =============================================
+
+The pin placer sets the positions inside each span, at least 0.192 um apart,
+and they change from run to run. The LEF of the release run gives them.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+The block routes signals on M2 to M7 and leaves a third of the M7 tracks to
+the chip's converter and FEC buses. These tracks lie in 21 bands of 3.968 um
+(62 tracks at the 64 nm M7 pitch) every 11.904 um, which run north to south
+over the full height of the die. The bands are placed from the die's west
+edge, and the new outline does not move them. The first covers 3.952 to 7.920
+um and the last 242.032 to 246.000 um. M7 tracks lie at 0.016 + 0.064 n um
+from the west edge, and the band edges fall halfway between tracks.
+
+Over the block the chip may route only inside these bands. Between them M7
+carries the block's power landings and a few of its signal wires, and M8 and
+M9 hold its power grid. The chip's wires in the bands were not part of the
+block's analysis. No crosstalk analysis has been run on the block, and their
+coupling into the block's M6 and M7 wires is not covered.
+
+Power hook-up and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 denser over the macros),
+short M7 landings between the bands, M8 straps at a 12 um pitch and M9 straps
+at a 23.808 um pitch. The supply pins are the M9 straps, ten for VDD and ten
+for VSS in final-8, each 1.6 um wide and running north to south over the core
+height. They are placed from the die's west edge, the VSS straps centred at
+11.360 um plus multiples of 23.808 um and each VDD strap 3.6 um east of its
+VSS strap. The chip's grid must reach each strap along its length. The
+block's drop was computed with the straps held at the supply over their whole
+length. A strap fed only at its ends would add a drop along it that is not in
+the block's figure.
+
+The specification's limit of 2% per rail covers the whole path from the
+chip's supply to a cell, and the drop in the chip's grid adds to the drop in
+the block. The block's share is 1.6%, from its M9 straps down to the cells.
+That leaves 0.4% (2.8 mV of the 0.7 V supply) for the chip's grid up to the
+straps, with all four copies drawing their power. The block's sign-off checks
+the full 2%, and the release run's figure has to be read against the 1.6%
+share. The block's drop is an estimate because most of the power behind it is
+the macros' (see below).
+
+Clocks and resets
+-----------------
+
+============  ==========  ========  ========================  ========================================
+Clock port    Functional  Shift     Uncertainty               Source
+============  ==========  ========  ========================  ========================================
+``clk``       1.0 GHz     100 MHz   30 ps setup, 8 ps hold    a quarter of the 4 GS/s converter clock
+``ctrl_clk``  400 MHz     100 MHz   75 ps setup, 8 ps hold    control network, asynchronous to clk
+============  ==========  ========  ========================  ========================================
+
+The two clocks need no phase relation. Register accesses cross between them
+inside the block through a request and acknowledge handshake with two-stage
+synchronizers, and the chip needs no constraint between them. The uncertainty
+in the table is what the block was signed off with. The jitter of the clocks
+that the chip delivers must fit inside it.
+
+Port budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The chip's clock tree must therefore treat
+``clk`` and ``ctrl_clk`` as sinks with the block's insertion delay, so that
+the block's port registers take the edge together with the registers of timing
+recovery, the demapper and the control network. The port registers sit close
+to that mean (see Figures). The block was timed with a BUFx2_ASAP7_75t_R
+driving each input, the clock pins included, and a slower edge at the pin
+lengthens the insertion delay.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset. ``rst_n`` and ``ctrl_rst_n`` may be
+asserted at any phase of their clocks, and each is released through a
+two-stage synchronizer of DFFASRHQNx1 flops in its domain
+(``u_core_rst_sync``, ``u_ctrl_rst_sync``). These four flops are the only ones
+with an asynchronous clear, and they stay out of the scan chains. The other
+registers reset synchronously and see a reset only on clock edges. The clocks
+must therefore keep running for a reset to take effect.
+
+The core reset is not wired from the synchronizer to the units. Eight
+registered copies (``fsync_rst_copy``, one DFFHQNx1 each) take the
+synchronizer's output, ``u_rst_top`` for the top-level registers and one for
+each unit (``u_rst_corr``, ``u_rst_hdr``, ``u_rst_fly``, ``u_rst_est``,
+``u_rst_dbuf``, ``u_rst_rot``, ``u_rst_cfg``). A copy drives only its own
+unit, which lets the placer put it among that unit's registers, and no reset
+net has to cross the block within one clock. The copies follow from run
+final-6, where the synchronizer's release reached the correlator through six
+placement buffers and missed setup by 52 ps. They add one clock to the
+release. If ``rst_n`` is first seen high by the synchronizer at clock ``e``:
+
+=========  =====================================================================
+Clock      Event
+=========  =====================================================================
+e          the synchronizer's first stage clocks in a 1
+e + 1      the synchronizer's output rises and the output gating opens
+e + 2      the eight copies release the units
+e + 3      the units leave reset, and the inputs at this edge are the first
+           captured
+e + 2,067  the symbol captured at e + 3 reaches the output ports
+=========  =====================================================================
+
+Until then the outputs stay at zero, because the buffer's SRAM words are not
+cleared (*fsync specification*, section Resets). When ``rst_n`` falls, the
+synchronizer's output falls at once. ``out_valid``, ``out_frame``,
+``out_pilot``, ``out_i*``, ``out_q*``, ``out_modcod`` and ``out_type`` are
+gated with it and drop to zero without waiting for a clock edge. The units
+clear at the second clock edge after the fall. Since the outputs fall
+asynchronously to ``clk``, the demapper should be reset with ``rst_n`` as
+well, or ignore the clock in which ``rst_n`` falls.
+
+``ctrl_rst_n`` resets the control side straight from its synchronizer,
+without copies, because that domain is small and sits next to the south pins.
+``cmd_ready`` and ``rsp_valid`` fall with ``ctrl_rst_n`` at once. The control
+network's ends of both streams must be reset with ``ctrl_rst_n`` (*fsync
+interface*, section Integration notes). After a control reset the parser takes
+the first word it accepts as the header of a new packet. A network end that
+kept part of an older packet would have that part parsed as a command. A word
+offered in the clock in which ``ctrl_rst_n`` falls can also be counted by one
+side and not by the other unless both are reset together.
+
+A reset of one domain leaves the other working. A control reset changes no
+register setting, and while the core is in reset the control side answers
+register accesses with status 4.
+
+Scan
+----
+
+All flops except the four synchronizer flops are scan flops, and they form 16
+chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the
+``clk`` flops and chain 15 the ``ctrl_clk`` flops. No chain crosses between
+the clocks, and none needs a lockup latch. The chains are stitched by location
+after global placement, which makes their order differ from run to run, and
+the netlist of each run gives it. ASAP7's scan flops have only an inverted
+output, and the data inverts at each flop it passes.
+
+=============  ============  ==================================  =========
+Chains         Clock         Flops per chain                     Run
+=============  ============  ==================================  =========
+0 to 14        ``clk``       1,188 (chains 0, 5 and 10), 1,189   final-8
+15             ``ctrl_clk``  232                                 final-8
+=============  ============  ==================================  =========
+
+The release netlist adds the eight reset copies to the ``clk`` chains, because
+the scan stage converts all flops other than the synchronizers. That makes
+17,840 ``clk`` flops and 1,189 or 1,190 per chain. These lengths are computed
+and not yet measured.
+
+In shift mode ``scan_en`` is 1, both clock ports carry a 100 MHz shift clock,
+and the clock gates are held open through their test enables. Each port has a
+budget of 4 ns each way, 40% of the 10 ns period. ``scan_en`` is a constant in
+each mode. Its change between shift and capture is not timed, and the tester
+must let it settle before the next clock edge. ``rst_n`` and ``ctrl_rst_n``
+should be held high during test, which keeps the synchronizer outputs high.
+The core units then take their resets from the copies on the chains.
+
+Capture runs with ``scan_en`` at 0 and is timed by the func mode. Hold between
+``clk`` and ``ctrl_clk`` is checked in neither mode, because the clocks are
+asynchronous in operation. A capture must therefore pulse one domain at a
+time, or the chip's test must mask the flops that take data from the other
+domain. The macros' address, enable and data registers are on the chains.
+The macros are thus read and written at random during shift, and their
+contents do not survive a scan load. The block contains no memory test logic.
+
+What has been run is a simulation of shift through all 16 chains of the final
+netlist (``make check-scan-shift``). No ATPG has been run, and there is no
+fault coverage figure. Shift power has not been computed.
+
+Port timing
+-----------
+
+The budgets are those of ``constraints/fsync_func.sdc`` and
+``constraints/fsync_shift.sdc``. The outside column is the ``-max`` input or
+output delay, the part of the period that the chip uses. The block keeps the
+rest, from which its uncertainty is taken. All ``-min`` delays are 0. The chip
+must not change an input before the reference edge, and an output changes no
+earlier than that edge.
+
+===============  ===============================================  ==========  ========  ========  ======
+Interface        Ports                                            Clock       Outside   Block     Shift
+===============  ===============================================  ==========  ========  ========  ======
+Symbols in       ``in_*``                                         ``clk``     400 ps    600 ps    4 ns
+Symbols out      ``out_*``                                        ``clk``     450 ps    550 ps    4 ns
+Control in       ``cmd_valid``, ``cmd_data``, ``cmd_last``,       ctrl_clk    1,250 ps  1,250 ps  4 ns
+                 ``rsp_ready``
+Control out      ``cmd_ready``, ``rsp_valid``, ``rsp_data``,      ctrl_clk    1,250 ps  1,250 ps  4 ns
+                 ``rsp_last``
+Scan, clk        ``scan_in[14:0]``, ``scan_out[14:0]``            ``clk``     400 ps    600 ps    4 ns
+Scan, ctrl_clk   ``scan_in[15]``, ``scan_out[15]``                ctrl_clk    1,000 ps  1,500 ps  4 ns
+===============  ===============================================  ==========  ========  ========  ======
+
+The scan ports keep a budget of 40% of their clock's period in func mode,
+because the chains stay connected there. ``rst_n`` and ``ctrl_rst_n`` are
+asynchronous and have no budget. Inside the block each is bounded by one
+period of its clock from the pin to its synchronizer, with no hold check, and
+the chip only has to deliver a clean edge. Each input is timed with a
+BUFx2_ASAP7_75t_R driving it, and each output with a load of 4 fF. A longer
+wire to the demapper has to be timed with the Liberty model at its real load.
+
+No path runs from an input port to an output port, and none passes through a
+macro. The longest output paths are those of the output gating, which run
+from the core reset synchronizer to the east edge. They set the worst output
+slack of final-8 (see Figures).
+
+Each pair of models comes from a session with one corner loaded.
+write_timing_model reads the database with its parasitics and the mode's
+constraints without driving cells, because the tool counts the clock port's
+driving cell into every arc. Its arcs leave out the 5% OCV derates, so every
+port arc is moved by the difference between the port's slack in the flat
+netlist and in the raw model. It also gives each output one clock-to-output
+arc, from the longest path, which a hold check would take as well. The
+``_max`` library keeps the longest path and the ``_min`` library the
+shortest, and the chip reads both files of a corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max fsync_func_ss_max.lib
+   read_liberty -corner ss -min fsync_func_ss_min.lib
+
+The arcs already carry the block's derates, so the chip must not derate the
+block's instances again. The models hold setup and hold arcs from every data
+and scan input to ``clk`` or ``ctrl_clk``, and clock-to-output arcs to every
+output as tables over the load. The block's clock latency is inside the arcs.
+Input arcs are single values for an ideal input edge. ``rst_n`` and
+``ctrl_rst_n`` keep the tool's raw arcs, because the block bounds them by a
+maximum delay that ignores clock latency, and the chip must bound these
+resets itself. In shift mode the functional inputs have no arcs. The models
+do not cover:
+
+* the register-to-register paths and the crossing between the clocks, which
+  are signed off in the block,
+* coupling noise, since no crosstalk analysis has been run.
+
+Power
+-----
+
+Power was computed at TT on the final database with extracted parasitics and
+with the activity of the testbench's workload run, which carries two symbols
+per clock without a break. The figures per copy are in the tables below, and
+the chip's four copies draw four times as much. The activity comes from a
+simulation without cell delays, which leaves glitch power out. Power at SS and
+FF, leakage at high temperature and power in scan shift have not been
+computed.
+
+Estimates from the SRAM model
+-----------------------------
+
+fakeram7_256x32 has a single Liberty view, at the typical corner (0.7 V,
+25 C). The block's constraints derate the macro's delays by 10% at all corners
+(0.90 early, 1.10 late), twice the 5% used for the standard cells, and the
+view asks 50 ps of hold on the macro inputs. The following rest on that view
+and are estimates:
+
+* the timing of the paths into and out of the macros at SS and FF, all of them
+  inside the block,
+* the macros' share of the power, which counts both the energy tables of the
+  typical view and the 2 mW per macro that the specification asks for, and is
+  therefore on the high side,
+* the static IR drop, which is computed from that power and is worst next to
+  the macros at the east edge.
+
+The port timing does not rest on the macro model, since no port path passes
+through a macro.
+
+Figures
+-------
+
+The figures come from run final-8 and from the whole sign-off run on it
+(``signoff run signoff/fsync.toml -j 10 --record``, both modes, all groups),
+as the Run column says. final-8 has the earlier die of 247.968 x 168.480 um
+and the RTL without the reset copies. Its sign-off run ended SIGNOFF FAIL on
+clock slew, with one net's data slew and the RTL comparison open. Nothing has
+yet been measured on the 252.720 um die or with the reset copies.
+
+Layout:
+
+==============================  ======================================  ============================
+Figure                          Value                                   Run
+==============================  ======================================  ============================
+Die                             247.968 x 168.480 um                    final-8
+Cells, final utilization        98,616, 51.0%                           final-8
+M7 band share                   1,302 of 3,875 tracks (33.6%)           ``make check-layers``,
+                                                                        final-8
+M7 band share, 252.720 um die   1,302 of 3,949 tracks (33.0%)           computed, not measured
+Scan                            16 chains, 18,064 scan flops,           ``make check-scan-shift``,
+                                1,289 shift cycles simulated            final-8
+Clock gates on ``scan_en``      183                                     scan stage of run -6, the
+                                                                        netlist of final-8
+==============================  ======================================  ============================
+
+Timing, func mode unless noted:
+
+==============================  ======================================  ============================
+Figure                          Value                                   Run
+==============================  ======================================  ============================
+Setup, worst                    +11.0 ps at SS (inside the decoder)     sign-off on final-8
+Hold, worst                     +1.4 ps at SS, +3.5 ps at FF            sign-off on final-8
+                                (``scan_in`` to the first flop of its
+                                chain)
+``clk`` insertion delay         384.8 ps SS, 281.4 ps TT, 223.3 ps FF   sign-off on final-8
+``ctrl_clk`` insertion delay    107.9 ps SS, 78.2 ps TT, 61.3 ps FF     sign-off on final-8
+Port registers from the mean    25.8 ps (``clk``, 141 registers),       sign-off on final-8
+at SS                           3.8 ps (``ctrl_clk``, 198 registers)
+Clock slew at TT                71.2 ps on 21 of 18,068 clock pins,     sign-off on final-8, open
+                                against 60 ps
+Data slew                       up to 355.3 ps on 27 loads of one       sign-off on final-8, open
+                                buffer, against 320 ps
+==============================  ======================================  ============================
+
+Port slack in func mode, from the timing reports of the sign-off run on
+final-8. Setup is at SS, and hold is the worst of the three corners. In shift
+mode the setup slack of each port is above 5.4 ns, and hold is as in func.
+
+============================  ==============  ================  =============================
+Ports                         Setup at SS     Hold              Note
+============================  ==============  ================  =============================
+``in_*``                      +337.5 ps       +5.8 ps (FF)
+``out_*``                     +50.4 ps        +50.2 ps (FF)     setup set by the output gating
+Control in                    +664.4 ps       +9.7 ps (FF)
+Control out                   +918.7 ps       +46.0 ps (FF)
+``scan_in``                   +351.9 ps       +1.4 ps (SS)
+``scan_out``                  +205.9 ps       +58.7 ps (FF)
+``rst_n``                     +917.0 ps                         against the 1 ns bound
+``ctrl_rst_n``                +2,481.7 ps                       against the 2.5 ns bound
+============================  ==============  ================  =============================
+
+Power and IR drop per copy, at TT with the workload's activity, from the
+sign-off run on final-8. The macro power, and with it the total and the drop,
+are estimates resting on the typical-only model.
+
+==============================  ======================================
+Figure                          Value
+==============================  ======================================
+Total                           126.3 mW (505.2 mW for four copies)
+Macros                          77.2 mW (45.2 mW from the Liberty
+                                view, 32.0 mW at 2 mW each)
+Registers                       23.6 mW
+Combinational cells             13.1 mW
+Clock tree                      12.3 mW
+Leakage, included above         2.1 mW
+Static drop on VSS              1.50% (10.5 mV) at the lane 0 bank 7
+                                macro
+Static drop on VDD              1.09% (7.66 mV) at the lane 1 bank 7
+                                macro
+==============================  ======================================
+
+On the 252.720 um die the core sits 2.376 um further east against the M9
+straps, which stay where they were. The worst drop of final-8 lies at the
+east-edge macros, east of the last strap, and the drop on the new die may
+come out higher. Only the release run can tell.
