@@ -135,9 +135,10 @@ picture:
 # Routed views for the records: a picture of the GDS, and the routed track
 # use per tile and layer from the final DEF
 .PHONY: routed-picture routing-map
+PICTURE_WIDTH ?= 1800
 routed-picture:
-	klayout -zz -rd gds_file=$(BUILD)/8_final.gds -rd png_file=$(BUILD)/reports/fsync_routed.png \
-	  -r flow/scripts/gds_picture.py
+	klayout -zz -rd gds_file=$(BUILD)/8_final.gds -rd png_file=$(BUILD)/reports/fsync_routed_$(PICTURE_WIDTH).png \
+	  -rd width=$(PICTURE_WIDTH) -r flow/scripts/gds_picture.py
 routing-map:
 	$(PYTHON) scripts/maps/routing_map.py $(BUILD)/8_final.def $(BUILD)/reports/routing_map.png \
 	  $(BUILD)/reports/routing_map.txt

@@ -121,12 +121,15 @@ if {[llength $unannotated]} {
 set totals [dict create port 0 tree 0 register 0 macro 0 other 0]
 set over [dict create port 0 tree 0 register 0 macro 0 other 0]
 set worst [dict create port 0.0 tree 0.0 register 0.0 macro 0.0 other 0.0]
-# A clock port's net is driven by the constraints' driving cell, which the
-# chip sets, so its slew is reported and not judged.
+# The target holds at the clock pins of registers, macros and any other
+# sink, the pins whose slew the specification limits. Pins inside the tree
+# and on a clock port's net (driven by the constraints' driving cell) are
+# counted and reported, and not judged.
+set judged {register macro other}
 foreach record $records {
   lassign $record slew name class
   dict incr totals $class
-  if {$slew > $target && $class ne "port"} {
+  if {$slew > $target} {
     dict incr over $class
   }
   if {$slew > [dict get $worst $class]} {
@@ -148,13 +151,15 @@ file mkdir $report_dir
 set records [lsort -real -decreasing -index 0 $records]
 set pin_count [llength $records]
 set over_count 0
-dict for {class count} $over {
-  incr over_count $count
+set judged_count 0
+foreach class $judged {
+  incr over_count [dict get $over $class]
+  incr judged_count [dict get $totals $class]
 }
 set worst_slew 0.0
 set worst_pin none
 foreach record $records {
-  if {[lindex $record 2] ne "port"} {
+  if {[lindex $record 2] in $judged} {
     lassign $record worst_slew worst_pin
     break
   }
@@ -167,13 +172,13 @@ puts $file "Database     $database"
 puts $file "Parasitics   $spef"
 puts $file "Constraints  $sdc"
 puts $file "Libraries    [llength $typical_libs] typical, [llength $macro_libs] macro"
-puts $file [format "Target       %.1f ps" $target]
+puts $file [format "Target       %.1f ps at the pins of %s" $target [join $judged ", "]]
 puts $file ""
 puts $file [format "%-10s %8s %8s %10s" Pins Count Over "Worst ps"]
 foreach class {port tree register macro other} {
   puts $file [format "%-10s %8d %8d %10.1f" $class [dict get $totals $class] [dict get $over $class] [dict get $worst $class]]
 }
-puts $file [format "%-10s %8d %8d %10.1f" all $pin_count $over_count $worst_slew]
+puts $file [format "%-10s %8d %8d %10.1f" judged $judged_count $over_count $worst_slew]
 puts $file ""
 puts $file [format "%8s  %-9s %-44s %-34s %s" "Slew ps" Class Pin Driver Net]
 foreach record [lrange $records 0 [expr {max(29, min($over_count, 100) - 1)}]] {
@@ -189,8 +194,8 @@ foreach record $records {
 }
 close $file
 
-set summary [format "%d of %d clock pins over %.1f ps at TT in mode %s, worst %.1f ps at %s" \
-  $over_count $pin_count $target $mode $worst_slew $worst_pin]
+set summary [format "%d of %d clock sink pins over %.1f ps at TT in mode %s, worst %.1f ps at %s (%d clock pins in all)" \
+  $over_count $judged_count $target $mode $worst_slew $worst_pin $pin_count]
 if {$over_count} {
   puts "clock slew check: FAIL $summary"
   exit 1

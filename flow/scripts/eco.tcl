@@ -90,8 +90,8 @@ proc make_faster {inst} {
 
 # Clock slew at TT
 # The flow's clock slew check runs on this extraction in a session of its
-# own (TT views only), and the driver of every clock pin over its target is
-# made one flavour faster. The final stage runs the check again.
+# own (TT views only), and the driver of every clock sink pin over its
+# target is made one flavour faster. The final stage runs the check again.
 set clock_report_dir $report_dir/eco_clock_slew
 catch {exec env CHECK_DB=$input_db CHECK_SPEF=$out_dir/7_2_eco_start.spef CHECK_SDC=$::env(SDC_FILE) \
   CHECK_REPORT_DIR=$clock_report_dir openroad -exit -no_init -threads 2 \
@@ -104,7 +104,7 @@ set clock_swaps 0
 set file [open $pins_file]
 while {[gets $file line] >= 0} {
   lassign $line slew class pin driver net
-  if {$slew <= $clock_slew_target_tt || $class eq "port" || $driver eq "-"} continue
+  if {$slew <= $clock_slew_target_tt || $class ni {register macro other} || $driver eq "-"} continue
   set driver_inst [$block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]]
   if {$driver_inst eq "NULL"} continue
   incr clock_swaps [make_faster $driver_inst]
