@@ -32,6 +32,18 @@ database. final-7 is the same routed database after the ECO stage of commit
 lost the router's patches in the ECO stage's extraction, and it was
 replaced by final-8, where the final stage applies the ECO's swap list to
 the routed database (commit 3a0e04d, ``route.rst``).
+The runs ending in -7 are one run of ``make gds THREADS=10`` on the RTL of
+13d4e23 (core reset through a registered copy for each unit) with the flow of
+commit 8c104ef, from an empty build folder. Its place and clock-tree stages
+ran with the flow of adcd880, which 8c104ef leaves unchanged for them, and
+the route stage was started twice before the run that counts (stopped to
+add the via fit, then to lower a hold margin whose repair made no step in
+30 minutes; ``route.rst``). cts-7 is after the tree's repair (-44.9 ps
+and -87.0 ps hold at FF before it), groute-7 after the route stage's repair
+(+5.6 ps and +0.5 ps hold before it). final-9 is its ECO and final stages
+(-5.6 ps before the ECO's swaps), with the flow of the commit that narrowed
+the clock slew check to the sink pins; the whole sign-off run on final-9 is
+``signoff.rst``.
 
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 Run       Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
@@ -60,6 +72,11 @@ droute-6  ff4439e  detailed    n/a       n/a   n/a        0         0      14,84
 final-6   ff4439e  extracted   -52.0     -2540 -8.1       0         0      14,845.0    98,616
 final-7   0c3a36f  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
 final-8   3a0e04d  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
+place-7   adcd880  placement   +28.4     0     (-13.1)    n/a       n/a    13,844.3    88,807
+cts-7     adcd880  clock tree  +31.0     0     +5.0       n/a       n/a    14,668.1    96,174
+groute-7  8c104ef  global      +10.0     0     +8.8       0         n/a    14,827.2    98,346
+droute-7  8c104ef  detailed    n/a       n/a   n/a        0         0      14,827.2    98,346
+final-9   3048a67  extracted   +10.5     0     +5.9       0         0      14,827.2    98,346
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 
 Records:

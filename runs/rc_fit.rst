@@ -132,3 +132,30 @@ Not done: the flow has not run with ``via_rc.tcl``, so no route stage has
 repaired on the new estimate. On run -6's routed database the estimate from
 the stored guides misses the route to 2,596 pins on 442 nets (EST-0026),
 2,528 of them scan-enable pins. These nets are still counted.
+
+Run -7
+------
+
+Run -7 is the first route stage that repaired on the fitted estimate. On its
+routed database before the ECO (``make check-rc``, record in
+``rc_correlation.csv``)::
+
+    check-rc: FAIL 7_route.odb: M2 C +1.01%, M2 R +0.15%, M3 C -5.65%, M3 R +1.17%,
+    M4 C -1.81%, M4 R +0.67%, M5 C -2.60%, M5 R -2.73%, M6 C +0.21%, M6 R +0.94%;
+    worst setup slack 10.34 ps estimated, -5.64 ps extracted ...
+
+=========================  ==============  ==============
+Figure                     Run -6          Run -7
+=========================  ==============  ==============
+Worst resistance error     +24.2% (M2)     +2.7% (M5)
+Worst capacitance error    +6.1% (M5)      -5.65% (M3)
+Setup slack, est./extr.    10.52 / -51.95  10.34 / -5.64
+=========================  ==============  ==============
+
+With the reset tree gone, the slack from global-route parasitics is within
+16 ps of extraction, inside the 20 ps bar. Resistance is within 3% on every
+layer. M3 capacitance, which read -4.5% on run -6, now reads -5.65% and
+fails the 5% bar. Its factor was fitted on run -6 only, so a route-stage
+factor for M3 like the one for M5 would be fitted on this run and should be
+judged on the next one. That is not done, and the row ``rc`` stays in
+``signoff/pending``.
