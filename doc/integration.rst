@@ -9,10 +9,12 @@ clocked at 1.0 GHz (``clk``) and 400 MHz (``ctrl_clk``).
 
 The block goes to integration as its final database together with the flow
 scripts, the technology set-up and the wire RC correlation record, and with the
-views listed below. The figures quoted here come from run final-8, which did
-not sign off (run record *Whole sign-off run*) and was built on the earlier,
-narrower die. They are collected in the tables under Figures, which the
-release run will replace.
+views listed below. The figures quoted here come from final-9, the final
+database of run -7, and from the whole sign-off run on it. final-9 has the
+registered core reset copies and the 252.720 x 168.480 um die. Its sign-off
+run ended SIGNOFF OPEN with the electrical group open, so the block is not
+signed off (run record *Whole sign-off run*). The figures are collected in
+the tables under Figures, which the release run will replace.
 
 Views
 -----
@@ -99,13 +101,15 @@ and they change from run to run. The LEF of the release run gives them.
 M7 reservation
 ~~~~~~~~~~~~~~
 
-The block routes signals on M2 to M7 and leaves a third of the M7 tracks to
-the chip's converter and FEC buses. These tracks lie in 21 bands of 3.968 um
-(62 tracks at the 64 nm M7 pitch) every 11.904 um, which run north to south
-over the full height of the die. The bands are placed from the die's west
-edge, and the new outline does not move them. The first covers 3.952 to 7.920
-um and the last 242.032 to 246.000 um. M7 tracks lie at 0.016 + 0.064 n um
-from the west edge, and the band edges fall halfway between tracks.
+The block routes signals on M2 to M7 and leaves about a third of the M7
+tracks to the chip's converter and FEC buses. These tracks lie in 21 bands of
+3.968 um (62 tracks at the 64 nm M7 pitch) every 11.904 um, which run north to
+south over the full height of the die. The bands are placed from the die's
+west edge, and widening the die for final-9 did not move them. The first
+covers 3.952 to 7.920 um and the last 242.032 to 246.000 um. East of the last
+band the block keeps the whole strip of M7 up to the die edge. M7 tracks lie
+at 0.016 + 0.064 n um from the west edge, and the band edges fall halfway
+between tracks.
 
 Over the block the chip may route only inside these bands. Between them M7
 carries the block's power landings and a few of its signal wires, and M8 and
@@ -118,23 +122,26 @@ Power hook-up and IR drop
 
 The grid has M1 and M2 rails, M5 and M6 straps (M5 denser over the macros),
 short M7 landings between the bands, M8 straps at a 12 um pitch and M9 straps
-at a 23.808 um pitch. The supply pins are the M9 straps, ten for VDD and ten
-for VSS in final-8, each 1.6 um wide and running north to south over the core
-height. They are placed from the die's west edge, the VSS straps centred at
-11.360 um plus multiples of 23.808 um and each VDD strap 3.6 um east of its
-VSS strap. The chip's grid must reach each strap along its length. The
-block's drop was computed with the straps held at the supply over their whole
-length. A strap fed only at its ends would add a drop along it that is not in
-the block's figure.
+at a 23.808 um pitch. The supply pins are the M9 straps, ten for VDD and
+eleven for VSS in final-9, each 1.6 um wide and running north to south over
+the core height. They are placed from the die's west edge, the VSS straps
+centred at 11.360 um plus multiples of 23.808 um and each VDD strap 3.6 um
+east of its VSS strap. The eleventh VSS strap, centred at 249.440 um over the
+east edge of the core, has no VDD strap beside it, because that strap would
+fall outside the die. The chip's grid must reach each strap along its length.
+The block's drop was computed with the straps held at the supply over their
+whole length. A strap fed only at its ends would add a drop along it that is
+not in the block's figure.
 
 The specification's limit of 2% per rail covers the whole path from the
 chip's supply to a cell, and the drop in the chip's grid adds to the drop in
-the block. The block's share is 1.6%, from its M9 straps down to the cells.
-That leaves 0.4% (2.8 mV of the 0.7 V supply) for the chip's grid up to the
-straps, with all four copies drawing their power. The block's sign-off checks
-the full 2%, and the release run's figure has to be read against the 1.6%
-share. The block's drop is an estimate because most of the power behind it is
-the macros' (see below).
+the block. The block's share is 1.6% (11.2 mV), from its M9 straps down to
+the cells. That leaves 0.4% (2.8 mV of the 0.7 V supply) for the chip's grid
+up to the straps, with all four copies drawing their power. The block's
+sign-off checks the full 2%, so its figure has to be read against the 1.6%
+share. The worst drop of final-9 is on VDD and stays inside that share by
+0.54 mV (see Figures). The block's drop is an estimate because most of the
+power behind it is the macros' (see below).
 
 Clocks and resets
 -----------------
@@ -149,8 +156,8 @@ Clock port    Functional  Shift     Uncertainty               Source
 The two clocks need no phase relation. Register accesses cross between them
 inside the block through a request and acknowledge handshake with two-stage
 synchronizers, and the chip needs no constraint between them. The uncertainty
-in the table is what the block was signed off with. The jitter of the clocks
-that the chip delivers must fit inside it.
+in the table is what the block was timed with. The jitter of the clocks that
+the chip delivers must fit inside it.
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The chip's clock tree must therefore treat
@@ -159,7 +166,9 @@ the block's port registers take the edge together with the registers of timing
 recovery, the demapper and the control network. The port registers sit close
 to that mean (see Figures). The block was timed with a BUFx2_ASAP7_75t_R
 driving each input, the clock pins included, and a slower edge at the pin
-lengthens the insertion delay.
+lengthens the insertion delay. With that driver the ``clk`` net reads
+56.6 ps at the pin and up to 62.6 ps at the first tree buffers at TT in the
+flow's clock slew check on final-9, and the chip's edge should be no slower.
 
 Resets
 ~~~~~~
@@ -180,8 +189,9 @@ each unit (``u_rst_corr``, ``u_rst_hdr``, ``u_rst_fly``, ``u_rst_est``,
 unit, which lets the placer put it among that unit's registers, and no reset
 net has to cross the block within one clock. The copies follow from run
 final-6, where the synchronizer's release reached the correlator through six
-placement buffers and missed setup by 52 ps. They add one clock to the
-release. If ``rst_n`` is first seen high by the synchronizer at clock ``e``:
+placement buffers and missed setup by 52 ps, and final-9 is the first final
+database built with them. They add one clock to the release. If ``rst_n`` is
+first seen high by the synchronizer at clock ``e``:
 
 =========  =====================================================================
 Clock      Event
@@ -231,14 +241,12 @@ output, and the data inverts at each flop it passes.
 =============  ============  ==================================  =========
 Chains         Clock         Flops per chain                     Run
 =============  ============  ==================================  =========
-0 to 14        ``clk``       1,188 (chains 0, 5 and 10), 1,189   final-8
-15             ``ctrl_clk``  232                                 final-8
+0 to 14        ``clk``       1,185, or 1,186 (chains 7 and 14)   final-9
+15             ``ctrl_clk``  232                                 final-9
 =============  ============  ==================================  =========
 
-The release netlist adds the eight reset copies to the ``clk`` chains, because
-the scan stage converts all flops other than the synchronizers. That makes
-17,840 ``clk`` flops and 1,189 or 1,190 per chain. These lengths are computed
-and not yet measured.
+The ``clk`` chains hold 17,777 flops. The eight reset copies are among them,
+because the scan stage converts all flops other than the synchronizers.
 
 In shift mode ``scan_en`` is 1, both clock ports carry a 100 MHz shift clock,
 and the clock gates are held open through their test enables. Each port has a
@@ -294,7 +302,7 @@ wire to the demapper has to be timed with the Liberty model at its real load.
 No path runs from an input port to an output port, and none passes through a
 macro. The longest output paths are those of the output gating, which run
 from the core reset synchronizer to the east edge. They set the worst output
-slack of final-8 (see Figures).
+slack of final-9 (see Figures).
 
 Each pair of models comes from a session with one corner loaded.
 write_timing_model reads the database with its parasitics and the mode's
@@ -359,27 +367,30 @@ through a macro.
 Figures
 -------
 
-The figures come from run final-8 and from the whole sign-off run on it
-(``signoff run signoff/fsync.toml -j 10 --record``, both modes, all groups),
-as the Run column says. final-8 has the earlier die of 247.968 x 168.480 um
-and the RTL without the reset copies. Its sign-off run ended SIGNOFF FAIL on
-clock slew, with one net's data slew and the RTL comparison open. Nothing has
-yet been measured on the 252.720 um die or with the reset copies.
+The figures come from final-9 and from the whole sign-off run on it
+(``make signoff RECORD=1 THREADS=10``, the sign-off command in both modes
+with every group, then our own checks), as the Run column says. final-9 is
+the final database of run -7, built from the RTL with the reset copies on the
+252.720 x 168.480 um die. The sign-off run ended SIGNOFF OPEN with 27 groups
+passed. The electrical group is open on data slew at the loads of three
+placement buffers (``place6479``, ``place8223`` and ``place6987``), which
+the flow has not rebuffered after extraction. The block is therefore not
+signed off.
 
 Layout:
 
 ==============================  ======================================  ============================
 Figure                          Value                                   Run
 ==============================  ======================================  ============================
-Die                             247.968 x 168.480 um                    final-8
-Cells, final utilization        98,616, 51.0%                           final-8
-M7 band share                   1,302 of 3,875 tracks (33.6%)           ``make check-layers``,
-                                                                        final-8
-M7 band share, 252.720 um die   1,302 of 3,949 tracks (33.0%)           computed, not measured
-Scan                            16 chains, 18,064 scan flops,           ``make check-scan-shift``,
-                                1,289 shift cycles simulated            final-8
-Clock gates on ``scan_en``      183                                     scan stage of run -6, the
-                                                                        netlist of final-8
+Die                             252.720 x 168.480 um (42,578 um2)       sign-off on final-9
+Cells, final utilization        98,346, 51.0%                           final-9
+Routed wire                     462.5 mm, of which 335 um on M7         sign-off on final-9
+M7 band share                   1,302 of 3,949 tracks (33.0%)           ``make check-layers``,
+                                                                        final-9
+Scan                            16 chains, 18,009 scan flops,           ``make check-scan-shift``,
+                                1,286 shift cycles simulated            final-9
+Clock gates on ``scan_en``      183                                     scan stage of run -7, the
+                                                                        netlist of final-9
 ==============================  ======================================  ============================
 
 Timing, func mode unless noted:
@@ -387,58 +398,66 @@ Timing, func mode unless noted:
 ==============================  ======================================  ============================
 Figure                          Value                                   Run
 ==============================  ======================================  ============================
-Setup, worst                    +11.0 ps at SS (inside the decoder)     sign-off on final-8
-Hold, worst                     +1.4 ps at SS, +3.5 ps at FF            sign-off on final-8
-                                (``scan_in`` to the first flop of its
-                                chain)
-``clk`` insertion delay         384.8 ps SS, 281.4 ps TT, 223.3 ps FF   sign-off on final-8
-``ctrl_clk`` insertion delay    107.9 ps SS, 78.2 ps TT, 61.3 ps FF     sign-off on final-8
-Port registers from the mean    25.8 ps (``clk``, 141 registers),       sign-off on final-8
-at SS                           3.8 ps (``ctrl_clk``, 198 registers)
-Clock slew at TT                71.2 ps on 21 of 18,068 clock pins,     sign-off on final-8, open
-                                against 60 ps
-Data slew                       up to 355.3 ps on 27 loads of one       sign-off on final-8, open
-                                buffer, against 320 ps
+Setup, worst                    +10.5 ps at SS (inside the correlator)  sign-off on final-9
+Hold, worst                     +17.2 ps at SS (``scan_in`` to the      sign-off on final-9
+                                first flop of its chain), +6.5 ps at
+                                FF (inside the correlator)
+``clk`` insertion delay         396.6 ps SS, 289.9 ps TT, 230.0 ps FF   sign-off on final-9
+``ctrl_clk`` insertion delay    105.0 ps SS, 76.8 ps TT, 60.8 ps FF     sign-off on final-9
+Port registers from the mean    36.9 ps (``clk``, 141 registers),       sign-off on final-9
+at SS                           7.0 ps (``ctrl_clk``, 198 registers)
+Clock slew at TT                30.3 ps, none of the 18,013 register    sign-off on final-9
+                                clock pins over 60 ps
+Macro clock slew at TT          39.0 ps at the 16 macro clock pins,     flow's clock slew check,
+                                against the flow's 50 ps target         final-9
+Data slew                       339.6 ps at SS (24 pins), 345.4 ps at   sign-off on final-9, open
+                                TT (31), 365.9 ps at FF (49), all
+                                loads of the three buffers, against
+                                320 ps
 ==============================  ======================================  ============================
 
 Port slack in func mode, from the timing reports of the sign-off run on
-final-8. Setup is at SS, and hold is the worst of the three corners. In shift
-mode the setup slack of each port is above 5.4 ns, and hold is as in func.
+final-9. Setup is at SS, and hold is the worst of the three corners. In shift
+mode the setup slack of each port is above 5.3 ns, and hold is as in func.
 
 ============================  ==============  ================  =============================
 Ports                         Setup at SS     Hold              Note
 ============================  ==============  ================  =============================
-``in_*``                      +337.5 ps       +5.8 ps (FF)
-``out_*``                     +50.4 ps        +50.2 ps (FF)     setup set by the output gating
-Control in                    +664.4 ps       +9.7 ps (FF)
-Control out                   +918.7 ps       +46.0 ps (FF)
-``scan_in``                   +351.9 ps       +1.4 ps (SS)
-``scan_out``                  +205.9 ps       +58.7 ps (FF)
-``rst_n``                     +917.0 ps                         against the 1 ns bound
-``ctrl_rst_n``                +2,481.7 ps                       against the 2.5 ns bound
+``in_*``                      +316.1 ps       +14.3 ps (FF)
+``out_*``                     +100.6 ps       +66.6 ps (FF)     setup set by the output gating
+Control in                    +596.4 ps       +14.6 ps (FF)
+Control out                   +910.7 ps       +43.0 ps (FF)
+``scan_in``                   +314.1 ps       +7.1 ps (FF)
+``scan_out``                  +235.2 ps       +66.8 ps (FF)
+``rst_n``                     +935.0 ps                         against the 1 ns bound
+``ctrl_rst_n``                +2,484.9 ps                       against the 2.5 ns bound
 ============================  ==============  ================  =============================
 
 Power and IR drop per copy, at TT with the workload's activity, from the
-sign-off run on final-8. The macro power, and with it the total and the drop,
+sign-off run on final-9. The macro power, and with it the total and the drop,
 are estimates resting on the typical-only model.
 
 ==============================  ======================================
 Figure                          Value
 ==============================  ======================================
-Total                           126.3 mW (505.2 mW for four copies)
+Total                           126.0 mW (504.0 mW for four copies)
 Macros                          77.2 mW (45.2 mW from the Liberty
                                 view, 32.0 mW at 2 mW each)
 Registers                       23.6 mW
-Combinational cells             13.1 mW
-Clock tree                      12.3 mW
+Combinational cells             13.5 mW
+Clock tree                      11.7 mW
 Leakage, included above         2.1 mW
-Static drop on VSS              1.50% (10.5 mV) at the lane 0 bank 7
+Static drop on VDD              1.52% (10.66 mV) at the lane 1 bank 7
                                 macro
-Static drop on VDD              1.09% (7.66 mV) at the lane 1 bank 7
-                                macro
+Static drop on VSS              1.01% (7.04 mV) at a macro clock
+                                buffer (``clkbuf_macro_2``) near the
+                                west end of the lane 0 bank
 ==============================  ======================================
 
 On the 252.720 um die the core sits 2.376 um further east against the M9
-straps, which stay where they were. The worst drop of final-8 lies at the
-east-edge macros, east of the last strap, and the drop on the new die may
-come out higher. Only the release run can tell.
+straps than on the die of final-8, and VSS has an eleventh strap over the
+east edge. Against the sign-off run on final-8, the worst VSS drop fell from
+1.50% at the lane 0 bank 7 macro to 1.01%. VDD has no strap east of 230.0 um,
+and its worst node lies about 15 um east of the last strap, at the lane 1
+bank 7 macro, where the drop rose from 1.09% to 1.52%. This VDD figure is the
+one to read against the block's 1.6% share.
