@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset,reset_edges",
-      "+test=decode_reset",
+      "+test=decode_reset,sparse_reset",
       "+test=ctrl_reset",
       "+test=packets,weak_threshold",
       "+test=rate_high",

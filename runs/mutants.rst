@@ -76,3 +76,69 @@ pass after the decision. An estimator pass takes about 50 clocks, so the push
 comes within about 100 clocks even behind a pilot block's pass. Over the 16 cases that carry frames the push came at
 most 50 clocks after the decision, and the next decode started at least 567
 clocks after it.
+
+Core reset through unit copies
+------------------------------
+
+On the RTL from 13d4e23 on, where the core reset reaches each unit through
+its own registered copy, the whole sign-off run caught 28 of 30 mutants over
+all modules (one more was proved equivalent) and 18 of 20 in control logic,
+above the bars of 85% and 70%. It left four survivors (from its
+``mutants.csv``)::
+
+    4,all,survived,,"rtl/fsync_corr.sv:378: u_corr.u_buffer_icg.in_reset stuck at 0 as the condition of 'held <= '0;', in the logic of u_corr.g_pair[0].g_part[1].g_stage[13].held"
+    20,all,survived,,"rtl/fsync_fly.sv:460: 'result_state == RESULT_IDLE && hdr_done && decoding' stuck at 1 ..."
+    93,control,survived,,"rtl/fsync_hdr.sv:1001: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_hdr.done"
+    103,control,survived,,"rtl/fsync_fly.sv:587: u_fly.decide_now inverted as the condition of 'if (decide_now) begin', in the logic of u_fly.job_found"
+
+Survivors 20 and 103 are the two left above. Survivor 4 now has a test, and
+survivor 93 cannot reach an output.
+
+``fsync_corr.sv:378``, the reset of stage 13 of the lane-0 pair chain
+(imaginary part) missing. The chain's clock gate is open during a reset, so
+the stage keeps adding the lane-1 product of whatever samples sit on the
+ports, and the first pair after the reset carries that sum into P of
+hypothesis -54. The specification takes symbols before the reset as zero, so
+that P is wrong. The spacing rule drops every candidate in the first 1,024
+symbols, so the fault can only show through the peak tracker. A larger metric
+at -54 is held and restarts the window count, and later candidates come at
+other positions. On ordinary traffic both trackers fall back into step within
+a few dozen clocks, because a header or a data peak above both held metrics
+is taken in both, or both go idle as E rises.
+
+The new case sparse_reset keeps them out of step. The core reset meets
+full-rate traffic with full-scale samples on the ports (a lane-1 product of
+252), and after the reset one pair in 45 carries a QPSK point in both lanes,
+with zeros between. Every hypothesis then sees exactly one pair product, so
+all metrics are equal and the tracker repeats windows of W + 1 valid clocks
+with the phase it had after hypothesis -54. The stream is mostly zeros, so E
+stays low and every hypothesis passes the default threshold. In the model the
+first candidate past the spacing rule is 1028, which decodes as a dummy frame
+and leaves flagged at clock 8,005. With the stale sum in P of -54 it is 1026,
+which decodes as code 32 with an unloaded length, so no prediction follows.
+The generator runs the model a second time with that sum and stops if no
+output changes. The case runs paired with decode_reset.
+
+We applied the mutant by hand to a copy of the RTL (the stage's reset
+condition off for ``lane == 0 && part == 1 && i == 13``) and ran ``signoff run
+signoff/fsync.toml --only bench -j 4`` there. decode_reset passes and
+sparse_reset fails at the STATUS read after the sparse stream::
+
+    run sparse_reset, clk period 1.000 ns
+    ERROR ctrl cycle 2565: reply 2 word 1 expected 00000002 (mask ffffffff) got 00000000
+
+The unmodified RTL passes ``--only bench,coverage`` with the case in place
+(16 of 16 bench items, 3 of 3 coverage items). The mutants group has not been
+run on it yet.
+
+``fsync_hdr.sv:1001``, the decoder's ``done`` set instead of cleared in
+reset. It is then high on every reset clock and on the first clock after the
+reset, and falls on the next one. All units leave reset on the same clock,
+because every copy is one stage behind the same synchronizer, so on that
+clock the flywheel's ``decoding`` is still at its reset value of 0. The
+flywheel reads ``done`` only together with ``decoding`` (the result load, the
+result state and ``ev_header``), and ``decoding`` is set only by a take whose
+inputs (``cand_valid``, ``header_pending``) are cleared by the same reset.
+Inside the decoder ``done`` clears ``frozen``, which is already 0 and can only
+be set by ``start`` or a freeze hit, both 0 on that clock. No output, reply,
+status or event register can show the pulse, so this mutant stays a survivor.

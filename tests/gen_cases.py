@@ -666,6 +666,103 @@ def case_decode_reset():
     return case
 
 
+# After the reset of case sparse_reset every 45th pair carries a QPSK point in
+# both lanes and all other symbols are zero. Each hypothesis then sees exactly
+# one pair product, so all metrics are equal and the peak tracker keeps the
+# phase of its window cycle from the first hypotheses after the reset until
+# the spacing rule lets a candidate through.
+SPARSE_PERIOD = 45
+SPARSE_PAIRS = 700
+SPARSE_SAMPLE = 724
+FULL_SCALE = 0x7F0
+
+# Pair i of P sits at chain stage i, so stage 13 of the lane-0 chain holds
+# pair 13 of hypothesis -54 when the first pair after a reset arrives.
+STALE_HYPOTHESIS = -54
+STALE_PAIR = 13
+
+
+def case_sparse_reset():
+    case = Case("sparse_reset", "core reset in mid-traffic with full-scale samples on the ports, then a sparse "
+                                "stream on which every hypothesis has the same metric")
+    stream = frames.Stream([short(13), short(26), short(20), short(18)], lead=1200, seed=29)
+    reset_symbol = stream.starts[2] + 600
+    reset_length = 10
+    limit = reset_symbol + 2 * (reset_length + core_model.RELEASE_CLOCKS + SPARSE_PAIRS)
+    case.place(stream, rate=2.0, frequency=0.001, phase=0.35, esn0_db=28.0, seed=29, limit=limit)
+    control = case.control
+    control_start(control)
+
+    # The products formed while the core is in reset come from full-scale
+    # samples, so a chain stage that kept its reset-time sum would be far off.
+    reset_clock = case.clock_of(reset_symbol)
+    first_active = case.core_reset(reset_clock, reset_length)
+    stimulus = case.stimulus
+    ports = (stimulus.in_i0, stimulus.in_q0, stimulus.in_i1, stimulus.in_q1)
+    for samples in ports:
+        samples[reset_clock:first_active] = FULL_SCALE
+
+    sparse = np.arange(first_active, first_active + SPARSE_PAIRS)
+    if not stimulus.in_valid[sparse].all() or stimulus.in_valid[sparse[-1] + 1:].any():
+        raise ValueError("sparse_reset: the sparse stream is not %d pairs at full rate" % SPARSE_PAIRS)
+    marked = (sparse - first_active) % SPARSE_PERIOD == 0
+    for samples in ports:
+        samples[sparse] = np.where(marked, SPARSE_SAMPLE, 0)
+    control.read(STATUS, cycle=ctrl_cycle_after(first_active + SPARSE_PAIRS + 100), slack=300)
+
+    def check(case):
+        found = [event for event in case.result.events if event["kind"] == "found" and event["clock"] > first_active]
+        if not found or not found[0]["pushed"]:
+            raise ValueError("sparse_reset: no found header handed on after the reset")
+        start = found[0]["start"]
+        clock = first_active + start // 2 + LATENCY
+        if not (case.result.out_frame[clock] >> (start % 2)) & 1:
+            raise ValueError("sparse_reset: the found frame at %d leaves without its flag" % start)
+        changed = stale_stage_outputs(case, 1)
+        if not len(changed):
+            raise ValueError("sparse_reset: no output depends on the chain stage cleared at the reset")
+        return ("first candidate after the reset at %d (MODCOD %d), flagged at clock %d; with the reset-time sum "
+                "left in stage %d, %d output clocks change from clock %d"
+                % (start, found[0]["modcod"], clock, STALE_PAIR, len(changed), changed[0]))
+    case.checks.append(check)
+    return case
+
+
+def stale_stage_outputs(case, segment):
+    """Output clocks that change when stage 13 of the lane-0 pair chain keeps its reset-time sum.
+
+    The model is run again with P of hypothesis -54 after core reset `segment`
+    holding the lane-1 product of the full-scale samples, which is what the
+    stage adds on each clock of the reset when its own reset is missing.
+    """
+    original = core_model.Correlation
+    value = int(core_model.signed12(np.array([FULL_SCALE]))[0]) >> 4
+    product = (2 * value * value) >> 7
+    built = []
+
+    class StaleCorrelation(original):
+        def __init__(self, a, b, spans):
+            super().__init__(a, b, spans)
+            built.append(self)
+            if len(built) == segment + 1:
+                index = STALE_HYPOTHESIS + 89
+                real = np.array([self.p_real[index]])
+                before = np.array([self.p_imag[index]])
+                after = before - core_model.PAIR_SIGN[STALE_PAIR] * product
+                self.p_imag[index] = after[0]
+                self.metric[index] += int(core_model.magnitude(real, after)[0] - core_model.magnitude(real, before)[0])
+
+    core_model.Correlation = StaleCorrelation
+    try:
+        other = core_model.run(*case.stimulus.ports(), writes=case.writes)
+    finally:
+        core_model.Correlation = original
+    changed = np.zeros(case.result.count, bool)
+    for port in core_model.Result.PORTS:
+        changed |= getattr(other, port) != getattr(case.result, port)
+    return np.nonzero(changed)[0]
+
+
 def aligned_reset(case, clock, length, edge):
     """Core reset from `clock` or a little later, with a control edge next to its end.
 
@@ -1278,6 +1375,7 @@ SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
     "decode_reset": case_decode_reset,
+    "sparse_reset": case_sparse_reset,
     "reset_edges": case_reset_edges,
     "ctrl_reset": case_ctrl_reset,
     "packets": case_packets,

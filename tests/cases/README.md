@@ -53,6 +53,7 @@ it does not hold.
 | workload | two symbols per clock throughout, eight mixed frames with and without pilots, acquisition and lock, with carrier, level and phase chosen so that a frequency estimate sits on a rounding edge |
 | core_reset | accesses during a core reset, core reset at full rate 3 clocks after a locked header with a frame flag and two pilot blocks still in the buffer, old buffer words held back, symbols on the last clock before the first captured one and on it, reacquisition |
 | decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset, a read taken at the first control edge after the core leaves reset |
+| sparse_reset | core reset at full rate with full-scale samples on the ports while rst_n is low, then a stream with one QPSK pair every 90 symbols and zeros between, on which every hypothesis has the same metric, so the peak tracker's window phase from the first hypotheses after the reset decides the first candidate past the spacing rule (a dummy frame found at symbol 1028) |
 | reset_edges | core resets of one and two clocks at full rate, with symbols on the last clock before the first captured one and on it, a read taken at the last control edge before the core leaves reset (status 4) and a write taken at the first edge after it (status 0), and a one-clock reset that a read's register request reaches in its last clocks |
 | ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, each followed by a command in the cycle the reset ends, under scrambling code 5 and a raised threshold |
 | packets | malformed, cut and back-to-back packets, statuses 0 to 3, masked bits, held-off replies, LENGTH reads across entries 63 and 64 and up to entry 127, writes to LENGTH entries 8 to 12 that leave THRESHOLD to SCRAMBLE_X1 unchanged |
