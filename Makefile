@@ -36,7 +36,7 @@ LAYER_MAP = $(call tech_value,layer_map)
 STREAM_LEFS = $(call tech_value,tech_lef) $(call tech_value,cell_lefs) $(call tech_value,macro_lefs)
 STREAM_GDS = $(call tech_value,cell_gds)
 
-.PHONY: all tech synth scan floorplan pdn global place cts route final gds eco picture \
+.PHONY: all tech synth scan floorplan pdn global place cts route final gds eco eco_route picture \
 	check-floorplan check-floorplan-bad ci clean
 
 all: place
@@ -97,6 +97,16 @@ eco: route
 	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/eco.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
 	    $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_2_eco_swaps.tcl -- $(OPENROAD_RUN) flow/scripts/eco.tcl
+
+# ECO round with new cells, whose nets alone are routed again. Not in the
+# chain to GDS: its detailed route stops with DRT-1231 on a pin beside the
+# changed cells (runs/route.rst).
+eco_route: eco
+	$(STAGE) eco_route --log $(LOGS)/7_3_eco_route.log \
+	  --inputs $(BUILD)/7_route.odb $(BUILD)/7_2_eco_swaps.tcl $(BUILD)/7_2_eco_start.spef flow/scripts/eco_route.tcl \
+	    flow/scripts/report.tcl $(SETTINGS)/eco_route.tcl $(SETTINGS)/route.tcl \
+	    $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
+	  --outputs $(BUILD)/7_3_eco_route.odb -- $(OPENROAD_RUN) flow/scripts/eco_route.tcl
 
 # The stage stops when a clock pin is over the flow's slew target at TT
 final: eco

@@ -317,12 +317,38 @@ check now judges the sink pins, which the specification's limit is about,
 and reports the tree's pins.
 
 Not fixed: 49 load pins of three placement buffers with 47 to 96 loads
-(``place6479``, ``place8223``, ``place6987``) read up to 366 ps at SS
+(``place6479``, ``place8223``, ``place6987``) read up to 366 ps at FF
 against the 320 ps slew limit after extraction. The route stage's repair
 ran with a 20% slew margin on global-route parasitics, which read these long
-nets well below their extracted slew. A fanout limit in that repair, or an
-ECO that rebuffers and routes only the changed nets, is needed. The ECO
-stage still adds no cell: its earlier attempt at rebuffering routed the
-whole block again, and whether that came from guides lost in the database
-or from a routing mode that was not incremental was not examined in this
-run.
+nets well below their extracted slew.
+
+ECO with new cells
+------------------
+
+``flow/scripts/eco_route.tcl`` (``make eco_route``) is an ECO round that may
+add and resize cells. It applies the ECO stage's swaps to the routed
+database, reads that stage's extraction, runs ``repair_design`` with a 10%
+margin, legalises, takes the wires off the nets of every changed cell, and
+routes again. The routed database keeps its global-route guides (98,875 of
+98,965 nets have them, and ``grt::have_routes`` is true after reading it),
+so the incremental global route reroutes only those nets, and the detailed
+router kept every other wire: its first pass reported 0 violations at 10%
+and 20%, where the earlier attempt of run -6 had worked through the whole
+block again. That earlier attempt had extracted in the same session, which
+drops the router's patches, so that database no longer matched its own
+wires; this one reads the extraction from a file instead.
+
+On final-9's routed database it inserted seven buffers in the nine nets
+over their slew limit (``build/fsync/logs/7_3_eco_route.log``)::
+
+    eco_route: 49 pins over their slew limit before the round
+    [INFO RSZ-0038] Inserted 7 buffers in 9 nets.
+    eco_route: 11 cells new, resized or moved; 22 nets routed again
+    [ERROR DRT-1231] Pin u_est.u_cordic.x\[10\]$_DFFE_PP_/SE does not have access point
+
+The detailed route then stopped four minutes in, on the scan enable pin of a
+flop that the round had not touched. A second try also took the wires off
+the nets of the 513 cells within 2 um of a changed cell (832 nets) and
+stopped on the same pin. Pin access of that flop, not its wiring, is what
+fails, so the next step is to find what the legaliser put beside it. The
+round is not in the chain to GDS, and the three nets stay open.

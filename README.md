@@ -59,7 +59,7 @@ final-9 and its sign-off run):
 |---|---|---|---|
 | Core reset fan-out | one synchronizer drove 3,412 reset gate inputs through six placement buffers; 64 of 83 setup misses of final-6 | one registered copy for each unit (RTL freeze moved to 13d4e23); extraction cost 15.6 ps against 62.2 ps | closed |
 | Clock slew at TT | 71.2 ps on 21 pins; the flow's check saw none | 30.3 ps; leaves of 12 sinks within 10.8 um, a leaf buffer for each macro clock, and a TT check on the flow's extraction that stops the final stage (it fails on final-8) | closed |
-| Data slew | 27 pins, 355 ps | 49 pins, 366 ps, on three high-fanout nets; slew repair at global route did not reach them | open |
+| Data slew | 27 pins, 355 ps | 49 pins, 366 ps, on three high-fanout nets; slew repair at global route did not reach them, and the rebuffering ECO stops in detailed routing | open |
 | RTL comparison | 1,710 registers unpaired | every register and macro input pairs and compares (249 of 55,386 points on random cycles) | closed |
 | Wire RC | R +24.2% on M2, C +6.1% on M5; slack -52.0 ps extracted against +10.5 ps | R within 3%, C within 5% but M3 at -5.65%; slack 10.3 ps against -5.6 ps | open (M3 capacitance) |
 | Stage margins | passed while final-6 lost 62 ps | measured from each stage's result to the next stage's first timing, ECO stage included; fails on the tree (73.3 ps) and on extraction (15.6 ps) | open |
@@ -96,8 +96,10 @@ Open (each is a row in `signoff/pending`):
   parasitics read these long nets well below their extracted slew, so the
   route stage's 20% slew margin missed them, and the ECO stage's threshold
   swaps cannot fix a wire-dominated slew. An ECO round that rebuffers and
-  routes only the changed nets (`flow/scripts/eco_route.tcl`) is written and
-  was not run to the end (see runs/route.rst).
+  routes only the changed nets (`make eco_route`) inserts seven buffers and
+  keeps every other wire, but its detailed route stops with DRT-1231 on an
+  untouched flop's scan enable pin beside the changes
+  ([runs/route.rst](runs/route.rst)), so it is not in the chain to GDS.
 * Wire RC (`rc`): M3 capacitance reads -5.65% against 5%
   ([runs/rc_fit.rst](runs/rc_fit.rst)).
 * Stage margins (`margins`): the clock tree costs 73.3 ps before its repair,
