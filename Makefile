@@ -66,8 +66,9 @@ pdn: floorplan
 	  --inputs $(BUILD)/3_floorplan.odb flow/scripts/pdn.tcl $(SETTINGS)/pdn.tcl $(TECH)/rc.tcl $(COMMON) \
 	  --outputs $(BUILD)/4_pdn.odb -- $(OPENROAD_RUN) flow/scripts/pdn.tcl
 
+# CI sets CI_PLACEMENT for a cheaper global placement, so it is an input here
 global: pdn
-	$(STAGE) global --log $(LOGS)/5_1_global.log \
+	$(PYTHON) flow/scripts/stage.py --stamps $(STAMPS) --env THREADS,VT_ORDER,CI_PLACEMENT --name global --log $(LOGS)/5_1_global.log \
 	  --inputs $(BUILD)/4_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/check_macros.tcl \
 	    $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/5_1_global.odb -- $(OPENROAD_RUN) flow/scripts/global_place.tcl

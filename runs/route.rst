@@ -335,8 +335,9 @@ so the incremental global route reroutes only those nets, and the detailed
 router kept every other wire: its first pass reported 0 violations at 10%
 and 20%, where the earlier attempt of run -6 had worked through the whole
 block again. That earlier attempt had extracted in the same session, which
-drops the router's patches, so that database no longer matched its own
-wires; this one reads the extraction from a file instead.
+drops the router's patches, and this one reads the extraction from a file
+instead. Whether that difference is why the earlier one rerouted the whole
+block was not tested.
 
 On final-9's routed database it inserted seven buffers in the nine nets
 over their slew limit (``build/fsync/logs/7_3_eco_route.log``)::

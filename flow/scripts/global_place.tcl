@@ -16,7 +16,14 @@ global_placement -skip_io -density $place_density
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.192
 
 # Global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# CI sets CI_PLACEMENT=1 to stop after the first of the tool's two timing
+# reweightings (at 64% overflow), since each round repeats the resizer's
+# repair and a full timing update. The release flow never sets it.
+set timing_args {}
+if {[info exists ::env(CI_PLACEMENT)] && $::env(CI_PLACEMENT)} {
+  set timing_args {-timing_driven_net_reweight_overflow {64}}
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$timing_args
 
 # Scan chains by location
 # Flops are taken one clock net at a time, so that neighbours in a chain hang

@@ -30,6 +30,10 @@ database (final-9), and the whole sign-off run on final-9
 (`make signoff RECORD=1 THREADS=10`: the sign-off command, both modes, every
 group, figures in [runs/signoff.csv](runs/signoff.csv); then our own checks and
 the hand-off views). The runs are listed in [runs/README.rst](runs/README.rst).
+The commits after 3048a67 add records, the test case sparse_reset, the ECO
+round with new cells outside the chain to GDS, and the CI placement variant;
+none of them changes a stage that built final-9 except global placement's
+CI-only branch, and no run has been made on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -160,5 +164,8 @@ synthesis to GDS on 15 cores (the route stage 95 minutes in run -7); the
 sign-off command about 30 minutes more, and the checks and views about 40.
 
 A stage is rebuilt when the content of its inputs changes, and THREADS is one
-of those inputs. The reference model and the cases: `python3 -m model selftest`
+of those inputs. CI runs `.ci/run`: the test command beside `make place`, the
+early sign-off on the placed database and the floorplan checks. It sets
+`CI_PLACEMENT=1`, which stops global placement after the first of its two
+timing reweightings to save time; the release flow never sets it. The reference model and the cases: `python3 -m model selftest`
 and `python3 tests/gen_cases.py`.
