@@ -117,10 +117,13 @@ Open (each is a row in `signoff/pending`):
 * Header decoding needs a high Es/N0 (about 1% wrong headers at 20 dB in the
   reference model), and tracking holds to 0.01 of the symbol rate; both are
   stated as limits in the specification.
-* Four mutants survive. Two in the flywheel (MODCOD load, found flag) are
-  argued unobservable in [runs/mutants.rst](runs/mutants.rst), without a
-  proof. Two are new with the reset copies (the correlator buffer stage's
-  reset and the reset value of the decoder's done flag) and have no test yet.
+* Three mutants survive. The sign-off run on final-9 left four; the new
+  case sparse_reset catches the correlator buffer stage's reset, and a run of
+  the mutants group alone after it (`signoff run signoff/fsync.toml --only
+  mutants -j 6` with its own output folder) gave 29 of 30 and 18 of 20. The
+  three left (the flywheel's MODCOD load and found flag, and the reset value
+  of the decoder's done flag) are argued unobservable in
+  [runs/mutants.rst](runs/mutants.rst), without a proof.
 * out_modcod is 6 bits wide (b0 in bit 5), one more than the plan's port
   list, to carry the DVB-S2X MODCODs.
 * The cell count is 78% above the planned 50,000 as placed (88,807) even at
