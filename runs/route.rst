@@ -320,7 +320,10 @@ Not fixed: 49 load pins of three placement buffers with 47 to 96 loads
 (``place6479``, ``place8223``, ``place6987``) read up to 366 ps at FF
 against the 320 ps slew limit after extraction. The route stage's repair
 ran with a 20% slew margin on global-route parasitics, which read these long
-nets well below their extracted slew.
+nets well below their extracted slew. The slew net of final-8
+(``place8412``) was not on the core reset either: traced back in run -6's
+routed database, it is driven through ``place8413`` by the flop
+``u_hdr.u_angle_a.running``.
 
 ECO with new cells
 ------------------
