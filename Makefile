@@ -100,8 +100,9 @@ eco: route
 	  --outputs $(BUILD)/7_2_eco_swaps.tcl -- $(OPENROAD_RUN) flow/scripts/eco.tcl
 
 # ECO round with new cells, whose nets alone are routed again. Not in the
-# chain to GDS: its detailed route stops with DRT-1231 on a pin beside the
-# changed cells (runs/route.rst).
+# chain to GDS: its detailed route stops with DRT-1231 on an untouched scan
+# enable pin near the changed cells, also with every other cell locked in
+# legalisation (runs/route.rst).
 eco_route: eco
 	$(STAGE) eco_route --log $(LOGS)/7_3_eco_route.log \
 	  --inputs $(BUILD)/7_route.odb $(BUILD)/7_2_eco_swaps.tcl $(BUILD)/7_2_eco_start.spef flow/scripts/eco_route.tcl \

@@ -46,7 +46,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_route_slew_margin -cap_margin $eco_route_slew_margin
+# Only new and resized cells move in legalisation: every other cell is
+# locked around it. With all cells free, the legaliser shifted untouched
+# neighbours, whose stored pin access then no longer matched (DRT-1231 on an
+# untouched scan enable pin in the first try).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} continue
+  if {[lindex [dict get $routed $name] 2] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco_route: [llength $locked] cells locked in legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets of new, resized or moved cells lose their wires
 set changed [dict create]

@@ -66,7 +66,17 @@ proc read_constraints {file} {
 
   # Clock slew target of the flow, tighter than the library's
   set_max_transition -clock_path $::clock_max_slew [all_clocks]
+
+  # Fanout limit of the flow's repairs (not a sign-off constraint). Without
+  # one, the placer's timing repair left data nets of up to 132 loads, and
+  # three of 47 to 96 loads read up to 366 ps of slew after extraction
+  # against the 320 ps limit in run -7, where the global-route estimate that
+  # the route stage repairs on had read them inside it.
+  set_max_fanout $::flow_max_fanout [current_design]
 }
+
+# Loads per data net in every repair
+set flow_max_fanout 32
 
 # Timing setup checks
 # Unconstrained endpoints, unclocked registers and loops stop the flow.

@@ -1,10 +1,11 @@
 # Routing settings
 
 set route_end_iterations 64
-# Setup margin of the repair on global-route parasitics, in ps. Extraction
-# after detailed routing is expected to read better than global routing, so
-# this only covers the router's detours.
-set route_setup_margin 10
+# Setup margin of the repair on global-route parasitics, in ps: the slack
+# lost from this repair's result to the first extracted timing. Run -7 lost
+# 15.6 ps there (run -6 lost 62.2 ps, most of it on the core reset that the
+# registered reset copies removed), so the margin is 20 ps.
+set route_setup_margin 20
 # Slew and capacitance margins of the repair on global-route parasitics, in
 # percent of the limit. In final-8 one placement buffer's 27 loads read up
 # to 355 ps after extraction against the 320 ps limit, about 11% over what

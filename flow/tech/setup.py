@@ -127,10 +127,12 @@ def fitted_layer_rc(set_rc):
 # The estimate joins each pin to its route above the V1 via, so V1 lies on
 # no driver-to-load path, and its routes have fewer vias than the detailed
 # route. The vias above V1 therefore carry the platform's resistance times
-# VIA_FIT, and M5 capacitance is scaled once more by ROUTE_CAP_FIT. Both are
-# fitted to the extraction of run final-8 (runs/rc_fit.rst).
+# VIA_FIT, and M5 and M3 capacitance are scaled once more by ROUTE_CAP_FIT.
+# VIA_FIT and the M5 factor are fitted to the extraction of run final-8; the
+# M3 factor to the mean M3 capacitance error of runs -6 and -7 with the other
+# fits in place, -4.46% and -5.65%, so 1 / (1 - 0.0506) (runs/rc_fit.rst).
 VIA_FIT = {"V2": 1.36, "V3": 1.36, "V4": 1.36, "V5": 1.36, "V6": 1.36, "V7": 1.36}
-ROUTE_CAP_FIT = {"M5": 0.934}
+ROUTE_CAP_FIT = {"M3": 1.053, "M5": 0.934}
 
 
 def route_rc_lines(set_rc):
