@@ -9,12 +9,14 @@ clocked at 1.0 GHz (``clk``) and 400 MHz (``ctrl_clk``).
 
 The block goes to integration as its final database together with the flow
 scripts, the technology set-up and the wire RC correlation record, and with the
-views listed below. The figures quoted here come from final-9, the final
-database of run -7, and from the whole sign-off run on it. final-9 has the
-registered core reset copies and the 252.720 x 168.480 um die. Its sign-off
-run ended SIGNOFF OPEN with the electrical group open, so the block is not
-signed off (run record *Whole sign-off run*). The figures are collected in
-the tables under Figures, which the release run will replace.
+views listed below. The figures quoted here come from final-10, the final
+database of the release run (run -8), and from the whole sign-off run on it.
+final-10 has the registered core reset copies and the 252.720 x 168.480 um
+die. Its sign-off run ended SIGNOFF FAIL, so the block is not signed off
+(run record *Whole sign-off run*). The only failed items are six pending
+rows of the electrical group that no longer match a miss, since final-10 has
+no data pin over the slew limit (see Figures). The figures are collected in
+the tables under Figures.
 
 Views
 -----
@@ -123,7 +125,7 @@ Power hook-up and IR drop
 The grid has M1 and M2 rails, M5 and M6 straps (M5 denser over the macros),
 short M7 landings between the bands, M8 straps at a 12 um pitch and M9 straps
 at a 23.808 um pitch. The supply pins are the M9 straps, ten for VDD and
-eleven for VSS in final-9, each 1.6 um wide and running north to south over
+eleven for VSS in final-10, each 1.6 um wide and running north to south over
 the core height. They are placed from the die's west edge, the VSS straps
 centred at 11.360 um plus multiples of 23.808 um and each VDD strap 3.6 um
 east of its VSS strap. The eleventh VSS strap, centred at 249.440 um over the
@@ -139,8 +141,8 @@ the block. The block's share is 1.6% (11.2 mV), from its M9 straps down to
 the cells. That leaves 0.4% (2.8 mV of the 0.7 V supply) for the chip's grid
 up to the straps, with all four copies drawing their power. The block's
 sign-off checks the full 2%, so its figure has to be read against the 1.6%
-share. The worst drop of final-9 is on VDD and stays inside that share by
-0.54 mV (see Figures). The block's drop is an estimate because most of the
+share. The worst drop of final-10 is on VDD and stays inside that share by
+0.53 mV (see Figures). The block's drop is an estimate because most of the
 power behind it is the macros' (see below).
 
 Clocks and resets
@@ -167,8 +169,8 @@ recovery, the demapper and the control network. The port registers sit close
 to that mean (see Figures). The block was timed with a BUFx2_ASAP7_75t_R
 driving each input, the clock pins included, and a slower edge at the pin
 lengthens the insertion delay. With that driver the ``clk`` net reads
-56.6 ps at the pin and up to 62.6 ps at the first tree buffers at TT in the
-flow's clock slew check on final-9, and the chip's edge should be no slower.
+58.7 ps at the pin and up to 65.5 ps at the first tree buffers at TT in the
+flow's clock slew check on final-10, and the chip's edge should be no slower.
 
 Resets
 ~~~~~~
@@ -241,8 +243,8 @@ output, and the data inverts at each flop it passes.
 =============  ============  ==================================  =========
 Chains         Clock         Flops per chain                     Run
 =============  ============  ==================================  =========
-0 to 14        ``clk``       1,185, or 1,186 (chains 7 and 14)   final-9
-15             ``ctrl_clk``  232                                 final-9
+0 to 14        ``clk``       1,185, or 1,186 (chains 7 and 14)   final-10
+15             ``ctrl_clk``  232                                 final-10
 =============  ============  ==================================  =========
 
 The ``clk`` chains hold 17,777 flops. The eight reset copies are among them,
@@ -302,7 +304,7 @@ wire to the demapper has to be timed with the Liberty model at its real load.
 No path runs from an input port to an output port, and none passes through a
 macro. The longest output paths are those of the output gating, which run
 from the core reset synchronizer to the east edge. They set the worst output
-slack of final-9 (see Figures).
+slack of final-10 (see Figures).
 
 Each pair of models comes from a session with one corner loaded.
 write_timing_model reads the database with its parasitics and the mode's
@@ -367,30 +369,36 @@ through a macro.
 Figures
 -------
 
-The figures come from final-9 and from the whole sign-off run on it
+The figures come from final-10 and from the whole sign-off run on it
 (``make signoff RECORD=1 THREADS=10``, the sign-off command in both modes
-with every group, then our own checks), as the Run column says. final-9 is
-the final database of run -7, built from the RTL with the reset copies on the
-252.720 x 168.480 um die. The sign-off run ended SIGNOFF OPEN with 27 groups
-passed. The electrical group is open on data slew at the loads of three
-placement buffers (``place6479``, ``place8223`` and ``place6987``), which
-the flow has not rebuffered after extraction. The block is therefore not
-signed off.
+with every group, then our own checks and the views), as the Run column
+says. final-10 is the final database of run -8, the release run, made from a
+clean checkout of beaed4d with an empty build folder on the RTL of 13d4e23.
+Its flow differs from that of run -7 in three settings. Every repair limits
+a net to 32 loads, the route stage scales the M3 capacitance by a fitted
+factor, and the route stage keeps a setup margin of 20 ps.
+
+The sign-off run ended ``SIGNOFF FAIL`` with 26 groups passed and the
+electrical group failed. Electrical has no slew miss on final-10. No data
+pin is over the 320 ps limit at any corner in either mode, and the six
+failed items are the pending rows written for the data slew miss of final-9.
+The sign-off command fails a pending row that nothing fails under, and the
+verdict was FAIL on these stale rows alone. The block is not signed off.
 
 Layout:
 
 ==============================  ======================================  ============================
 Figure                          Value                                   Run
 ==============================  ======================================  ============================
-Die                             252.720 x 168.480 um (42,578 um2)       sign-off on final-9
-Cells, final utilization        98,346, 51.0%                           final-9
-Routed wire                     462.5 mm, of which 335 um on M7         sign-off on final-9
+Die                             252.720 x 168.480 um (42,578 um2)       sign-off on final-10
+Cells, final utilization        99,737, 51.5%                           final-10
+Routed wire                     470.0 mm, of which 206 um on M7         sign-off on final-10
 M7 band share                   1,302 of 3,949 tracks (33.0%)           ``make check-layers``,
-                                                                        final-9
+                                                                        final-10
 Scan                            16 chains, 18,009 scan flops,           ``make check-scan-shift``,
-                                1,286 shift cycles simulated            final-9
-Clock gates on ``scan_en``      183                                     scan stage of run -7, the
-                                                                        netlist of final-9
+                                1,286 shift cycles simulated            final-10
+Clock gates on ``scan_en``      183                                     scan stage of run -8, the
+                                                                        netlist of final-10
 ==============================  ======================================  ============================
 
 Timing, func mode unless noted:
@@ -398,44 +406,46 @@ Timing, func mode unless noted:
 ==============================  ======================================  ============================
 Figure                          Value                                   Run
 ==============================  ======================================  ============================
-Setup, worst                    +10.5 ps at SS (inside the correlator)  sign-off on final-9
-Hold, worst                     +17.2 ps at SS (``scan_in`` to the      sign-off on final-9
-                                first flop of its chain), +6.5 ps at
-                                FF (inside the correlator)
-``clk`` insertion delay         396.6 ps SS, 289.9 ps TT, 230.0 ps FF   sign-off on final-9
-``ctrl_clk`` insertion delay    105.0 ps SS, 76.8 ps TT, 60.8 ps FF     sign-off on final-9
-Port registers from the mean    36.9 ps (``clk``, 141 registers),       sign-off on final-9
-at SS                           7.0 ps (``ctrl_clk``, 198 registers)
-Clock slew at TT                30.3 ps, none of the 18,013 register    sign-off on final-9
+Setup, worst                    +10.0 ps at SS (inside the estimator's  sign-off on final-10
+                                CORDIC)
+Hold, worst                     +25.9 ps at SS (inside the data         sign-off on final-10
+                                buffer), +5.6 ps at FF (scan path
+                                from the estimator into the data
+                                buffer)
+``clk`` insertion delay         405.1 ps SS, 296.4 ps TT, 235.4 ps FF   sign-off on final-10
+``ctrl_clk`` insertion delay    102.7 ps SS, 75.2 ps TT, 59.5 ps FF     sign-off on final-10
+Port registers from the mean    29.3 ps (``clk``, 141 registers),       sign-off on final-10
+at SS                           4.1 ps (``ctrl_clk``, 199 registers)
+Clock slew at TT                31.1 ps, none of the 18,013 register    sign-off on final-10
                                 clock pins over 60 ps
-Macro clock slew at TT          39.0 ps at the 16 macro clock pins,     flow's clock slew check,
-                                against the flow's 50 ps target         final-9
-Data slew                       339.6 ps at SS (24 pins), 345.4 ps at   sign-off on final-9, open
-                                TT (31), 365.9 ps at FF (49), all
-                                loads of the three buffers, against
-                                320 ps
+Macro clock slew at TT          45.4 ps at the worst of the 16 macro    flow's clock slew check,
+                                clock pins, against the flow's 50 ps    final-10
+                                target
+Data slew                       292.4 ps at SS, 265.3 ps at TT,         sign-off on final-10
+                                265.4 ps at FF, no pin over 320 ps
 ==============================  ======================================  ============================
 
 Port slack in func mode, from the timing reports of the sign-off run on
-final-9. Setup is at SS, and hold is the worst of the three corners. In shift
-mode the setup slack of each port is above 5.3 ns, and hold is as in func.
+final-10. Setup is at SS, and hold is the worst of the three corners. In
+shift mode the setup slack of each port is above 5.3 ns, and hold is as in
+func.
 
 ============================  ==============  ================  =============================
 Ports                         Setup at SS     Hold              Note
 ============================  ==============  ================  =============================
-``in_*``                      +316.1 ps       +14.3 ps (FF)
-``out_*``                     +100.6 ps       +66.6 ps (FF)     setup set by the output gating
-Control in                    +596.4 ps       +14.6 ps (FF)
-Control out                   +910.7 ps       +43.0 ps (FF)
-``scan_in``                   +314.1 ps       +7.1 ps (FF)
-``scan_out``                  +235.2 ps       +66.8 ps (FF)
-``rst_n``                     +935.0 ps                         against the 1 ns bound
-``ctrl_rst_n``                +2,484.9 ps                       against the 2.5 ns bound
+``in_*``                      +304.7 ps       +18.1 ps (FF)
+``out_*``                     +75.2 ps        +62.0 ps (FF)     setup set by the output gating
+Control in                    +599.1 ps       +13.8 ps (FF)
+Control out                   +913.2 ps       +41.5 ps (FF)
+``scan_in``                   +303.3 ps       +13.1 ps (FF)
+``scan_out``                  +202.7 ps       +67.1 ps (FF)
+``rst_n``                     +946.1 ps                         against the 1 ns bound
+``ctrl_rst_n``                +2,486.3 ps                       against the 2.5 ns bound
 ============================  ==============  ================  =============================
 
 Power and IR drop per copy, at TT with the workload's activity, from the
-sign-off run on final-9. The macro power, and with it the total and the drop,
-are estimates resting on the typical-only model.
+sign-off run on final-10. The macro power, and with it the total and the
+drop, are estimates resting on the typical-only model.
 
 ==============================  ======================================
 Figure                          Value
@@ -447,17 +457,15 @@ Registers                       23.6 mW
 Combinational cells             13.5 mW
 Clock tree                      11.7 mW
 Leakage, included above         2.1 mW
-Static drop on VDD              1.52% (10.66 mV) at the lane 1 bank 7
+Static drop on VDD              1.52% (10.67 mV) at the lane 1 bank 7
                                 macro
-Static drop on VSS              1.01% (7.04 mV) at a macro clock
+Static drop on VSS              1.00% (6.98 mV) at a macro clock
                                 buffer (``clkbuf_macro_2``) near the
                                 west end of the lane 0 bank
 ==============================  ======================================
 
-On the 252.720 um die the core sits 2.376 um further east against the M9
-straps than on the die of final-8, and VSS has an eleventh strap over the
-east edge. Against the sign-off run on final-8, the worst VSS drop fell from
-1.50% at the lane 0 bank 7 macro to 1.01%. VDD has no strap east of 230.0 um,
-and its worst node lies about 15 um east of the last strap, at the lane 1
-bank 7 macro, where the drop rose from 1.09% to 1.52%. This VDD figure is the
-one to read against the block's 1.6% share.
+VDD has no strap east of 230.0 um, and its worst node lies about 15 um east
+of the last strap, at the lane 1 bank 7 macro. This VDD figure is the one to
+read against the block's 1.6% share. Both worst nodes are where the sign-off
+run on final-9 put them, and neither drop moved by more than 0.01 points
+(VSS was 1.01%).

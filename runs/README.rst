@@ -44,6 +44,14 @@ and -87.0 ps hold at FF before it), groute-7 after the route stage's repair
 (-5.6 ps before the ECO's swaps), with the flow of the commit that narrowed
 the clock slew check to the sink pins; the whole sign-off run on final-9 is
 ``signoff.rst``.
+The runs ending in -8 are the release run: ``make signoff RECORD=1
+THREADS=10`` from a clean checkout of commit beaed4d with an empty build
+folder, on the same RTL (13d4e23). Its flow adds a fanout limit of 32 loads
+to every repair, the route stage's M3 capacitance factor and a route setup
+margin of 20 ps. cts-8 is after the tree's repair (-34.1 ps and -74.1 ps
+hold at FF before it), groute-8 after the route stage's repair (+1.5 ps and
+-5.0 ps hold before it), and final-10 after the ECO's 177 swaps (-0.6 ps
+before them). The whole sign-off run on final-10 is ``signoff.rst``.
 
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 Run       Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
@@ -77,6 +85,11 @@ cts-7     adcd880  clock tree  +31.0     0     +5.0       n/a       n/a    14,66
 groute-7  8c104ef  global      +10.0     0     +8.8       0         n/a    14,827.2    98,346
 droute-7  8c104ef  detailed    n/a       n/a   n/a        0         0      14,827.2    98,346
 final-9   3048a67  extracted   +10.5     0     +5.9       0         0      14,827.2    98,346
+place-8   beaed4d  placement   +30.3     0     (-13.0)    n/a       n/a    14,095.5    90,912
+cts-8     beaed4d  clock tree  +29.7     0     +4.9       n/a       n/a    14,863.4    97,524
+groute-8  beaed4d  global      +20.1     0     +9.6       0         n/a    15,025.1    99,737
+droute-8  beaed4d  detailed    n/a       n/a   n/a        0         0      15,025.1    99,737
+final-10  beaed4d  extracted   +10.0     0     +5.6       0         0      15,025.1    99,737
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 
 Records:
@@ -86,18 +99,21 @@ Records:
 * ``cts_trial.rst``: the logic checks on the first clock-tree database, and
   the two flow faults they found.
 * ``route.rst``: the first routing of the corrected netlist, the routing to
-  GDS (runs -3 and final-4), and the routing of the RTL of d069bd3 with the
-  ECO stage (runs -6 to final-8).
+  GDS (runs -3 and final-4), the routing of the RTL of d069bd3 with the
+  ECO stage (runs -6 to final-8), runs -7 and -8, the ECO round with new
+  cells, and the slack lost to the clock tree.
 * ``rc_fit.rst``: the wire RC fitted to extraction, before and after.
 * ``mutants.rst``: the surviving mutants and the tests written for them.
 * ``rtl_check.rst``: why the RTL comparison leaves registers unpaired, and
   the synthesis change that pairs them.
-* ``signoff.rst``: the whole sign-off run on final-8, both modes, with every
-  miss; ``signoff.csv`` holds its figures as the command recorded them.
+* ``signoff.rst``: the whole sign-off run of the release run on final-10,
+  both modes, with every miss; ``signoff.csv`` holds its figures as the
+  command recorded them, and ``signoff_worst_paths.txt`` its worst paths.
 
 ``fsync_place.png`` is the placed layout of place-s1 and
 ``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout
 of cts-2, and ``groute_worst_path.txt`` the worst path of groute-2.
-``fsync_routed.png`` and ``routing_map.*`` are from final-8. In the
+``fsync_routed.png``, ``fsync_small.png``, ``routing_map.*`` and
+``drop_map.*`` are from final-10. In the
 pictures, the macros are red, the grey vertical bands are the M7
 reservation, and the standard cells are coloured by unit.

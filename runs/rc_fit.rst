@@ -159,3 +159,69 @@ fails the 5% bar. Its factor was fitted on run -6 only, so a route-stage
 factor for M3 like the one for M5 would be fitted on this run and should be
 judged on the next one. That is not done, and the row ``rc`` stays in
 ``signoff/pending``.
+
+Run -8
+------
+
+The release run repaired on the estimate with an M3 capacitance factor of
+1.053, the mean of the M3 errors of runs -6 and -7 (``ROUTE_CAP_FIT`` in
+``flow/tech/setup.py``). It was fitted before the run and judged on it. On
+run -8's routed database before the ECO (``make check-rc``, record in
+``rc_correlation.csv``)::
+
+    check-rc: FAIL 7_route.odb: M2 C +1.36%, M2 R -0.65%, M3 C -1.55%, M3 R +1.20%,
+    M4 C -1.53%, M4 R -0.10%, M5 C -0.39%, M5 R -2.68%, M6 C -1.85%, M6 R +0.96%;
+    worst setup slack 20.08 ps estimated, -0.56 ps extracted ...
+
+=========================  ==============  ==============  ==============
+Figure                     Run -6          Run -7          Run -8
+=========================  ==============  ==============  ==============
+Worst resistance error     +24.2% (M2)     +2.7% (M5)      -2.68% (M5)
+Worst capacitance error    +6.1% (M5)      -5.65% (M3)     -1.85% (M6)
+Setup slack, est./extr.    10.52 / -51.95  10.34 / -5.64   20.08 / -0.56
+=========================  ==============  ==============  ==============
+
+Every signal layer is now inside both bars, and M3 capacitance moved from
+-5.65% to -1.55%. The worst-path slack misses the 20 ps bar by 0.64 ps.
+Compared stage by stage, the path that reads +20.3 ps estimated and +2.9 ps
+extracted (a derotator symbol register to a quarter-turn register) has a
+clock network that reads about 19 ps faster after extraction at both ends,
+which cancels, and a data path that reads 16.9 ps slower. Every net of
+the data path gains from 0.1 to 2.0 fF of total capacitance (+9% to +15%),
+so the cells' delays grow by 1 to 4 ps each::
+
+    net of          estimated   extracted
+    held[38]/QN     2.8 fF      3.2 fF
+    _086616_/Y      3.3 fF      3.6 fF
+    place8114/Y     12.9 fF     14.9 fF
+
+The per-layer figures cannot show this part, since they compare wire on
+M2 to M6 summed over many nets. Compared net by net (the check's own two
+SPEF files, 100,266 nets of run -8), the error follows the pin count.
+The estimate reads 8.9% above extraction on two-pin nets and 2.2% to 11.6%
+below it on nets of three to 33 pins, so the router's
+trees for nets with branches are longer than global routing's, and the
+worst paths, whose nets mostly have several loads, read slower.
+
+A two-term model, fitted on run -8 and judged on run -7, takes this out.
+Two-pin nets are scaled by 0.919 and every other net gains 0.0365 fF for
+each pin beyond two. Wire capacitance error of the estimate against
+extraction, summed by pins per net (``scripts/records/rc_pin_fit.py`` on the
+check's folders of both runs):
+
+============  ============  ============  ============  ============
+Pins          Run -8        Run -8 with   Run -7        Run -7 with
+                            the model                   the model
+============  ============  ============  ============  ============
+2             +8.9%         +0.0%         +7.5%         -1.3%
+3             -2.2%         +3.9%         -4.3%         +1.8%
+4 to 5        -8.3%         -0.0%         -9.3%         -1.0%
+6 to 10       -8.0%         +0.7%         -10.2%        -1.7%
+11 to 33      -11.6%        +1.9%         -15.2%        -3.4%
+34 and more   (none)        (none)        -9.5%         +8.3%
+All           -4.37%        +1.33%        -5.82%        -0.01%
+============  ============  ============  ============  ============
+
+The model is not in the flow yet. It has to enter the estimate that the
+route stage repairs on, per net, and then be judged on the slack of a run
+of its own. The row ``rc`` stays in ``signoff/pending``.

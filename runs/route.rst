@@ -354,5 +354,108 @@ The detailed route then stopped four minutes in, on the scan enable pin of a
 flop that the round had not touched. A second try also took the wires off
 the nets of the 513 cells within 2 um of a changed cell (832 nets) and
 stopped on the same pin. Pin access of that flop, not its wiring, is what
-fails, so the next step is to find what the legaliser put beside it. The
-round is not in the chain to GDS, and the three nets stay open.
+fails.
+
+Two more tries on the same routed database, with the commit that adds the
+fanout limit (``flow/scripts/open.tcl``) and locks every unchanged cell in
+the round's legalisation:
+
+* third try, with the neighbours' nets as in the second: 7 buffers, 7 cells
+  new, 800 nets routed again; stopped on the same pin between 10% and 20%
+  of the first pass, at 30 GB.
+* fourth try, without the neighbours' nets, and with the fanout limit of 32
+  in its repair (483 nets over it on this database): 749 buffers, 1,235
+  nets routed again, max displacement 3.4 um; stopped on the same pin.
+
+The flop never moved in any try (it is 163.350, 113.940 um, with the
+neighbours of the routed database beside it, none of them swapped), and it
+keeps one preferred access point on each pin in the database. Its scan
+enable net (``net8870``, 50 pins, driven by the repair buffer ``wire8885``)
+is the one that the rounds route again. So the legaliser is not the cause;
+the failure follows that pin whenever its net is routed again in an
+incremental session. The round is not in the chain to GDS. The chain
+instead limits fanout to 32 in every repair, so that the placer's timing
+repair no longer leaves the long nets of 47 to 132 loads whose extracted
+slew broke the limit (run -8).
+
+Run -8
+------
+
+Run -8 is the release run (``make signoff RECORD=1 THREADS=10`` from a clean
+checkout of beaed4d). Its flow keeps every data net to 32 loads in every
+repair (``set_max_fanout`` in the constraint reader of
+``flow/scripts/open.tcl``, not a sign-off constraint). Global placement's
+timing repair then split 519 nets over the limit, and the place stage's
+port and scan enable trees took 1,829 buffers. The route stage repaired on
+the estimate with the M3 capacitance factor (``rc_fit.rst``) and a setup
+margin of 20 ps.
+
+=======================  ==========  ==========
+Figure                   Run -7      Run -8
+=======================  ==========  ==========
+Placed cells             88,807      90,912
+Largest data net fanout  132         32
+Setup after placement    +28.4 ps    +30.3 ps
+Setup after global route +10.0 ps    +20.1 ps
+Overflow                 0           0
+Route stage              94.8 min    71.4 min
+Detailed route           36.5 GB     37.6 GB
+Extracted, before ECO    -5.6 ps     -0.6 ps
+Pins over the slew limit 49 (FF)     0
+=======================  ==========  ==========
+
+Detailed routing went 25,905 / 2,749 / 1,698 / 47 / 0 violations in 52
+minutes. On the flow's extraction the ECO stage found no pin over its slew
+limit, and 175 setup swaps in 10 rounds and 2 hold swaps took setup from
+-0.6 ps to +10.0 ps and hold at FF to +5.6 ps.
+
+Slack lost to the clock tree
+----------------------------
+
+``make check-margins`` measures the slack lost from the placement's result
+(ideal clocks) to the first timing after the tree is built, before the
+tree's repair. It was 73.3 ps in run -7 and 64.4 ps in run -8, against the
+20 ps place margin. The worst path of run -7 at that point launches from an
+input register on the register tree at 450.1 ps and captures in the
+correlator's product stage behind its clock gate at 383.3 ps::
+
+    clk (in)                          47.9
+    delaybuf_37_clk ... delaybuf_41   198.6   five delay buffers
+    clkbuf_regs_0_clk ... leaf_204    450.1   register tree
+    ...
+    clk (in)                          47.7
+    clkbuf_0_clk ... clkbuf_leaf_0    224.4   tree of the clock gates
+    delaybuf_18 ... delaybuf_20       293.5
+    u_corr.u_product_icg GCLK         316.0
+    clkbuf_4_5_0_u_corr.product_clk   383.3
+    clock reconvergence pessimism     0.0
+
+The builder puts the 183 clock gates on a tree of their own ("Clock net
+clk for macros has 183 sinks" in the tree log) and the 6,158 registers on
+another, so the two share only the clock port. Almost the whole latency is
+uncommon to launch and capture and carries the 5% OCV both ways, and no
+reconvergence pessimism is given back. The register tree also carries five
+delay buffers at its root to match the gated branches.
+
+Four trials on run -7's placement with the tree stage cut after its first
+timing, at three threads each:
+
+=====================================  ==========================================
+Trial                                  Result
+=====================================  ==========================================
+As built                               -44.9 ps, the same as run -7 at ten threads
+``-balance_levels``                    CTS-0132 (obsolete), the same tree
+``-delay_buffer_derate 0.5``           the same tree, arrivals equal to 1 fs
+Mean capture latency per gated branch  -25.4 to +33.9 ps around the register
+                                       tree's mean of 380.0 ps; the product
+                                       stage's branch +5.3 ps
+Four delay buffers ahead of the four   those branches within 6.1 ps of the
+branches over 15 ps early              mean; worst slack still -44.9 ps
+=====================================  ==========================================
+
+The gated branches are balanced on average, so delaying early branches
+would not remove the loss. The loss sits in the tree's shape. The next step
+is one trunk for gates and registers, so that launch and capture share most
+of their latency. That needs a tree built in our own script (the builder's
+split has no switch in this version) and was not tried. The place margin
+was not widened to fit, and ``margins`` stays in ``signoff/pending``.

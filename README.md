@@ -9,7 +9,7 @@ MODCOD and type. It is one flat block in ASAP7 at 1.0 GHz with 16
 fakeram7_256x32 macros, built with our own Yosys and OpenROAD flow, and the
 chip holds four copies of it.
 
-![Routed layout of final-9, M2 to M7 of the GDS](runs/fsync_small.png)
+![Routed layout of final-10, M2 to M7 of the GDS](runs/fsync_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings with their tests
@@ -19,55 +19,54 @@ notes are in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The block is not signed off. The whole sign-off run on final-9 ended
-SIGNOFF OPEN, with 27 groups passed and electrical open on its pending rows
-([runs/signoff.rst](runs/signoff.rst)).
+The block is not signed off. The release run's sign-off ended
+SIGNOFF FAIL with 26 groups passed, and its one failed group, electrical,
+failed only on six pending rows under which nothing failed any more: the
+data slew misses of final-9 are gone. The rows are removed from
+`signoff/pending`. Our own checks `rc` and `margins` fail and stay open
+(below).
 
-The figures come from run -7, `make gds THREADS=10` from an empty build
-folder on the RTL of commit 13d4e23 with the flow of commit 8c104ef through
-routing, then the ECO and final stages of commit 3048a67 on that routed
-database (final-9), and the whole sign-off run on final-9
-(`make signoff RECORD=1 THREADS=10`: the sign-off command, both modes, every
-group, figures in [runs/signoff.csv](runs/signoff.csv); then our own checks and
-the hand-off views). The runs are listed in [runs/README.rst](runs/README.rst).
-The commits after 3048a67 add records, the test case sparse_reset, the ECO
-round with new cells outside the chain to GDS, and the CI placement variant;
-none of them changes a stage that built final-9 except global placement's
-CI-only branch, and no run has been made on them.
+The figures come from run -8, the release run of commit beaed4d:
+`make signoff RECORD=1 THREADS=10` from a clean checkout with an empty build
+folder, which built final-10 from the RTL of 13d4e23, then ran the sign-off
+command on it in both modes with every group (figures in
+[runs/signoff.csv](runs/signoff.csv)), our own checks and the hand-off views
+([runs/signoff.rst](runs/signoff.rst)). The runs are listed in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | +10.5 ps, TNS 0 | sign-off slack on final-9 |
-| Control clock | 400 MHz, 75 ps uncertainty | +592.6 ps (the flow's extraction); met in the sign-off run | final-9 |
-| Hold | met at SS and FF, 8 ps uncertainty | +6.5 ps at FF, +17.2 ps at SS, both modes | sign-off slack on final-9 |
-| Clock slew | at most 60 ps at TT | 30.3 ps at the register clock pins; 39.0 ps at the macro clock pins in the flow's check | sign-off clocks, flow's clock slew check on final-9 |
-| Data slew | at most 320 ps | 339.6 ps at SS, 345.4 ps at TT, 365.9 ps at FF on the loads of three nets (open) | sign-off electrical on final-9 |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | +10.0 ps, TNS 0 | sign-off slack on final-10 |
+| Control clock | 400 MHz, 75 ps uncertainty | +600.1 ps (the flow's extraction); met in the sign-off run | final-10 |
+| Hold | met at SS and FF, 8 ps uncertainty | +5.6 ps at FF, +14.0 ps at TT, +25.9 ps at SS, both modes | sign-off slack on final-10 |
+| Clock slew | at most 60 ps at TT | 31.1 ps at the register clock pins; 45.4 ps at the macro clock pins in the flow's check | sign-off clocks, flow's clock slew check on final-10 |
+| Data slew | at most 320 ps | 292.4 ps at SS, none over the limit at any corner | sign-off electrical on final-10 |
 | Throughput | 2 symbols per clock sustained | 2.0 | bench `test=workload` |
 | Latency | at most 2,072 clocks, the same for every symbol | 2,064 clocks, spread 0, every run | bench |
-| Cells | about 50,000 as placed | 88,807 placed, 98,346 routed (SPANS = 1); synthesis 92,117 | place-7, final-9 |
-| Utilization | 48% at the floorplan | 47.75% at the floorplan, 50.99% final | `make check-utilization` on final-9 |
-| Outline | 3:2 die, at most 42,579 um2 | die 252.720 x 168.480 um (42,578 um2), core 246.240 x 164.160 um | sign-off goals on final-9 |
-| SLVT | at most 25% of cells | 0.3% (259 cells) | `make check-slvt` on final-9 |
-| Signal layers | M1 to M7, a third of M7 reserved | signals M2 to M7, clocks M4 to M7; 21 bands of 3.968 um at 11.904 um, 33.0% of the M7 tracks | `make check-layers` on final-9 |
-| Routing | no violation | 0 router violations after seven passes | droute-7 |
-| Static IR drop | at most 2% per rail | 1.52% on VDD, 1.00% on VSS at 126.0 mW (TT, workload activity, macros at their stated power) | sign-off ir and power on final-9 |
+| Cells | about 50,000 as placed | 90,912 placed, 99,737 routed (SPANS = 1); synthesis 92,117 | place-8, final-10 |
+| Utilization | 48% at the floorplan | 47.75% at the floorplan, 51.48% final | `make check-utilization` on final-10 |
+| Outline | 3:2 die, at most 42,579 um2 | die 252.720 x 168.480 um (42,578 um2), core 246.240 x 164.160 um | sign-off goals on final-10 |
+| SLVT | at most 25% of cells | 0.2% (202 cells) | `make check-slvt` on final-10 |
+| Signal layers | M1 to M7, a third of M7 reserved | signals M2 to M7, clocks M4 to M7; 21 bands of 3.968 um at 11.904 um, 33.0% of the M7 tracks | `make check-layers` on final-10 |
+| Routing | no violation | 0 router violations | droute-8 |
+| Static IR drop | at most 2% per rail | 1.52% on VDD, 1.00% on VSS at 126.0 mW (TT, workload activity, macros at their stated power) | sign-off ir and power on final-10 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
 
 ## Status
 
 Closure, class by class (before is final-8 and its sign-off run, after is
-final-9 and its sign-off run):
+final-10 and the release run's sign-off):
 
 | Class | Before | After | State |
 |---|---|---|---|
-| Core reset fan-out | one synchronizer drove 3,412 reset gate inputs through six placement buffers; 64 of 83 setup misses of final-6 | one registered copy for each unit (RTL freeze moved to 13d4e23); extraction cost 15.6 ps against 62.2 ps | closed |
-| Clock slew at TT | 71.2 ps on 21 pins; the flow's check saw none | 30.3 ps; leaves of 12 sinks within 10.8 um, a leaf buffer for each macro clock, and a TT check on the flow's extraction that stops the final stage (it fails on final-8) | closed |
-| Data slew | 27 pins, 355 ps | 49 pins, 366 ps, on three high-fanout nets; slew repair at global route did not reach them, and the rebuffering ECO stops in detailed routing | open |
-| RTL comparison | 1,710 registers unpaired | every register and macro input pairs and compares (249 of 55,386 points on random cycles) | closed |
-| Wire RC | R +24.2% on M2, C +6.1% on M5; slack -52.0 ps extracted against +10.5 ps | R within 3%, C within 5% but M3 at -5.65%; slack 10.3 ps against -5.6 ps | open (M3 capacitance) |
-| Stage margins | passed while final-6 lost 62 ps | measured from each stage's result to the next stage's first timing, ECO stage included; fails on the tree (73.3 ps) and on extraction (15.6 ps) | open |
-| Hold | +1.4 ps at SS, +3.5 ps at FF | +17.2 ps at SS, +6.5 ps at FF, over the flow's 5 ps margin at both corners | closed |
+| Core reset fan-out | one synchronizer drove 3,412 reset gate inputs through six placement buffers; 64 of 83 setup misses of final-6 | one registered copy for each unit (RTL freeze moved to 13d4e23); global route to extraction costs 20.7 ps against 62.2 ps in run -6 | closed |
+| Clock slew at TT | 71.2 ps on 21 pins; the flow's check saw none | 31.1 ps; leaves of 12 sinks within 10.8 um, a leaf buffer for each macro clock, and a TT check on the flow's extraction that stops the final stage | closed |
+| Data slew | 27 pins, 355 ps | none over 320 ps (worst 292.4 ps); every repair keeps data nets to 32 loads, which splits the long nets of up to 132 loads that broke the limit in final-9 | closed |
+| RTL comparison | 1,710 registers unpaired | every register and macro input pairs and compares (247 of 55,386 points on random cycles) | closed |
+| Wire RC | R +24.2% on M2, C +6.1% on M5; slack -52.0 ps extracted against +10.5 ps | every layer within 1.9% (C) and 2.7% (R); slack 20.1 ps against -0.6 ps, 0.64 ps over the 20 ps bar | open |
+| Stage margins | passed while final-6 lost 62 ps | measured from each stage's result to the next stage's first timing, ECO stage included; the tree loses 64.4 ps against 20 and extraction 20.7 ps against 20 | open |
+| Hold | +1.4 ps at SS, +3.5 ps at FF | +25.9 ps at SS, +5.6 ps at FF, over the flow's 5 ps margin | closed |
 | Outline | die 1.472:1 | die 3:2, 42,578 um2; the floorplan check judges the die's aspect | closed |
 
 Closed:
@@ -78,9 +77,9 @@ Closed:
   with DVB-S2X MODCODs, the tracked frequency for predicted headers, found
   frames handed on to the outputs, and the core reset through a registered
   copy for each unit.
-* The testbench: twelve runs, all passing against the model on every symbol
-  output on every clock; the gate-level runs of the synthesised and final
-  netlists pass.
+* The testbench: sixteen runs, all passing against the model on every
+  symbol output on every clock; the gate-level runs of the synthesised and
+  final netlists pass.
 * Constraints for both modes; the flow from RTL to GDS (`make gds`), with
   scan, clock trees, repair at global route, routing with no violation, an
   ECO stage of threshold swaps on extracted parasitics, fill, extraction,
@@ -95,46 +94,48 @@ Closed:
   (`scripts/checks/`, `make checks`), each seen to fail on a damaged input.
 
 Open (each is a row in `signoff/pending`):
-* Data slew (`fsync:electrical`): the loads of three placement buffers with 47
-  to 96 loads each read up to 366 ps at FF against 320 ps. Global-route
-  parasitics read these long nets well below their extracted slew, so the
-  route stage's 20% slew margin missed them, and the ECO stage's threshold
-  swaps cannot fix a wire-dominated slew. An ECO round that rebuffers and
-  routes only the changed nets (`make eco_route`) inserts seven buffers and
-  keeps every other wire, but its detailed route stops with DRT-1231 on an
-  untouched flop's scan enable pin beside the changes
-  ([runs/route.rst](runs/route.rst)), so it is not in the chain to GDS.
-* Wire RC (`rc`): M3 capacitance reads -5.65% against 5%
+* Wire RC (`rc`): the worst path reads 20.08 ps from global-route
+  parasitics against -0.56 ps extracted, 0.64 ps over the 20 ps bar, while
+  every layer is inside its bars. The estimate reads two-pin nets 8.9% high
+  and nets of three to 33 pins up to 11.6% low, and the worst paths run
+  through the latter. A pin-count model fitted on run -8 brings run -7's
+  total from -5.8% to 0.0%, but is not in the flow yet
   ([runs/rc_fit.rst](runs/rc_fit.rst)).
-* Stage margins (`margins`): the clock tree costs 73.3 ps before its repair,
-  from the skew between the register tree and the gated branches, and
-  extraction 15.6 ps against the route stage's 10 ps.
-* Release 1.0 is not made: no `make signoff` from a clean checkout has run
-  on these commits yet.
+* Stage margins (`margins`): the clock tree costs 64.4 ps before its repair
+  against the place margin of 20 ps, because the builder gives the clock
+  gates a tree of their own and launch and capture then share only the
+  clock port ([runs/route.rst](runs/route.rst)). Extraction costs 20.7 ps
+  against the route margin of 20 ps, the same capacitance error as `rc`.
+* The ECO round with new cells (`make eco_route`) stops in detailed routing
+  with DRT-1231 on one scan enable pin whenever that pin's net is routed
+  again, so it is not in the chain to GDS ([runs/route.rst](runs/route.rst)).
 * Acquisition decodes found headers with the differential frequency estimate.
   Trial frequencies around it are not built, so acquisition needs a high
   Es/N0; predicted headers use the tracked frequency.
 * Header decoding needs a high Es/N0 (about 1% wrong headers at 20 dB in the
   reference model), and tracking holds to 0.01 of the symbol rate; both are
   stated as limits in the specification.
-* Three mutants survive. The sign-off run on final-9 left four; the new
-  case sparse_reset catches the correlator buffer stage's reset, and a run of
-  the mutants group alone after it (`signoff run signoff/fsync.toml --only
-  mutants -j 6` with its own output folder) gave 29 of 30 and 18 of 20. The
-  three left (the flywheel's MODCOD load and found flag, and the reset value
-  of the decoder's done flag) are argued unobservable in
+* Three mutants survive (the flywheel's MODCOD load and found flag, and the
+  reset value of the decoder's done flag). They are argued unobservable in
   [runs/mutants.rst](runs/mutants.rst), without a proof.
 * out_modcod is 6 bits wide (b0 in bit 5), one more than the plan's port
   list, to carry the DVB-S2X MODCODs.
-* The cell count is 78% above the planned 50,000 as placed (88,807) even at
+* The cell count is 82% above the planned 50,000 as placed (90,912) even at
   SPANS = 1; [runs/spans.rst](runs/spans.rst) lists where the cells go.
 
 ## Release 1.0
 
-Not made yet. The candidate is the commit that carries this README, with
-the figures above from run -7 and the whole sign-off run on final-9, which
-is not signed off (electrical open). The release run, `make signoff` from a
-clean checkout with an empty build folder, has not been run on it.
+Release 1.0 is commit beaed4d with run -8: `make signoff RECORD=1
+THREADS=10` from a clean checkout with an empty build folder, start to end
+(synthesis to GDS in 100 minutes, the sign-off command in 25, the checks
+and views after it). Against the README of run -7 (final-9) it differs as
+the flow changes of beaed4d lead one to expect: no data pin over the slew
+limit, setup +10.0 ps against +10.5 ps, hold at FF +5.6 ps against +6.5 ps,
+2,105 more cells placed, and the route stage 23 minutes shorter. Its verdict
+was SIGNOFF FAIL on the stale pending rows alone, and the lock group was
+not applicable because no locked limits were found beside its checkout.
+A second clean run on the commit that removes the rows (76f208f) is the
+check of the verdict.
 
 ## Tools
 
@@ -162,9 +163,9 @@ link to a cache folder):
     make check-clock-slew     # clock sink slew at TT on the flow's extraction (the final stage runs it)
     make routed-picture routing-map drop-map   # pictures and maps of the final run
 
-A routed run needs about 37 GB at THREADS=10 and about two hours from
-synthesis to GDS on 15 cores (the route stage 95 minutes in run -7); the
-sign-off command about 30 minutes more, and the checks and views about 40.
+A routed run needs about 37 GB at THREADS=10 and about 100 minutes from
+synthesis to GDS on 15 cores (the route stage 71 minutes in run -8); the
+sign-off command about 25 minutes more, and the checks and views about 40.
 
 A stage is rebuilt when the content of its inputs changes, and THREADS is one
 of those inputs. CI runs `.ci/run`: the test command beside `make place`, the
