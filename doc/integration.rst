@@ -54,7 +54,8 @@ clock pin of the register nearest the mean clock arrival at all three
 corners, so one file serves every corner and needs only ``fsync.v`` and the
 libraries. Times are in ps and capacitances in fF. With a corner's SPEF it
 gives the same worst setup and hold slack as the project's constraints on the
-database.
+database. ``make check-views`` on final-10 found the two within 2 ps at
+every corner in both modes.
 
 The kit has a single set of extraction rules, and the SPEF files of the
 corners carry the same wire values. The block's DRC and LVS took each macro as
@@ -328,12 +329,46 @@ output as tables over the load. The block's clock latency is inside the arcs.
 Input arcs are single values for an ideal input edge. ``rst_n`` and
 ``ctrl_rst_n`` keep the tool's raw arcs, because the block bounds them by a
 maximum delay that ignores clock latency, and the chip must bound these
-resets itself. In shift mode the functional inputs have no arcs. The models
-do not cover:
+resets itself. In shift mode the functional inputs keep arcs against the
+shift clock, and every scan port has arcs.
+
+OpenSTA passes no clock edge through a clock gate whose SE is held at 1. With
+the shift constraints as handed off, which hold ``scan_en`` at 1 on its port,
+the registers behind the 183 clock gates are therefore untimed in OpenSTA.
+The model session moves that case value from the port to the scan flops' SE
+pins, so that the gates pass the clock. Before this was done, the shift models
+had no arcs for the ten chains that start or end behind a gate (``scan_in[0]``
+to ``scan_in[7]``, ``scan_in[13]``, ``scan_in[14]``, ``scan_out[0]`` to
+``scan_out[6]`` and ``scan_out[12]`` to ``scan_out[14]``), and the views of the
+release run carry that gap. A chip that times shift mode flat in OpenSTA has
+to hold the scan enable at the flops in the same way. The sign-off command
+times all 16 chains in shift mode on final-10. The models do not cover:
 
 * the register-to-register paths and the crossing between the clocks, which
   are signed off in the block,
 * coupling noise, since no crosstalk analysis has been run.
+
+The moves that the flow applied to the func models of final-10 are listed
+below, from its fit reports. The output arcs of the ``_min`` library move
+furthest, because the raw arc follows the longest path, which for the gated
+outputs starts at the core reset synchronizer. The moves of the shift models
+lie inside the same ranges.
+
+======  =====================  ======================  ======================
+Corner  Setup and hold arcs    Output arcs, ``_max``   Output arcs, ``_min``
+======  =====================  ======================  ======================
+SS      +7.09 to +29.67 ps     -1.35 to +28.90 ps      -319.95 to -28.65 ps
+FF      +4.00 to +17.21 ps     +0.09 to +17.56 ps      -181.18 to -14.86 ps
+TT      +5.13 to +20.92 ps     -0.33 to +21.69 ps      -230.30 to -20.09 ps
+======  =====================  ======================  ======================
+
+``make check-views`` on final-10, with the views made as described above,
+timed each model against the flat netlist with the corner's SPEF. In both
+modes the largest difference in a port's slack was 0.00 ps at the
+constraints' load, and 1.11 ps at SS and 1.04 ps at FF and TT with 16 fF on
+the outputs, against the check's limit of 3 ps. The check also fails a port
+that the flat netlist leaves untimed. Ports under case analysis, clock ports
+and the two resets are left out of the comparison.
 
 Power
 -----

@@ -50,6 +50,24 @@ foreach {name lines} [list flat.sdc $flat_lines model.sdc $model_lines] {
 }
 read_sdc $work/flat.sdc
 
+# Scan enable at the flops
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# in shift mode the registers behind the gates were untimed and the model
+# gave their scan ports no arcs. The case value moves from the port to the
+# scan flops' SE pins, and the gates pass the clock.
+if {[regexp {set_case_analysis 1 \[get_ports \{?scan_en\}?\]} $text]} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_pins {}
+  foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[string match */SE [get_full_name $pin]]} {
+        lappend scan_pins $pin
+      }
+    }
+  }
+  set_case_analysis 1 $scan_pins
+}
+
 # Port slacks before the model
 # Read after write_timing_model, output slacks came out up to 2.3 ps off a
 # fresh session's on the same files.

@@ -473,17 +473,52 @@ report_worst_slack -min -digits 3
 """
 
 
-def flat_script(corner, netlist, spef, sdc, folder):
+def flat_script(corner, netlist, spef, sdc, folder, scan_case=False):
+    # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+    # so in shift mode the case value moves from the port to the scan flops.
+    case = SCAN_CASE if scan_case else ""
     return libraries(corner) + PORT_SLACKS + f"""read_verilog {netlist}
 link_design fsync
 read_spef {spef}
 read_sdc {sdc}
-write_port_slacks {folder}/flat_load.txt
+{case}write_port_slacks {folder}/flat_load.txt
 set_load -pin_load {SECOND_LOAD_FF} [all_outputs]
 # A new load is timed wrongly until the parasitics are read again.
 read_spef {spef}
 write_port_slacks {folder}/flat_second.txt
 """
+
+
+SCAN_CASE = """unset_case_analysis [get_ports scan_en]
+set scan_pins {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[string match */SE [get_full_name $pin]]} {
+      lappend scan_pins $pin
+    }
+  }
+}
+set_case_analysis 1 $scan_pins
+"""
+
+
+def scan_held(text):
+    """Whether the constraints hold scan_en at 1 on its port (shift mode)."""
+    return any(re.match(r"set_case_analysis 1 \[get_ports \{?scan_en\}?\]", command) for command in sdc_commands(text))
+
+
+def case_ports(text):
+    """Ports under case analysis, which carry no timing."""
+    ports = set()
+    for command in sdc_commands(text):
+        if command.startswith("set_case_analysis"):
+            ports.update(re.findall(r"get_ports \{?([^}\]\s]*)\}?\]", command))
+    return ports
+
+
+def untimed_ports(flat, exempt):
+    """Ports that the flat netlist times on no side, clocks and case ports aside."""
+    return sorted(port for port, values in flat.items() if port not in exempt and all(value is None for value in values))
 
 
 def model_script(max_lib, min_lib, wrapper, sdc, folder):
@@ -596,13 +631,16 @@ def model_check(views, mode, corner, folder, max_lib=None, min_lib=None, flat_fo
     if flat_folder is None:
         flat_folder = folder
         (folder / "flat.sdc").write_text(plain_sdc(text, model=False))
-        sta(flat_script(corner, views / "fsync.v", views / f"fsync_{corner}.spef", folder / "flat.sdc", folder),
-            folder, "flat")
+        sta(flat_script(corner, views / "fsync.v", views / f"fsync_{corner}.spef", folder / "flat.sdc", folder,
+                        scan_case=scan_held(text)), folder, "flat")
     (folder / "model.sdc").write_text(plain_sdc(text, model=True))
     (folder / "wrapper.v").write_text(wrapper_netlist(ports))
     output = sta(model_script(max_lib, min_lib, folder / "wrapper.v", folder / "model.sdc", folder), folder, "model")
     problems += [f"sta: {line.strip()[:120]}" for line in output.splitlines() if re.match(r"(Warning|Error)", line)]
-    held = held_ports(text)
+    held = held_ports(text) | case_ports(text)
+    flat = {port: values for port, values in port_slacks(flat_folder / "flat_load.txt").items() if port in ports}
+    for port in untimed_ports(flat, held):
+        problems.append(f"{port} has no timing in the flat netlist")
     largest = {}
     for load in ("load", "second"):
         largest[load], found = compare_slacks(port_slacks(flat_folder / f"flat_{load}.txt"),
