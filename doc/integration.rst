@@ -10,13 +10,12 @@ clocked at 1.0 GHz (``clk``) and 400 MHz (``ctrl_clk``).
 The block goes to integration as its final database together with the flow
 scripts, the technology set-up and the wire RC correlation record, and with the
 views listed below. The figures quoted here come from final-10, the final
-database of the release run (run -8), and from the whole sign-off run on it.
-final-10 has the registered core reset copies and the 252.720 x 168.480 um
-die. Its sign-off run ended SIGNOFF FAIL, so the block is not signed off
-(run record *Whole sign-off run*). The only failed items are six pending
-rows of the electrical group that no longer match a miss, since final-10 has
-no data pin over the slew limit (see Figures). The figures are collected in
-the tables under Figures.
+database of run -8, and from the whole sign-off run on it. final-10 has the
+registered core reset copies and the 252.720 x 168.480 um die. The release
+run (run -9, a clean run of the next commit) rebuilt the same DEF and netlist
+byte for byte, and its sign-off run ended SIGNOFF PASS with 28 groups passed
+(run record *Whole sign-off run*). The figures are collected in the tables
+under Figures.
 
 Views
 -----
@@ -413,12 +412,13 @@ Its flow differs from that of run -7 in three settings. Every repair limits
 a net to 32 loads, the route stage scales the M3 capacitance by a fitted
 factor, and the route stage keeps a setup margin of 20 ps.
 
-The sign-off run ended ``SIGNOFF FAIL`` with 26 groups passed and the
-electrical group failed. Electrical has no slew miss on final-10. No data
-pin is over the 320 ps limit at any corner in either mode, and the six
-failed items are the pending rows written for the data slew miss of final-9.
-The sign-off command fails a pending row that nothing fails under, and the
-verdict was FAIL on these stale rows alone. The block is not signed off.
+The sign-off run on final-10 ended ``SIGNOFF FAIL`` with 26 groups passed.
+Its one failed group, electrical, failed only on the six pending rows
+written for the data slew miss of final-9, since the sign-off command fails
+a pending row that nothing fails under. No data pin is over the 320 ps limit
+at any corner in either mode. With the rows removed, the release run's
+sign-off on the same DEF and netlist ended ``SIGNOFF PASS`` with 28 groups
+passed.
 
 Layout:
 

@@ -52,6 +52,11 @@ margin of 20 ps. cts-8 is after the tree's repair (-34.1 ps and -74.1 ps
 hold at FF before it), groute-8 after the route stage's repair (+1.5 ps and
 -5.0 ps hold before it), and final-10 after the ECO's 177 swaps (-0.6 ps
 before them). The whole sign-off run on final-10 is ``signoff.rst``.
+Run -9 is the release run, the same command from a clean checkout of
+76f208f, which differs from beaed4d only in ``signoff/pending``. Each of its
+stage reports, the ECO's swap list, the final DEF and the netlist equal run
+-8's, so it has no rows of its own. Its sign-off on final-10 ended
+``SIGNOFF PASS`` (``signoff.rst``).
 
 ========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 Run       Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells

@@ -1,7 +1,84 @@
 Whole sign-off run
 ==================
 
-Run -8 is the release run. ``make signoff RECORD=1 THREADS=10`` ran from a
+Release run
+-----------
+
+Run -9 is the release run. ``make signoff RECORD=1 THREADS=10`` ran from a
+clean checkout of commit 76f208f with an empty build folder, start to end.
+76f208f differs from beaed4d (run -8, below) only in ``signoff/pending``,
+where it drops the six data slew rows. Every stage report, the ECO's swap
+list, the final DEF and the netlist came out identical to run -8's, so its
+final database is final-10 again. The sign-off command took 27 minutes on
+ten cores, and its figures in ``signoff.csv`` equal run -8's.
+
+The verdict was ``SIGNOFF PASS`` with 28 groups passed. The command's own
+lines (the notes on the surviving mutants left out)::
+
+    signoff 1.6d: fsync (block, asap7); logs in build/signoff/fsync
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 42 s
+    PASS  bench        16 of 16 items passed, 56 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 142 s
+    PASS  crossings    7 of 7 items passed, 159 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  equiv        6 of 6 items passed, 179 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+    PASS  coverage     3 of 3 items passed, 231 s
+            note: 78 points in constant functions, or in code that constants switch off, are not counted
+    PASS  placement    4 of 4 items passed, 427 s
+    PASS  grid         7 of 7 items passed, 476 s
+    PASS  power        4 of 4 items passed, 538 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram7_256x32 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  lvs          7 of 7 items passed, 580 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  gatesim      24 of 24 items passed, 609 s
+    PASS  macros       7 of 7 items passed, 643 s
+    PASS  parasitics   3 of 3 items passed, 716 s
+    PASS  electrical   13 of 13 items passed, 717 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  corners      11 of 11 items passed, 726 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  slack        42 of 42 items passed, 726 s
+            note: paths that touch fakeram7_256x32 are estimates: the timing views are typical only
+    PASS  mutants      2 of 2 items passed, 921 s
+    PASS  ir           2 of 2 items passed, 942 s
+            note: static, with ideal supplies: VDD over its 10 pin shapes on M9; VSS over its 11 pin shapes on M9
+    PASS  drc          3 of 3 items passed, 1040 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32
+            note: the deck ran on 89 of the die's 442 windows; --seed draws others
+            note: 53490 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  exceptions   3 of 3 items passed, 1090 s
+    PASS  constrained  19 of 19 items passed, 1091 s
+            note: timed by set_max_delay alone, with no port budget: ctrl_rst_n, rst_n
+    PASS  clocks       16 of 16 items passed, 1091 s
+    PASS  sdc          21 of 21 items passed, 1091 s
+    PASS  rtl          7 of 7 items passed, 1120 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+            note: not a full proof: 247 of 55386 compare points rest on 20000 random cycles (u_corr.product_aa[1][10], u_corr.product_aa[1][11], u_corr.product_aa[1][12] and 244 more)
+    PASS  routing      6 of 6 items passed, 1610 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_symbols_per_cycle=2 bench_latency_cycles=2064 bench_latency_spread_cycles=0 synth_cells=92117 die_area_um2=42578 core_area_um2=40423 cell_area_um2=15025 wire_length_um=4.7003e+05 power_mw=125.99 period_ns=1 setup_slack_ns=0.010025 hold_slack_ns=0.005618 timed_endpoints=73822 exceptions=9 excepted_endpoints=648 max_delays_ns=13.5
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run -8
+------
+
+Run -8 was the first clean run. ``make signoff RECORD=1 THREADS=10`` ran from a
 clean checkout of commit beaed4d with an empty build folder. It built the
 flow from synthesis to GDS (final-10, RTL of 13d4e23), then ran the sign-off
 command on final-10 in both modes (func, shift) with every group, then our
@@ -16,8 +93,9 @@ next commit (76f208f). The lock group was not applicable in this run,
 because no locked limits were found beside its checkout (its line is
 shortened below).
 
+
 Groups
-------
+~~~~~~
 
 The command's own lines (the notes on the surviving mutants left out; they
 are below)::
@@ -89,7 +167,7 @@ are below)::
     SIGNOFF FAIL fsync (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Against final-9
----------------
+~~~~~~~~~~~~~~~
 
 =========================  ===================  ===================
 Figure                     final-9              final-10
@@ -113,7 +191,7 @@ cycles
 =========================  ===================  ===================
 
 Misses and notes
-----------------
+~~~~~~~~~~~~~~~~
 
 * ``electrical`` has no slew or capacitance miss on final-10. The fanout
   limit of 32 loads in every repair split the nets of 47 to 132 loads that
@@ -138,7 +216,7 @@ Misses and notes
   summary line is affected.
 
 Worst paths and maps
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 * ``signoff_worst_paths.txt``: worst setup and hold path of each mode and
   corner, from the run's timing reports (``scripts/records/worst_paths.py``).

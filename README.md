@@ -19,19 +19,20 @@ notes are in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The block is not signed off. The release run's sign-off ended
-SIGNOFF FAIL with 26 groups passed, and its one failed group, electrical,
-failed only on six pending rows under which nothing failed any more: the
-data slew misses of final-9 are gone. The rows are removed from
-`signoff/pending`. Our own checks `rc` and `margins` fail and stay open
-(below).
+fsync is signed off by the sign-off command: the whole sign-off run of the
+release (run -9, commit 76f208f) ended SIGNOFF PASS with 28 groups passed,
+and `signoff/pending` holds no fsync row. Two of our own flow checks, `rc`
+and `margins`, fail and stay open (below).
 
-The figures come from run -8, the release run of commit beaed4d:
-`make signoff RECORD=1 THREADS=10` from a clean checkout with an empty build
-folder, which built final-10 from the RTL of 13d4e23, then ran the sign-off
-command on it in both modes with every group (figures in
-[runs/signoff.csv](runs/signoff.csv)), our own checks and the hand-off views
-([runs/signoff.rst](runs/signoff.rst)). The runs are listed in
+The figures come from run -8, `make signoff RECORD=1 THREADS=10` from a
+clean checkout of commit beaed4d with an empty build folder, which built
+final-10 from the RTL of 13d4e23, then ran the sign-off command on it in both
+modes with every group, our own checks and the hand-off views
+([runs/signoff.rst](runs/signoff.rst)). Run -9, the release run, did the same
+from a clean checkout of 76f208f, which differs from beaed4d only in
+`signoff/pending`. Every stage report, the ECO's swap list, the final DEF and
+the netlist came out identical, and so did the sign-off figures in
+[runs/signoff.csv](runs/signoff.csv). The runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
@@ -87,7 +88,7 @@ Closed:
 * Hand-off views (`make views`, `make check-views`): GDS, LEF abstract with the
   M7 bands open, standalone SDC per mode, Liberty models per mode at SS, FF
   and TT, netlist and SPEF; each read back, and the read-back fails on
-  damaged views.
+  damaged views and on a port that the flat netlist leaves untimed.
 * The scan chains are whole in the final netlist (`make check-scan-shift`:
   16 chains, 18,009 scan flops, 1,286 shift cycles).
 * Our own checks of the targets that the sign-off command does not measure
@@ -125,17 +126,31 @@ Open (each is a row in `signoff/pending`):
 
 ## Release 1.0
 
-Release 1.0 is commit beaed4d with run -8: `make signoff RECORD=1
-THREADS=10` from a clean checkout with an empty build folder, start to end
-(synthesis to GDS in 100 minutes, the sign-off command in 25, the checks
-and views after it). Against the README of run -7 (final-9) it differs as
-the flow changes of beaed4d lead one to expect: no data pin over the slew
-limit, setup +10.0 ps against +10.5 ps, hold at FF +5.6 ps against +6.5 ps,
-2,105 more cells placed, and the route stage 23 minutes shorter. Its verdict
-was SIGNOFF FAIL on the stale pending rows alone, and the lock group was
-not applicable because no locked limits were found beside its checkout.
-A second clean run on the commit that removes the rows (76f208f) is the
-check of the verdict.
+Release 1.0 is commit 76f208f with run -9: `make signoff RECORD=1
+THREADS=10` from a clean checkout with an empty build folder, start to end.
+It took 123 minutes from synthesis to GDS (run -8 took 98; the route stage
+took 87.5 minutes against 71.4 while other jobs shared the machine), and 27
+minutes for the sign-off command, then the checks and views. Its sign-off ended SIGNOFF PASS with 28 groups passed, lock included.
+
+Run -8, the same command on beaed4d, ended SIGNOFF FAIL with 26 groups
+passed. Its electrical group failed only on six pending rows of the data
+slew miss of final-9, under which nothing failed any more, and its lock
+group was not applicable because no locked limits were found beside its
+checkout. 76f208f removes the rows. Run -9 rebuilt the same database (DEF
+and netlist identical byte for byte; the GDS files differ in their bytes,
+which was not looked into further) and compared the lock.
+
+Against the README of run -7 (final-9) the release differs as the flow
+changes of beaed4d lead one to expect: no data pin over the slew limit (49
+before), setup +10.0 ps against +10.5 ps, hold at FF +5.6 ps against +6.5 ps,
+2,105 more cells placed, and a shorter route stage.
+
+The release's shift-mode timing models have no arcs for 22 scan ports, the
+chains that start or end behind a clock gate. The commit after the release
+fixes the views flow (the scan enable is held at the scan flops for the
+model) and the read-back, which the release's views fail and the new views
+of final-10 pass ([doc/integration.rst](doc/integration.rst)). Rebuild the
+views with `make views` on a later commit.
 
 ## Tools
 
