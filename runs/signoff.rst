@@ -12,8 +12,10 @@ list, the final DEF and the netlist came out identical to run -8's, so its
 final database is final-10 again. The sign-off command took 27 minutes on
 ten cores, and its figures in ``signoff.csv`` equal run -8's.
 
-The verdict was ``SIGNOFF PASS`` with 28 groups passed. The command's own
-lines (the notes on the surviving mutants left out)::
+The verdict was ``SIGNOFF PASS`` with 28 groups passed. Our own checks that
+followed gave the same lines as on run -8 (6 of 8 pass; ``rc`` and
+``margins`` fail, below). The command's own lines (the notes on the
+surviving mutants left out)::
 
     signoff 1.6d: fsync (block, asap7); logs in build/signoff/fsync
     N/A   rebuilt      no [[rebuilt]] view is listed

@@ -130,7 +130,11 @@ Release 1.0 is commit 76f208f with run -9: `make signoff RECORD=1
 THREADS=10` from a clean checkout with an empty build folder, start to end.
 It took 123 minutes from synthesis to GDS (run -8 took 98; the route stage
 took 87.5 minutes against 71.4 while other jobs shared the machine), and 27
-minutes for the sign-off command, then the checks and views. Its sign-off ended SIGNOFF PASS with 28 groups passed, lock included.
+minutes for the sign-off command; the whole command took 2 h 54 min. Its
+sign-off ended SIGNOFF PASS with 28 groups passed, lock included. `make
+signoff` then exited with status 2, because our own checks `rc` and
+`margins` fail; the other six checks passed, and so did `make check-views`,
+whose release version did not yet look for untimed ports (below).
 
 Run -8, the same command on beaed4d, ended SIGNOFF FAIL with 26 groups
 passed. Its electrical group failed only on six pending rows of the data
@@ -146,8 +150,8 @@ before), setup +10.0 ps against +10.5 ps, hold at FF +5.6 ps against +6.5 ps,
 2,105 more cells placed, and a shorter route stage.
 
 The release's shift-mode timing models have no arcs for 22 scan ports, the
-chains that start or end behind a clock gate. The commit after the release
-fixes the views flow (the scan enable is held at the scan flops for the
+chains that start or end behind a clock gate. Commit 99cef9d, after the
+release, fixes the views flow (the scan enable is held at the scan flops for the
 model) and the read-back, which the release's views fail and the new views
 of final-10 pass ([doc/integration.rst](doc/integration.rst)). Rebuild the
 views with `make views` on a later commit.
