@@ -81,7 +81,7 @@ place: global
 
 cts: place
 	$(STAGE) cts --log $(LOGS)/6_cts.log \
-	  --inputs $(BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/report.tcl \
+	  --inputs $(BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/cts_trunk.tcl flow/scripts/report.tcl \
 	    $(SETTINGS)/cts.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/6_cts.odb -- $(OPENROAD_RUN) flow/scripts/cts.tcl
 

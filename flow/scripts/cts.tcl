@@ -53,6 +53,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -repair_clock_nets -dont_use_dummy_load
 repair_clock_nets
 
+# One trunk for gates and registers
+source $::env(FLOW_DIR)/scripts/cts_trunk.tcl
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    trunk_build $block [get_full_name $source] $report_dir/cts_trunk_[get_full_name $source].txt
+  }
+}
+
 # Macro clocks onto the register tree
 proc clock_net_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {

@@ -18,3 +18,18 @@ set cts_leaf_buffer BUFx8_ASAP7_75t_L
 # Clock slew target at TT in ps, checked on the flow's extraction. The
 # specification allows 60 ps.
 set clock_slew_target_tt 50
+# One trunk for gates and registers (cts_trunk.tcl). A gate takes the tree
+# net within the local radius whose latency suits it best, at the distance
+# weight in ps per um, and tree nets stay under the fanout. Up to four gates
+# within 15 um share a BUFx4 tap, which kept every gate clock pin under 45 ps
+# at the slow corner in the trials on run -8's placement (runs/route.rst),
+# where eight on a tap reached 73 ps. A tap whose gated branches end more than
+# the late limit after the register leaves is moved one level up.
+set trunk_local_radius 30
+set trunk_distance_weight 0.3
+set trunk_max_fanout 8
+set trunk_tap_buffer BUFx4_ASAP7_75t_L
+set trunk_tap_delay 30
+set trunk_tap_size 4
+set trunk_tap_radius 15
+set trunk_tap_late_limit 20
