@@ -20,8 +20,8 @@ HERE = Path(__file__).resolve().parent
 # as strict as sign-off, whichever way its "5% or 30 ps" is read.
 SKEW_PCT = 5.0
 SKEW_PS = 30.0
-PORTS = ("clk {in_*} {out_*} "
-         "ctrl_clk {cmd_valid cmd_data* cmd_last rsp_ready} {cmd_ready rsp_valid rsp_data* rsp_last}")
+PORTS = ("clk {in_* scan_in*} {out_* scan_out*} "
+         "ctrl_clk {cmd_valid cmd_data* cmd_last rsp_ready scan_in*} {cmd_ready rsp_valid rsp_data* rsp_last scan_out*}")
 
 
 def measure(database, sdc, folder, damage=None):

@@ -56,11 +56,19 @@ proc clock_pin {cell} {
 }
 
 # Arrival of the clock at each register on a port path, in ps
+# Scan chain ends count as port registers, as in sign-off. Arcs are traced
+# through the scan inputs that case analysis turns off, and each register
+# is kept only under its own clock.
 foreach {clock inputs outputs} $::env(CHECK_PORTS) {
-  set capture [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells]
-  set launch [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]
+  set capture [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -trace_arcs all]
+  set launch [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells -trace_arcs all]
+  set clocked [dict create]
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set clocked [get_full_name $cell] 1
+  }
   set registers [dict create]
   foreach cell [concat $capture $launch] {
+    if {![dict exists $clocked [get_full_name $cell]]} continue
     set pin [clock_pin $cell]
     if {$pin ne ""} {
       dict set registers [get_full_name $cell] $pin
