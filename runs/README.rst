@@ -57,45 +57,59 @@ Run -9 is the release run, the same command from a clean checkout of
 stage reports, the ECO's swap list, the final DEF and the netlist equal run
 -8's, so it has no rows of its own. Its sign-off on final-10 ended
 ``SIGNOFF PASS`` (``signoff.rst``).
+The runs ending in -10 are ``make signoff RECORD=1 THREADS=10`` from a clean
+checkout of commit c6dbe3a with an empty build folder, on the same RTL. Its
+flow differs from run -9's only in the clock tree stage, which builds one
+trunk for the clock gates and the registers (``route.rst``). place-10
+equals place-8. cts-10 is after the tree's repair (+15.8 ps and -65.9 ps
+hold at FF before it), groute-10 after the route stage's repair (+7.1 ps
+and -0.2 ps hold before it), and final-11 after the ECO's 198 swaps
+(-2.4 ps before them). The whole sign-off run on final-11 is
+``signoff.rst``.
 
-========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
-Run       Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
-========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
-spans-s1  2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    11,456.6    84,292
-spans-s2  2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    12,927.0    94,477
-spans-s3  2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    14,452.9    105,253
-place-s2  961bc76  placement   +6.6      0     (-12.7)    n/a       n/a    14,355      92,397
-place-s1  a7528be  placement   +34.9     0     (-12.6)    n/a       n/a    12,628.9    81,587
-place-2   d2a051a  placement   +16.8     0     (-12.5)    n/a       n/a    12,770.0    82,305
-cts-2     d2a051a  clock tree  +2.6      0     +5.0       n/a       n/a    13,654.5    90,519
-groute-2  d2a051a  global      -41.3     -575  -9.1       0         n/a    13,654.5    90,519
-droute-2  d2a051a  detailed    n/a       n/a   n/a        0         3,130  13,654.5    90,519
-place-3   d1e9776  placement   +23.7     0     (-12.5)    n/a       n/a    12,770.0    82,305
-cts-3     d1e9776  clock tree  +29.6     0     +5.0       n/a       n/a    13,657.7    90,555
-groute-3  d1e9776  global      +10.2     0     +5.0       0         n/a    13,671.6    90,740
-droute-3  d1e9776  detailed    n/a       n/a   n/a        0         0      13,671.6    90,740
-final-4   d1e9776  extracted   +27.0     0     -2.7       0         0      13,671.6    90,740
-place-5   6a81a86  placement   +29.1     0     n/r        n/a       n/a    12,709      81,739
-cts-5     6a81a86  clock tree  +29.7     0     +4.9       n/a       n/a    n/r         89,412
-groute-5  6a81a86  global      +12.0     0     +9.4       0         n/a    13,641      90,832
-place-6   ff4439e  placement   +23.1     0     (-13.0)    n/a       n/a    13,802.4    88,596
-cts-6     ff4439e  clock tree  +28.9     0     +4.9       n/a       n/a    14,729.4    97,031
-groute-6  ff4439e  global      +10.2     0     +9.8       0         n/a    14,845.0    98,616
-droute-6  ff4439e  detailed    n/a       n/a   n/a        0         0      14,845.0    98,616
-final-6   ff4439e  extracted   -52.0     -2540 -8.1       0         0      14,845.0    98,616
-final-7   0c3a36f  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
-final-8   3a0e04d  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
-place-7   adcd880  placement   +28.4     0     (-13.1)    n/a       n/a    13,844.3    88,807
-cts-7     adcd880  clock tree  +31.0     0     +5.0       n/a       n/a    14,668.1    96,174
-groute-7  8c104ef  global      +10.0     0     +8.8       0         n/a    14,827.2    98,346
-droute-7  8c104ef  detailed    n/a       n/a   n/a        0         0      14,827.2    98,346
-final-9   3048a67  extracted   +10.5     0     +5.9       0         0      14,827.2    98,346
-place-8   beaed4d  placement   +30.3     0     (-13.0)    n/a       n/a    14,095.5    90,912
-cts-8     beaed4d  clock tree  +29.7     0     +4.9       n/a       n/a    14,863.4    97,524
-groute-8  beaed4d  global      +20.1     0     +9.6       0         n/a    15,025.1    99,737
-droute-8  beaed4d  detailed    n/a       n/a   n/a        0         0      15,025.1    99,737
-final-10  beaed4d  extracted   +10.0     0     +5.6       0         0      15,025.1    99,737
-========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
+=========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
+Run        Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
+=========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
+spans-s1   2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    11,456.6    84,292
+spans-s2   2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    12,927.0    94,477
+spans-s3   2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    14,452.9    105,253
+place-s2   961bc76  placement   +6.6      0     (-12.7)    n/a       n/a    14,355      92,397
+place-s1   a7528be  placement   +34.9     0     (-12.6)    n/a       n/a    12,628.9    81,587
+place-2    d2a051a  placement   +16.8     0     (-12.5)    n/a       n/a    12,770.0    82,305
+cts-2      d2a051a  clock tree  +2.6      0     +5.0       n/a       n/a    13,654.5    90,519
+groute-2   d2a051a  global      -41.3     -575  -9.1       0         n/a    13,654.5    90,519
+droute-2   d2a051a  detailed    n/a       n/a   n/a        0         3,130  13,654.5    90,519
+place-3    d1e9776  placement   +23.7     0     (-12.5)    n/a       n/a    12,770.0    82,305
+cts-3      d1e9776  clock tree  +29.6     0     +5.0       n/a       n/a    13,657.7    90,555
+groute-3   d1e9776  global      +10.2     0     +5.0       0         n/a    13,671.6    90,740
+droute-3   d1e9776  detailed    n/a       n/a   n/a        0         0      13,671.6    90,740
+final-4    d1e9776  extracted   +27.0     0     -2.7       0         0      13,671.6    90,740
+place-5    6a81a86  placement   +29.1     0     n/r        n/a       n/a    12,709      81,739
+cts-5      6a81a86  clock tree  +29.7     0     +4.9       n/a       n/a    n/r         89,412
+groute-5   6a81a86  global      +12.0     0     +9.4       0         n/a    13,641      90,832
+place-6    ff4439e  placement   +23.1     0     (-13.0)    n/a       n/a    13,802.4    88,596
+cts-6      ff4439e  clock tree  +28.9     0     +4.9       n/a       n/a    14,729.4    97,031
+groute-6   ff4439e  global      +10.2     0     +9.8       0         n/a    14,845.0    98,616
+droute-6   ff4439e  detailed    n/a       n/a   n/a        0         0      14,845.0    98,616
+final-6    ff4439e  extracted   -52.0     -2540 -8.1       0         0      14,845.0    98,616
+final-7    0c3a36f  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
+final-8    3a0e04d  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
+place-7    adcd880  placement   +28.4     0     (-13.1)    n/a       n/a    13,844.3    88,807
+cts-7      adcd880  clock tree  +31.0     0     +5.0       n/a       n/a    14,668.1    96,174
+groute-7   8c104ef  global      +10.0     0     +8.8       0         n/a    14,827.2    98,346
+droute-7   8c104ef  detailed    n/a       n/a   n/a        0         0      14,827.2    98,346
+final-9    3048a67  extracted   +10.5     0     +5.9       0         0      14,827.2    98,346
+place-8    beaed4d  placement   +30.3     0     (-13.0)    n/a       n/a    14,095.5    90,912
+cts-8      beaed4d  clock tree  +29.7     0     +4.9       n/a       n/a    14,863.4    97,524
+groute-8   beaed4d  global      +20.1     0     +9.6       0         n/a    15,025.1    99,737
+droute-8   beaed4d  detailed    n/a       n/a   n/a        0         0      15,025.1    99,737
+final-10   beaed4d  extracted   +10.0     0     +5.6       0         0      15,025.1    99,737
+place-10   c6dbe3a  placement   +30.3     0     (-13.0)    n/a       n/a    14,095.5    90,912
+cts-10     c6dbe3a  clock tree  +30.1     0     +5.0       n/a       n/a    14,722.5    95,735
+groute-10  c6dbe3a  global      +20.5     0     +10.0      0         n/a    14,888.7    98,013
+droute-10  c6dbe3a  detailed    n/a       n/a   n/a        0         0      14,888.7    98,013
+final-11   c6dbe3a  extracted   +10.2     0     +6.3       0         0      14,888.7    98,013
+=========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 
 Records:
 

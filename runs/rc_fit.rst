@@ -222,6 +222,74 @@ Pins          Run -8        Run -8 with   Run -7        Run -7 with
 All           -4.37%        +1.33%        -5.82%        -0.01%
 ============  ============  ============  ============  ============
 
-The model is not in the flow yet. It has to enter the estimate that the
-route stage repairs on, per net, and then be judged on the slack of a run
-of its own. The row ``rc`` stays in ``signoff/pending``.
+The model was then tried in the estimate itself, before it went into the
+flow. OpenSTA's ``set_load`` on a net replaces the estimated wire
+capacitance instead of adding to it (net7608 of run -8 went from 9.47 fF of
+wire to the 3.0 fF given), so the model was applied to the estimate's
+parasitics files. ``scripts/records/rc_pin_spef.py`` scales each net's
+capacitances in the files that ``estimate_parasitics -global_routing
+-spef_file`` writes for both corners, and they were read back with
+``read_spef -corner`` on run -8's database after the route stage's repair
+(7_1_global_route.odb, four threads):
+
+=================================  ===========  ==============
+Figure                             Estimate     With the model
+=================================  ===========  ==============
+Worst setup slack at SS            +20.11 ps    +20.57 ps
+Worst hold slack                   +9.95 ps     +7.77 ps
+M6 capacitance against extraction  -1.85%       -8.53%
+=================================  ===========  ==============
+
+The M6 figure comes from the check's own comparison on run -8's files with
+the corrected estimate in place. M6 carries long two-pin nets, which the
+model scales down by 8.1%, so the model breaks the 5% bar there, and the
+worst slack moves by half a picosecond. The model was not taken into the
+flow. The worst extracted path of run -8 is not a wire fault: it launches
+behind a clock gate at 461.8 ps and captures on the register tree at
+386.8 ps, sharing only the clock port, so its slack follows the two trees'
+latencies. The trunk of ``route.rst`` addresses that, and the row ``rc``
+is judged again on the run that uses it.
+
+Run -10
+-------
+
+Run -10 builds the clock tree as one trunk for gates and registers
+(``route.rst``). ``make check-rc`` on its routed database (7_route.odb):
+
+=========  ================  ================
+Layer      Capacitance       Resistance
+=========  ================  ================
+M2         +1.45%            -0.38%
+M3         -1.20%            +1.21%
+M4         -1.88%            +0.05%
+M5         -1.81%            -2.77%
+M6         -2.36%            +1.12%
+=========  ================  ================
+
+Worst setup slack reads +20.48 ps from the global-route estimate against
+-2.37 ps extracted, 2.85 ps over the 20 ps bar, so ``rc`` still fails with
+every layer inside its bars. The worst extracted path (a clock gating check
+at an estimator slot gate) reads +27.1 ps in the estimate and -2.4 ps
+extracted. Stage by stage, from one session on that database with each set
+of parasitics in turn:
+
+==========================  =========  =========  ==========
+Part of the path            Estimate   Extracted  Difference
+==========================  =========  =========  ==========
+Launch clock latency        380.1 ps   360.7 ps   -19.4 ps
+Data path                   742.4 ps   773.3 ps   +30.9 ps
+Capture clock latency       230.3 ps   216.1 ps   -14.2 ps
+Gate setup time             74.1 ps    76.7 ps    +2.6 ps
+==========================  =========  =========  ==========
+
+The estimate reads the clock nets 5% to 6% slow and the data nets with many
+loads low (15.6 against 17.8 fF on a net of 15 loads, 22.8 against 24.8 fF
+on one of 20). Both errors follow the kind of net rather than its layer. The
+second is the pin-count error found on run -8. The first is not traced yet;
+the tree's upper nets carry the builder's double-spacing rule, which the
+estimate does not model, and may explain part of it. A correction by net kind (clock nets scaled down, nets with
+several loads a capacitance per pin) fitted together with the per-layer
+factors, so that each layer stays inside its bars, is the next step; the
+pin-count model alone broke M2 (+6.5% with its per-pin term only) or M6
+(-8.5% with both terms) on run -8's files.
+

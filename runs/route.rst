@@ -454,8 +454,105 @@ branches over 15 ps early              mean; worst slack still -44.9 ps
 =====================================  ==========================================
 
 The gated branches are balanced on average, so delaying early branches
-would not remove the loss. The loss sits in the tree's shape. The next step
-is one trunk for gates and registers, so that launch and capture share most
-of their latency. That needs a tree built in our own script (the builder's
-split has no switch in this version) and was not tried. The place margin
-was not widened to fit, and ``margins`` stays in ``signoff/pending``.
+would not remove the loss. The loss sits in the tree's shape: launch and
+capture should share most of their latency, which needs one trunk for gates
+and registers. The builder's split has no switch in this version, so the
+trunk is built in our own script after the builder has run.
+
+One trunk for gates and registers
+---------------------------------
+
+``flow/scripts/cts_trunk.tcl`` keeps the builder's register tree and the
+gated branches below the gates, and removes the gates' own tree (89
+buffers) and the five delay buffers at the register tree's root. Each gate
+then needs its clock pin to arrive at the register leaves' mean latency less
+the latency of its own branch, which runs from 82 ps (a configuration entry
+of nine registers) to 204 ps (the correlator's chain, 2,368 registers). The
+gate picks the register tree net whose arrival suits that best, and nearby
+gates on the same net share a tap buffer.
+
+The trials ran the tree stage on run -8's placement up to its first timing,
+at four threads. The builder's tree gave the same -34.1 ps as run -8 at ten.
+
+=====  ==========================================  ========  =========  ==============
+Trial  Gates on the register tree                  WNS (ps)  Hold SS    Gate clock pin
+                                                             (ps)       slew (ps)
+=====  ==========================================  ========  =========  ==============
+A      builder's tree (run -8)                     -34.1     -73.8      n/r
+B      directly, no load limit                     -5.2      -113.2     138 on one net
+D      directly, up to 8 loads a net               -46.9     -83.3      n/r
+E      BUFx4 taps of up to 8 gates, any distance   -36.5     -89.8      n/r
+F      E, nets within 30 um only                   +17.3     -105.8     72.8
+H1     F, BUFx8 taps of up to 6 within 15 um       +8.1      -66.1      35.8
+H2     F, BUFx4 taps of up to 4 within 15 um       +15.8     -95.2      44.5
+=====  ==========================================  ========  =========  ==============
+
+Slews are the worst gate clock pin at the slow corner on placement
+parasitics (trials F to H2 only). In B the nearest nets took the 125
+configuration gates, one of them 48 loads (111 fF, 138 ps). In D and E the
+gates reached across the die to upper nets whose latency suited them, and
+the long wires slowed those nets and every register below them: the
+register leaves moved from 323 ps to about 450 ps, so every gated branch
+ended early against them. Keeping each gate within 30 um of its net (F)
+fixed that, and smaller taps (H2) kept the gate clock pins under the flow's
+50 ps target. H2 is the flow's setting from commit c6dbe3a. Its register
+leaves sit at 352 ps, against about 460 ps with the builder's tree. The
+worst path of H2 runs between two ungated registers and shares its clock
+down to the first level of the register tree (17.7 ps of reconvergence
+pessimism given back). Its launch leaf is 49 ps later than its capture
+leaf, because taps moved one level up are not held to the fanout limit and
+loaded one third-level net with 18 pins (31.9 fF). The gated branches end -26 to +133 ps around the register
+leaves. The late ones are the configuration entries and the data buffer's
+write gates, whose registers hold settings or take writes, so their late
+clocks cost hold repair rather than setup.
+
+Run -10 with the trunk
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run -10 is ``make signoff RECORD=1 THREADS=10`` from a clean checkout of
+c6dbe3a, the first commit with the trunk. Its placement equals run -8's, and
+its tree stage repeated trial H2 exactly (the tree is the same at four and
+at ten threads). Slack at each step, against run -8 on the builder's tree:
+
+===============================  ==========  ==========
+Step                             Run -8      Run -10
+===============================  ==========  ==========
+Placement                        +30.3       +30.3
+Tree, first timing               -34.1       +15.8
+Tree, after repair               +29.7       +30.1
+Global route, first timing       +1.5        +7.1
+Global route, after repair       +20.1       +20.5
+Extraction (ECO start)           -0.6        -2.4
+Final                            +10.0       +10.2
+Hold at FF, final                +5.6        +6.3
+Cells, final                     99,737      98,013
+Route stage                      71.4 min    81.1 min
+===============================  ==========  ==========
+
+The slack lost from each stage's result to the next stage's first timing
+(``make check-margins``) became 14.5 ps from placement to the tree against
+the 20 ps margin (64.4 ps before) and 23.0 ps from the tree to global route
+against 30 ps (28.2 ps). Global route to extraction lost 22.9 ps against
+20 ps (20.7 ps before), so the check still fails. The worst extracted path
+is now a clock gating check: the enable of an estimator slot gate, driven
+from a register at 360.7 ps through a net of 15 loads and two placement
+buffers of 20 and 14 loads, against the gate's clock at 216.1 ps, which the
+trunk hangs early because the gate's own branch is long. The estimate read
+that path at +27.1 ps. Extraction made the data path 30.9 ps slower (the
+nets of many loads read 5% to 14% more capacitance extracted) and both
+clocks earlier, the launch by 19.4 ps and the capture by 14.2 ps
+(``rc_fit.rst``).
+
+The sign-off run on final-11 failed one item, the port skew of clk at SS:
+a scan chain end behind the history gate (``u_fly.history[6][0]``, last
+flop of chain 12) at 292.9 ps against the port registers' mean of 343.3 ps,
+0.4 ps over the 50 ps bar. The flow's own extraction had the same register
+35.5 ps early, and ``check-port-skew`` did not count scan chain ends at all,
+so neither saw it. The check now reads the 141 registers that sign-off
+reads, and fails on the tree databases of both run -9 (40.4 ps) and run -10
+(58.2 ps) against its 30 ps bar at the tree stage. The ECO stage now makes
+the leaf driver of a port register more than 30 ps from the mean one
+flavour slower or faster before its timing repair (11 leaf drivers on run
+-10's routed database). Balancing the port registers belongs in the tree
+stage itself, where the trunk should hold every port register's branch to
+the mean.
