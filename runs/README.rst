@@ -64,7 +64,10 @@ trunk for the clock gates and the registers (``route.rst``). place-10
 equals place-8. cts-10 is after the tree's repair (+15.8 ps and -65.9 ps
 hold at FF before it), groute-10 after the route stage's repair (+7.1 ps
 and -0.2 ps hold before it), and final-11 after the ECO's 198 swaps
-(-2.4 ps before them). The whole sign-off run on final-11 is
+(-2.4 ps before them). Its sign-off failed port skew by 0.4 ps. final-12
+is the ECO and final stages of commit 33ec5ae, run again in the same build
+folder on droute-10 (11 port register leaf drivers swapped before the
+ECO's 198 timing swaps); its whole sign-off run, which passed, is
 ``signoff.rst``.
 
 =========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
@@ -109,6 +112,7 @@ cts-10     c6dbe3a  clock tree  +30.1     0     +5.0       n/a       n/a    14,7
 groute-10  c6dbe3a  global      +20.5     0     +10.0      0         n/a    14,888.7    98,013
 droute-10  c6dbe3a  detailed    n/a       n/a   n/a        0         0      14,888.7    98,013
 final-11   c6dbe3a  extracted   +10.2     0     +6.3       0         0      14,888.7    98,013
+final-12   33ec5ae  extracted   +10.2     0     +6.3       0         0      14,888.7    98,013
 =========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
 
 Records:
@@ -120,14 +124,16 @@ Records:
 * ``route.rst``: the first routing of the corrected netlist, the routing to
   GDS (runs -3 and final-4), the routing of the RTL of d069bd3 with the
   ECO stage (runs -6 to final-8), runs -7 and -8, the ECO round with new
-  cells, and the slack lost to the clock tree.
+  cells, the slack lost to the clock tree, and the clock trunk for gates
+  and registers with run -10.
 * ``rc_fit.rst``: the wire RC fitted to extraction, before and after.
 * ``mutants.rst``: the surviving mutants and the tests written for them.
 * ``rtl_check.rst``: why the RTL comparison leaves registers unpaired, and
   the synthesis change that pairs them.
-* ``signoff.rst``: the whole sign-off run of the release run on final-10,
-  both modes, with every miss; ``signoff.csv`` holds its figures as the
-  command recorded them, and ``signoff_worst_paths.txt`` its worst paths.
+* ``signoff.rst``: the whole sign-off runs of run -10 on final-11 and
+  final-12 and of the release run on final-10, both modes, with every miss;
+  ``signoff.csv`` holds final-12's figures as the command recorded them,
+  and ``signoff_worst_paths.txt`` its worst paths.
 
 ``fsync_place.png`` is the placed layout of place-s1 and
 ``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout

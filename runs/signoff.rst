@@ -1,6 +1,95 @@
 Whole sign-off run
 ==================
 
+Run -10
+-------
+
+Run -10 is ``make signoff RECORD=1 THREADS=10`` from a clean checkout of
+commit c6dbe3a with an empty build folder. Its flow builds one clock trunk
+for gates and registers (``route.rst``). It built final-11 from synthesis
+to GDS, and the sign-off command on final-11 ended ``SIGNOFF FAIL`` with 27
+groups passed. The one failed item was the port skew of clk at SS::
+
+    FAIL  clocks       15 of 16 items passed, 983 s
+            fail port_skew/func/SS/clk: 0.050446 ns (at most 0.05), u_fly.history[6][0]$_DFF_P_/CLK at 0.2929, mean 0.3433; 1 of 141 port registers over
+
+The register is the last flop of scan chain 12, behind the history gate.
+Commit 33ec5ae adds a step to the ECO stage that makes the leaf driver of a
+port register more than 30 ps from its clock's mean one flavour slower or
+faster (11 leaf drivers here), and makes ``check-port-skew`` count the scan
+chain ends as sign-off does. ``make signoff RECORD=1 THREADS=10`` then ran
+again in the same build folder with 33ec5ae. The stages up to routing have
+the same inputs in both commits and were kept; the ECO, final and GDS
+stages ran again and gave final-12 (setup +10.2 ps, hold +6.3 ps at FF in
+the flow's extraction, as before the new step). The sign-off command took
+27 minutes on ten cores and ended ``SIGNOFF PASS`` with 28 groups passed.
+Its figures are in ``signoff.csv`` and its worst paths in
+``signoff_worst_paths.txt``.
+
+Against final-10 of the release:
+
+=========================  ===================  ===================
+Figure                     final-10             final-12
+=========================  ===================  ===================
+Verdict                    PASS, 28 passed      PASS, 28 passed
+Setup, SS                  +10.0 ps             +10.2 ps
+Hold, FF / TT / SS         +5.6 / +14.0 /       +3.2 / +11.2 /
+                           +25.9 ps             +15.4 ps
+Clock slew at TT           31.1 ps              43.1 ps
+Port skew of clk, SS       n/r                  42.8 ps
+Clock latency of clk, SS   n/r                  343.3 ps
+Data slew, worst           292.4 ps at SS       305.3 ps at SS
+Cells routed               99,737               98,013
+Cell area                  15,025 um2           14,889 um2
+Wire length                470.0 mm             467.1 mm
+IR drop VDD / VSS          1.52% / 1.00%        1.52% / 1.00%
+Power                      126.0 mW             125.4 mW
+=========================  ===================  ===================
+
+n/r: not read from the release's report. The command's own lines on
+final-12 (notes left out)::
+
+    signoff 1.6d: fsync (block, asap7); logs in build/signoff/fsync
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    6 of 6 items passed, 39 s
+    PASS  bench        16 of 16 items passed, 50 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 127 s
+    PASS  crossings    7 of 7 items passed, 153 s
+    PASS  coverage     3 of 3 items passed, 183 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  placement    4 of 4 items passed, 260 s
+    PASS  gatesim      24 of 24 items passed, 491 s
+    PASS  lvs          7 of 7 items passed, 529 s
+    PASS  mutants      2 of 2 items passed, 632 s
+    PASS  grid         7 of 7 items passed, 669 s
+    PASS  macros       7 of 7 items passed, 690 s
+    PASS  parasitics   3 of 3 items passed, 718 s
+    PASS  electrical   13 of 13 items passed, 719 s
+    PASS  slack        42 of 42 items passed, 727 s
+    PASS  corners      11 of 11 items passed, 727 s
+    PASS  power        4 of 4 items passed, 728 s
+    PASS  drc          3 of 3 items passed, 1063 s
+    PASS  exceptions   3 of 3 items passed, 1079 s
+    PASS  constrained  19 of 19 items passed, 1080 s
+    PASS  clocks       16 of 16 items passed, 1080 s
+    PASS  sdc          21 of 21 items passed, 1080 s
+    PASS  ir           2 of 2 items passed, 1134 s
+    PASS  rtl          7 of 7 items passed, 1237 s
+    PASS  routing      6 of 6 items passed, 1618 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_symbols_per_cycle=2 bench_latency_cycles=2064 bench_latency_spread_cycles=0 synth_cells=92117 die_area_um2=42578 core_area_um2=40423 cell_area_um2=14889 wire_length_um=4.6707e+05 power_mw=125.43 period_ns=1 setup_slack_ns=0.01016 hold_slack_ns=0.003154 timed_endpoints=73822 exceptions=9 excepted_endpoints=648 max_delays_ns=13.5
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Our own checks on final-12 (``make checks``) are listed in the README; rc,
+margins and port-skew fail, as ``signoff/pending`` records.
+
 Release run
 -----------
 
@@ -10,7 +99,8 @@ clean checkout of commit 76f208f with an empty build folder, start to end.
 where it drops the six data slew rows. Every stage report, the ECO's swap
 list, the final DEF and the netlist came out identical to run -8's, so its
 final database is final-10 again. The sign-off command took 27 minutes on
-ten cores, and its figures in ``signoff.csv`` equal run -8's.
+ten cores, and its figures equal run -8's (``signoff.csv`` held them until
+run -10).
 
 The verdict was ``SIGNOFF PASS`` with 28 groups passed. Our own checks that
 followed gave the same lines as on run -8 (6 of 8 pass; ``rc`` and
@@ -84,8 +174,8 @@ Run -8 was the first clean run. ``make signoff RECORD=1 THREADS=10`` ran from a
 clean checkout of commit beaed4d with an empty build folder. It built the
 flow from synthesis to GDS (final-10, RTL of 13d4e23), then ran the sign-off
 command on final-10 in both modes (func, shift) with every group, then our
-own checks and the hand-off views. Its figures are in ``signoff.csv`` as the
-command recorded them. The command took 25 minutes on ten cores.
+own checks and the hand-off views. Its figures were in ``signoff.csv`` until
+run -10. The command took 25 minutes on ten cores.
 
 The verdict was ``SIGNOFF FAIL`` with 26 groups passed. The one failed group,
 electrical, failed only on its six pending rows. No data pin is over the
@@ -220,16 +310,20 @@ Misses and notes
 Worst paths and maps
 ~~~~~~~~~~~~~~~~~~~~
 
+These files now come from final-12 and its sign-off run (run -10); those of
+final-10 are in the history of the repository.
+
 * ``signoff_worst_paths.txt``: worst setup and hold path of each mode and
   corner, from the run's timing reports (``scripts/records/worst_paths.py``).
-  Setup at SS: +10.0 ps (func, the estimator's CORDIC step to its x
-  register). Hold at FF: +5.6 ps (an estimator slot register to a data
-  buffer address register's scan input).
+  Setup at SS: +10.2 ps (func, ``u_hdr.best_high[5]`` to
+  ``u_hdr.size_bit``). Hold at FF: +3.2 ps (the input port ``in_i1[3]`` to
+  its port register).
 * ``routing_map.png`` and ``routing_map.txt``: routed track use per 5 um tile
-  and layer (``make routing-map``).
+  and layer (``make routing-map``). No tile is over 80% on any layer; the
+  fullest is M4 at 53.0%.
 * ``drop_map.png`` and ``drop_map.txt``: static drop per 5 um tile from the
   run's node voltages (``make drop-map``). Worst 1.52% on VDD at the lane 1
-  bank 7 macro and 1.00% on VSS at 126.0 mW (TT, workload activity, macros
+  bank 7 macro and 0.99% on VSS at 125.4 mW (TT, workload activity, macros
   at their stated power).
 * ``fsync_routed.png``: M2 to M7 of the GDS (``make routed-picture
   PICTURE_WIDTH=1200``), and ``fsync_small.png`` at 600 pixels for the
