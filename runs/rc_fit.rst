@@ -282,14 +282,27 @@ Capture clock latency       230.3 ps   216.1 ps   -14.2 ps
 Gate setup time             74.1 ps    76.7 ps    +2.6 ps
 ==========================  =========  =========  ==========
 
-The estimate reads the clock nets 5% to 6% slow and the data nets with many
-loads low (15.6 against 17.8 fF on a net of 15 loads, 22.8 against 24.8 fF
-on one of 20). Both errors follow the kind of net rather than its layer. The
-second is the pin-count error found on run -8. The first is not traced yet;
-the tree's upper nets carry the builder's double-spacing rule, which the
-estimate does not model, and may explain part of it. A correction by net kind (clock nets scaled down, nets with
-several loads a capacitance per pin) fitted together with the per-layer
-factors, so that each layer stays inside its bars, is the next step; the
-pin-count model alone broke M2 (+6.5% with its per-pin term only) or M6
-(-8.5% with both terms) on run -8's files.
+The estimate reads the clock paths 5% to 6% slow and the data nets with
+many loads low (15.6 against 17.8 fF on a net of 15 loads, 22.8 against
+24.8 fF on one of 20). Summed by kind of net over the check's two files
+(``scripts/records/rc_pin_fit.py --kinds`` on run -10's check folder):
+
+===============  =======  ============  ============  =======
+Nets             Count    Estimate      Extracted     Error
+===============  =======  ============  ============  =======
+Clock            2,437    4,722.3 fF    4,734.1 fF    -0.25%
+Two pins         57,257   17,212.7 fF   15,852.5 fF   +8.58%
+3 to 5 pins      30,038   20,445.9 fF   21,573.6 fF   -5.23%
+6 to 15 pins     6,661    15,457.8 fF   16,802.9 fF   -8.01%
+16 pins or more  2,149    10,529.7 fF   12,560.2 fF   -16.17%
+===============  =======  ============  ============  =======
+
+The clock nets' capacitance is right, so their slow reading lies in
+resistance or in the delay calculation on the estimated networks, which
+has not been traced. The data nets repeat the pin-count error of run -8.
+A correction by net kind (a capacitance per pin beyond two for data nets)
+fitted together with the per-layer factors, so that each layer stays
+inside its bars, is the next step; the pin-count model alone broke M2
+(+6.5% with its per-pin term only) or M6 (-8.5% with both terms) on run
+-8's files.
 

@@ -2,11 +2,14 @@
 """Wire capacitance error by pins per net, from the two SPEF files of check-rc.
 
     rc_pin_fit.py FIT_FOLDER JUDGE_FOLDER
+    rc_pin_fit.py --kinds FOLDER
 
 Each folder is a check-rc work folder (build/checks/rc) holding
 estimated.spef and extracted.spef. A two-term model is fitted on the first
 (two-pin nets scaled, other nets a capacitance per pin beyond two) and
-applied to both.
+applied to both. With --kinds, the capacitance error of one folder is
+summed by kind of net instead: clock nets (by the tree's net names) and data
+nets by pin count.
 """
 
 import re
@@ -66,7 +69,37 @@ def error(estimate, extracted):
     return 100.0 * (estimate.sum() - extracted.sum()) / extracted.sum()
 
 
+def is_clock(name):
+    return (re.match(r"^(clknet_|trunk_tapnet_|delaynet_|clk$|clk_regs$|ctrl_clk$)", name) is not None
+            or name.endswith("_clk") or "gclk" in name)
+
+
+def kinds(folder):
+    estimated = read_spef(Path(folder) / "estimated.spef")
+    extracted = read_spef(Path(folder) / "extracted.spef")
+    totals = {}
+    for name, (capacitance, _) in estimated.items():
+        if name not in extracted or extracted[name][1] < 2:
+            continue
+        pins = extracted[name][1]
+        if is_clock(name):
+            kind = "clock"
+        else:
+            kind = next(f"{low} to {high}" if high else f"{low} and more"
+                        for low, high in ((2, 2), (3, 5), (6, 15), (16, None)) if pins <= (high or pins))
+        row = totals.setdefault(kind, [0, 0.0, 0.0])
+        row[0] += 1
+        row[1] += capacitance
+        row[2] += extracted[name][0]
+    for kind, (count, estimate, extract) in totals.items():
+        print(f"{kind:12} {count:7d} nets  estimate {estimate:10.1f} fF  extracted {extract:10.1f} fF  "
+              f"error {100.0 * (estimate - extract) / extract:+6.2f}%")
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--kinds":
+        kinds(sys.argv[2])
+        return
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
     pins, estimated, extracted = load(sys.argv[1])
