@@ -101,7 +101,7 @@ Closed:
   against about 460 ps on the builder's tree, [runs/route.rst](runs/route.rst)).
   The ECO stage holds the port registers to their clock's mean.
 
-Open (each is a row in `signoff/pending`):
+Open (the first three are rows in `signoff/pending`):
 * Wire RC (`rc`): the worst path reads 20.48 ps from global-route
   parasitics against -2.37 ps extracted on run -10, 2.85 ps over the 20 ps
   bar, while every layer is inside its bars. On that path the estimate reads
