@@ -88,7 +88,11 @@ final-12 (notes left out)::
     SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Our own checks on final-12 (``make checks``) are listed in the README; rc,
-margins and port-skew fail, as ``signoff/pending`` records.
+margins and port-skew fail, as ``signoff/pending`` records, and ``make
+signoff`` exited with status 2 for them. The hand-off views of final-12
+passed ``make check-views`` (largest port slack difference 0.00 ps at the
+constraints' load and 1.07 ps at 16 fF). The second ``make signoff`` took
+62 minutes.
 
 Release run
 -----------
