@@ -58,7 +58,7 @@ foreach item [lsort -integer -index 0 $keyed] {
   lappend ordered {*}[lindex $item 1]
 }
 set chains [assign_chains $ordered]
-stitch_chains $block $chains
+set chains [stitch_chains $block $chains]
 write_chain_report $report_dir/scan_chains.txt $chains
 check_constraints global
 

@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_DIR)/scripts/scan_chains.tcl
 set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [scan_flops $block]]
 set chains [assign_chains $flops]
-stitch_chains $block $chains
+set chains [stitch_chains $block $chains]
 write_chain_report $report_dir/scan_chains_provisional.txt $chains
 
 set file [open $report_dir/scan.txt w]

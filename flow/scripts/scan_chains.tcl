@@ -65,25 +65,110 @@ proc assign_chains {flops} {
   return $chains
 }
 
-# A chain must not end on a synchronizer's first stage, so such a flop is
-# moved away from the end of its chain.
-proc move_sync_from_end {chain} {
-  set length [llength $chain]
-  for {set index [expr {$length - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *sync* [[lindex $chain $index] getName]]} {
-      break
+# Whether a flop's clock comes through a clock gate (ICG), through clock
+# buffers and inverters
+proc is_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Chain ends
+# The first flop of a chain captures scan_in and the last launches scan_out,
+# so both are port registers, whose clock sign-off holds within 50 ps of that
+# clock's mean over all port registers. Gated branches of the clock trunk end
+# up to tens of ps from the register leaves: on the tree database of run -10,
+# the 20 gated chain ends lay from 34.1 ps before to 58.2 ps after the mean
+# of clk's 141 port registers, and the 121 others within 27.1 ps of each
+# other (runs/route.rst). Nine of the 15 clk chains hold only gated flops,
+# since the chains follow the clock nets. Each end is therefore the flop of
+# the same clock without a clock gate that lies nearest to the chain's own
+# end, taken from whichever chain holds it; a chain's length changes by one
+# at most for each end. The last flop is no synchronizer's first stage either.
+# Where a clock has no such flop, the rule falls back to any flop that is no
+# synchronizer (last) or to the chain's own end (first).
+proc set_chain_ends {chains} {
+  set gated [dict create]
+  set domain [dict create]
+  dict for {chain flops} $chains {
+    foreach inst $flops {
+      dict set gated $inst [is_gated $inst]
+      dict set domain $inst [clock_port $inst]
     }
   }
-  if {$index < 0 || $index == $length - 1} {
-    return $chain
+  set ends [dict create]
+  dict for {chain flops} $chains {
+    foreach side {end 0} {
+      set flops [dict get $chains $chain]
+      if {![llength $flops]} continue
+      set own [lindex $flops $side]
+      set clock [dict get $domain $own]
+      lassign [$own getLocation] x0 y0
+      set best ""
+      foreach relaxed {0 1} {
+        set best_distance ""
+        dict for {other members} $chains {
+          foreach inst $members {
+            if {[dict exists $ends $inst] || [dict get $domain $inst] ne $clock} continue
+            if {$side eq "end" && [string match *sync* [$inst getName]]} continue
+            if {!$relaxed && [dict get $gated $inst]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$best_distance eq "" || $distance < $best_distance
+                || ($distance == $best_distance && $inst eq $own)} {
+              set best $inst
+              set best_distance $distance
+              set best_chain $other
+            }
+          }
+        }
+        if {$best ne "" || $side ne "end"} break
+      }
+      if {$best eq ""} {
+        set best $own
+        set best_chain $chain
+      }
+      dict set ends $best 1
+      if {$best eq $own} continue
+      set members [dict get $chains $best_chain]
+      set index [lsearch -exact $members $best]
+      dict set chains $best_chain [lreplace $members $index $index]
+      set flops [dict get $chains $chain]
+      if {$side eq "end"} {
+        dict set chains $chain [concat $flops [list $best]]
+      } else {
+        dict set chains $chain [concat [list $best] $flops]
+      }
+    }
   }
-  set flop [lindex $chain $index]
-  return [concat [lreplace $chain $index $index] [list $flop]]
+  return $chains
 }
 
 # Connect the chains: scan_in[k], SI to QN along the chain, then the buffer
 # that synthesis left on scan_out[k].
 proc stitch_chains {block chains} {
+  set chains [set_chain_ends $chains]
   foreach inst [scan_flops $block] {
     set pin [$inst findITerm SI]
     if {[$pin getNet] ne "NULL"} {
@@ -92,7 +177,6 @@ proc stitch_chains {block chains} {
   }
   remove_loadless_buffers $block
   dict for {chain flops} $chains {
-    set flops [move_sync_from_end $flops]
     if {![llength $flops]} {
       error "scan chain $chain is empty"
     }
@@ -103,6 +187,7 @@ proc stitch_chains {block chains} {
     }
     connect_scan_out $block $chain $previous
   }
+  return $chains
 }
 
 # Buffers left without a load
@@ -198,8 +283,13 @@ proc write_chain_report {file_name chains} {
   set file [open $file_name w]
   dict for {chain flops} $chains {
     set domain [expr {[llength $flops] ? [clock_port [lindex $flops 0]] : "none"}]
-    puts $file [format "chain %2d  %-8s %5d flops  last %s" $chain $domain [llength $flops] \
-      [expr {[llength $flops] ? [[lindex [move_sync_from_end $flops] end] getName] : "-"}]]
+    set names {- -}
+    if {[llength $flops]} {
+      set names [lmap inst [list [lindex $flops 0] [lindex $flops end]] {
+        format "%s%s" [$inst getName] [expr {[is_gated $inst] ? " (gated)" : ""}]
+      }]
+    }
+    puts $file [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain $domain [llength $flops] {*}$names]
   }
   close $file
 }
