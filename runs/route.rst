@@ -556,3 +556,23 @@ flavour slower or faster before its timing repair (11 leaf drivers on run
 -10's routed database). Balancing the port registers belongs in the tree
 stage itself, where the trunk should hold every port register's branch to
 the mean.
+
+Scan chain ends without a clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run -10's tree database, the 141 port registers of clk read by
+``check-port-skew`` at SS split cleanly in two. The 20 whose clock comes
+through a clock gate are all scan chain ends, and they lay from 34.1 ps
+before to 58.2 ps after the mean (``u_fly.history[6][0]`` early behind the
+history gate, ``u_corr.g_pair[0].g_part[0].g_stage[16].held[11]`` and the
+configuration entries late). The 121 without a gate, the data ports'
+registers and the other chain ends, lay within 27.1 ps of each other
+(-19.5 to +7.6 ps from the mean). The chains follow the clock nets, so nine
+of the fifteen clk chains held only gated flops and ended on them.
+
+Since 482d9a3 the stitching takes each chain's first and last flop from the
+flops of its clock without a clock gate, the one nearest to the chain's own
+end, from whichever chain holds it; the last is still no synchronizer's
+first stage. On run -10's placement (5_1_global.odb stitched again) every
+chain then starts and ends on an ungated flop, the chains hold 1,179 to
+1,188 flops, and the stitching takes 51 s against 27 s. Run -11 carries it.

@@ -10,11 +10,22 @@ read_constraints $::env(SDC_FILE)
 source $::env(TECH_DIR)/rc.tcl
 source $::env(TECH_DIR)/via_rc.tcl
 source $::env(TECH_DIR)/route_layers.tcl
+source $::env(FLOW_DIR)/scripts/route_parasitics.tcl
 
 # Global route
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
+set plain_wns [worst_slack max -corner slow]
+read_route_parasitics $out_dir/route_parasitics
 write_stage_report global_route_start
+
+# repair_design and repair_timing estimate the global routes again for
+# themselves, without the correction of route_parasitics.tcl, so the setup
+# margin of the repair is raised by what the correction takes from the worst
+# path at the start of the stage.
+set route_margin_shift [expr {max(0.0, $plain_wns - [worst_slack max -corner slow])}]
+puts [format "route: worst setup slack %.1f ps as estimated, %.1f ps corrected; repair margin %.1f ps" \
+  $plain_wns [worst_slack max -corner slow] [expr {$route_setup_margin + $route_margin_shift}]]
 
 # Repair on global-route parasitics
 # Placement estimates miss the routed wire by some 40 ps on the worst paths
@@ -28,11 +39,11 @@ set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $route_macro_hold_m
 
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin [expr {$route_setup_margin + $route_margin_shift}] -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
+read_route_parasitics $out_dir/route_parasitics
 write_stage_report global_route
 write_db $out_dir/7_1_global_route.odb
 

@@ -6,6 +6,15 @@ set route_end_iterations 64
 # 15.6 ps there (run -6 lost 62.2 ps, most of it on the core reset that the
 # registered reset copies removed), so the margin is 20 ps.
 set route_setup_margin 20
+# Capacitance factors of data nets by pin count in the global-route
+# parasitics (flow/scripts/route_parasitics.tcl), as low:high:factor, 0 for
+# no upper end. They are run -10's extracted capacitance over its estimate,
+# summed over each class of data nets (runs/rc_fit.rst): 21,573.6 over
+# 20,445.9 fF at three to five pins, 16,802.9 over 15,457.8 fF at six to 15
+# and 12,560.2 over 10,529.7 fF at 16 or more. Clock nets (-0.25%) and
+# two-pin nets (+8.6%, but fewer loads on each path) stay as estimated, which
+# keeps every layer of run -10 inside the 5% bar (M2 +3.8%, M6 -1.6%).
+set route_cap_classes {3:5:1.055 6:15:1.087 16:0:1.193}
 # Slew and capacitance margins of the repair on global-route parasitics, in
 # percent of the limit. In final-8 one placement buffer's 27 loads read up
 # to 355 ps after extraction against the 320 ps limit, about 11% over what

@@ -150,6 +150,18 @@ def route_rc_lines(set_rc):
     return lines
 
 
+# Placement estimate of signal wires
+# The placement estimate (set_wire_rc -signal over M2 to M4 on Steiner trees)
+# against extraction, net by net on the routed database of run -10 (runs/rc_fit.rst):
+# the data nets' wire capacitance reads 52,034 fF against 66,789 fF extracted
+# and their joining resistance 16.5 against 26.9 Mohm, so the estimate's
+# resistance and capacitance per um are scaled by the ratios. Its worst setup
+# slack on that database was +38.5 ps against -2.4 ps extracted, which the
+# stages before global route took as hidden margin. Clock wires keep their
+# own setting (cts_wire_layer).
+PLACE_FIT = {"resistance": 1.629, "capacitance": 1.284}
+
+
 def tcl_list(items):
     return "[list " + " ".join(f"{{{item}}}" for item in items) + "]"
 
@@ -260,8 +272,15 @@ def main():
         f.write("# Fitted to extraction (RC_FIT in flow/tech/setup.py)\n")
         for layer, (res, cap) in fitted_layer_rc(set_rc).items():
             f.write(f"set_layer_rc -layer {layer} -resistance {res:.5e} -capacitance {cap:.5e}\n")
-        f.write("# Placement estimates: signal wires on the layers that carry most of them\n")
+        f.write("# Placement estimates: signal wires on the layers that carry most of them,\n")
+        f.write("# scaled to extraction (PLACE_FIT in flow/tech/setup.py)\n")
         f.write("set_wire_rc -signal -layers {M2 M3 M4}\n")
+        f.write("set place_scene [sta::cmd_scene]\n")
+        f.write("set_wire_rc -signal \\\n")
+        f.write("  -resistance [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $place_scene] * 1e-6 * "
+                f"{PLACE_FIT['resistance']}}}]] \\\n")
+        f.write("  -capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $place_scene] * 1e-6 * "
+                f"{PLACE_FIT['capacitance']}}}]]\n")
         f.write("# The platform gives M8 and M9 no resistance, which stops the grid analysis\n")
         f.write(f"set_layer_rc -layer M8 -resistance {m8_res:.5e} -capacitance {m8_cap:.5e}\n")
         f.write(f"set_layer_rc -layer M9 -resistance {m9_res:.5e} -capacitance {m9_cap:.5e}\n")

@@ -223,7 +223,8 @@ def main():
             if not (tech / name).exists():
                 raise CheckError(f"no build/tech/{name}, run make tech")
         env = {"CHECK_DB": str(database), "CHECK_SDC": args.sdc, "CHECK_RC": str(tech / "rc.tcl"),
-               "CHECK_VIA_RC": str(tech / "via_rc.tcl"), "CHECK_FOLDER": str(folder), "TECH_DIR": str(tech)}
+               "CHECK_VIA_RC": str(tech / "via_rc.tcl"), "CHECK_FOLDER": str(folder), "TECH_DIR": str(tech),
+               "FLOW_DIR": str(checklib.ROOT / "flow")}
         output = checklib.openroad(HERE / "rc_correlation.tcl", folder / "rc.log", timeout=3600, env=env)
         rows, problems = compare(folder, checklib.results(output))
     except CheckError as error:

@@ -39,8 +39,12 @@ if {$guided == 0} {
   global_route
 }
 
-# Estimate from the global routes
-estimate_parasitics -global_routing -spef_file $folder/estimated.spef
+# The flow's parasitics from the global routes: the estimate, made whole and
+# corrected by flow/scripts/route_parasitics.tcl as the route stage does
+source $::env(FLOW_DIR)/settings/route.tcl
+source $::env(FLOW_DIR)/scripts/route_parasitics.tcl
+read_route_parasitics $folder/route
+file copy -force $folder/route/route_estimate_fitted.spef $folder/estimated.spef
 puts [format "RESULT slack_estimated_ps %.2f" [worst_setup_ps]]
 
 # Extraction with the platform's rules
