@@ -82,6 +82,7 @@ place: global
 cts: place
 	$(STAGE) cts --log $(LOGS)/6_cts.log \
 	  --inputs $(BUILD)/5_place.odb flow/scripts/cts.tcl flow/scripts/cts_trunk.tcl flow/scripts/report.tcl \
+	    flow/scripts/scan_chains.tcl flow/scripts/port_registers.tcl flow/scripts/chain_ends.tcl $(SETTINGS)/eco.tcl \
 	    $(SETTINGS)/cts.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/6_cts.odb -- $(OPENROAD_RUN) flow/scripts/cts.tcl
 
@@ -94,7 +95,7 @@ route: cts
 # ECO round on the routed database, with any edits in flow/eco/changes.tcl
 eco: route
 	$(STAGE) eco --log $(LOGS)/7_2_eco.log \
-	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl flow/scripts/clock_slew.tcl \
+	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl flow/scripts/clock_slew.tcl flow/scripts/port_registers.tcl \
 	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/eco.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
 	    $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_2_eco_swaps.tcl -- $(OPENROAD_RUN) flow/scripts/eco.tcl

@@ -306,3 +306,73 @@ inside its bars, is the next step; the pin-count model alone broke M2
 (+6.5% with its per-pin term only) or M6 (-8.5% with both terms) on run
 -8's files.
 
+
+Estimates fitted to run -10 before detailed routing
+---------------------------------------------------
+
+Three findings on run -10's routed database (7_route.odb, the check's own
+parasitics files, one session a set of parasitics, four threads) led to
+the estimates that run -11 uses.
+
+The estimate's parasitics file is not what the estimate times. Each net's
+``*D_NET`` total holds capacitance on its pins' own nodes that the file's
+``*CAP`` lines leave out (net9254: 4.77 fF in the estimate and in the
+total, 4.22 fF in the lines and after ``read_spef``), 6,025 fF over the
+block. Read back, the file timed +28.49 ps against +20.48 ps for the
+estimate itself, so every earlier trial that read a corrected file back
+(including the pin-count model above, ``+0.46 ps``) compared against a
+reading 8 ps optimistic. Written back in equal shares on each net's pins
+(``flow/scripts/route_parasitics.py``), the file times +20.48 ps again.
+
+Corrected by the class of each data net, with run -10's extracted
+capacitance over its estimate as the factors (three to five pins x1.055,
+six to 15 x1.087, 16 or more x1.193; clock and two-pin nets as estimated):
+
+=====================================  ==========  ==========
+Figure (run -10, 7_route.odb)          Estimate    Corrected
+=====================================  ==========  ==========
+Worst setup slack at SS                +20.48 ps   +9.18 ps
+Against extraction (-2.37 ps)          22.85 ps    11.55 ps
+M2 capacitance against extraction      +1.45%      +3.76%
+M3                                     -1.20%      +2.85%
+M4                                     -1.88%      +1.71%
+M5                                     -1.81%      +1.11%
+M6                                     -2.36%      -1.57%
+=====================================  ==========  ==========
+
+Scaling two-pin nets down as well (x0.921) broke M6 (-8.29%), so they stay
+as estimated. With the per-net extracted capacitance itself in place of the
+estimate's (a bound, not a model) the file read +9.95 ps on the uncorrected
+reading of +28.49, so about 12 ps of the difference lies in resistance and
+in the routes' shape, which capacitance cannot take out.
+
+``repair_timing`` and ``repair_design`` estimate the global routes again
+for themselves. On run -10's 7_1_global_route.odb the route stage's repair
+read the corrected +9.28 ps, ended at +20.53 ps in its own reading, and the
+corrected parasitics read +15.84 ps after it. The route stage therefore
+raises its repair margin by what the correction takes from the worst path
+at its start (``route.tcl``).
+
+The placement estimate (``set_wire_rc -signal`` over M2 to M4), taken on the
+same routed database, read +38.45 ps against -2.37 ps extracted. Net by net
+against extraction:
+
+===============  =======  ============  ============  =======
+Nets             Count    Estimate      Extracted     Error
+===============  =======  ============  ============  =======
+Two pins         57,257   12,883.9 fF   15,852.5 fF   -18.73%
+3 to 5 pins      30,038   16,842.5 fF   21,573.6 fF   -21.93%
+6 to 15 pins     6,661    13,069.3 fF   16,802.9 fF   -22.22%
+16 pins or more  2,149    9,238.4 fF    12,560.2 fF   -26.45%
+Clock            2,437    4,006.8 fF    4,734.1 fF    -15.36%
+===============  =======  ============  ============  =======
+
+Data nets' joining resistance read 16.5 against 26.9 Mohm. The tree's
+margin over global route (``cts_setup_margin``, 30 ps) was set from that
+hidden loss; with the global-route estimate corrected, the loss from the
+tree to global route would have grown by the correction. The placement
+estimate's signal wires are now scaled by the data nets' ratios
+(resistance x1.629, capacitance x1.284, ``PLACE_FIT`` in
+``flow/tech/setup.py``); clock wires keep their own setting. All factors
+were fitted on run -10 and are judged on run -11, which none of them has
+seen.

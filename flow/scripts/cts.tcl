@@ -157,6 +157,12 @@ read_constraints $::env(SDC_FILE)
 check_constraints cts
 
 estimate_parasitics -placement
+# Scan chain ends near their clock's port register mean (chain_ends.tcl)
+source $::env(FLOW_DIR)/scripts/scan_chains.tcl
+source $::env(FLOW_DIR)/scripts/port_registers.tcl
+source $::env(FLOW_DIR)/scripts/chain_ends.tcl
+puts "cts: [rebalance_chain_ends $block $report_dir/cts_chain_ends.txt] scan chain ends replaced"
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.txt

@@ -118,24 +118,7 @@ puts "eco: $clock_swaps clock drivers made faster for the TT clock slew target"
 # some gated branches early or late, so the leaf driver of a port register
 # further from the mean than the ECO's skew target at the slow corner is made
 # one flavour slower (early) or faster (late), once, before timing repair.
-proc port_registers {clock inputs outputs} {
-  set cells [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -trace_arcs all]
-  set cells [concat $cells [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells -trace_arcs all]]
-  set clocked [dict create]
-  foreach cell [all_registers -clock $clock -cells] {
-    dict set clocked [get_full_name $cell] 1
-  }
-  set pins [dict create]
-  foreach cell $cells {
-    set name [get_full_name $cell]
-    if {![dict exists $clocked $name]} continue
-    set pin [get_pins -quiet $name/CLK]
-    if {[llength $pin]} {
-      dict set pins $name $pin
-    }
-  }
-  return $pins
-}
+source $::env(FLOW_DIR)/scripts/port_registers.tcl
 
 set skew_swaps 0
 foreach {clock inputs outputs} $eco_port_registers {

@@ -33,3 +33,11 @@ set trunk_tap_delay 30
 set trunk_tap_size 4
 set trunk_tap_radius 15
 set trunk_tap_late_limit 20
+# Scan chain ends on the built tree (flow/scripts/chain_ends.tcl): an end
+# further than the skew (ps, slow corner) from the mean of its clock's port
+# registers gives its place to the ungated flop within the radius (um) whose
+# clock arrives nearest to the mean, or within two or four times the radius
+# where none nearer lies within the skew. The tree stage's own port skew check
+# allows 30 ps, and ungated leaves of run -11's tree lay from -29 to +42.5 ps.
+set cts_chain_end_skew 10
+set cts_chain_end_radius 20
