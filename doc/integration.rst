@@ -237,7 +237,13 @@ chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``ctrl_clk`` flops. No chain crosses between
 the clocks, and none needs a lockup latch. The chains are stitched by location
 after global placement, which makes their order differ from run to run, and
-the netlist of each run gives it. ASAP7's scan flops have only an inverted
+the netlist of each run gives it. The first and the last flop of every chain
+have no clock gate in front of them: the placement stage takes the nearest
+ungated flop for each end, and once the clock tree is built an end whose
+clock arrives more than 10 ps from the mean of its clock's port registers
+gives its place to the ungated flop, within 20 to 80 um, that arrives
+nearest to that mean. The scan ports' registers therefore stay with the data
+ports' registers in clock arrival. ASAP7's scan flops have only an inverted
 output, and the data inverts at each flop it passes.
 
 =============  ============  ==================================  =========

@@ -537,7 +537,10 @@ both clock ports carry 100 MHz, ``scan_en`` is 1 and every clock gate is open
 through its test enable. The 16 chains never mix the two domains: chains 0 to
 14 hold the 17,832 clk flops (1,188 or 1,189 each) and chain 15 the 232
 ctrl_clk flops. They are stitched by location after global placement, and no
-chain ends on a synchronizer's first stage. The four reset synchronizer flops
+chain ends on a synchronizer's first stage. Each chain starts and ends on a
+flop without a clock gate whose clock arrives near the mean of its clock's
+port registers, so that the scan ports meet the same port skew as the data
+ports. The four reset synchronizer flops
 stay out of the chains. ASAP7's scan flops have only an inverted output, so a
 chain inverts at every flop it passes.
 

@@ -575,4 +575,18 @@ flops of its clock without a clock gate, the one nearest to the chain's own
 end, from whichever chain holds it; the last is still no synchronizer's
 first stage. On run -10's placement (5_1_global.odb stitched again) every
 chain then starts and ends on an ungated flop, the chains hold 1,179 to
-1,188 flops, and the stitching takes 51 s against 27 s. Run -11 carries it.
+1,188 flops, and the stitching takes 51 s against 27 s.
+
+That was not enough. On the first tree of run -11's placement, made with
+ungated chain ends, ``check-port-skew`` still failed at 42.5 ps: ungated
+leaves lie from 29.0 ps before to 42.5 ps after the mean, and the worst
+were chain ends again (``u_cfg.regs.hold_address[2]``, last flop of chain
+5). Which flop ends a chain only matters once the tree exists, so since
+ef713f6 the tree stage chooses again (``flow/scripts/chain_ends.tcl``): an
+end more than 10 ps from its clock's port register mean at SS gives its
+place to the ungated flop whose clock arrives nearest to the mean, within
+20 um, or 40 or 80 um where none nearer lies within 10 ps. The flop taken
+leaves its chain, whose neighbours are joined, and only scan inputs and the
+scan port buffers' inputs are connected again. On that tree 17 ends moved
+and clk's port registers went to -17.4 to +15.2 ps around their mean; a walk
+of the chains found all 18,009 flops in 16 whole chains.

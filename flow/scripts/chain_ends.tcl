@@ -10,9 +10,10 @@
 # the mean than cts_chain_end_skew at the slow corner gives its place to the
 # ungated flop of the same clock within cts_chain_end_radius whose clock
 # arrives nearest to the mean; where none there is within the skew, the
-# search widens to two and then four times the radius. The flop taken leaves its own chain, whose
-# neighbours are joined, and only scan inputs and the scan port buffers'
-# inputs are connected again. Needs scan_chains.tcl and port_registers.tcl.
+# search widens to two and then four times the radius. The two flops trade
+# places, so every chain keeps its length, and only scan inputs and the scan
+# port buffers' inputs are connected again. Needs scan_chains.tcl and
+# port_registers.tcl.
 
 proc chain_is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -94,14 +95,51 @@ proc chain_reconnect {iterm net} {
   $iterm connect $net
 }
 
-# Take flop F out of its chain: the flop after it gets F's scan input
-proc chain_take_out {flop} {
-  set in_net [[$flop findITerm SI] getNet]
+# The scan input that follows a flop in its chain
+proc chain_next {flop} {
   set loads [chain_scan_loads [[$flop findITerm QN] getNet]]
   if {[llength $loads] != 1} {
     error "chain_ends: [$flop getName] reaches [llength $loads] scan inputs"
   }
-  chain_reconnect [lindex $loads 0] $in_net
+  return [lindex $loads 0]
+}
+
+# End flop E of a chain and flop F elsewhere trade places. For the last end,
+# pin is the input of the buffer on the way to scan_out; for the first, E's
+# own scan input.
+proc chain_swap {side pin flop best} {
+  set best_in [[$best findITerm SI] getNet]
+  set flop_in [[$flop findITerm SI] getNet]
+  set best_next [chain_next $best]
+  set flop_qn [[$flop findITerm QN] getNet]
+  set best_qn [[$best findITerm QN] getNet]
+  if {$side eq "last"} {
+    if {[$best_next getInst] eq $flop} {
+      # ... P -> F -> E -> out becomes ... P -> E -> F -> out
+      chain_reconnect [$flop findITerm SI] $best_in
+      chain_reconnect [$best findITerm SI] $flop_qn
+    } else {
+      # ... X -> E -> out and ... P -> F -> S become ... X -> F -> out and ... P -> E -> S
+      chain_reconnect $best_next $flop_qn
+      chain_reconnect [$flop findITerm SI] $best_in
+      chain_reconnect [$best findITerm SI] $flop_in
+    }
+    chain_reconnect $pin $best_qn
+  } else {
+    set flop_next [chain_next $flop]
+    if {[$flop_next getInst] eq $best} {
+      # scan_in -> E -> F -> S becomes scan_in -> F -> E -> S
+      chain_reconnect $best_next $flop_qn
+      chain_reconnect [$flop findITerm SI] $best_qn
+      chain_reconnect [$best findITerm SI] $flop_in
+    } else {
+      # scan_in -> E -> Y and P -> F -> S become scan_in -> F -> Y and P -> E -> S
+      chain_reconnect $flop_next $best_qn
+      chain_reconnect $best_next $flop_qn
+      chain_reconnect [$flop findITerm SI] $best_in
+      chain_reconnect [$best findITerm SI] $flop_in
+    }
+  }
 }
 
 proc rebalance_chain_ends {block report_file} {
@@ -168,16 +206,7 @@ proc rebalance_chain_ends {block report_file} {
         puts $file "$line kept, no better ungated flop within [expr {4 * $cts_chain_end_radius}] um"
         continue
       }
-      chain_take_out $best
-      if {$side eq "last"} {
-        # ... flop -> best -> scan_out
-        chain_reconnect [$best findITerm SI] [[$flop findITerm QN] getNet]
-        chain_reconnect $pin [[$best findITerm QN] getNet]
-      } else {
-        # scan_in -> best -> flop ...
-        chain_reconnect [$best findITerm SI] [$pin getNet]
-        chain_reconnect $pin [[$best findITerm QN] getNet]
-      }
+      chain_swap $side $pin $flop $best
       dict unset ends $flop
       dict set ends $best 1
       incr moved

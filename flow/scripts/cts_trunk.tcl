@@ -89,6 +89,7 @@ proc trunk_remove_buffer {block inst} {
 
 proc trunk_build {block port_name report} {
   global trunk_local_radius trunk_distance_weight trunk_max_fanout trunk_tap_buffer trunk_tap_delay trunk_tap_size trunk_tap_radius trunk_tap_late_limit
+  global trunk_tap_early_limit trunk_tap_delay_rounds
   set distance_weight $trunk_distance_weight
   set max_fanout $trunk_max_fanout
   set tap_buffer $trunk_tap_buffer
@@ -296,6 +297,47 @@ proc trunk_build {block port_name report} {
     incr moved
   }
   puts "cts_trunk: $port_name: $moved taps moved one level up"
+
+  # Early taps behind delay buffers
+  # Tree levels lie some 45 ps apart, so a tap can end its gated branches well
+  # before the register leaves. On run -11's first tree the worst setup path
+  # after the tree launched behind one gate of the correlator 19 ps after the
+  # leaves and captured behind another 36 ps before them. A tap whose gated
+  # branches end more than the early limit before the leaves gets one more
+  # tap buffer in front of it, for up to trunk_tap_delay_rounds rounds.
+  set delayed 0
+  for {set round 0} {$round < $trunk_tap_delay_rounds} {incr round} {
+    estimate_parasitics -placement
+    # The taps load the tree, so the leaves are measured again
+    set leaves [trunk_mean_leaf $root]
+    set early {}
+    foreach tap $taps {
+      set offsets {}
+      foreach iterm [trunk_loads [[$tap findITerm Y] getNet]] {
+        set inst [$iterm getInst]
+        lappend offsets [expr {[trunk_mean_leaf [[$inst findITerm GCLK] getNet]] - $leaves}]
+      }
+      if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] <= -$trunk_tap_early_limit} {
+        lappend early $tap
+      }
+    }
+    if {![llength $early]} break
+    foreach tap $early {
+      set name trunk_tap_${port_name}_delay_$delayed
+      set buffer [odb::dbInst_create $block $tap_master $name]
+      set net [odb::dbNet_create $block trunk_tapnet_${port_name}_delay_$delayed]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $net
+      lassign [$tap getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr delayed
+    }
+  }
+  puts "cts_trunk: $port_name: $delayed delay buffers in front of early taps"
 
   # Gated branches against the register leaves
   estimate_parasitics -placement

@@ -104,8 +104,8 @@ proc is_gated {inst} {
 # other (runs/route.rst). Nine of the 15 clk chains hold only gated flops,
 # since the chains follow the clock nets. Each end is therefore the flop of
 # the same clock without a clock gate that lies nearest to the chain's own
-# end, taken from whichever chain holds it; a chain's length changes by one
-# at most for each end. The last flop is no synchronizer's first stage either.
+# end, from whichever chain holds it; the two flops trade places, so every
+# chain keeps its length. The last flop is no synchronizer's first stage either.
 # Where a clock has no such flop, the rule falls back to any flop that is no
 # synchronizer (last) or to the chain's own end (first).
 proc set_chain_ends {chains} {
@@ -151,15 +151,17 @@ proc set_chain_ends {chains} {
       }
       dict set ends $best 1
       if {$best eq $own} continue
+      # The two flops trade places, so every chain keeps its length
       set members [dict get $chains $best_chain]
-      set index [lsearch -exact $members $best]
-      dict set chains $best_chain [lreplace $members $index $index]
+      lset members [lsearch -exact $members $best] $own
+      dict set chains $best_chain $members
       set flops [dict get $chains $chain]
-      if {$side eq "end"} {
-        dict set chains $chain [concat $flops [list $best]]
-      } else {
-        dict set chains $chain [concat [list $best] $flops]
+      set index [expr {$side eq "end" ? [llength $flops] - 1 : 0}]
+      if {$best_chain eq $chain} {
+        set flops $members
       }
+      lset flops $index $best
+      dict set chains $chain $flops
     }
   }
   return $chains

@@ -33,6 +33,10 @@ set trunk_tap_delay 30
 set trunk_tap_size 4
 set trunk_tap_radius 15
 set trunk_tap_late_limit 20
+# A tap whose gated branches end more than the early limit (ps) before the
+# register leaves gets another tap buffer in front, for up to this many rounds.
+set trunk_tap_early_limit 20
+set trunk_tap_delay_rounds 3
 # Scan chain ends on the built tree (flow/scripts/chain_ends.tcl): an end
 # further than the skew (ps, slow corner) from the mean of its clock's port
 # registers gives its place to the ungated flop within the radius (um) whose
