@@ -6,5 +6,11 @@
 set place_density 0.55
 set place_slew_margin 20
 set place_cap_margin 20
-# Setup margin in ps: the clock tree cost 14 ps of slack in run cts-2
-set place_setup_margin 20
+# Setup margin in ps: the slack lost from placement, with ideal clocks, to
+# the first timing on the clock tree. The tree cost 14 ps in run cts-2, 14.5
+# ps in run -10 and 40.8 ps on run -11's first tree, where the worst path ran
+# between two correlator gates hung on different tree levels: 37 ps of skew
+# between the gated branches and the derate on about 270 ps of clock path
+# that launch and capture do not share. The placement's timing has no clock
+# latency to derate, so the margin carries it.
+set place_setup_margin 45
