@@ -69,13 +69,13 @@ pdn: floorplan
 # CI sets CI_PLACEMENT for a cheaper global placement, so it is an input here
 global: pdn
 	$(PYTHON) flow/scripts/stage.py --stamps $(STAMPS) --env THREADS,VT_ORDER,CI_PLACEMENT --name global --log $(LOGS)/5_1_global.log \
-	  --inputs $(BUILD)/4_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/check_macros.tcl \
+	  --inputs $(BUILD)/4_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl flow/scripts/check_macros.tcl flow/scripts/gate_latency.tcl \
 	    $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(TECH)/rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/5_1_global.odb -- $(OPENROAD_RUN) flow/scripts/global_place.tcl
 
 place: global
 	$(STAGE) place --log $(LOGS)/5_place.log \
-	  --inputs $(BUILD)/5_1_global.odb flow/scripts/place.tcl flow/scripts/report.tcl \
+	  --inputs $(BUILD)/5_1_global.odb flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/gate_latency.tcl \
 	    $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl $(TECH)/rc.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/5_place.odb -- $(OPENROAD_RUN) flow/scripts/place.tcl
 

@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/scripts/scan_chains.tcl
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/scripts/check_macros.tcl
 read_constraints $::env(SDC_FILE)
+source $::env(FLOW_DIR)/scripts/gate_latency.tcl
+set_gate_latency $block
 source $::env(TECH_DIR)/rc.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 source $::env(TECH_DIR)/route_layers.tcl

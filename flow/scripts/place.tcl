@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 
 set block [ord::get_db_block]
 read_constraints $::env(SDC_FILE)
+source $::env(FLOW_DIR)/scripts/gate_latency.tcl
+set_gate_latency $block
 source $::env(TECH_DIR)/rc.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 

@@ -14,3 +14,6 @@ set place_cap_margin 20
 # that launch and capture do not share. The placement's timing has no clock
 # latency to derate, so the margin carries it.
 set place_setup_margin 45
+# Expected clock latency below a clock gate in ps, a + b ln(fanout), for the
+# gating checks before the tree (flow/scripts/gate_latency.tcl)
+set place_gate_latency {52.7 13.26}
