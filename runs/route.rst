@@ -590,3 +590,51 @@ leaves its chain, whose neighbours are joined, and only scan inputs and the
 scan port buffers' inputs are connected again. On that tree 17 ends moved
 and clk's port registers went to -17.4 to +15.2 ps around their mean; a walk
 of the chains found all 18,009 flops in 16 whole chains.
+
+Run -11: estimates fitted to extraction, chain ends, gate latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run -11 is ``make signoff RECORD=1 THREADS=10`` in a clean checkout with
+an empty build folder. Its flow changed four times while it ran, each time
+on what its latest stage showed, and make then redid the stages whose
+inputs had changed. The attempts, each stopped at the stage named:
+
+================  =======  ==================================================
+Attempt           Commit   What it showed, and why it stopped
+================  =======  ==================================================
+11a, route        482d9a3  Ungated chain ends. Tree +30.1 ps; ``check-port-skew``
+                           still failed at 42.5 ps on an ungated chain end
+                           (``u_cfg.regs.hold_address[2]``), so chain ends are
+                           chosen again on the tree.
+11b, route        ef713f6  Fitted estimates and ends chosen on the tree.
+                           Placement +26.0 ps, tree first timing -14.8 ps
+                           (40.8 ps lost, on a path between two correlator
+                           gates on different tree levels), tree +29.0 ps,
+                           global route first timing +20.4 ps corrected
+                           (+27.0 ps as estimated, 8.6 ps lost). The ends
+                           taken from other chains left the clk chains at
+                           1,177 to 1,188 flops, which ``check-floorplan``
+                           failed in a CI trial, so ends now trade places.
+11e, route        79c46b2  Placement margin 45 ps. Placement +46.1 ps, tree
+                           first timing -40.3 ps: 86.4 ps lost on the enable
+                           of an estimator slot gate, whose clock pin the
+                           tree puts 134 ps before the launching register's.
+                           Tree +31.6 ps, global route +20.5 ps corrected at
+                           its start (+26.3 ps as estimated, repair margin
+                           25.8 ps) and +23.2 ps after repair, hold +10.0 ps
+                           at FF. Stopped for the gates' latency before the
+                           tree.
+11, to sign-off   d6caf6c  Gates' expected latency as a negative ideal
+                           latency on their clock pins in global placement
+                           and placement (``gate_latency.tcl``).
+================  =======  ==================================================
+
+With ideal clocks, a clock gate's enable had the whole period in the
+placement stages, where after the tree it loses the latency below the gate
+(80 to 207 ps on run -11's tree). The expected latency below each gate,
+52.7 + 13.26 ln(fanout) ps fitted to the 183 gates of attempt 11e's tree
+(rms 5.8 ps, at most 51 ps off), now goes onto the gate's clock pin as a
+negative ideal latency, with an explicit zero on every register's clock
+pin, since the latency would otherwise reach the registers behind the
+gate. On 11e's placement the worst slack read +46.1 ps without the model and
++14.6 ps with it.
