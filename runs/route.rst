@@ -638,3 +638,13 @@ negative ideal latency, with an explicit zero on every register's clock
 pin, since the latency would otherwise reach the registers behind the
 gate. On 11e's placement the worst slack read +46.1 ps without the model and
 +14.6 ps with it.
+
+A trial beside run -11 held the taps moved one level up to the trunk's
+fanout limit of 8 (run -10 had loaded one third-level net with 18 pins).
+On run -11's placement, with four threads and otherwise run -11's flow, 23
+taps moved up and 36 stayed where the net above was full (56 moved in run
+-11). The tree's first timing read +2.3 ps against +2.1 ps, and after the
+tree's repair +31.8 ps against +30.2 ps, hold +5.0 ps at FF in both, with
+96,492 cells against 96,653; the gated branches ended -17.6 to +156.1 ps
+around the register leaves against -18.9 to +150.3 ps. The tap input slew
+was not measured, and the change is not in the flow.
