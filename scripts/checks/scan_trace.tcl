@@ -21,10 +21,12 @@ proc pass_through {inst} {
 }
 
 # Everything a chain net reaches: scan inputs, scan output ports, and those
-# beyond buffers and inverters, each with the inversions on the way
+# beyond buffers and inverters, each with the inversions on the way. Hold
+# repair strings buffers on short scan links: run -11 has nine on one link
+# of chain 3, where a limit of eight cells reported the chain as broken.
 proc reach {net inversions depth} {
   set found {}
-  if {$depth > 8} {
+  if {$depth > 32} {
     return $found
   }
   foreach bterm [$net getBTerms] {
