@@ -96,7 +96,7 @@ route: cts
 eco: route
 	$(STAGE) eco --log $(LOGS)/7_2_eco.log \
 	  --inputs $(BUILD)/7_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl flow/scripts/clock_slew.tcl flow/scripts/port_registers.tcl \
-	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/eco.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
+	    $(wildcard flow/eco/changes.tcl) $(SETTINGS)/eco.tcl $(SETTINGS)/eco_port_skew.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl \
 	    $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_2_eco_swaps.tcl -- $(OPENROAD_RUN) flow/scripts/eco.tcl
 
