@@ -70,50 +70,79 @@ folder on droute-10 (11 port register leaf drivers swapped before the
 ECO's 198 timing swaps); its whole sign-off run, which passed, is
 ``signoff.rst``.
 
-=========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
-Run        Tree     Stage       WNS (ps)  TNS   Hold (ps)  Overflow  DRC    Area (um2)  Cells
-=========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
-spans-s1   2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    11,456.6    84,292
-spans-s2   2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    12,927.0    94,477
-spans-s3   2e5fa41  synthesis   n/a       n/a   n/a        n/a       n/a    14,452.9    105,253
-place-s2   961bc76  placement   +6.6      0     (-12.7)    n/a       n/a    14,355      92,397
-place-s1   a7528be  placement   +34.9     0     (-12.6)    n/a       n/a    12,628.9    81,587
-place-2    d2a051a  placement   +16.8     0     (-12.5)    n/a       n/a    12,770.0    82,305
-cts-2      d2a051a  clock tree  +2.6      0     +5.0       n/a       n/a    13,654.5    90,519
-groute-2   d2a051a  global      -41.3     -575  -9.1       0         n/a    13,654.5    90,519
-droute-2   d2a051a  detailed    n/a       n/a   n/a        0         3,130  13,654.5    90,519
-place-3    d1e9776  placement   +23.7     0     (-12.5)    n/a       n/a    12,770.0    82,305
-cts-3      d1e9776  clock tree  +29.6     0     +5.0       n/a       n/a    13,657.7    90,555
-groute-3   d1e9776  global      +10.2     0     +5.0       0         n/a    13,671.6    90,740
-droute-3   d1e9776  detailed    n/a       n/a   n/a        0         0      13,671.6    90,740
-final-4    d1e9776  extracted   +27.0     0     -2.7       0         0      13,671.6    90,740
-place-5    6a81a86  placement   +29.1     0     n/r        n/a       n/a    12,709      81,739
-cts-5      6a81a86  clock tree  +29.7     0     +4.9       n/a       n/a    n/r         89,412
-groute-5   6a81a86  global      +12.0     0     +9.4       0         n/a    13,641      90,832
-place-6    ff4439e  placement   +23.1     0     (-13.0)    n/a       n/a    13,802.4    88,596
-cts-6      ff4439e  clock tree  +28.9     0     +4.9       n/a       n/a    14,729.4    97,031
-groute-6   ff4439e  global      +10.2     0     +9.8       0         n/a    14,845.0    98,616
-droute-6   ff4439e  detailed    n/a       n/a   n/a        0         0      14,845.0    98,616
-final-6    ff4439e  extracted   -52.0     -2540 -8.1       0         0      14,845.0    98,616
-final-7    0c3a36f  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
-final-8    3a0e04d  extracted   +11.0     0     +4.1       0         0      14,845.0    98,616
-place-7    adcd880  placement   +28.4     0     (-13.1)    n/a       n/a    13,844.3    88,807
-cts-7      adcd880  clock tree  +31.0     0     +5.0       n/a       n/a    14,668.1    96,174
-groute-7   8c104ef  global      +10.0     0     +8.8       0         n/a    14,827.2    98,346
-droute-7   8c104ef  detailed    n/a       n/a   n/a        0         0      14,827.2    98,346
-final-9    3048a67  extracted   +10.5     0     +5.9       0         0      14,827.2    98,346
-place-8    beaed4d  placement   +30.3     0     (-13.0)    n/a       n/a    14,095.5    90,912
-cts-8      beaed4d  clock tree  +29.7     0     +4.9       n/a       n/a    14,863.4    97,524
-groute-8   beaed4d  global      +20.1     0     +9.6       0         n/a    15,025.1    99,737
-droute-8   beaed4d  detailed    n/a       n/a   n/a        0         0      15,025.1    99,737
-final-10   beaed4d  extracted   +10.0     0     +5.6       0         0      15,025.1    99,737
-place-10   c6dbe3a  placement   +30.3     0     (-13.0)    n/a       n/a    14,095.5    90,912
-cts-10     c6dbe3a  clock tree  +30.1     0     +5.0       n/a       n/a    14,722.5    95,735
-groute-10  c6dbe3a  global      +20.5     0     +10.0      0         n/a    14,888.7    98,013
-droute-10  c6dbe3a  detailed    n/a       n/a   n/a        0         0      14,888.7    98,013
-final-11   c6dbe3a  extracted   +10.2     0     +6.3       0         0      14,888.7    98,013
-final-12   33ec5ae  extracted   +10.2     0     +6.3       0         0      14,888.7    98,013
-=========  =======  ==========  ========  ====  =========  ========  =====  ==========  =======
+The runs ending in -11 are ``make signoff RECORD=1 THREADS=10`` in a clean
+checkout with an empty build folder. Its flow changed while it ran, and
+make redid the stages whose inputs had changed; the rows with a letter are
+the attempts that were stopped (``route.rst`` says why). place-11 to
+final-13 come from commit d6caf6c: placement estimates and global-route
+parasitics fitted to extraction, scan chain ends without clock gates and
+chosen again on the tree, early taps behind a delay buffer, and the clock
+gates' expected latency in the placement stages. place-11 is after a
+repair to its 45 ps margin, cts-11 after the tree's repair (+2.1 ps and
+-82.5 ps hold at FF before it), groute-11 after the route stage's repair on
+the corrected parasitics (+14.0 ps before it; +19.7 ps as estimated), and
+final-13 needed no ECO swap (+10.2 ps and +5.2 ps hold at FF in the ECO
+stage's extraction). Its sign-off failed the port skew of clk by 2.9 ps.
+final-14 is the ECO, final and GDS stages of commit 58330a7 (ECO port skew
+target 20 ps) in the same build folder on droute-11: one clock driver made
+slower, no timing swap; its whole sign-off run passed (``signoff.rst``).
+
+==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
+Run         Tree     Stage       WNS (ps)  TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
+==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
+spans-s1    2e5fa41  synthesis   n/a       n/a    n/a        n/a       n/a    11,456.6    84,292
+spans-s2    2e5fa41  synthesis   n/a       n/a    n/a        n/a       n/a    12,927.0    94,477
+spans-s3    2e5fa41  synthesis   n/a       n/a    n/a        n/a       n/a    14,452.9    105,253
+place-s2    961bc76  placement   +6.6      0      (-12.7)    n/a       n/a    14,355      92,397
+place-s1    a7528be  placement   +34.9     0      (-12.6)    n/a       n/a    12,628.9    81,587
+place-2     d2a051a  placement   +16.8     0      (-12.5)    n/a       n/a    12,770.0    82,305
+cts-2       d2a051a  clock tree  +2.6      0      +5.0       n/a       n/a    13,654.5    90,519
+groute-2    d2a051a  global      -41.3     -575   -9.1       0         n/a    13,654.5    90,519
+droute-2    d2a051a  detailed    n/a       n/a    n/a        0         3,130  13,654.5    90,519
+place-3     d1e9776  placement   +23.7     0      (-12.5)    n/a       n/a    12,770.0    82,305
+cts-3       d1e9776  clock tree  +29.6     0      +5.0       n/a       n/a    13,657.7    90,555
+groute-3    d1e9776  global      +10.2     0      +5.0       0         n/a    13,671.6    90,740
+droute-3    d1e9776  detailed    n/a       n/a    n/a        0         0      13,671.6    90,740
+final-4     d1e9776  extracted   +27.0     0      -2.7       0         0      13,671.6    90,740
+place-5     6a81a86  placement   +29.1     0      n/r        n/a       n/a    12,709      81,739
+cts-5       6a81a86  clock tree  +29.7     0      +4.9       n/a       n/a    n/r         89,412
+groute-5    6a81a86  global      +12.0     0      +9.4       0         n/a    13,641      90,832
+place-6     ff4439e  placement   +23.1     0      (-13.0)    n/a       n/a    13,802.4    88,596
+cts-6       ff4439e  clock tree  +28.9     0      +4.9       n/a       n/a    14,729.4    97,031
+groute-6    ff4439e  global      +10.2     0      +9.8       0         n/a    14,845.0    98,616
+droute-6    ff4439e  detailed    n/a       n/a    n/a        0         0      14,845.0    98,616
+final-6     ff4439e  extracted   -52.0     -2540  -8.1       0         0      14,845.0    98,616
+final-7     0c3a36f  extracted   +11.0     0      +4.1       0         0      14,845.0    98,616
+final-8     3a0e04d  extracted   +11.0     0      +4.1       0         0      14,845.0    98,616
+place-7     adcd880  placement   +28.4     0      (-13.1)    n/a       n/a    13,844.3    88,807
+cts-7       adcd880  clock tree  +31.0     0      +5.0       n/a       n/a    14,668.1    96,174
+groute-7    8c104ef  global      +10.0     0      +8.8       0         n/a    14,827.2    98,346
+droute-7    8c104ef  detailed    n/a       n/a    n/a        0         0      14,827.2    98,346
+final-9     3048a67  extracted   +10.5     0      +5.9       0         0      14,827.2    98,346
+place-8     beaed4d  placement   +30.3     0      (-13.0)    n/a       n/a    14,095.5    90,912
+cts-8       beaed4d  clock tree  +29.7     0      +4.9       n/a       n/a    14,863.4    97,524
+groute-8    beaed4d  global      +20.1     0      +9.6       0         n/a    15,025.1    99,737
+droute-8    beaed4d  detailed    n/a       n/a    n/a        0         0      15,025.1    99,737
+final-10    beaed4d  extracted   +10.0     0      +5.6       0         0      15,025.1    99,737
+place-10    c6dbe3a  placement   +30.3     0      (-13.0)    n/a       n/a    14,095.5    90,912
+cts-10      c6dbe3a  clock tree  +30.1     0      +5.0       n/a       n/a    14,722.5    95,735
+groute-10   c6dbe3a  global      +20.5     0      +10.0      0         n/a    14,888.7    98,013
+droute-10   c6dbe3a  detailed    n/a       n/a    n/a        0         0      14,888.7    98,013
+final-11    c6dbe3a  extracted   +10.2     0      +6.3       0         0      14,888.7    98,013
+final-12    33ec5ae  extracted   +10.2     0      +6.3       0         0      14,888.7    98,013
+cts-11a     482d9a3  clock tree  +30.1     0      +3.9       n/a       n/a    14,777.7    96,487
+place-11b   ef713f6  placement   +26.0     0      (-12.5)    n/a       n/a    n/r         91,389
+cts-11b     ef713f6  clock tree  +29.0     0      +4.8       n/a       n/a    n/r         96,918
+place-11e   79c46b2  placement   +46.1     0      (-12.5)    n/a       n/a    n/r         91,361
+cts-11e     79c46b2  clock tree  +31.6     0      +4.8       n/a       n/a    n/r         96,367
+groute-11e  79c46b2  global      +23.2     0      +10.0      0         n/a    n/r         n/r
+place-11    d6caf6c  placement   +45.7     0      (-12.8)    n/a       n/a    14,151.4    91,425
+cts-11      d6caf6c  clock tree  +30.2     0      +5.0       n/a       n/a    14,808.0    96,653
+groute-11   d6caf6c  global      +26.9     0      +9.2       0         n/a    14,975.6    98,952
+droute-11   d6caf6c  detailed    n/a       n/a    n/a        0         0      14,975.6    98,952
+final-13    d6caf6c  extracted   +10.2     0      +5.2       0         0      14,975.6    98,952
+final-14    58330a7  extracted   +10.2     0      +5.2       0         0      14,975.6    98,952
+==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 
 Records:
 
@@ -124,21 +153,25 @@ Records:
 * ``route.rst``: the first routing of the corrected netlist, the routing to
   GDS (runs -3 and final-4), the routing of the RTL of d069bd3 with the
   ECO stage (runs -6 to final-8), runs -7 and -8, the ECO round with new
-  cells, the slack lost to the clock tree, and the clock trunk for gates
-  and registers with run -10.
-* ``rc_fit.rst``: the wire RC fitted to extraction, before and after.
+  cells, the slack lost to the clock tree, the clock trunk for gates
+  and registers with run -10, and run -11 with its attempts (scan chain
+  ends, the clock gates' latency before the tree, the ECO's port skew
+  target).
+* ``rc_fit.rst``: the wire RC fitted to extraction, before and after, and
+  the placement and global-route estimates fitted to run -10.
 * ``mutants.rst``: the surviving mutants and the tests written for them.
 * ``rtl_check.rst``: why the RTL comparison leaves registers unpaired, and
   the synthesis change that pairs them.
-* ``signoff.rst``: the whole sign-off runs of run -10 on final-11 and
-  final-12 and of the release run on final-10, both modes, with every miss;
-  ``signoff.csv`` holds final-12's figures as the command recorded them,
-  and ``signoff_worst_paths.txt`` its worst paths.
+* ``signoff.rst``: the whole sign-off runs of run -11 on final-13 and
+  final-14, of run -10 on final-11 and final-12 and of the release run on
+  final-10, both modes, with every miss; ``signoff.csv`` holds final-14's
+  figures as the command recorded them, and ``signoff_worst_paths.txt`` its
+  worst paths.
 
 ``fsync_place.png`` is the placed layout of place-s1 and
 ``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout
 of cts-2, and ``groute_worst_path.txt`` the worst path of groute-2.
 ``fsync_routed.png``, ``fsync_small.png``, ``routing_map.*`` and
-``drop_map.*`` are from final-10. In the
+``drop_map.*`` are from final-14. In the
 pictures, the macros are red, the grey vertical bands are the M7
 reservation, and the standard cells are coloured by unit.

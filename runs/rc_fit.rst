@@ -376,3 +376,29 @@ estimate's signal wires are now scaled by the data nets' ratios
 ``flow/tech/setup.py``); clock wires keep their own setting. All factors
 were fitted on run -10 and are judged on run -11, which none of them has
 seen.
+
+Run -11
+-------
+
+``make check-rc`` on run -11's routed database (7_route.odb), with the
+fitted estimates in the flow and in the check:
+
+=========  ================  ================
+Layer      Capacitance       Resistance
+=========  ================  ================
+M2         +3.92%            -0.36%
+M3         +1.84%            +0.87%
+M4         +4.04%            +0.68%
+M5         +3.20%            -1.09%
+M6         +2.87%            +0.86%
+=========  ================  ================
+
+Worst setup slack reads +26.63 ps from the corrected global-route
+parasitics against +10.21 ps extracted, 16.42 ps apart against the 20 ps
+bar, so ``rc`` passes (record ``rc_correlation.csv``). Capacitance now
+reads high on every layer, by up to 4.04% on M4, where run -10 read it
+low by up to 2.36%: the pin-count factors add to the nets of many pins,
+which also lie on the layers. The route stage's own figures: +19.7 ps as
+estimated and +14.0 ps corrected at its start, +26.9 ps corrected after its
+repair, and +10.2 ps at the first extracted timing (16.7 ps lost, against
+22.9 ps in run -10).

@@ -648,3 +648,53 @@ tree's repair +31.8 ps against +30.2 ps, hold +5.0 ps at FF in both, with
 96,492 cells against 96,653; the gated branches ended -17.6 to +156.1 ps
 around the register leaves against -18.9 to +150.3 ps. The tap input slew
 was not measured, and the change is not in the flow.
+
+Run -11's stages (commit d6caf6c), with the slack lost from each stage's
+result to the next stage's first timing (``make check-margins`` on
+final-14, against each stage's margin):
+
+===============================  =========  =================
+Step                             Slack      Lost / margin
+===============================  =========  =================
+Placement, after repair          +45.7 ps
+Tree, first timing               +2.1 ps    43.6 / 45
+Tree, after repair               +30.2 ps
+Global route, first timing       +14.0 ps   16.2 / 30
+Global route, after repair       +26.9 ps
+Extraction (ECO start)           +10.2 ps   16.7 / 20
+Final                            +10.2 ps   0.0 / 10
+Sign-off (final-14)              +10.2 ps   0.0 / 20
+Hold at FF, final                +5.2 ps
+Cells, final                     98,952
+Route stage                      87 min
+===============================  =========  =================
+
+Global-route figures are on the corrected parasitics. The tree's first
+timing lost most on a path between two ungated registers whose clocks part
+at the tree's first level (launch 372.3 ps, capture 314.2 ps with the early
+derate). The ECO stage found nothing to swap: setup +10.2 ps and hold
++5.2 ps at FF on its extraction, inside its margins of 10 and 5 ps. Detailed
+routing ended with no violation, and the route stage took 87 minutes.
+
+The sign-off run on final-13 (run -11 to GDS) failed one item, the port
+skew of clk at SS: ``out_frame_q[0]`` at 305.7 ps against the port
+registers' mean of 358.6 ps, 52.9 ps early against the 50 ps bar. The
+register hangs straight on a level-6 net of the register tree
+(``clkbuf_6_56__f_clk_regs``) instead of a leaf buffer. The tree stage's own
+check read the port registers within 21.9 ps of their mean on the
+placement estimate, and the flow's extraction had this register 26.9 ps
+early, under the ECO stage's 30 ps target, so nothing swapped it. The
+sign-off extraction put it 19.2 ps earlier and the mean 6.8 ps later. The
+ECO stage's target is now 20 ps (``flow/settings/eco_port_skew.tcl``, a
+file of its own because the tree stage reads ``eco.tcl`` for the port
+lists), which made the level-6 driver one flavour slower. final-14 is the
+ECO, final and GDS stages run again in the same build folder.
+
+A first try at that change edited ``eco.tcl`` and so restarted the tree
+stage, which was stopped within two minutes; stage.py had already removed
+the tree stage's stamp. The tree's inputs were the same as when 6_cts.odb
+was built at 11:35 (``git diff d6caf6c`` on every input: none) and the
+database had not been written since, so the stamp was written again with
+stage.py's own digest of those inputs, and make kept the tree and the
+route. The tree stage's log of run -11 was overwritten by the stopped
+tries; its figures above come from its reports, which were not.

@@ -1,6 +1,54 @@
 Whole sign-off run
 ==================
 
+Run -11
+-------
+
+Run -11 is ``make signoff RECORD=1 THREADS=10`` in a clean checkout with an
+empty build folder, whose flow changed while it ran (``route.rst``): the
+stages from synthesis to GDS of final-13 come from commit d6caf6c. The
+sign-off command on final-13 ended ``SIGNOFF FAIL`` with 27 groups passed,
+on one item::
+
+    FAIL  clocks       15 of 16 items passed, 1099 s
+            fail port_skew/func/SS/clk: 0.052909 ns (at most 0.05), out_frame_q[0]$_SDFF_PP0_/CLK at 0.3057, mean 0.3586; 1 of 137 port registers over
+
+The register hangs straight on a level-6 net of the register tree; the
+flow's extraction had it 26.9 ps early, under the ECO stage's 30 ps target.
+With the target at 20 ps (commits 79ece80 to 58330a7,
+``flow/settings/eco_port_skew.tcl``), ``make gds THREADS=10`` in the same
+build folder kept every stage up to routing (same inputs) and ran the ECO,
+final and GDS stages again: the ECO made that net's driver one flavour
+slower (one swap, no timing swap: setup +10.2 ps and hold +5.2 ps at FF in
+the flow's extraction), which gave final-14. On final-14 the sign-off
+command (``signoff run signoff/fsync.toml -j 10 --record``, beside ``make
+checks THREADS=10`` and ``make views check-views THREADS=10``, the three
+steps of ``make signoff``) took 23 minutes and ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make checks`` on final-14 passed all eight checks; ``check-margins``,
+which reads the sign-off report, was run again once the sign-off run had
+written it. ``make check-views`` passed. Its figures are in ``signoff.csv``
+and its worst paths in ``signoff_worst_paths.txt``.
+
+=========================  ===================  ===================
+Figure                     final-12 (run -10)   final-14 (run -11)
+=========================  ===================  ===================
+Setup, SS                  +10.2 ps             +10.2 ps
+Hold, FF / TT / SS         +3.2 / +11.2 /       +5.2 / +11.5 /
+                           +15.4 ps             +20.5 ps
+Clock slew, TT             43.1 ps              34.8 ps
+Port skew of clk, SS       42.8 ps              44.8 ps
+Data slew, SS              305.3 ps             240.4 ps
+Static IR drop, VDD / VSS  1.52% / 1.00%        1.51% / 1.01%
+Power (TT, workload)       125.4 mW             125.6 mW
+Cells                      98,013               98,952
+Wire                       467.1 mm             463.1 mm
+Utilization                51.14%               51.36%
+SLVT cells                 138                  90
+=========================  ===================  ===================
+
 Run -10
 -------
 
