@@ -390,19 +390,19 @@ port and scan enable trees took 1,829 buffers. The route stage repaired on
 the estimate with the M3 capacitance factor (``rc_fit.rst``) and a setup
 margin of 20 ps.
 
-=======================  ==========  ==========
-Figure                   Run -7      Run -8
-=======================  ==========  ==========
-Placed cells             88,807      90,912
-Largest data net fanout  132         32
-Setup after placement    +28.4 ps    +30.3 ps
-Setup after global route +10.0 ps    +20.1 ps
-Overflow                 0           0
-Route stage              94.8 min    71.4 min
-Detailed route           36.5 GB     37.6 GB
-Extracted, before ECO    -5.6 ps     -0.6 ps
-Pins over the slew limit 49 (FF)     0
-=======================  ==========  ==========
+=========================  ==========  ==========
+Figure                     Run -7      Run -8
+=========================  ==========  ==========
+Placed cells               88,807      90,912
+Largest data net fanout    132         32
+Setup after placement      +28.4 ps    +30.3 ps
+Setup after global route   +10.0 ps    +20.1 ps
+Overflow                   0           0
+Route stage                94.8 min    71.4 min
+Detailed route             36.5 GB     37.6 GB
+Extracted, before ECO      -5.6 ps     -0.6 ps
+Pins over the slew limit   49 (FF)     0
+=========================  ==========  ==========
 
 Detailed routing went 25,905 / 2,749 / 1,698 / 47 / 0 violations in 52
 minutes. On the flow's extraction the ECO stage found no pin over its slew
