@@ -99,7 +99,9 @@ def correct_net(lines, classes, counts):
     return out
 
 
-def correct(source, classes, counts):
+def each_net(source, fix_net):
+    """Yield the lines of a parasitics file with each net's lines, from
+    *D_NET to *END, passed through fix_net."""
     net = []
     for line in source:
         if line.startswith("*D_NET "):
@@ -110,10 +112,14 @@ def correct(source, classes, counts):
             continue
         net.append(line)
         if line.startswith("*END"):
-            yield from correct_net(net, classes, counts)
+            yield from fix_net(net)
             net = []
     if net:
         raise ValueError(f"unterminated net {net[0].split()[1]}")
+
+
+def correct(source, classes, counts):
+    return each_net(source, lambda net: correct_net(net, classes, counts))
 
 
 def parse_classes(text):

@@ -4,26 +4,17 @@
 import argparse
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow" / "scripts"))
+from route_parasitics import each_net  # noqa: E402
 
 
 def correct(lines, two_pin_scale, per_pin_ff):
     """Yield the lines of the corrected file and count the nets changed."""
-    net = []
     counts = {"nets": 0, "added_ff": 0.0}
-    for line in lines:
-        if line.startswith("*D_NET "):
-            net = [line]
-            continue
-        if not net:
-            yield line
-            continue
-        net.append(line)
-        if line.startswith("*END"):
-            yield from correct_net(net, two_pin_scale, per_pin_ff, counts)
-            net = []
-    if net:
-        raise ValueError(f"unterminated net {net[0].split()[1]}")
     correct.counts = counts
+    yield from each_net(lines, lambda net: correct_net(net, two_pin_scale, per_pin_ff, counts))
 
 
 def correct_net(net, two_pin_scale, per_pin_ff, counts):
