@@ -249,8 +249,8 @@ output, and the data inverts at each flop it passes.
 =============  ============  ==================================  =========
 Chains         Clock         Flops per chain                     Run
 =============  ============  ==================================  =========
-0 to 14        ``clk``       1,185, or 1,186 (chains 7 and 14)   final-10
-15             ``ctrl_clk``  232                                 final-10
+0 to 14        ``clk``       1,185, or 1,186 (chains 7 and 14)   final-14
+15             ``ctrl_clk``  232                                 final-14
 =============  ============  ==================================  =========
 
 The ``clk`` chains hold 17,777 flops. The eight reset copies are among them,
