@@ -226,7 +226,9 @@ and the checks and views about 40, or about 25 beside the sign-off command.
 
 A stage is rebuilt when the content of its inputs changes, and THREADS is one
 of those inputs. CI runs `.ci/run`: the test command beside `make place`, the
-early sign-off on the placed database and the floorplan checks. It sets
+early sign-off on the placed database, the floorplan checks, and the
+self-test of the global-route parasitics correction
+(`flow/scripts/route_parasitics.py --self-test`, which must refuse a bad file). It sets
 `CI_PLACEMENT=1`, which stops global placement after the first of its two
 timing reweightings to save time; the release flow never sets it. The reference model and the cases: `python3 -m model selftest`
 and `python3 tests/gen_cases.py`.
