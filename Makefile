@@ -181,6 +181,11 @@ ci: global
 clean:
 	rm -rf $(BUILD) $(TECH)
 
+# Formal proofs that two surviving mutants cannot reach an output
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	python3 -B tests/formal/run.py --out $(BUILD)/formal
+
 # Our own checks of the targets that the sign-off command does not measure
 include scripts/checks/checks.mk
 

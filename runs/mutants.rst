@@ -142,3 +142,116 @@ inputs (``cand_valid``, ``header_pending``) are cleared by the same reset.
 Inside the decoder ``done`` clears ``frozen``, which is already 0 and can only
 be set by ``start`` or a freeze hit, both 0 on that clock. No output, reply,
 status or event register can show the pulse, so this mutant stays a survivor.
+
+Formal proofs
+-------------
+
+Survivors 93 and 20 (``fsync_hdr.sv:1001`` and ``fsync_fly.sv:460``) are now
+proved unobservable with SymbiYosys on the RTL of 40a9b33, which is unchanged
+since 13d4e23. Survivor 103 (``fsync_fly.sv:587``) stays argued.
+``tests/formal/run.py --out DIR`` applies each mutant to a copy of the RTL in
+DIR, runs every proof and, for each, a run on a bad input, and exits non-zero
+unless every run ends as listed below. A time-out, crash or unknown result on
+a proof counts as a failure.
+
+The copies differ from the RTL in two ways that keep its function. Each clock
+gate is replaced by a clock enable on ``clk``, because the solvers step every
+register on one clock. The latch of the gate holds ``ENA | SE`` from the low
+phase, so the register takes its input on exactly the clocks where the enable
+was high before the edge. The simulation checks are left out (``SYNTHESIS`` is
+defined, and the decoder's C1 range check is removed). ``scan_en`` stays a
+free input.
+
+The two equivalence proofs are miters of the unmodified RTL (gold) against the
+mutant (gate). Both sides start from one arbitrary common state, not only the
+reset state, and see the same inputs, and every output and every register but
+the mutated one must be equal on every clock. Out-of-range bit selects (the
+SOF word read past bit 25) are tied to 0 on both sides.
+
+``fsync_hdr.sv:1001``, ``done`` set in reset. The miter holds the decoder and
+the flywheel wired as in ``fsync``, with every other input free: 741 registers
+(6,804 bits) and 36 outputs on each side. Its one assumption is that both units
+see the same reset. This follows from ``fsync.sv``, where ``u_rst_hdr`` and
+``u_rst_fly`` are flops on the same synchronizer output and clock, so they are
+equal from the first clock on. ABC ``scorr`` merged every register pair and
+``pdr`` closed the rest at frame 1. With a separate reset for the decoder the
+same miter fails at step 2 on ``ev_header`` and ``result_state``, and so does
+the mutant that sets ``done`` on every clock outside reset (line 1007).
+
+``fsync_fly.sv:460``, the ``result_modcod`` load stuck at 1, takes three proofs
+that build on each other:
+
+* ``modcod_quiet``: on the decoder and flywheel from a core reset on, the
+  decoder's ``search_done`` is low on the clock of the result load and while
+  ``result_state`` is past idle. This is where the decode timing enters. ABC
+  ``pdr`` works on the cone of the property (the rest is deleted first). The
+  runs start with a reset clock, as every use does, and the two units share
+  the reset as above. No other input is constrained.
+* ``modcod_hold``: given ``modcod_quiet`` as an assumption, the decoder's
+  MODCOD equals ``result_modcod`` while ``result_state`` is past idle, because
+  the decoder loads its MODCOD only on ``search_done``. This is proved by
+  k-induction.
+* ``modcod_load``: a miter of two flywheels with all inputs free (160 registers,
+  1,390 bits), where ``modcod_hold`` is assumed for the gold side. All
+  outputs and all registers but ``result_modcod`` stay equal. The mutant
+  differs only in that register, which is read in ``RESULT_SLOTS`` (pilot flag)
+  and at the decision (descriptor), and on both clocks it holds the previous
+  clock's MODCOD, which the assumption makes equal to the loaded one.
+
+The bad inputs are chosen so that each fails for the reason its proof rests on.
+Without the reset of ``result_state`` the flywheel can leave reset in a result
+state, and the unreset FHT counter of the decoder then raises ``search_done``
+inside it (``pdr`` counterexample at frame 4). With ``result_modcod`` loaded one
+clock late (in ``RESULT_LOOKUP``) ``modcod_hold`` no longer closes by induction.
+Without the assumption ``modcod_load`` fails at once.
+
+=====================  ===============  ==============  =====  =======  ======
+Run                    Model            Engine          Depth  Result   Time
+=====================  ===============  ==============  =====  =======  ======
+done_reset             hdr + fly miter  abc scorr, pdr         PASS     57 s
+done_reset_split       hdr + fly miter  abc scorr, pdr         FAIL     372 s
+done_idle              hdr + fly miter  abc scorr, pdr         FAIL     345 s
+modcod_quiet           hdr + fly        abc pdr                PASS     105 s
+modcod_quiet_unreset   hdr + fly        abc pdr                FAIL     6 s
+modcod_hold            hdr + fly        smtbmc yices    2      PASS     2 s
+modcod_hold_late       hdr + fly        smtbmc yices    2      UNKNOWN  2 s
+modcod_load            fly miter        smtbmc yices    3      PASS     10 s
+modcod_load_free       fly miter        smtbmc yices    3      FAIL     9 s
+=====================  ===============  ==============  =====  =======  ======
+
+Depth is that of k-induction, and ``pdr`` needs none. Times are wall clock for
+building the model and solving, with one solver thread, from the run of
+``tests/formal/run.py --out /var/cache/fsync/formal/final``, which took 15
+minutes and exited 0. From its logs::
+
+    done_reset: Property proved.  Time =     0.01 sec
+    done_reset_split: failed assertion ... step 2 (u_fly.result_state, ev_header)
+    modcod_quiet: Proved output 0 in frame 2 (converged).
+    modcod_quiet: Property proved.  Time =    98.89 sec
+    modcod_quiet_unreset: Output 0 of miter "model/design_aiger" was asserted in frame 4.
+    modcod_hold_late: engine_0 (smtbmc yices) returned FAIL for induction
+    modcod_load: successful proof by k-induction.
+    modcod_load_free: failed assertion ... step 2 (queue_modcod)
+    9 passed, 0 failed
+
+``fsync_fly.sv:587``, the ``job_found`` enable inverted, is not proved. The
+mutant's ``job_found`` follows ``!decode_predicted`` after the decision, so it
+differs only once the next decode has started, and the estimator reads it
+when it pushes the header's entry. The argument needs the number of clocks
+from a decision to the next start, which depends on the correlator's report
+latency, the input rate and the LENGTH entries. None of this is in the
+flywheel or the estimator, and with free inputs a predicted header can be
+taken on the clock after the decision. A proof would need the correlator's
+latency bound, the input rate and a lower bound on the loaded frame lengths
+as proved or stated assumptions, plus the decode's duration from the decoder.
+We also ran a bounded search on a miter of the flywheel and the estimator,
+with the decoder's and correlator's outputs free (``abc bmc3``). It reached
+14 clocks in 20 minutes without a counterexample, which is short of the
+header entry's push, so it tells nothing either way and was not kept.
+
+The argument of the survivor rests on frames of at least 1,024 symbols. By our
+estimate, a LENGTH entry of 6 to 8 slots (frames of about 630 to 810 symbols)
+would bring the next predicted header of a kept found frame within an
+estimator pass of its decision, which is where the mutant would show as the
+found flag of the estimate entry. Whether the specification allows such an
+entry, and whether a case built on it kills the mutant, has not been checked.
