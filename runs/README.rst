@@ -87,6 +87,15 @@ final-14 is the ECO, final and GDS stages of commit 58330a7 (ECO port skew
 target 20 ps) in the same build folder on droute-11: one clock driver made
 slower, no timing swap; its whole sign-off run passed (``signoff.rst``).
 
+Run -12 is the release run of release 1.1, ``make signoff RECORD=1
+THREADS=10`` from a clean checkout of commit 40a9b33 with an empty build
+folder, start to end. Its flow is that of final-14, since after 58330a7
+only the net loop of ``route_parasitics.py`` was rewritten (it writes the
+same files), the pending rows were removed and documents changed. Every stage report, the ECO's swap list, the final DEF and the
+netlist equal run -11's for final-14, and its SPEF and GDS differ only in
+their date fields, so it has no rows of its own. Its database is called
+final-15, and its sign-off ended ``SIGNOFF PASS`` (``signoff.rst``).
+
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 Run         Tree     Stage       WNS (ps)  TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======

@@ -1,6 +1,23 @@
 Whole sign-off run
 ==================
 
+Run -12, release 1.1
+--------------------
+
+Run -12 is ``make signoff RECORD=1 THREADS=10`` from a clean checkout of
+commit 40a9b33 with an empty build folder, start to end, beside the
+locked limits. Synthesis to GDS took 91 minutes (route stage 64.4), and
+rebuilt final-14 (``README.rst``): the same DEF, netlist and swap list, and
+SPEF and GDS equal but for their dates. We call its database final-15. The
+sign-off command ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and recorded the same figures as final-14 (``signoff.csv`` is unchanged,
+byte for byte). ``make checks`` passed all eight checks on final-15 with the
+figures of final-14, and ``make check-views`` passed. The table of run -11
+below holds for final-15 as well.
+
 Run -11
 -------
 

@@ -19,23 +19,24 @@ notes are in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-fsync is signed off by the sign-off command. The whole sign-off run on
-final-14, the database of the current flow, ended SIGNOFF PASS with 28 groups
-passed, and so did the release's (run -9, commit 76f208f, final-10). All eight
-of our own flow checks (`make checks`) pass on final-14, as does `make
-check-views`, and `signoff/pending` holds no row.
+fsync is signed off by the sign-off command. Release 1.1 is commit 40a9b33
+with run -12, `make signoff RECORD=1 THREADS=10` from a clean checkout with an
+empty build folder, start to end, on the RTL of 13d4e23. Its whole sign-off
+run ended SIGNOFF PASS with 28 groups passed, all eight of our own flow checks
+(`make checks`) passed on the same database, as did `make check-views`, and
+`signoff/pending` holds no row.
 
-The figures come from run -11, `make signoff RECORD=1 THREADS=10` in a clean
-checkout with an empty build folder on the RTL of 13d4e23. Its flow changed
-while it ran, and make redid the stages whose inputs had changed
-([runs/route.rst](runs/route.rst)): synthesis to GDS of final-13 come from
-commit d6caf6c, whose sign-off run failed the port skew of clk by 2.9 ps. With
-the ECO stage's port skew target at 20 ps (commit 58330a7), the ECO, final and
-GDS stages ran again in the same build folder and gave final-14, on which the
-sign-off command ran in both modes with every group, beside our own checks and
-the hand-off views ([runs/signoff.rst](runs/signoff.rst)). The sign-off figures
-are in [runs/signoff.csv](runs/signoff.csv), and the runs are listed in
-[runs/README.rst](runs/README.rst).
+Run -12 rebuilt the database of run -11 exactly: its final DEF, netlist, ECO
+swap list and stage reports are the same, and its SPEF and GDS differ only in
+their date fields. We call it final-15, and the figures below carry the name
+final-14 from run -11, which made them first. Run -11 was the same command,
+whose flow changed while it ran ([runs/route.rst](runs/route.rst)): synthesis
+to GDS of final-13 came from commit d6caf6c, whose sign-off run failed the
+port skew of clk by 2.9 ps, and the ECO, final and GDS stages of commit
+58330a7 (the ECO stage's port skew target at 20 ps) gave final-14. The
+sign-off runs are in [runs/signoff.rst](runs/signoff.rst), the sign-off figures
+in [runs/signoff.csv](runs/signoff.csv) (the same for both runs), and the runs
+are listed in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,7 +61,8 @@ are in [runs/signoff.csv](runs/signoff.csv), and the runs are listed in
 ## Status
 
 Closure, class by class (before is final-8 and its sign-off run, after is
-final-14 and its sign-off run; final-10 is the release's):
+final-14 and its sign-off run, equal to final-15 of release 1.1; final-10 is
+release 1.0's):
 
 | Class | Before | After | State |
 |---|---|---|---|
@@ -96,6 +98,9 @@ Closed:
   16 chains, 18,009 scan flops, 1,286 shift cycles).
 * Our own checks of the targets that the sign-off command does not measure
   (`scripts/checks/`, `make checks`), each seen to fail on a damaged input.
+* Formal proofs that two surviving mutants cannot reach an output
+  (`tests/formal/`, `make check-mutant-proofs`, in CI), each run beside a bad
+  input that must fail.
 * One clock trunk for gates and registers (`flow/scripts/cts_trunk.tcl`):
   the clock gates hang on the register tree through small taps, so launch
   and capture share most of their latency (register leaves at 352 ps
@@ -147,13 +152,32 @@ Open:
 * Header decoding needs a high Es/N0 (about 1% wrong headers at 20 dB in the
   reference model), and tracking holds to 0.01 of the symbol rate; both are
   stated as limits in the specification.
-* Three mutants survive (the flywheel's MODCOD load and found flag, and the
-  reset value of the decoder's done flag). They are argued unobservable in
-  [runs/mutants.rst](runs/mutants.rst), without a proof.
+* Three mutants survive. Two of them, the flywheel's MODCOD load and the
+  reset value of the decoder's done flag, are proved unobservable by formal
+  proofs (`make check-mutant-proofs`, [runs/mutants.rst](runs/mutants.rst)).
+  The third, the enable of the flywheel's found flag, is argued unobservable
+  without a proof, since its argument rests on the spacing of decodes, which
+  depends on units outside the flywheel.
 * out_modcod is 6 bits wide (b0 in bit 5), one more than the plan's port
   list, to carry the DVB-S2X MODCODs.
 * The cell count is 82% above the planned 50,000 as placed (90,912) even at
   SPANS = 1; [runs/spans.rst](runs/spans.rst) lists where the cells go.
+
+## Release 1.1
+
+Release 1.1 is commit 40a9b33 with run -12: `make signoff RECORD=1
+THREADS=10` from a clean checkout with an empty build folder, start to end.
+Synthesis to GDS took 91 minutes (the route stage 64.4), the sign-off command
+about 22 more, the whole command 2 h 13 min, and it exited with status 0: SIGNOFF PASS with 28
+groups passed (lock included), all eight of our own checks, and the hand-off
+views with their read-back. Against release 1.0, the flow builds one clock
+trunk for gates and registers, fits its estimates to extraction, sees the
+clock gates' latency before the tree, ends scan chains on ungated flops near
+the port registers' clock, and holds the port registers to their clock's mean
+in the ECO stage. Setup is +10.2 ps (+10.0), hold at FF +5.2 ps (+5.6), clock
+slew at TT 34.8 ps (31.1), data slew 240.4 ps (292.4), with 98,952 cells
+(99,737). The views of release 1.1 are built by the views flow that release
+1.0's notes ask for, so they need no rebuild.
 
 ## Release 1.0
 
@@ -187,17 +211,13 @@ model) and the read-back, which the release's views fail and the new views
 of final-10 pass ([doc/integration.rst](doc/integration.rst)). Rebuild the
 views with `make views` on a later commit.
 
-Since the release, the flow builds one clock trunk for gates and registers,
-fits its estimates to extraction and sees the clock gates' latency before the
-tree. Its database, final-14 (run -11), is signed off as well (above), with all
-of our own checks passing, setup at +10.2 ps and hold at +5.2 ps at FF. It is
-not a tagged release.
+Release 1.1 (above) replaces it.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (sign-off;
-only its SIGNOFF PASS counts as signed off), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and the ASAP7
+only its SIGNOFF PASS counts as signed off), Yosys with read_slang, SymbiYosys with
+Yices 2, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing from
 the kit is copied into the repository; the technology set-up is built from the
 installed kit at build time.
@@ -217,17 +237,18 @@ link to a cache folder):
     make signoff RECORD=1     # the same, recording the figures in runs/signoff.csv
     make views check-views    # hand-off views of the final database and their read-back
     make check-clock-slew     # clock sink slew at TT on the flow's extraction (the final stage runs it)
+    make check-mutant-proofs  # formal proofs for two surviving mutants, about 15 minutes on one thread
     make routed-picture routing-map drop-map   # pictures and maps of the final run
 
 A routed run needs about 37 GB at THREADS=10 and about 100 to 110 minutes
 from synthesis to GDS on 15 cores (the route stage 71 minutes in run -8, 81
-in run -10, 87 in run -11); the sign-off command about 25 to 30 minutes more,
+in run -10, 87 in run -11, 64 in run -12); the sign-off command about 25 to 30 minutes more,
 and the checks and views about 40, or about 25 beside the sign-off command.
 
 A stage is rebuilt when the content of its inputs changes, and THREADS is one
 of those inputs. CI runs `.ci/run`: the test command beside `make place`, the
-early sign-off on the placed database, the floorplan checks, and the
-self-test of the global-route parasitics correction
+early sign-off on the placed database, the floorplan checks, the mutant
+proofs, and the self-test of the global-route parasitics correction
 (`flow/scripts/route_parasitics.py --self-test`, which must refuse a bad file). It sets
 `CI_PLACEMENT=1`, which stops global placement after the first of its two
 timing reweightings to save time; the release flow never sets it. The reference model and the cases: `python3 -m model selftest`
