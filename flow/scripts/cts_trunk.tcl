@@ -275,7 +275,6 @@ proc trunk_build {block port_name report} {
   # Late taps one level up
   estimate_parasitics -placement
   set moved 0
-  set full 0
   foreach tap $taps {
     set offsets {}
     foreach iterm [trunk_loads [[$tap findITerm Y] getNet]] {
@@ -293,15 +292,11 @@ proc trunk_build {block port_name report} {
     }
     if {$driver eq ""} continue
     set parent [[$driver findITerm A] getNet]
-    if {[llength [trunk_loads $parent]] >= $max_fanout} {
-      incr full
-      continue
-    }
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $parent
     incr moved
   }
-  puts "cts_trunk: $port_name: $moved taps moved one level up, $full left under a full net"
+  puts "cts_trunk: $port_name: $moved taps moved one level up"
 
   # Early taps behind delay buffers
   # Tree levels lie some 45 ps apart, so a tap can end its gated branches well

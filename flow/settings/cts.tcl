@@ -24,8 +24,7 @@ set clock_slew_target_tt 50
 # within 15 um share a BUFx4 tap, which kept every gate clock pin under 45 ps
 # at the slow corner in the trials on run -8's placement (runs/route.rst),
 # where eight on a tap reached 73 ps. A tap whose gated branches end more than
-# the late limit after the register leaves is moved one level up, unless the
-# net there already has the fanout.
+# the late limit after the register leaves is moved one level up.
 set trunk_local_radius 30
 set trunk_distance_weight 0.3
 set trunk_max_fanout 8
