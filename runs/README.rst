@@ -96,6 +96,16 @@ netlist equal run -11's for final-14, and its SPEF and GDS differ only in
 their date fields, so it has no rows of its own. Its database is called
 final-15, and its sign-off ended ``SIGNOFF PASS`` (``signoff.rst``).
 
+The runs ending in -13 are ``make signoff RECORD=1 THREADS=10`` from a
+clean checkout of commit 1b97c6f with an empty build folder, whose tree
+moves a late tap one level up only onto a net under the trunk's fanout
+limit. place-13 equals place-12. cts-13 is after the tree's repair (+2.3 ps
+and -82.5 ps hold at FF before it), groute-13 after the route stage's repair
+(+21.1 ps before it), and final-16 after the ECO's 30 setup swaps and one
+port register driver swap (+2.8 ps before them). Its sign-off passed, but
+``check-rc`` and ``check-margins`` failed, so the change was taken out of
+the flow again (``route.rst``).
+
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 Run         Tree     Stage       WNS (ps)  TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
@@ -151,6 +161,10 @@ groute-11   d6caf6c  global      +26.9     0      +9.2       0         n/a    14
 droute-11   d6caf6c  detailed    n/a       n/a    n/a        0         0      14,975.6    98,952
 final-13    d6caf6c  extracted   +10.2     0      +5.2       0         0      14,975.6    98,952
 final-14    58330a7  extracted   +10.2     0      +5.2       0         0      14,975.6    98,952
+cts-13      1b97c6f  clock tree  +31.8     0      +5.0       n/a       n/a    14,796.2    96,492
+groute-13   1b97c6f  global      +27.8     0      +9.5       0         n/a    14,952.0    98,628
+droute-13   1b97c6f  detailed    n/a       n/a    n/a        0         0      14,952.0    98,628
+final-16    1b97c6f  extracted   +17.1     0      +6.5       0         0      14,952.0    98,628
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 
 Records:

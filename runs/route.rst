@@ -698,3 +698,52 @@ database had not been written since, so the stamp was written again with
 stage.py's own digest of those inputs, and make kept the tree and the
 route. The tree stage's log of run -11 was overwritten by the stopped
 tries; its figures above come from its reports, which were not.
+
+Run -13, trunk taps under the fanout limit
+------------------------------------------
+
+Run -11's tree moved 56 late taps one level up without looking at the
+fanout of the net they joined. Commit 1b97c6f moves a tap only onto a net
+that has fewer than the trunk's eight loads, as in trial J1 above. On the
+placement estimate at TT, the worst tap input slew on the tree database was
+66.3 ps in run -11 and 58.2 ps with the limit. Run -13 is ``make signoff
+RECORD=1 THREADS=10`` from a clean checkout of 1b97c6f with an empty build folder. Its placement equals run
+-12's, and the tree gave J1's figures at ten threads as it had at four::
+
+    cts_trunk: clk: 23 taps moved one level up, 36 left under a full net
+
+===============================  =========  =========  =================
+Step                             Run -12    Run -13    Lost / margin
+===============================  =========  =========  =================
+Tree, first timing               +2.1 ps    +2.3 ps    43.4 / 45
+Tree, after repair               +30.2 ps   +31.8 ps
+Global route, first timing       +14.0 ps   +21.1 ps   10.7 / 30
+Global route, after repair       +26.9 ps   +27.8 ps
+Extraction (ECO start)           +10.2 ps   +2.8 ps    25.0 / 20
+Final                            +10.2 ps   +17.1 ps   0.0 / 10
+Hold at FF, final                +5.2 ps    +6.5 ps
+Cells, final                     98,952     98,628
+Route stage                      64.4 min   59.2 min
+===============================  =========  =========  =================
+
+The sign-off run on final-16 ended ``SIGNOFF PASS`` with 28 groups passed
+(setup +17.1 ps, hold +6.5 ps at FF, clock slew 32.5 ps at TT, port skew of
+clk 47.6 ps), and six of our eight checks passed. Two failed::
+
+    check-rc: FAIL ... worst setup slack 27.85 ps estimated, 2.75 ps extracted
+    check-margins: FAIL ... global_route to eco_start loses 25.0 ps against a margin of 20 ps
+
+The per-layer figures stayed within 3.9% (C) and 1.4% (R). The worst path
+at the ECO stage's start runs from ``u_cfg.regs.hold_address[0]`` into the
+LENGTH table's write decode, through a QN output with ten loads and 16.3 fF
+(208.8 ps slew) and three placement buffers with 15 to 28 loads. It was not
+the worst path at global route, and its slack there was not read, so how
+much of the 25 ps comes from the estimate on those nets is not known. The
+ECO's 30 threshold swaps took it to +17.1 ps.
+
+The tree change did not cause this loss as far as the records show (the
+tree itself improved), but the run does not pass our own checks, so the
+change was taken out of the flow again and release 1.1 stays the flow on
+main. The run shows that the global-route estimate's 20 ps bar, met by
+16.4 ps on run -11, is not met on every tree and route of the same
+placement.
