@@ -138,11 +138,20 @@ Open:
   tree stage reads `eco.tcl` as well.
 * Tree pins: the taps that the trunk moves one level up are not held to its
   fanout limit (one third-level net of run -10 had 18 pins, whose tap inputs
-  read 82.0 ps at TT in the flow's clock slew check). A trial that held them
-  to it is in [runs/route.rst](runs/route.rst) and is not in the flow. The
+  read 82.0 ps at TT in the flow's clock slew check). Run -13 held them to
+  it from a clean checkout (commit 1b97c6f): worst tap input 58.2 ps against
+  66.3 ps at TT on the placement estimate, and SIGNOFF PASS on its final-16
+  with setup at +17.1 ps, but `check-rc` and `check-margins` failed (below),
+  so the change was taken out again ([runs/route.rst](runs/route.rst)). The
   sink pins, which sign-off and the check judge, stay at or under 40.0 ps.
+* The global-route estimate's 20 ps bar holds on run -11 and -12 (16.4 ps
+  apart) but not on run -13, whose tree and route differ from the same
+  placement: 27.85 ps estimated against 2.75 ps extracted, on a path into the
+  LENGTH table's write decode through nets of 10 to 28 loads. Its slack at
+  global route was not read, so the part of the estimate in the loss is not
+  known.
 * The scaled placement estimate and the pin-count factors were fitted on run
-  -10 and judged on run -11 only.
+  -10 and judged on runs -11 (rebuilt exactly by run -12) and -13 only.
 * The ECO round with new cells (`make eco_route`) stops in detailed routing
   with DRT-1231 on one scan enable pin whenever that pin's net is routed
   again, so it is not in the chain to GDS ([runs/route.rst](runs/route.rst)).
