@@ -55,9 +55,11 @@ in ``design.json``.
      - A write's header is taken, ``ctrl_rst_n`` pulses, and the data word is
        then parsed as a header.
      - serious
-     - After a control reset the parser drops words through the next
-       ``cmd_last``. A packet whose length disagrees with its header is dropped
-       with an error reply. Replies carry the command's tag.
+     - The control network's stream ends are reset with ``ctrl_rst_n``, an
+       interface requirement, so no word of an older packet reaches the parser
+       after the reset, and the parser takes the first word it accepts as the
+       header of a new packet (R18). A packet whose length disagrees with its
+       header is dropped with an error reply. Replies carry the command's tag.
      - bench ``test=packets``, ``test=ctrl_reset``
    * - R6
      - Locked with scrambling code 5, ``ctrl_rst_n`` pulses and the defaults

@@ -84,13 +84,14 @@ A packet with status 1, 2 or 3 is dropped whole and nothing is written. Status 1
 is given when ``cmd_last`` comes before the last word that the header announces,
 or when that word arrives without ``cmd_last``; in the second case the words up
 to and including the next ``cmd_last`` are dropped before the reply. Status 3
-takes precedence over 1, and 1 over 2. A write with status 4 writes nothing. A
-read with status 4 returns only the header.
+takes precedence over 1, 1 over 2, and 2 over 4. A write with status 4 writes
+nothing. A read with status 4 returns only the header.
 
 The parser takes one command at a time. ``cmd_ready`` is 1 while it receives a
 packet and 0 from the packet's last word until its reply has been accepted, so
-back-to-back packets are taken in turn. A reply held off by ``rsp_ready`` stalls
-the parser, with ``cmd_ready`` at 0, until it is taken.
+back-to-back packets are taken in turn. A reply word stays on ``rsp_data`` and
+``rsp_last``, with ``rsp_valid`` at 1, until it is taken. A reply held off by
+``rsp_ready`` stalls the parser, with ``cmd_ready`` at 0, until it is taken.
 
 Registers
 ---------
@@ -103,7 +104,9 @@ Address  Name          Mode  Reset        Content
 =======  ============  ====  ===========  ==============================================
 0x00     ID            RO    0x46530200   block identity and version
 0x01     STATUS        RO    0            [0] locked, [1] prediction held,
-                                          [7:4] hits in a row, [11:8] misses in a row
+                                          [7:4] hits in a row, saturating at 15,
+                                          [11:8] misses in a row while locked,
+                                          cleared when lock drops
 0x02     FREQ          RO    0            tracked frequency, 24-bit signed,
                                           sign-extended, 2^24 steps per turn per symbol
 0x03     HEADERS       RO    0            [15:0] headers decoded, wrapping
@@ -116,12 +119,14 @@ Address  Name          Mode  Reset        Content
 0x0B     SCRAMBLE_X0   RW    0x00001      [17:0] x-sequence state at the code
 0x0C     SCRAMBLE_X1   RW    0x01008      [17:0] x-sequence state 131,072 later
 0x40+i   LENGTH[i]     RW    see below    [8:0] slots for b0 i/64, MODCOD (i/2)%32,
-                                          frame size i%2, i = 0..127
+                                          frame size i%2, i = 0..127, holding 0
+                                          (unloaded) or 11 to 511
 =======  ============  ====  ===========  ==============================================
 
 LENGTH[0] to LENGTH[63] reset to the DVB-S2 slot counts of the specification's
 flywheel table, and LENGTH[64] to LENGTH[127], the DVB-S2X codes, to 0
-(unloaded). Every other address is unknown.
+(unloaded). LENGTH[0] and LENGTH[1], the dummy frame's entries, must hold 36.
+Every other address is unknown.
 
 Resets
 ------

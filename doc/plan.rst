@@ -69,7 +69,8 @@ block of 36 symbols after every 16 slots, except after the last one, so it holds
 ``P = floor((S - 1) / 16)`` blocks. Pilot block ``j`` (j = 1..P) starts at position
 ``90 + 1476 j - 36``. The frame length is ``90 + 90 S + 36 P`` with pilots and
 ``90 + 90 S`` without. Pilot symbols are ``(1 + j) / sqrt(2)`` before scrambling.
-A dummy frame has MODCOD 0, 36 slots and never pilots, whatever its TYPE says.
+A dummy frame has MODCOD 0 and never pilots, whatever its TYPE says. It has 36
+slots, so its two length table entries (0 and 1) must hold 36.
 Only the DVB-S2 code with MODCOD 0 (b0 = 0) is a dummy frame. A DVB-S2X code
 whose MODCOD bits are 0 takes its length from its entry and has pilots when
 its TYPE says so.
@@ -166,7 +167,11 @@ entered. ``u`` passes the threshold when ``1024 M(u) > T E``, with ``T`` the
 on each axis) and SPANS = 1, a true header gives ``1024 M / E`` of 89 to 150
 from Es/N0 12 dB up to no noise, and data positions about 18 on average and
 below 55 in the reference model's runs, so the default sits between the two.
-With SPANS = 2 the figures are about 1.4 times higher.
+With SPANS = 2 the figures are about 1.4 times higher, and with SPANS = 3
+about 1.8 times by the same arithmetic (noise up to about 127, headers at 20 dB
+about 190). THRESHOLD
+must therefore be programmed for SPANS other than 1, to about 100 for 2 and
+150 for 3.
 
 At each valid clock whose lane-0 symbol has stream index ``s``, two hypotheses
 are complete: ``s - 89`` (a frame in lane 1) and ``s - 88`` (a frame in lane 0).
@@ -174,7 +179,7 @@ Both are compared with the same ``E``. The peak tracker takes the larger, lane 0
 on a tie, and keeps the best one seen. When ``1024 m > T E`` and either nothing is held or ``m`` is
 larger than the held metric, the new one is held with an age of zero.
 Otherwise, when something is held, the age counts valid clocks, and when it
-reaches ``W`` the held hypothesis is given to the flywheel as a candidate and
+is ``W`` or more the held hypothesis is given to the flywheel as a candidate and
 dropped. ``W`` is the register WINDOW (1 to 15, default 8, 0 read as 1). The
 tracker keeps ``C_1`` and ``P`` of the held hypothesis for the decoder.
 
@@ -366,7 +371,8 @@ header to its first pilot block, 1,476 between pilot blocks).
 * Otherwise (a header after a frame without pilots) ``F = F + ((f_b - F) >>> 2)``.
 
 Each entry holds the block's write addresses (first and last symbol, and the
-lane) and the values the derotator needs, all 24-bit:
+lane) and the values the derotator needs, all 24-bit and with ``F`` after this
+block's update:
 
 * ``block_phase = phi_b << 8 - ((F (N - 1)) >>> 1)`` and ``block_slope = F``
   for the block's own symbols,
@@ -399,7 +405,8 @@ after the block it decides how the symbols up to the next block are turned:
   ``(A_last - A_here) mod 2048 <= 2048 - R``, with ``R = 128`` for a pilot block
   and ``R = 384`` for a header.
 * Otherwise they are extrapolated with the current block's ``data_phase`` and
-  ``block_slope``. Frames without pilots, dummy frames among them, are always
+  ``block_slope``. After a block without an entry they keep the running phase
+  and slope. Frames without pilots, dummy frames among them, are always
   extrapolated from their header.
 
 Within a run, each valid symbol takes the running phase and then advances it by
@@ -442,7 +449,9 @@ extrapolated, and below 0.77 every stretch is. This follows from the latency
 cap, and no arrangement of the buffer avoids it. The header's descriptor and
 estimate must be ready when its first symbol leaves, so the lowest supported
 rate is 89 / (2,048 - 384) = 0.054 symbols per clock (54 MBd at 1 GHz). Below it
-every frame leaves with MODCOD 0.
+every frame leaves with MODCOD 0. A found header is handed on only when written
+within 1,024 clocks, so below 0.087 symbols per clock the frame found on
+acquisition leaves without a descriptor.
 
 Accepted carrier frequency offsets, as fractions of the symbol rate:
 
