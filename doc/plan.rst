@@ -169,9 +169,8 @@ from Es/N0 12 dB up to no noise, and data positions about 18 on average and
 below 55 in the reference model's runs, so the default sits between the two.
 With SPANS = 2 the figures are about 1.4 times higher, and with SPANS = 3
 about 1.8 times by the same arithmetic (noise up to about 127, headers at 20 dB
-about 190). THRESHOLD
-must therefore be programmed for SPANS other than 1, to about 100 for 2 and
-150 for 3.
+about 190). THRESHOLD must therefore be programmed for SPANS other than 1, to
+about 100 for 2 and 150 for 3.
 
 At each valid clock whose lane-0 symbol has stream index ``s``, two hypotheses
 are complete: ``s - 89`` (a frame in lane 1) and ``s - 88`` (a frame in lane 0).
