@@ -1,4 +1,4 @@
-// Four-state run: both resets, symbol traffic and commands, no unknown control output
+// Four-state run: both resets, symbol traffic and commands, no unknown output
 `timescale 1ns/1ps
 
 module xprop_tb;
@@ -17,7 +17,7 @@ module xprop_tb;
   logic [11:0] out_q1;
   logic [1:0]  out_frame;
   logic [1:0]  out_pilot;
-  logic [4:0]  out_modcod;
+  logic [5:0]  out_modcod;
   logic [1:0]  out_type;
   logic        ctrl_clk = 1'b0;
   logic        ctrl_rst_n = 1'b1;
@@ -42,10 +42,10 @@ module xprop_tb;
     forever #1.25 ctrl_clk = ~ctrl_clk;
   end
 
-  // Icarus 13 gets $isunknown of a concatenation wrong, so we reduce instead
-  function automatic logic unknown(input logic [31:0] value);
-    return (^value) === 1'bx;
-  endfunction
+  // Icarus 13 gets $isunknown of a concatenation wrong, so we reduce instead.
+  // A macro rather than a function, because a function's argument would cut
+  // a wide concatenation down to its own width.
+  `define UNKNOWN(value) ((^(value)) === 1'bx)
 
   // Checking starts once both resets have been released
   logic checking = 1'b0;
@@ -59,10 +59,12 @@ module xprop_tb;
   always @(negedge clk) begin
     core_clock <= core_clock + 1;
     if (checking) begin
-      if (unknown({out_valid, out_frame, out_pilot, out_modcod, out_type})) begin
+      if (`UNKNOWN({out_valid, out_frame, out_pilot, out_modcod, out_type})
+          || `UNKNOWN({out_i0, out_q0, out_i1, out_q1, scan_out})) begin
         if (core_errors < 10)
-          $display("XPROP core t=%0t out_valid=%b out_frame=%b out_pilot=%b out_modcod=%b out_type=%b",
-                   $time, out_valid, out_frame, out_pilot, out_modcod, out_type);
+          $display("XPROP core t=%0t out_valid=%b out_frame=%b out_pilot=%b out_modcod=%b out_type=%b out_i0=%h out_q0=%h out_i1=%h out_q1=%h scan_out=%h",
+                   $time, out_valid, out_frame, out_pilot, out_modcod, out_type,
+                   out_i0, out_q0, out_i1, out_q1, scan_out);
         core_errors++;
       end
       if (out_valid === 1'b1)
@@ -74,7 +76,7 @@ module xprop_tb;
 
   always @(negedge ctrl_clk) begin
     if (checking) begin
-      if (unknown({cmd_ready, rsp_valid, rsp_last}) || (rsp_valid === 1'b1 && unknown(rsp_data))) begin
+      if (`UNKNOWN({cmd_ready, rsp_valid, rsp_last}) || (rsp_valid === 1'b1 && `UNKNOWN(rsp_data))) begin
         if (ctrl_errors < 10)
           $display("XPROP ctrl t=%0t cmd_ready=%b rsp_valid=%b rsp_last=%b rsp_data=%h",
                    $time, cmd_ready, rsp_valid, rsp_last, rsp_data);
@@ -260,3 +262,5 @@ module xprop_tb;
   end
 
 endmodule
+
+`undef UNKNOWN
