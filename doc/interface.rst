@@ -151,12 +151,14 @@ registers                      reset values from clock ``f + 1``
 =============================  =====================================================
 
 A command whose last word is taken at a ``ctrl_clk`` edge after clock ``f + 1``
-and before clock ``e + 3`` gets status 4 and writes nothing. A command whose last
-word is taken at an edge after clock ``e + 3`` is carried out. A command taken
-before clock ``f + 1`` whose register access has not ended by then meets the
-reset (see below). These bounds are exact in a simulation whose ``ctrl_clk``
-edges never coincide with ``clk`` edges. In silicon a synchronizer that resolves
-late can move either bound by one ``ctrl_clk`` period.
+and before clock ``e + 3`` gets status 4 and writes nothing. A command whose
+last word is taken at an edge after clock ``e + 3`` is carried out. A command
+whose last word is taken before clock ``f + 1`` and whose register accesses are
+not all carried out before clock ``f`` meets the reset, and its status then
+tells whether it was carried out (see Where requests meet). These bounds are
+exact in a simulation whose ``ctrl_clk`` edges never coincide with ``clk``
+edges. In silicon a synchronizer that resolves late can move either bound by one
+``ctrl_clk`` period.
 
 =============================  =====================================================
 Ports                          During and after a control reset
@@ -180,10 +182,15 @@ Where requests meet
 * A write to a LENGTH entry: a decode that ends after the write lands uses the
   new value. The flywheel reads the entry when the decode ends.
 * A register access while the core is in reset: status 4, nothing written, with
-  the bounds given in Resets. An access whose crossing meets the core reset ends
-  with status 4 or completes, depending on where in the crossing the reset
-  lands, and either is allowed. It never hangs. A write carried out at clock
-  ``f`` is undone by the reset at the next clock.
+  the bounds given in Resets. An access whose crossing meets the core reset is
+  carried out or refused, depending on where in the crossing the reset lands, and
+  the status tells which. Status 0 means that every register of the command was
+  written or read, and a write carried out before clock ``f`` is then cleared by
+  the reset like any other setting. Status 4 means that nothing written by the
+  command remains. A request still up from before the reset is refused, and when
+  the reset falls between two registers of one command, the rest of the command
+  is refused. The core answers every request, also while ``rst_n`` is held low,
+  so an access never hangs.
 * A command cut by a control reset: no reply. If its register access had
   already crossed to the core domain, the write takes effect. After the reset the
   parser takes the first word it accepts as the header of a new packet.

@@ -519,12 +519,22 @@ before 100   every output falls with ``rst_n``
 ===========  ====================================================
 
 The configuration unit clears a core-active flag while the core is in reset and
-sets it at clock ``e + 3``, and the control side reads the flag through a
-two-stage synchronizer on ``ctrl_clk``. The parser answers a command with status
-4 when the flag was clear at the edge that took the command's last word. If a
-register request from before the reset is still up at clock ``e + 3``, the flag
-stays clear until the request falls, so that request is never served after the
-reset. The interface specification gives the resulting port timing.
+sets it at the first clock from ``e + 3`` on at which the register request is
+seen low. The control side reads the flag through a two-stage synchronizer on
+``ctrl_clk``, and the parser answers a command with status 4, without raising a
+request, when the flag was clear at the edge that took the command's last word.
+Otherwise the parser raises the request, and the core answers every request it
+sees once, with the acknowledge and a served bit. The core carries out an access
+only while the flag is set, so a request from before the reset is refused. It
+also refuses an access after the first of a command when the core has been in
+reset since the access before it, because the reset has cleared the earlier
+writes. The reset clears a write carried out at clock ``f`` and overrides one at
+``f + 1``, so the answer of either is turned into a refusal. The parser replies with status 0
+when every access was served and with status 4 at the first refusal, so the
+status always tells what the core did. The request synchronizer, the
+acknowledge and the service pipeline between them have no reset and settle from
+the request line, so that a request is answered even while ``rst_n`` is held
+low. The interface specification gives the resulting port timing.
 
 Control reset alone. While ``ctrl_rst_n`` is low, ``cmd_ready`` and ``rsp_valid``
 are 0. The parser, the reply logic and the control side of the domain crossing

@@ -43,7 +43,9 @@ module fsync_cfg (
   logic [7:0]  access_address;
   logic [17:0] access_data;
   logic        access_write;
+  logic        access_first;
   logic        acknowledge;
+  logic        served;
   logic        core_active;
   logic [31:0] read_data;
 
@@ -62,7 +64,9 @@ module fsync_cfg (
     .access_address(access_address),
     .access_data(access_data),
     .access_write(access_write),
+    .access_first(access_first),
     .acknowledge(acknowledge),
+    .served(served),
     .core_active(core_active),
     .read_data(read_data)
   );
@@ -75,7 +79,9 @@ module fsync_cfg (
     .access_address(access_address),
     .access_data(access_data),
     .access_write(access_write),
+    .access_first(access_first),
     .acknowledge(acknowledge),
+    .served(served),
     .core_active(core_active),
     .read_data(read_data),
     .apply(apply),

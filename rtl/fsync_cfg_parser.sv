@@ -1,8 +1,9 @@
 // Command parser, reply generator and control end of the register crossing.
 // We take words up to cmd_last and judge the packet as a whole, so a bad packet
 // gets its reply and nothing crosses. A good packet crosses one register at a time
-// with a four-phase request and acknowledge, and its reply starts once the last
-// access has ended. After a control reset the first word taken starts a new packet.
+// with a four-phase request and acknowledge. The core answers each request with a served
+// bit, and the reply starts once the last access has been served or one has been refused.
+// After a control reset the first word taken starts a new packet.
 module fsync_cfg_parser (
   input  logic        ctrl_clk,
   input  logic        ctrl_rst,
@@ -21,7 +22,9 @@ module fsync_cfg_parser (
   output logic [7:0]  access_address,
   output logic [17:0] access_data,
   output logic        access_write,
+  output logic        access_first,
   input  logic        acknowledge,
+  input  logic        served,
   input  logic        core_active,
   input  logic [31:0] read_data
 );
@@ -31,6 +34,7 @@ module fsync_cfg_parser (
     CHECK,
     ARM,
     WAIT,
+    ANSWER,
     REPLY
   } phase_t;
 
@@ -68,6 +72,7 @@ module fsync_cfg_parser (
   logic [31:0] words [4];
   logic [1:0]  index;
   logic [1:0]  reply_index;
+  logic        answer_served;
 
   // The handshakes fall with the reset synchronizer, not one edge later.
   assign cmd_ready = ready_q & ~ctrl_rst;
@@ -179,17 +184,16 @@ module fsync_cfg_parser (
         WAIT: begin
           if (acknowledge_seen) begin
             request <= 1'b0;
-            if (last_access) begin
-              valid_q <= 1'b1;
-              rsp_last <= !is_read;
-              phase <= REPLY;
-            end else begin
-              phase <= ARM;
-            end
-          end else if (!core_seen) begin
-            request <= 1'b0;
+            phase <= ANSWER;
+          end
+        end
+
+        ANSWER: begin
+          if (answer_served && !last_access) begin
+            phase <= ARM;
+          end else begin
             valid_q <= 1'b1;
-            rsp_last <= 1'b1;
+            rsp_last <= !(answer_served && is_read);
             phase <= REPLY;
           end
         end
@@ -237,6 +241,14 @@ module fsync_cfg_parser (
     end
   end
 
+  // The core settles the served bit no later than the acknowledge and holds it until
+  // the request falls, so it is taken on the synchronized acknowledge alone.
+  always_ff @(posedge ctrl_clk) begin
+    if (phase == WAIT && acknowledge_seen) begin
+      answer_served <= served;
+    end
+  end
+
   // Access registers, held while the request is up
   always_ff @(posedge ctrl_clk) begin
     if (phase == CHECK) begin
@@ -244,12 +256,14 @@ module fsync_cfg_parser (
       access_address <= head_address;
       access_data <= words[0][17:0];
       access_write <= is_write;
+      access_first <= 1'b1;
     end
 
-    if (phase == WAIT && acknowledge_seen && !last_access) begin
+    if (phase == ANSWER && answer_served && !last_access) begin
       index <= index + 2'd1;
       access_address <= access_address + 8'd1;
       access_data <= words[index + 2'd1][17:0];
+      access_first <= 1'b0;
     end
   end
 
@@ -264,12 +278,8 @@ module fsync_cfg_parser (
         rsp_data <= {STATUS_RESET, head_echo};
       end
 
-      WAIT: begin
-        if (acknowledge_seen) begin
-          rsp_data <= {STATUS_DONE, head_echo};
-        end else begin
-          rsp_data <= {STATUS_RESET, head_echo};
-        end
+      ANSWER: begin
+        rsp_data <= {answer_served ? STATUS_DONE : STATUS_RESET, head_echo};
         reply_index <= 2'd0;
       end
 

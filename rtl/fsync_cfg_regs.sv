@@ -1,10 +1,9 @@
 // Register file and core end of the register crossing.
-// A request seen through the synchronizer is copied into local hold registers. A write
-// lands one clock later, and a read sets read_data and acknowledge two clocks later
-// (the length table is looked up in the middle clock). After a core reset we serve
-// nothing until the request line has been seen low, so a request raised before the
-// reset is never served afterwards, and the control side takes core_active low as
-// "core in reset".
+// A request seen through the synchronizer is copied into local hold registers, and on the
+// next clock we carry it out or refuse it. A write lands on that clock, and one clock later
+// read_data, the served bit and acknowledge are set (the length table is looked up in
+// between). Every request gets this answer, also while the core is in reset, so the control
+// side never waits on a reset and its status always matches what was done here.
 module fsync_cfg_regs (
   input  logic        clk,
   input  logic        rst,
@@ -14,7 +13,9 @@ module fsync_cfg_regs (
   input  logic [7:0]  access_address,
   input  logic [17:0] access_data,
   input  logic        access_write,
+  input  logic        access_first,
   output logic        acknowledge,
+  output logic        served,
   output logic        core_active,
   output logic [31:0] read_data,
 
@@ -82,27 +83,21 @@ module fsync_cfg_regs (
   );
 
   // Handshake
+  // These flops have no reset and settle from the request line, so a request is answered,
+  // and refused, also while the core is held in reset.
   logic serving;
   logic finishing;
   logic take;
 
-  assign take = core_active & request_seen & ~acknowledge & ~serving & ~finishing;
+  assign take = request_seen & ~acknowledge & ~serving & ~finishing;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      core_active <= 1'b0;
-      serving <= 1'b0;
-      finishing <= 1'b0;
+    serving <= take;
+    finishing <= serving;
+    if (finishing) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
       acknowledge <= 1'b0;
-    end else begin
-      core_active <= core_active | ~request_seen;
-      serving <= take;
-      finishing <= serving;
-      if (finishing) begin
-        acknowledge <= 1'b1;
-      end else if (!request_seen) begin
-        acknowledge <= 1'b0;
-      end
     end
   end
 
@@ -110,18 +105,52 @@ module fsync_cfg_regs (
   logic [7:0]  hold_address;
   logic [17:0] hold_data;
   logic        hold_write;
+  logic        hold_first;
 
   always_ff @(posedge clk) begin
     if (take) begin
       hold_address <= access_address;
       hold_data <= access_data;
       hold_write <= access_write;
+      hold_first <= access_first;
+    end
+  end
+
+  // Serve or refuse
+  // After a core reset nothing is served until the request line has been seen low, so a
+  // request raised before the reset is refused. An access after the first of a command is
+  // refused once the core has been in reset since the access before it, because the reset
+  // has undone the command's earlier writes.
+  logic interrupted;
+  logic carry_out;
+
+  assign carry_out = serving & core_active & (hold_first | ~interrupted);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_active <= 1'b0;
+      interrupted <= 1'b1;
+    end else begin
+      core_active <= core_active | ~request_seen;
+      if (carry_out) begin
+        interrupted <= 1'b0;
+      end
+    end
+  end
+
+  // The reset undoes a write carried out at clock f, and overrides one at f + 1, so the
+  // answer of either is turned into a refusal one clock later, with the acknowledge.
+  always_ff @(posedge clk) begin
+    if (serving) begin
+      served <= carry_out;
+    end else if (finishing) begin
+      served <= served & ~rst;
     end
   end
 
   logic write_strobe;
 
-  assign write_strobe = serving & hold_write;
+  assign write_strobe = carry_out & hold_write;
 
   // Timing settings as written
   logic [7:0]  threshold_reg;

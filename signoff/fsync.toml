@@ -51,8 +51,8 @@ reason = "request and acknowledge of the register handshake, and the core's out-
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.access_write", "u_cfg.access_address", "u_cfg.access_data"]
-to = ["u_cfg.regs.hold_write", "u_cfg.regs.hold_address", "u_cfg.regs.hold_data"]
+from = ["u_cfg.access_write", "u_cfg.access_address", "u_cfg.access_data", "u_cfg.access_first"]
+to = ["u_cfg.regs.hold_write", "u_cfg.regs.hold_address", "u_cfg.regs.hold_data", "u_cfg.regs.hold_first"]
 reason = "held stable from before the request rises until the acknowledge is seen, and taken by the core only on the synchronized request"
 
 [[crossing]]
@@ -60,6 +60,12 @@ scheme = "qualified"
 from = ["u_cfg.parser.read_data"]
 to = ["u_cfg.parser.words"]
 reason = "read data held by the core from before the acknowledge rises until the request falls, and taken only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.served"]
+to = ["u_cfg.parser.answer_served"]
+reason = "the core's served or refused answer, settled on the clock on which the acknowledge rises and held until the request falls, and taken only on the synchronized acknowledge"
 
 # Scan flops and their chains are made after synthesis
 [[inserted]]
