@@ -158,19 +158,44 @@ the PLS code. Both sums are 16-bit. The magnitude used throughout is
 
 SPANS is 1 (see the cell count section).
 
-The power estimate ``E`` (20 bits, reset 0) is updated at every valid clock with
-the span-1 products of the two symbols that entered, ``e = |re| + |im|`` of both,
-as ``E = E - (E >> 8) + e``. The metric of hypothesis ``u`` is compared with the
-value of ``E`` after the update of the valid clock in which symbol ``u + 89``
-entered. ``u`` passes the threshold when ``1024 M(u) > T E``, with ``T`` the
-8-bit register THRESHOLD (default 72). With unit-power symbols (amplitude 724
-on each axis) and SPANS = 1, a true header gives ``1024 M / E`` of 89 to 150
-from Es/N0 12 dB up to no noise, and data positions about 18 on average and
-below 55 in the reference model's runs, so the default sits between the two.
-With SPANS = 2 the figures are about 1.4 times higher, and with SPANS = 3
-about 1.8 times by the same arithmetic (noise up to about 127, headers at 20 dB
-about 190). THRESHOLD must therefore be programmed for SPANS other than 1, to
-about 100 for 2 and 150 for 3.
+The metric is compared with the power ``E`` of the hypothesis's own symbols.
+At every valid clock the span-1 products of the two symbols that entered give
+the power term ``e``, the sum of ``|re| + |im|`` of both. At the valid clock
+``v`` whose lane-0 symbol has stream index ``s``, the 45 valid clocks ``v - 44``
+to ``v`` hold the products ``z_1(s - 88)`` to ``z_1(s + 1)``. These are
+``z_1(u)`` to ``z_1(u + 89)`` for the lane-0 hypothesis ``u = s - 88`` and
+``z_1(u + 1)`` to ``z_1(u + 90)`` for the lane-1 hypothesis ``u = s - 89``. We
+split them into thirds of 15 valid clocks and sum ``e`` over each, ``S_1`` over
+clocks ``v - 44`` to ``v - 30``, ``S_2`` over ``v - 29`` to ``v - 15`` and ``S_3``
+over ``v - 14`` to ``v``. Valid clocks before the first one after a core reset
+add nothing. Then
+
+    E = 17 max(S_1, S_2, S_3)
+
+and ``u`` passes the threshold when ``1024 M(u) > T E``, with ``T`` the 8-bit
+register THRESHOLD (default 72). For steady power the three thirds are about
+equal, so ``E`` is close to 255 times the mean of ``e``, and ``T`` keeps the
+scale that a running average over 256 valid clocks would give it.
+
+The largest third matters when the input power changes within a hypothesis. A
+hypothesis that starts in silence or in weaker noise before a carrier has its
+power in its last symbols, and its metric then comes from a few products only.
+Compared with the sum of all 45 clocks scaled by 256 / 45, a single product
+after zeros would give ``1024 M / E`` of up to 180. With SPANS = 1 the metric
+never exceeds the sum of ``e`` over the products it holds, because ``mag`` of a
+product is at most its ``e``. Any hypothesis whose power lies within one third
+therefore stays at or below 1024 / 17, about 60, which is below the default
+threshold. The same holds for the end of a carrier.
+
+With unit-power symbols (amplitude 724 on each axis) and SPANS = 1, a true
+header gives ``1024 M / E`` of 84 to 114 from Es/N0 12 dB up to no noise. Data
+positions give about 18 on average and at most 59, and complex Gaussian noise
+at the carrier's power about 18 and at most 53, so the default sits between the
+two. These figures come from the reference model on 60 short frames of random
+MODCOD (370,000 data positions) and on 400,000 noise positions. With SPANS = 2
+headers give 119 to 162 and data or noise at most 80, and with SPANS = 3
+headers give 152 to 208 and data or noise at most 102. THRESHOLD must therefore
+be programmed for SPANS other than 1, to about 100 for 2 and 125 for 3.
 
 At each valid clock whose lane-0 symbol has stream index ``s``, two hypotheses
 are complete: ``s - 89`` (a frame in lane 1) and ``s - 88`` (a frame in lane 0).
@@ -278,8 +303,7 @@ The flywheel is searching or locked, and it may hold a prediction.
   it lies at least 1,024 stream symbols after the last header decoded
   (``(u - u_last) mod 2^24`` between 1,024 and 2^23, both included), and is
   dropped otherwise. ``u_last`` is set when a decode starts and resets to 0, so
-  candidates in the first 1,024 symbols after a core reset, while ``E`` is still
-  rising, are dropped too.
+  candidates in the first 1,024 symbols after a core reset are dropped too.
   Every PL frame is longer than that, and the rule keeps the choice of candidates
   independent of the decoder's pipeline, which must be idle again by then. When
   the decode ends with a loaded length, the header is a found header. Its frame

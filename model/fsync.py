@@ -170,6 +170,9 @@ class RegisterLog:
 
 PAD = 96
 
+# Valid clocks in each third of a hypothesis
+POWER_THIRD = 15
+
 
 class Correlation:
     """Metric, C_1 and P of every hypothesis, and E after every valid clock.
@@ -230,12 +233,15 @@ class Correlation:
         end = PAD + 2 * (count // 2)
         power = (np.abs(real[PAD:end:2]) + np.abs(imag[PAD:end:2])
                  + np.abs(real[PAD + 1:end:2]) + np.abs(imag[PAD + 1:end:2]))
-        estimate = np.zeros(len(power), np.int64)
-        value = 0
-        for v, e in enumerate(power.tolist()):
-            value = value - (value >> 8) + e
-            estimate[v] = value
-        self.power = estimate
+        # E is 17 times the largest power of the hypothesis's three thirds
+        clocks = len(power)
+        total = np.concatenate([np.zeros(3 * POWER_THIRD, np.int64), np.cumsum(power)])
+        largest = np.zeros(clocks, np.int64)
+        for third in range(3):
+            end = (3 - third) * POWER_THIRD
+            section = total[end:end + clocks] - total[end - POWER_THIRD:end - POWER_THIRD + clocks]
+            largest = np.maximum(largest, section)
+        self.power = 17 * largest
         self.padded_a = padded_a
         self.padded_b = padded_b
 

@@ -130,6 +130,23 @@ def check_peak():
     return "SOF metric peaks at the true start in both lanes"
 
 
+def check_power_step():
+    # The carrier starts after weaker noise or silence, which E must not lag.
+    for level in (0.1, 0.3, 0.0):
+        stream = frames.Stream([frames.Frame(22, 3), frames.Frame(7, 2), frames.Frame(15, 3)], seed=41)
+        rng = np.random.default_rng(41)
+        lead = math.sqrt(level / 2) * (rng.standard_normal(6000) + 1j * rng.standard_normal(6000))
+        i_value, q_value = frames.channel(np.concatenate([lead, stream.symbols]), esn0_db=30, seed=41)
+        if level == 0.0:
+            i_value[:6000] = 0
+            q_value[:6000] = 0
+        stimulus = frames.clock_stimulus(i_value, q_value, rate=2.0, seed=41)
+        result = fsync.run(*stimulus.ports())
+        found = [event["start"] - 6000 for event in result.events if event["kind"] == "found"]
+        assert found == stream.starts[:1], (level, found)
+    return "a carrier after noise 10 dB and 5 dB below it, or after zeros, is found at its first header"
+
+
 def locked_case(rate=2.0, frequency=0.002, lead=1601, seed=21):
     sequence = [frames.Frame(4, 1), frames.Frame(0, 0), frames.Frame(12, 3), frames.Frame(18, 1),
                 frames.Frame(26, 2), frames.Frame(4, 1)]
@@ -342,7 +359,8 @@ def check_files():
 
 
 CHECKS = (check_tables, check_scrambling, check_lengths, check_decoder, check_header_estimate, check_peak,
-          check_tracked_decoding, check_latency, check_locked_run, check_found_frame, check_reset, check_files)
+          check_power_step, check_tracked_decoding, check_latency, check_locked_run, check_found_frame,
+          check_reset, check_files)
 
 
 def main():

@@ -3,7 +3,8 @@
 // into two transposed chains per correlation: one for hypotheses in lane 0 and
 // one for lane 1. The SOF chains run on products delayed by 32 valid clocks, so
 // their sums finish together with the PLS pair sums when symbol u + 89 enters.
-// Metrics, the threshold test and the peak tracker follow as a plain pipeline.
+// Metrics, the power of each hypothesis, the threshold test and the peak
+// tracker follow as a plain pipeline.
 module fsync_corr #(
   parameter int SPANS = 2
 ) (
@@ -50,6 +51,7 @@ module fsync_corr #(
   localparam int DELAY = 32;
   localparam int P_STAGES = 32;
   localparam int METRIC_WIDTH = 16;
+  localparam int THIRD = 15;
 
   // Weights of the products in the sums, coded 0, +1, -1, +2 (+j), -2 (-j)
   function automatic int sof_sign(input int k);
@@ -389,11 +391,9 @@ module fsync_corr #(
     end
   end
 
-  // Power estimate E, 19 bits being enough for the 20-bit rule because the
-  // update can not pass 2^18
+  // Power terms e, one per valid clock
   logic [9:0]  power_lane [2];
   logic [10:0] power_term;
-  logic [18:0] power;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++)
@@ -401,35 +401,84 @@ module fsync_corr #(
     power_term <= 11'(power_lane[0]) + 11'(power_lane[1]);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      power <= '0;
-    else if (valid[5])
-      power <= power - 19'(power[18:8]) + 19'(power_term);
+  // Power of each third of the hypothesis, third 2 being the newest 15 valid
+  // clocks. The line is not cleared at reset, so a tap counts as zero until
+  // the line has shifted past it after the reset.
+  logic power_clk;
+
+  fsync_icg u_power_icg (
+    .clk      (clk),
+    .enable   (valid[5]),
+    .in_reset (rst),
+    .scan_en  (scan_en),
+    .gclk     (power_clk)
+  );
+
+  logic [10:0] power_line [3 * THIRD];
+  logic [5:0]  power_fill;
+  logic [10:0] power_leaving [3];
+  logic [13:0] third [3];
+
+  always_ff @(posedge power_clk) begin
+    power_line[0] <= power_term;
+    for (int tap = 1; tap < 3 * THIRD; tap++)
+      power_line[tap] <= power_line[tap - 1];
   end
 
+  for (genvar part = 0; part < 3; part++) begin : g_leaving
+    assign power_leaving[part] = (power_fill >= 6'((part + 1) * THIRD)) ? power_line[(part + 1) * THIRD - 1] : '0;
+  end
+
+  always_ff @(posedge power_clk) begin
+    if (rst) begin
+      power_fill <= '0;
+      for (int part = 0; part < 3; part++)
+        third[part] <= '0;
+    end else begin
+      if (power_fill < 6'(3 * THIRD))
+        power_fill <= power_fill + 6'd1;
+      third[2] <= third[2] + 14'(power_term) - 14'(power_leaving[0]);
+      third[1] <= third[1] + 14'(power_leaving[0]) - 14'(power_leaving[1]);
+      third[0] <= third[0] + 14'(power_leaving[1]) - 14'(power_leaving[2]);
+    end
+  end
+
+  // E = 17 times the largest third, which keeps the scale of THRESHOLD
+  logic [13:0] third_max;
+  logic [17:0] power;
+
+  always_comb begin
+    third_max = third[0];
+    if (third[1] > third_max)
+      third_max = third[1];
+    if (third[2] > third_max)
+      third_max = third[2];
+  end
+
+  always_ff @(posedge clk)
+    power <= {third_max, 4'd0} + 18'(third_max);
+
   // Threshold in force when the pair was captured
-  logic [7:0] threshold_delay [1:6];
+  logic [7:0] threshold_delay [1:7];
   logic [3:0] window_delay [1:10];
 
   always_ff @(posedge clk) begin
     threshold_delay[1] <= threshold;
-    for (int stage = 2; stage <= 6; stage++)
+    for (int stage = 2; stage <= 7; stage++)
       threshold_delay[stage] <= threshold_delay[stage - 1];
     window_delay[1] <= window;
     for (int stage = 2; stage <= 10; stage++)
       window_delay[stage] <= window_delay[stage - 1];
   end
 
-  // T E >> 10, split so that each half is an 8 x 10 product
+  // T E >> 10, split so that each half is an 8 x 10 product at most. The two
+  // halves are added in the comparison.
   logic [15:0] scaled_high;
   logic [7:0]  scaled_low;
-  logic [15:0] scaled_power;
 
   always_ff @(posedge clk) begin
-    scaled_high <= 16'(threshold_delay[6]) * 16'(power[18:10]);
-    scaled_low <= 8'((18'(threshold_delay[6]) * 18'(power[9:0])) >> 10);
-    scaled_power <= scaled_high + 16'(scaled_low);
+    scaled_high <= 16'(threshold_delay[7]) * 16'(power[17:10]);
+    scaled_low <= 8'((18'(threshold_delay[7]) * 18'(power[9:0])) >> 10);
   end
 
   // Magnitudes: correlation 0 is P, 1 to SPANS are C_n
@@ -513,7 +562,7 @@ module fsync_corr #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      pass_test[lane] <= metric[lane] > scaled_power;
+      pass_test[lane] <= metric[lane] > scaled_high + 16'(scaled_low);
       test_metric[lane] <= metric[lane];
     end
     lane0_larger <= metric[0] >= metric[1];
