@@ -106,6 +106,9 @@ Address  Name          Mode  Reset        Content
 0x01     STATUS        RO    0            [0] locked, [1] prediction held,
                                           [7:4] hits in a row, saturating at 15,
                                           [11:8] misses in a row while locked,
+                                          and one more for every 2^16 symbols
+                                          after the last header decoded while
+                                          locked without a prediction,
                                           cleared when lock drops
 0x02     FREQ          RO    0            tracked frequency, 24-bit signed,
                                           sign-extended, 2^24 steps per turn per symbol

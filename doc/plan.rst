@@ -275,11 +275,15 @@ MODCOD      normal ``S``  short ``S``
 The flywheel is searching or locked, and it may hold a prediction.
 
 * Without a prediction, a candidate ``u`` from the correlator starts a decode if
-  it lies at least 1,024 stream symbols after the last header decoded
-  (``(u - u_last) mod 2^24`` between 1,024 and 2^23, both included), and is
-  dropped otherwise. ``u_last`` is set when a decode starts and resets to 0, so
-  candidates in the first 1,024 symbols after a core reset, while ``E`` is still
-  rising, are dropped too.
+  it lies at least 1,024 stream symbols after the start ``u_last`` of the last
+  header decoded, and is dropped otherwise. The distance is counted in full
+  however long ago that decode was, so a carrier that returns after an outage
+  of any length is taken from its first headers. The RTL keeps 24-bit stream
+  indices and sets a flag once a symbol 2^23 or more past ``u_last`` is
+  reported, which passes every candidate until the next decode starts.
+  ``u_last`` is set when a decode starts and resets to 0, so candidates in the
+  first 1,024 symbols after a core reset, while ``E`` is still rising, are
+  dropped too.
   Every PL frame is longer than that, and the rule keeps the choice of candidates
   independent of the decoder's pipeline, which must be idle again by then. When
   the decode ends with a loaded length, the header is a found header. Its frame
@@ -301,6 +305,13 @@ The flywheel is searching or locked, and it may hold a prediction.
   finds replaces the prediction. A found header changes neither count. Until a
   header is found, STATUS shows lock without a prediction, with the miss count
   kept and the hit count at 0.
+* Locked without a prediction, a miss also counts at every symbol pair that
+  holds stream index ``u_last + k 2^16`` (k = 1, 2 and so on). When the count
+  reaches ``unlock_count`` lock is dropped. Nothing is flushed, since every
+  frame handed on has left the buffer by then. 2^16 symbols are more than the
+  longest PL frame (511 slots with pilots, 47,196 symbols), so lock lasts at
+  most ``unlock_count`` frame times without a header whether or not a
+  prediction is held. These misses do not count in MISSES.
 
 For example, a locked carrier changes MODCOD with every frame and frame B's
 header is corrupted into an unloaded entry. B counts as a miss and its flag
@@ -321,13 +332,19 @@ frame's first pilot symbol is written. A header that drops the prediction pushes
 neither its descriptor nor its estimate, so its flag leaves as a frame without a
 descriptor, and the pilot flags of its frame are not written.
 Nor is anything pushed for a predicted header whose last symbol was written more
-than 1,664 clocks after its first (counted in clocks, not by address), or for a
-found header whose last symbol was written more than 1,024 clocks after its
-first, because its readiness test below could never pass and the entry would
-block the queue. Such a late header still gives the next prediction and feeds
-the tracked frequency, and the pilot flags and pilot estimates of its frame are
-written as for any other frame. The pilot blocks of a found frame use the
-scrambling states in force when its candidate is taken.
+than 1,664 clocks after its first (counted in clocks, not by address), because
+its readiness test below could never pass and the entry would block the queue.
+A found header is pushed only if its last symbol was captured at most 1,024
+clocks after its first, and its candidate was given at most 640 clocks after
+that, counted from the capture of the header's last symbol to the capture of
+the symbol pair whose valid clock gives the candidate. The decoder and the
+estimator push both entries within 384 clocks of the write of that pair, so
+1,024 - 384 = 640 keeps both within the ``R`` of a found header, however long
+``in_valid`` stays low inside or after the header. Such a late header still
+gives the next prediction and feeds the tracked frequency, and the pilot flags
+and pilot estimates of its frame are written as for any other frame. The pilot
+blocks of a found frame use the scrambling states in force when its candidate
+is taken.
 
 Settings that shape frame timing (THRESHOLD, WINDOW, LOCK, SCRAMBLE_X0 and
 SCRAMBLE_X1) take effect at the next frame flag that the flywheel writes, or at

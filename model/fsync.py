@@ -28,6 +28,16 @@ ESTIMATE_SLOTS = 8
 # header's last symbol. Every entry of an earlier block is in the queue by then.
 FLUSH_DELAY = HEADER_READY
 
+# A found header is pushed only if its candidate is given within this many
+# clocks of its last symbol's capture. Decode and estimate end within
+# HEADER_READY clocks of the write of the candidate's pair, so both pushes meet
+# FOUND_READY.
+FOUND_GIVE = FOUND_READY - HEADER_READY
+
+# Locked without a prediction, a miss counts every MISS_PERIOD stream symbols
+# after the last header decoded, longer than any PL frame.
+MISS_PERIOD = 1 << 16
+
 # The first clock captured after a core reset is the fourth that sees rst_n
 # high: two synchronizer stages, then the registered reset copy in each unit.
 RELEASE_CLOCKS = 3
@@ -551,6 +561,9 @@ class WriteSide:
                             self.pilot_blocks.pop(0)
                             self.pilot_done(block_start, clock)
 
+            if self.locked and self.prediction is None:
+                self.quiet_miss(symbol, clock)
+
             if self.flagged and self.prediction + 89 in (symbol, symbol + 1):
                 self.predicted_header(clock, energy)
 
@@ -593,11 +606,23 @@ class WriteSide:
         self.log.set(HEADERS, clock, self.headers)
         self.last_header = position
 
+    def quiet_miss(self, symbol, clock):
+        # A miss at the pair that holds u_last + k MISS_PERIOD, k >= 1
+        ahead = (self.last_header - symbol) % MISS_PERIOD
+        if ahead > 1 or symbol + ahead <= self.last_header:
+            return
+        self.misses = min(self.misses + 1, 15)
+        if self.misses >= self.unlock_count:
+            self.locked = False
+            self.hits = 0
+            self.misses = 0
+        self.status(clock)
+
     def candidate(self, u, clock):
         if self.prediction is not None:
             return
-        distance = (u - self.last_header) % (1 << 24)
-        if not 1024 <= distance <= (1 << 23):
+        # Stream indices here do not wrap, so an outage of any length clears the rule.
+        if u - self.last_header < 1024:
             return
         correlation = self.correlation
         a, b = correlation.header(u)
@@ -612,7 +637,7 @@ class WriteSide:
             last_clock = int(self.clocks[(u + 89) >> 1])
             self.frame = {"start": u, "lane": u & 1, "first": (first_clock + WRITE_DELAY) % DEPTH,
                           "clock": first_clock, "scramble": self.scramble}
-            timely = last_clock - first_clock <= DEPTH - FOUND_READY
+            timely = last_clock - first_clock <= DEPTH - FOUND_READY and clock - last_clock <= FOUND_GIVE
             last = (last_clock + WRITE_DELAY) % DEPTH
 
             # A found frame is marked from its descriptor, which must be queued

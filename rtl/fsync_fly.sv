@@ -152,8 +152,6 @@ module fsync_fly (
   logic [10:0] frame_first;
   logic        frame_lane;
   logic [10:0] frame_last;
-  logic        first_wrap;
-  logic        last_wrap;
   logic        found_slow;
   logic [10:0] header_span;
   logic        header_slow;
@@ -165,13 +163,21 @@ module fsync_fly (
   assign lock_target = (lock_count == 4'd0) ? 4'd1 : lock_count;
   assign unlock_target = (unlock_count == 4'd0) ? 4'd1 : unlock_count;
 
-  // Candidate spacing rule
+  // Candidate spacing rule. The 24-bit distance wraps, so a flag set once a
+  // reported pair lies 2^23 symbols past the last decode start lets every
+  // later candidate through until the next decode starts.
   logic [23:0] candidate_distance;
+  // Bits 22 to 16 of the pair distance are not needed
+  // verilator lint_off UNUSEDSIGNAL
+  logic [23:0] pair_distance;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        decode_far;
   logic        candidate_spaced;
   logic        candidate_take;
 
   assign candidate_distance = cand_index - last_index;
-  assign candidate_spaced = (candidate_distance >= 24'd1024) && (candidate_distance <= 24'h800000);
+  assign pair_distance = corr_index - last_index;
+  assign candidate_spaced = decode_far || ((candidate_distance >= 24'd1024) && (candidate_distance <= 24'h800000));
   assign candidate_take = cand_valid && !predicted && !decoding && !hdr_busy && candidate_spaced;
 
   // Predicted header reaches the flywheel, and the decode of a candidate
@@ -234,10 +240,30 @@ module fsync_fly (
     history_pair <= corr_index[6:1];
   end
 
+  // History entries written since the last two address wraps. An older entry
+  // is more than 2,048 clocks old, where its 12-bit stamp may alias, and a
+  // candidate whose first pair is that old is late whatever the stamps say.
+  logic [5:0] entries_wrap1;
+  logic [5:0] entries_wrap2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entries_wrap1 <= 6'd0;
+      entries_wrap2 <= 6'd0;
+    end else if (wr_addr == 11'd2047) begin
+      entries_wrap1 <= {5'd0, history_enable};
+      entries_wrap2 <= (entries_wrap1 == 6'd63) ? entries_wrap1 : entries_wrap1 + {5'd0, history_enable};
+    end else if (history_enable) begin
+      entries_wrap1 <= (entries_wrap1 == 6'd63) ? entries_wrap1 : entries_wrap1 + 6'd1;
+      entries_wrap2 <= (entries_wrap2 == 6'd63) ? entries_wrap2 : entries_wrap2 + 6'd1;
+    end
+  end
+
   // First and last pair of the candidate being started, pairs u >> 1 and
   // (u + 89) >> 1 of its first stream index u
   logic [5:0]  last_distance;
   logic [3:0]  last_tap;
+  logic [5:0]  first_entry;
   logic [11:0] first_choices [16];
   logic [11:0] last_choices [16];
   logic [11:0] first_stamp;
@@ -245,6 +271,7 @@ module fsync_fly (
 
   assign last_distance = history_pair - hdr_start_index[6:1] - 6'd44 - {5'd0, hdr_start_index[0]};
   assign last_tap = 4'(last_distance - 6'd1);
+  assign first_entry = 6'd45 + {2'd0, last_tap} + {5'd0, hdr_start_index[0]};
 
   for (genvar tap = 0; tap < 16; tap++) begin : g_taps
     assign first_choices[tap] = hdr_start_index[0] ? history[tap + 46] : history[tap + 45];
@@ -365,16 +392,26 @@ module fsync_fly (
       frame_last <= wr_addr;
     else if (found_take)
       frame_last <= last_stamp[10:0];
-    if (found_take) begin
-      first_wrap <= first_stamp[11];
-      last_wrap <= last_stamp[11];
-    end
-    found_slow <= ({last_wrap, frame_last} - {first_wrap, frame_first}) > 12'd1024;
+  end
+
+  // A found header is queued only if its last pair was written at most 1,024
+  // clocks after its first and its candidate's pair at most 640 clocks after
+  // its last. The candidate's pair was written 11 clocks before the take.
+  localparam logic [11:0] TAKE_DELAY = 12'd11;
+
+  logic [11:0] candidate_stamp;
+
+  assign candidate_stamp = {stamp_wrap, wr_addr} - TAKE_DELAY;
+
+  always_ff @(posedge clk) begin
+    if (found_take)
+      found_slow <= (first_entry >= entries_wrap2) || ((last_stamp - first_stamp) > 12'd1024)
+                    || ((candidate_stamp - last_stamp) > 12'd640);
   end
 
   // A flagged header that spans more than 1,664 clocks from its flag to its
   // last symbol could never pass its own readiness test, so nothing of it is
-  // queued. A found header has a limit of 1,024 clocks.
+  // queued.
   always_ff @(posedge clk) begin
     if (rst) begin
       header_span <= 11'd0;
@@ -398,8 +435,11 @@ module fsync_fly (
       decode_predicted <= 1'b0;
       header_pass <= 1'b0;
       last_index <= 24'd0;
+      decode_far <= 1'b0;
     end else begin
       hdr_start <= 1'b0;
+      if (corr_valid && pair_distance[23])
+        decode_far <= 1'b1;
       if (predicted_take) begin
         hdr_start <= 1'b1;
         hdr_start_predicted <= 1'b1;
@@ -407,12 +447,14 @@ module fsync_fly (
         decode_predicted <= 1'b1;
         header_pass <= predicted_index[0] ? corr_pass[1] : corr_pass[0];
         last_index <= predicted_index;
+        decode_far <= 1'b0;
       end else if (candidate_take) begin
         hdr_start <= 1'b1;
         hdr_start_predicted <= 1'b0;
         decoding <= 1'b1;
         decode_predicted <= 1'b0;
         last_index <= cand_index;
+        decode_far <= 1'b0;
       end else if (decide_now) begin
         decoding <= 1'b0;
       end
@@ -484,9 +526,15 @@ module fsync_fly (
 
   // Prediction, hits, misses and lock. Lock survives an unloaded entry until
   // the miss count reaches the unlock count, and a found header leaves both
-  // counts alone.
+  // counts alone. Locked without a prediction, a miss also counts at the pair
+  // that holds last_index + k 2^16. A candidate taken in the same clock moves
+  // last_index to just before that pair, which then is no miss.
   logic        predict_next;
   logic [23:0] next_start;
+  logic        quiet_miss;
+
+  assign quiet_miss = corr_valid && locked && !predicted && !candidate_take
+                      && ((pair_distance[15:0] == 16'h0000) || (pair_distance[15:0] == 16'hFFFF));
 
   assign next_start = hdr_start_index + {8'd0, frame_length};
   assign predict_next = decide_now && frame_kept;
@@ -526,6 +574,14 @@ module fsync_fly (
           misses <= 4'd0;
         end else begin
           hits <= 4'd0;
+          misses <= misses + 4'd1;
+        end
+      end
+      if (quiet_miss) begin
+        if (miss_count_reached) begin
+          locked <= 1'b0;
+          misses <= 4'd0;
+        end else begin
           misses <= misses + 4'd1;
         end
       end

@@ -30,20 +30,20 @@ def mutate_done_idle(text):
 
 
 def mutate_modcod_load(text):
-    text = edit_line(text, "fsync_fly.sv", 461, "      result_modcod <= hdr_modcod;", "")
-    return edit_line(text, "fsync_fly.sv", 459, "  always_ff @(posedge clk) begin",
+    text = edit_line(text, "fsync_fly.sv", 503, "      result_modcod <= hdr_modcod;", "")
+    return edit_line(text, "fsync_fly.sv", 501, "  always_ff @(posedge clk) begin",
                      "  always_ff @(posedge clk) result_modcod <= hdr_modcod;\n\n  always_ff @(posedge clk) begin")
 
 
 def mutate_modcod_late(text):
-    text = edit_line(text, "fsync_fly.sv", 461, "      result_modcod <= hdr_modcod;", "")
-    return edit_line(text, "fsync_fly.sv", 459, "  always_ff @(posedge clk) begin",
+    text = edit_line(text, "fsync_fly.sv", 503, "      result_modcod <= hdr_modcod;", "")
+    return edit_line(text, "fsync_fly.sv", 501, "  always_ff @(posedge clk) begin",
                      "  always_ff @(posedge clk)\n    if (result_state == RESULT_LOOKUP)\n      result_modcod <= hdr_modcod;\n\n"
                      "  always_ff @(posedge clk) begin")
 
 
 def mutate_result_unreset(text):
-    return edit_line(text, "fsync_fly.sv", 441, "      result_state <= RESULT_IDLE;", "      result_state <= result_state;")
+    return edit_line(text, "fsync_fly.sv", 483, "      result_state <= RESULT_IDLE;", "      result_state <= result_state;")
 
 
 def edit_line(text, name, number, old, new):
