@@ -58,16 +58,16 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset,reset_edges",
+      "+test=core_reset,reset_edges,reset_write",
       "+test=decode_reset,sparse_reset",
-      "+test=ctrl_reset",
+      "+test=ctrl_reset,gap600",
       "+test=packets,weak_threshold",
-      "+test=rate_high",
-      "+test=rate_mid",
-      "+test=low_rate",
+      "+test=rate_high,gap1000",
+      "+test=rate_mid,gap2200",
+      "+test=low_rate,power_step",
       "+test=offset_high,phase90",
       "+test=offset_low,axis_tie",
-      "+test=lane1,header_loss",
+      "+test=lane1,header_loss,unlock",
       "+test=s2x,s2x_mix"
     ]
   },

@@ -10,7 +10,7 @@ module fsync_tb;
   localparam int MAX_COMMANDS = 4096;
   localparam int MAX_REPLIES = 2048;
   localparam int MAX_EVENTS = 1024;
-  localparam int MAX_CLOCKS = 2000000;
+  localparam int MAX_CLOCKS = 4500000;
   localparam int MAX_CASES = 8;
   localparam int LATENCY = 2064;
   localparam int HISTORY = 4096;
@@ -110,6 +110,14 @@ module fsync_tb;
   logic [31:0] reply_data [MAX_REPLIES][4];
   logic [31:0] reply_mask [MAX_REPLIES];
   bit reply_alternative [MAX_REPLIES];
+  // Reply sets: a set starting at line k ends before reply_set_end[k], the
+  // next set allowed in its place starts at reply_next_set[k], and the group
+  // of sets ends before reply_group_end[k].
+  byte reply_mark [MAX_REPLIES];
+  int reply_mark_count [MAX_REPLIES];
+  int reply_set_end [MAX_REPLIES];
+  int reply_next_set [MAX_REPLIES];
+  int reply_group_end [MAX_REPLIES];
 
   // Case sequencing
   bit case_running = 1'b0;
@@ -215,6 +223,10 @@ module fsync_tb;
     logic [31:0] value2;
     logic [31:0] data [4];
     logic [31:0] mask;
+    byte mark;
+    int mark_count;
+    mark = 0;
+    mark_count = 0;
     command_count = 0;
     event_count = 0;
     reply_count = 0;
@@ -265,7 +277,18 @@ module fsync_tb;
             for (int k = 0; k < 4; k++) reply_data[reply_count][k] = data[k];
             reply_mask[reply_count] = mask;
             reply_alternative[reply_count] = (kind == "A");
+            reply_mark[reply_count] = mark;
+            reply_mark_count[reply_count] = mark_count;
+            mark = 0;
             reply_count++;
+          end
+        end
+        "S", "O": begin
+          tokens = $sscanf(line.substr(2, line.len() - 1), "%d", words);
+          if (tokens != 1 || words < 1 || mark != 0) fail({path, ": bad reply set line ", line});
+          else begin
+            mark = kind;
+            mark_count = words;
           end
         end
         "W": begin
@@ -276,6 +299,53 @@ module fsync_tb;
       endcase
     end
     $fclose(fd);
+    if (mark != 0) fail({path, ": reply set line without replies"});
+    group_replies(path);
+  endtask
+
+  // Bounds of the reply sets, each of N reply lines with their A lines
+  task automatic group_replies(input string path);
+    int line;
+    int start;
+    int previous;
+    int left;
+    int first_set;
+    for (int k = 0; k < reply_count; k++) begin
+      reply_set_end[k] = -1;
+      reply_next_set[k] = -1;
+      reply_group_end[k] = -1;
+    end
+    line = 0;
+    while (line < reply_count) begin
+      if (reply_mark[line] == "O" || (reply_mark[line] == "S" && reply_alternative[line])) begin
+        fail($sformatf("%s: reply set %0d does not follow a set or starts with an A line", path, line));
+        return;
+      end
+      if (reply_mark[line] != "S") begin
+        line++;
+        continue;
+      end
+      first_set = line;
+      previous = -1;
+      do begin
+        start = line;
+        left = reply_mark_count[line];
+        while (left > 0 && line < reply_count) begin
+          if (line != start && reply_mark[line] != 0) break;
+          line++;
+          while (line < reply_count && reply_alternative[line] && reply_mark[line] == 0) line++;
+          left--;
+        end
+        if (left > 0) begin
+          fail($sformatf("%s: reply set %0d is short of %0d lines", path, start, left));
+          return;
+        end
+        reply_set_end[start] = line;
+        if (previous >= 0) reply_next_set[previous] = start;
+        previous = start;
+      end while (line < reply_count && reply_mark[line] == "O" && !reply_alternative[line]);
+      for (int set = first_set; set >= 0; set = reply_next_set[set]) reply_group_end[set] = line;
+    end
   endtask
 
   localparam int OUT_BITS = 1 + 4 * 12 + 2 + 2 + 6 + 2;
@@ -560,14 +630,72 @@ module fsync_tb;
     return 0;
   endfunction
 
+  // Expected reply lines still possible for the reply in progress, with their sets
+  int candidates [$];
+  int candidate_sets [$];
+  int open_sets [$];
+
+  // Line of the n-th reply of a set, past the A lines
+  function automatic int nth_reply(input int start, input int n);
+    int line;
+    line = start;
+    repeat (n) begin
+      line++;
+      while (line < reply_count && reply_alternative[line]) line++;
+    end
+    return line;
+  endfunction
+
+  // A reply line and its A lines, as candidates for a header word
+  task automatic offer_reply(input logic [31:0] header, input int line, input int set, inout int first_offered);
+    if (first_offered < 0) first_offered = line;
+    for (int k = line; k < reply_count && (k == line || reply_alternative[k]); k++)
+      if (reply_header[k] === header) begin
+        candidates.push_back(k);
+        candidate_sets.push_back(set);
+      end
+  endtask
+
+  // Keep the candidates that expect this data word, or with at_last this
+  // rsp_last. With none left, report against the first and keep it.
+  task automatic keep_candidates(input logic [31:0] data, input int word, input bit at_last, input logic last,
+                                 input int cycle);
+    int kept [$];
+    int kept_sets [$];
+    int first;
+    foreach (candidates[n]) begin
+      first = candidates[n];
+      if (at_last ? last === (word == reply_words[first])
+                  : word <= reply_words[first] && ((data ^ reply_data[first][word - 1]) & reply_mask[first]) == 0) begin
+        kept.push_back(first);
+        kept_sets.push_back(candidate_sets[n]);
+      end
+    end
+    if (kept.size() == 0) begin
+      first = candidates[0];
+      if (at_last)
+        fail($sformatf("ctrl cycle %0d: reply %0d word %0d rsp_last %b, expected %b",
+                       cycle, first, word, last, word == reply_words[first]));
+      else
+        fail($sformatf("ctrl cycle %0d: reply %0d word %0d expected %08h (mask %08h) got %08h",
+                       cycle, first, word, reply_data[first][word - 1], reply_mask[first], data));
+      kept.push_back(first);
+      kept_sets.push_back(candidate_sets[0]);
+    end
+    candidates = kept;
+    candidate_sets = kept_sets;
+  endtask
+
   // Control side: commands, reply protocol and reply words
   task automatic control_run();
     int cycle;
     int next_event;
     int command_index;
     int reply_index;
-    int reply_pick;
     int reply_word;
+    int first_offered;
+    int line;
+    int set_position;
     logic [31:0] ready_pattern;
     bit offering;
     int since_reset;
@@ -575,9 +703,6 @@ module fsync_tb;
     bit held;
     logic [31:0] held_data;
     logic held_last;
-    logic [31:0] expected_word;
-    logic [31:0] word_mask;
-    bit expected_last;
     bit taken;
     // Packets as taken, and the one awaiting its reply
     int packet_words;
@@ -601,8 +726,10 @@ module fsync_tb;
     next_event = 0;
     command_index = 0;
     reply_index = 0;
-    reply_pick = -1;
     reply_word = 0;
+    candidates.delete();
+    open_sets.delete();
+    set_position = 0;
     ready_pattern = 32'hffffffff;
     offering = 1'b0;
     since_reset = 0;
@@ -625,7 +752,7 @@ module fsync_tb;
           if (offering) command_index++;
           offering = 1'b0;
           held = 1'b0;
-          reply_pick = -1;
+          candidates.delete();
           reply_word = 0;
           // A cut write may still land, so its registers are no longer known.
           if (waiting && waiting_header[31:28] == 2 && waiting_status == 0)
@@ -734,36 +861,53 @@ module fsync_tb;
         else answer_word++;
       end
 
-      // Reply against the case's expected replies
+      // Reply against the case's expected replies. Every line that the header
+      // word allows stays a candidate until a later word rules it out, and in
+      // a group of reply sets a set stays open while any of its lines does.
       if (taken) begin
         if (reply_word == 0) begin
-          // An alternative group is chosen by its header word.
-          reply_pick = -1;
+          candidates.delete();
+          candidate_sets.delete();
+          first_offered = -1;
           if (reply_index >= reply_count) fail($sformatf("ctrl cycle %0d: unexpected reply %08h", cycle, rsp_data));
           else begin
-            for (int k = reply_index; k < reply_count && (k == reply_index || reply_alternative[k]); k++)
-              if (reply_pick < 0 && reply_header[k] === rsp_data) reply_pick = k;
-            if (reply_pick < 0) begin
+            if (open_sets.size() == 0 && reply_set_end[reply_index] >= 0) begin
+              for (int set = reply_index; set >= 0; set = reply_next_set[set]) open_sets.push_back(set);
+              set_position = 0;
+            end
+            if (open_sets.size() == 0) offer_reply(rsp_data, reply_index, -1, first_offered);
+            else
+              foreach (open_sets[n]) begin
+                line = nth_reply(open_sets[n], set_position);
+                if (line < reply_set_end[open_sets[n]]) offer_reply(rsp_data, line, open_sets[n], first_offered);
+              end
+            if (candidates.size() == 0) begin
               fail($sformatf("ctrl cycle %0d: reply %0d header expected %08h got %08h",
-                             cycle, reply_index, reply_header[reply_index], rsp_data));
-              reply_pick = reply_index;
+                             cycle, reply_index, reply_header[first_offered], rsp_data));
+              candidates.push_back(first_offered);
+              candidate_sets.push_back(open_sets.size() ? open_sets[0] : -1);
             end
           end
         end
-        if (reply_pick >= 0) begin
-          expected_word = reply_word == 0 ? reply_header[reply_pick] : reply_data[reply_pick][reply_word - 1];
-          word_mask = reply_word == 0 ? 32'hffffffff : reply_mask[reply_pick];
-          expected_last = reply_word == reply_words[reply_pick];
-          if (reply_word > 0 && ((rsp_data ^ expected_word) & word_mask) != 0)
-            fail($sformatf("ctrl cycle %0d: reply %0d word %0d expected %08h (mask %08h) got %08h",
-                           cycle, reply_index, reply_word, expected_word, word_mask, rsp_data));
-          if (rsp_last !== expected_last)
-            fail($sformatf("ctrl cycle %0d: reply %0d word %0d rsp_last %b, expected %b",
-                           cycle, reply_index, reply_word, rsp_last, expected_last));
-          if (expected_last) begin
+        else if (candidates.size() > 0) begin
+          keep_candidates(rsp_data, reply_word, 1'b0, rsp_last, cycle);
+        end
+        if (candidates.size() > 0) begin
+          keep_candidates(rsp_data, reply_word, 1'b1, rsp_last, cycle);
+          if (reply_word == reply_words[candidates[0]]) begin
             reply_word = 0;
-            reply_index++;
-            while (reply_index < reply_count && reply_alternative[reply_index]) reply_index++;
+            if (open_sets.size() == 0) begin
+              reply_index++;
+              while (reply_index < reply_count && reply_alternative[reply_index]) reply_index++;
+            end
+            else begin
+              open_sets = candidate_sets.unique();
+              set_position++;
+              if (nth_reply(open_sets[0], set_position) >= reply_set_end[open_sets[0]]) begin
+                reply_index = reply_group_end[open_sets[0]];
+                open_sets.delete();
+              end
+            end
           end
           else reply_word++;
         end

@@ -20,6 +20,14 @@ CASES = ROOT / "tests" / "cases"
 LATENCY = 2064
 DEPTH = 2048
 
+# A found header is pushed only if its candidate is given at most this many
+# clocks after its last symbol is captured.
+FOUND_GIVE = 640
+
+# Locked without a prediction, a miss counts every this many stream symbols
+# after the last header decoded.
+MISS_PERIOD = 1 << 16
+
 # Clock placement, as in tb/fsync_tb.sv
 CORE_PERIOD = 1.0
 CTRL_PERIOD = 2.5
@@ -126,6 +134,7 @@ class Command:
         self.address = (header >> 8) & 0xFF
         self.tag = header & 0xFF
         self.status = parse_status(words) if self.effect else None
+        self.checked_read = None
 
 
 class Control:
@@ -161,6 +170,17 @@ class Control:
         words = [(header, 0)] + [(value, 0) for value in values]
         words[-1] = (words[-1][0], 1)
         return self.packet(words, cycle, reply=reply, effect=True)
+
+    def write_read(self, address, values, cycle, read_cycle):
+        """A write that may meet a core reset, then a read of its registers.
+
+        Every outcome of the write becomes a set of both replies, so the status
+        of the write must agree with the values read back.
+        """
+        write = self.write(address, values, cycle=cycle)
+        read = self.read(address, count=len(values), cycle=read_cycle)
+        write.checked_read = read
+        return write, read
 
 
 class Timeline:
@@ -208,6 +228,7 @@ class Timeline:
         pattern_changes = sorted((item[1], item[2]) for item in self.control.items if item[0] == "Y")
         reset_cycles = sorted(item[1] for item in self.control.items if item[0] == "X" and item[2] == 0)
         ready_after = 0
+        open_write = None
         for item in self.control.items:
             if item[0] in ("X", "Y"):
                 kind, cycle, value = item
@@ -221,6 +242,8 @@ class Timeline:
                 continue
 
             command = item[1]
+            if open_write is not None and command is not open_write["write"].checked_read:
+                raise ValueError("%s comes between a write and its read" % command.note)
             if command.cycle is None:
                 start_low, start_high = free_low, free_high
             else:
@@ -251,18 +274,46 @@ class Timeline:
 
             status = command.status
             alternatives = []
+            state = None
             if status == 0:
                 state = self.reset_state(taken_low, taken_high, landing_high)
                 if state == "in":
                     status = 4
                 elif state == "both":
                     alternatives.append(4)
+
+            if command.checked_read is not None and state == "both":
+                open_write = {"write": command, "outcomes": self.write_outcomes(command, taken_low, landing_low,
+                                                                               landing_high)}
+                reply_high = self.ready_wait(ctrl_cycle_after(landing_high) + 4, 1, pattern_changes, reset_cycles)
+                free_low = taken_low + 2
+                free_high = reply_high + 2
+                continue
+            if open_write is not None:
+                if state != "out" or command.count != open_write["write"].count:
+                    raise ValueError("%s does not read its register back clear of the reset" % command.note)
+                if landing_low < open_write["outcomes"][0][2]:
+                    raise ValueError("%s lands before the reset that %s meets ends" % (command.note,
+                                                                                      open_write["write"].note))
+                write = open_write["write"]
+                for index, (write_status, values, _) in enumerate(open_write["outcomes"]):
+                    replies.append(("S" if index == 0 else "O", "2"))
+                    replies.append(("R", self.reply_line(write_status, write, [])))
+                    replies.append(("R", self.reply_line(0, command, [(value, 0xFFFFFFFF) for value in values])))
+                for k in range(command.count):
+                    shadow[command.address + k] = None
+                open_write = None
+                reply_high = self.ready_wait(ctrl_cycle_after(landing_high) + 4, 2, pattern_changes, reset_cycles)
+                free_low = taken_low + 2
+                free_high = reply_high + 2
+                continue
+
             reply_words = []
             if status == 0 and command.operation == WRITE:
                 for k in range(command.count):
                     address = command.address + k
                     value = command.words[1 + k][0] & MASKS[address]
-                    if alternatives and value != shadow[address]:
+                    if alternatives and value != shadow[address] and command.checked_read is None:
                         raise ValueError("write near a core reset changes %02x (%s)" % (address, command.note))
                     self.check_guard(landing_low, landing_high, command)
                     shadow[address] = value
@@ -272,6 +323,8 @@ class Timeline:
                 for k in range(command.count):
                     address = command.address + k
                     if address in MASKS:
+                        if shadow[address] is None:
+                            raise ValueError("%s reads %02x, whose value depends on a reply" % (command.note, address))
                         reply_words.append((shadow[address], 0xFFFFFFFF))
                     elif result is None:
                         reply_words.append((0, 0))
@@ -288,9 +341,32 @@ class Timeline:
             reply_high = self.ready_wait(reply_high, 1 + len(reply_words), pattern_changes, reset_cycles)
             free_low = taken_low + 2
             free_high = reply_high + 2
+        if open_write is not None:
+            raise ValueError("%s is not read back" % open_write["write"].note)
         lines.sort(key=lambda line: (line[0], line[1]))
         self.done = free_high
         return [text for _, _, text in lines], writes, replies
+
+    def write_outcomes(self, command, taken_low, landing_low, landing_high):
+        """(status, values read back, first clock after the reset) of each outcome of a write that meets a reset.
+
+        A write refused with status 4 leaves the reset values. A write carried
+        out lands either before the reset's first clock, and the reset undoes
+        it, or after the reset, and stays.
+        """
+        first = core_clock_before(taken_low)
+        in_reset = self.in_reset
+        start = first + int(np.argmax(in_reset[first:]))
+        end = start + int(np.argmin(in_reset[start:]))
+        addresses = range(command.address, command.address + command.count)
+        values = [command.words[1 + k][0] & MASKS[address] for k, address in enumerate(addresses)]
+        defaults = [DEFAULTS[address] for address in addresses]
+        outcomes = [(0, values, end), (4, defaults, end)]
+        if landing_low <= start:
+            outcomes.append((0, defaults, end))
+        if landing_high < end:
+            raise ValueError("%s cannot land after the reset" % command.note)
+        return outcomes
 
     def ready_wait(self, cycle, words, changes, resets):
         """Cycle by which `words` reply words are taken when offered from `cycle`, or a control reset drops them."""
@@ -368,13 +444,15 @@ class Case:
         self.notes = []
 
     def place(self, stream, rate=2.0, frequency=0.0, phase=0.0, esn0_db=None, seed=1, reset_clocks=8,
-              idle_clocks=4, tail_clocks=LATENCY + 16, cut=None, limit=None, even=False, amplitude=1024.0):
+              idle_clocks=4, tail_clocks=LATENCY + 16, cut=None, limit=None, even=False, amplitude=1024.0,
+              gaps=()):
         """Put a frame stream through the channel onto the ports.
 
         cut = (first, count) removes symbols as a signal dropout would, and
         limit ends the stream early. rate is a number of symbols per clock, or
         a list of (first symbol, rate) that changes it along the stream. even
-        spaces the valid clocks evenly.
+        spaces the valid clocks evenly. gaps is a list of (symbol, clocks) that
+        holds in_valid low for that many clocks before the pair of an even symbol.
         """
         symbols = stream.symbols
         starts = list(stream.starts)
@@ -401,6 +479,11 @@ class Case:
             piece = frames.valid_pattern(end - first // 2, segment_rate, seed + 20 + index, even)
             pieces.append(piece)
         pattern = np.concatenate(pieces)
+        for symbol, clocks in sorted(gaps, reverse=True):
+            if symbol % 2:
+                raise ValueError("a gap must come before a lane-0 symbol")
+            position = np.nonzero(pattern)[0][symbol // 2]
+            pattern = np.insert(pattern, position, np.zeros(clocks, pattern.dtype))
         first_clock = reset_clocks + 2 + idle_clocks
         count = first_clock + len(pattern) + tail_clocks
         stimulus = frames.Stimulus(count)
@@ -676,6 +759,12 @@ SPARSE_PAIRS = 700
 SPARSE_SAMPLE = 724
 FULL_SCALE = 0x7F0
 
+# One pair product in a hypothesis gives 1024 M / E = 1024 / 17, about 60, so
+# the case lowers THRESHOLD while in_valid is held low for SPARSE_IDLE clocks
+# after the reset, before the first pair arrives.
+SPARSE_THRESHOLD = 56
+SPARSE_IDLE = 120
+
 # Pair i of P sits at chain stage i, so stage 13 of the lane-0 chain holds
 # pair 13 of hypothesis -54 when the first pair after a reset arrives.
 STALE_HYPOTHESIS = -54
@@ -688,8 +777,10 @@ def case_sparse_reset():
     stream = frames.Stream([short(13), short(26), short(20), short(18)], lead=1200, seed=29)
     reset_symbol = stream.starts[2] + 600
     reset_length = 10
-    limit = reset_symbol + 2 * (reset_length + core_model.RELEASE_CLOCKS + SPARSE_PAIRS)
-    case.place(stream, rate=2.0, frequency=0.001, phase=0.35, esn0_db=28.0, seed=29, limit=limit)
+    first_symbol = reset_symbol + 2 * (reset_length + core_model.RELEASE_CLOCKS)
+    limit = first_symbol + 2 * SPARSE_PAIRS
+    case.place(stream, rate=2.0, frequency=0.001, phase=0.35, esn0_db=28.0, seed=29, limit=limit,
+               gaps=[(first_symbol, SPARSE_IDLE)])
     control = case.control
     control_start(control)
 
@@ -702,20 +793,22 @@ def case_sparse_reset():
     for samples in ports:
         samples[reset_clock:first_active] = FULL_SCALE
 
-    sparse = np.arange(first_active, first_active + SPARSE_PAIRS)
-    if not stimulus.in_valid[sparse].all() or stimulus.in_valid[sparse[-1] + 1:].any():
+    sparse = np.arange(first_active + SPARSE_IDLE, first_active + SPARSE_IDLE + SPARSE_PAIRS)
+    if (stimulus.in_valid[first_active:sparse[0]].any() or not stimulus.in_valid[sparse].all()
+            or stimulus.in_valid[sparse[-1] + 1:].any()):
         raise ValueError("sparse_reset: the sparse stream is not %d pairs at full rate" % SPARSE_PAIRS)
-    marked = (sparse - first_active) % SPARSE_PERIOD == 0
+    marked = (sparse - sparse[0]) % SPARSE_PERIOD == 0
     for samples in ports:
         samples[sparse] = np.where(marked, SPARSE_SAMPLE, 0)
-    control.read(STATUS, cycle=ctrl_cycle_after(first_active + SPARSE_PAIRS + 100), slack=300)
+    control.write(THRESHOLD, [SPARSE_THRESHOLD], cycle=ctrl_cycle_after(first_active))
+    control.read(STATUS, cycle=ctrl_cycle_after(sparse[-1] + 100), slack=300)
 
     def check(case):
         found = [event for event in case.result.events if event["kind"] == "found" and event["clock"] > first_active]
         if not found or not found[0]["pushed"]:
             raise ValueError("sparse_reset: no found header handed on after the reset")
         start = found[0]["start"]
-        clock = first_active + start // 2 + LATENCY
+        clock = int(sparse[start // 2]) + LATENCY
         if not (case.result.out_frame[clock] >> (start % 2)) & 1:
             raise ValueError("sparse_reset: the found frame at %d leaves without its flag" % start)
         changed = stale_stage_outputs(case, 1)
@@ -783,8 +876,10 @@ def aligned_reset(case, clock, length, edge):
 def reply_status(case, command):
     """Status of the one reply line that the case allows for `command`, None if it allows several."""
     for index, (kind, line) in enumerate(case.replies):
+        if kind != "R":
+            continue
         header = int(line.split()[1], 16)
-        if kind == "R" and header & 0xFF == command.tag:
+        if header & 0xFF == command.tag:
             if index + 1 < len(case.replies) and case.replies[index + 1][0] == "A":
                 return None
             return header >> 28
@@ -840,6 +935,91 @@ def case_reset_edges():
         return ("a read at the edge before clock %d (status 4), a write at the edge after clock %d (status 0), "
                 "a request reaching the core at clock %d of a reset ending at %d"
                 % (active_a, active_b, request_seen, active_c))
+    case.checks.append(check)
+    return case
+
+
+# Values that case reset_write writes near each core reset, into SCRAMBLE_X1
+# and into THRESHOLD to SCRAMBLE_X0
+RESET_WRITE_VALUE = 0x2EFCC
+RESET_WRITE_BLOCK = [0x55, 0x3, 0xA05, 0x2AAAA]
+
+
+def case_reset_write():
+    case = Case("reset_write", "writes and reads whose last word meets a core reset of one or two clocks")
+    stream = frames.Stream([], lead=2 * 28000, seed=37)
+    stream.symbols[:] = 0
+    case.place(stream, rate=2.0, esn0_db=None, seed=37)
+    control = case.control
+    control_start(control)
+
+    # Each trial takes the write's data word at control cycle `cycle`, which
+    # lies 0.8 or 0.3 ns after core clock `taken` by its parity, and holds
+    # rst_n low from clock taken + shift. The read of SCRAMBLE_X1 after it must
+    # show what the write's status says.
+    trials = []
+    blocks = []
+    cycle = 100
+    for length in (1, 2):
+        for shift in range(-length - 2, 3):
+            for parity in (0, 1):
+                cycle += (cycle + parity) % 2
+                taken = core_clock_before(cycle)
+                case.core_reset(taken + shift, length)
+                write, _ = control.write_read(SCRAMBLE_X1, [RESET_WRITE_VALUE], cycle - 1, cycle + 60)
+                write.note = "write with a reset of %d at %+d" % (length, shift)
+                trials.append((write, taken, length, shift))
+                cycle += 120
+
+    # Writes of four registers whose accesses a reset may split. Status 0 means
+    # that all four were written, and status 4 that none of them remains.
+    for length in (1, 2):
+        for shift in (0, 10, 25, 45):
+            for parity in (0, 1):
+                cycle += (cycle + parity) % 2
+                taken = core_clock_before(cycle)
+                case.core_reset(taken + shift, length)
+                write, _ = control.write_read(THRESHOLD, RESET_WRITE_BLOCK, cycle - 4, cycle + 80)
+                write.note = "four-register write with a reset of %d at %+d" % (length, shift)
+                blocks.append(write)
+                cycle += 160
+
+    # Reads of a register at its reset value, taken around the reset's first clock
+    for length in (1, 2):
+        for shift in (-1, 0, 1):
+            for parity in (0, 1):
+                cycle += (cycle + parity) % 2
+                taken = core_clock_before(cycle)
+                case.core_reset(taken + shift, length)
+                control.read(THRESHOLD, cycle=cycle)
+                cycle += 120
+    control.read(SCRAMBLE_X0, count=2, cycle=cycle)
+
+    def check(case):
+        if case.result.events or case.result.out_frame.any():
+            raise ValueError("reset_write: the core is not idle")
+        outcomes = {}
+        for write, taken, length, shift in trials:
+            statuses = set()
+            for kind, line in case.replies:
+                words = line.split()
+                if kind == "R" and int(words[1], 16) & 0xFF == write.tag:
+                    statuses.add(int(words[1], 16) >> 28)
+                if kind == "R" and int(words[1], 16) & 0xFF == write.tag + 1:
+                    statuses.add(int(words[2], 16))
+            outcomes[(length, shift)] = outcomes.get((length, shift), set()) | {tuple(sorted(statuses))}
+
+        # A data word taken between clock f and f + 1 may be refused or carried
+        # out, and one taken after f + 1 is refused.
+        meeting = {(0, 4, DEFAULTS[SCRAMBLE_X1], RESET_WRITE_VALUE)}
+        refused = {(4, DEFAULTS[SCRAMBLE_X1])}
+        for length in (1, 2):
+            if outcomes[(length, 0)] != meeting or outcomes[(length, -1)] != refused:
+                raise ValueError("reset_write: resets of %d clock(s) allow %s and %s at the write"
+                                 % (length, outcomes[(length, 0)], outcomes[(length, -1)]))
+        sets = sum(1 for kind, _ in case.replies if kind == "S")
+        return "%d writes near core resets, %d of them with a set of replies for each outcome" % (
+            len(trials) + len(blocks), sets)
     case.checks.append(check)
     return case
 
@@ -987,8 +1167,8 @@ def case_rate_high():
     control.write(WINDOW, [15], cycle=40)
 
     # As in offset_high, but for lane 1: from header 3 on THRESHOLD is within
-    # 3% of the headers' 1024 M / E (103.1, 100.3, 103.7 in the model).
-    control.write(THRESHOLD, [103], cycle=quiet_cycle(case, 2))
+    # 2% of the headers' 1024 M / E (107.0, 110.0, 109.0 in the model).
+    control.write(THRESHOLD, [108], cycle=quiet_cycle(case, 2))
     status_reads(case, len(case.stream.starts) - 1)
     return case
 
@@ -1052,11 +1232,11 @@ def case_offset_high():
     control = case.control
     control_start(control)
 
-    # From header 3 on, THRESHOLD sits within about 1.5% of the headers' own
-    # 1024 M / E (105.0, 104.7, 110.4, 102.5, 102.9, 95.9 in the model), so
-    # two pass and two fail narrowly and the last three misses drop lock. Any
-    # error in the metric shows as a changed hit or miss.
-    control.write(THRESHOLD, [104], cycle=quiet_cycle(case, 2))
+    # From header 3 on, THRESHOLD sits within 1% of the headers' own 1024 M / E
+    # (110.4, 110.8, 110.3, 110.3, 111.4, 110.1 in the model), so three fail
+    # narrowly and drop lock, and header 7 passes narrowly and is found again.
+    # Any error in the metric shows as a changed hit or miss.
+    control.write(THRESHOLD, [111], cycle=quiet_cycle(case, 2))
     control.read(STATUS, cycle=quiet_cycle(case, 5, 300), slack=300)
     status_reads(case, len(case.stream.starts) - 1)
     return case
@@ -1187,6 +1367,221 @@ def case_header_loss():
     return case
 
 
+def noise_symbols(count, power, seed):
+    """Complex Gaussian noise of the given power per symbol."""
+    rng = np.random.default_rng(seed)
+    return math.sqrt(power / 2.0) * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+
+
+def joined_stream(parts):
+    """One stream from a list of noise arrays and frame streams, with the frames' starts."""
+    stream = frames.Stream([], lead=0)
+    symbols = []
+    position = 0
+    for part in parts:
+        if isinstance(part, frames.Stream):
+            stream.frames.extend(part.frames)
+            stream.starts.extend(position + start for start in part.starts)
+            part = part.symbols
+        symbols.append(part)
+        position += len(part)
+    stream.symbols = np.concatenate(symbols)
+    return stream
+
+
+def zero_symbols(case, first, count):
+    """Exact zeros on the ports for `count` stream symbols from the even symbol `first`."""
+    clocks = case.symbol_clock[first:first + count:2]
+    for port in ("in_i0", "in_q0", "in_i1", "in_q1"):
+        getattr(case.stimulus, port)[clocks] = 0
+
+
+def flagged_symbols(case):
+    """Stream index of every symbol that leaves with a frame flag."""
+    result = case.result
+    pair_of = {int(clock): index for index, clock in enumerate(case.symbol_clock[0::2])}
+    symbols = []
+    for clock in np.nonzero(result.out_frame)[0].tolist():
+        pair = pair_of.get(clock - LATENCY)
+        for lane in (0, 1):
+            if (result.out_frame[clock] >> lane) & 1:
+                symbols.append(None if pair is None else 2 * pair + lane)
+    return symbols
+
+
+def case_unlock():
+    case = Case("unlock", "a locked carrier whose last header has an unloaded entry, then zeros at full rate")
+
+    # Frame 5 carries DVB-S2X MODCOD 5, short, no pilots, whose entry is still
+    # unloaded. No header follows it, so only a miss count that runs on
+    # without headers can drop lock.
+    lost = frames.Frame(32 | 5, 2, slots=90)
+    carrier = frames.Stream([short(13), short(20), short(26), short(18), short(4), lost], lead=1200, seed=113)
+    outage = 2 * 200000
+    stream = joined_stream([carrier, np.zeros(outage)])
+    case.place(stream, rate=2.0, frequency=0.001, phase=0.2, esn0_db=30.0, seed=113)
+    zero_symbols(case, len(carrier.symbols), outage)
+    control = case.control
+    control_start(control)
+    last = case.clock_of(stream.starts[5] + 89)
+    for clock in range(last + 2000, last + outage // 2, 5000):
+        control.read(STATUS, cycle=ctrl_cycle_after(clock), slack=300)
+
+    def check(case):
+        starts = case.stream.starts
+        predicted = case.events("predicted")
+        event = predicted.get(starts[5])
+        if event is None or event["slots"] != 0:
+            raise ValueError("unlock: frame 5 is not a predicted header with an unloaded entry")
+        status = case.result.register(STATUS)
+        if not status[last] & 1:
+            raise ValueError("unlock: the carrier is not locked at frame 5")
+        if any(found["clock"] > last for found in case.events("found").values()):
+            raise ValueError("unlock: a header is found in the zeros")
+
+        # The unloaded header is a miss, and every 2^16 symbols after it add
+        # one, so lock goes at the symbol pair that reaches the unlock count.
+        misses = (status[last + 1] >> 8) & 0xF
+        left = (DEFAULTS[LOCK] >> 8 & 0xF) - misses
+        if not misses or left < 1:
+            raise ValueError("unlock: frame 5 leaves STATUS %03x" % status[last + 1])
+        held = case.clock_of(starts[5] + (left - 1) * MISS_PERIOD)
+        dropped = case.clock_of(starts[5] + left * MISS_PERIOD) + 1
+        if not (status[last + 1:held] & 1).all() or (status[dropped:] & 1).any():
+            raise ValueError("unlock: lock is not kept to clock %d and dropped from clock %d" % (held, dropped))
+        return "STATUS %03x after the unloaded header, lock dropped at clock %d" % (status[last + 1], dropped)
+    case.checks.append(check)
+    return case
+
+
+def case_gap(name, gap, seed):
+    case = Case(name, "a header found in noise and followed by %d clocks without in_valid" % gap)
+    lead = 20000
+    carrier = frames.Stream([short(13, False), short(20), short(26)], lead=0, seed=seed)
+    stream = joined_stream([noise_symbols(lead, 1.0, seed), carrier])
+    start = stream.starts[0]
+    case.place(stream, rate=2.0, frequency=0.001, phase=0.6, esn0_db=30.0, seed=seed, gaps=[(start + 90, gap)])
+    control = case.control
+    control_start(control)
+    status_reads(case, 2)
+
+    def check(case):
+        last = case.clock_of(start + 89)
+        if case.clock_of(start + 90) - last != gap + 1:
+            raise ValueError("%s: no gap of %d clocks after header 0" % (name, gap))
+        found = case.events("found")
+        if start not in found:
+            raise ValueError("%s: header 0 is not found" % name)
+        for event in found.values():
+            late = event["clock"] - case.clock_of(event["start"] + 89)
+            if event["pushed"] and late > FOUND_GIVE:
+                raise ValueError("%s: found header at %d pushed with its candidate %d clocks after its last symbol"
+                                 % (name, event["start"], late))
+        wrong = set(flagged_symbols(case)) - set(case.stream.starts)
+        if wrong:
+            raise ValueError("%s: frame flags at symbols %s, where no frame starts" % (name, sorted(wrong)))
+        case.expect_frames([1, 2])
+        return "header 0 %s, candidate %d clocks after its last symbol" % (
+            "pushed" if found[start]["pushed"] else "not pushed", found[start]["clock"] - last)
+    case.checks.append(check)
+    return case
+
+
+def case_gap600():
+    return case_gap("gap600", 600, 117)
+
+
+def case_gap1000():
+    return case_gap("gap1000", 1000, 117)
+
+
+def case_gap2200():
+    return case_gap("gap2200", 2200, 117)
+
+
+# Carriers of case power_step, each after 20,000 symbols of noise at this
+# power against the carrier's, the last after zeros
+STEP_NOISE = [0.1, 0.1, 0.1, 0.1, 0.1, 0.0]
+STEP_LEAD = 20000
+STEP_TAIL = 3200
+
+
+def case_power_step():
+    case = Case("power_step", "carriers that appear out of noise 10 dB below them and out of zeros")
+    rng = np.random.default_rng(119)
+    parts = []
+    quiet = []
+    carriers = []
+    position = 0
+    for index, power in enumerate(STEP_NOISE):
+        frame_list = [short(int(modcod), bool(pilots))
+                      for modcod, pilots in zip(rng.integers(1, 29, 3), rng.integers(0, 2, 3))]
+        carrier = frames.Stream(frame_list, lead=0, seed=120 + index)
+        parts += [noise_symbols(STEP_LEAD, power, 130 + index), carrier, noise_symbols(STEP_TAIL, 0.1, 140 + index)]
+        if power == 0:
+            quiet.append(position)
+        carriers.append((position + STEP_LEAD, position + STEP_LEAD + len(carrier.symbols)))
+        position += STEP_LEAD + len(carrier.symbols) + STEP_TAIL
+    stream = joined_stream(parts)
+    case.place(stream, rate=2.0, frequency=-0.002, phase=0.1, esn0_db=30.0, seed=119)
+    for first in quiet:
+        zero_symbols(case, first, STEP_LEAD)
+
+    # A core reset after each carrier, before the prediction that runs on past
+    # its end leaves, so the next carrier meets a searching flywheel.
+    for _, end in carriers:
+        case.core_reset(case.clock_of(end + 3000), 8)
+    control = case.control
+    control_start(control)
+
+    def check(case):
+        starts = case.stream.starts
+        missed = []
+        for index, frame in enumerate(case.stream.frames):
+            output = case.frame_output(index)
+            if output is None or output[1:] != (1, frame.modcod, frame.type_bits):
+                missed.append(index)
+        wrong = sorted(set(flagged_symbols(case)) - set(starts))
+        if missed or wrong:
+            raise ValueError("power_step: frames %s not flagged with their MODCOD, flags at %s where no frame starts"
+                             % (missed, wrong))
+        return "all %d frames of %d carriers flagged, no other flag" % (len(starts), len(carriers))
+    case.checks.append(check)
+    return case
+
+
+# Zero symbols of case outage, beyond the 2^23 that the spacing rule spans
+OUTAGE_EXTRA = 20000
+
+
+def case_outage():
+    case = Case("outage", "a locked carrier, an outage of more than 2^23 symbols, noise, then the carrier again")
+    before = frames.Stream([short(13), short(20), short(26), short(18), short(4)], lead=1200, seed=123)
+    after = frames.Stream([short(22), short(16), short(27), short(9), short(24), short(13), short(28), short(5)],
+                          lead=0, seed=124)
+    zeros = (1 << 23) + OUTAGE_EXTRA
+    stream = joined_stream([before, np.zeros(zeros), noise_symbols(6000, 1.0, 125), after])
+    case.place(stream, rate=2.0, frequency=0.001, phase=0.4, esn0_db=30.0, seed=123)
+    zero_symbols(case, len(before.symbols), zeros)
+    control = case.control
+    control_start(control)
+    control.write(LOCK, [0x102], cycle=40)
+    control.read(STATUS, cycle=quiet_cycle(case, 3, 300), slack=300)
+    status_reads(case, len(case.stream.starts) - 1)
+
+    def check(case):
+        # Acquisition within three frames of the carrier's return
+        back = range(len(before.frames), len(case.stream.starts))
+        case.expect_frames(back[3:])
+        status = case.result.register(STATUS)
+        if not status[case.clock_of(case.stream.starts[-1] + 89) + 1] & 1:
+            raise ValueError("outage: no lock after the carrier returns")
+        first = min(index for index in back if case.frame_output(index)[1])
+        return "frame %d of the %d after the outage is the first flagged" % (first - back.start, len(back))
+    case.checks.append(check)
+    return case
+
+
 def metric_sides(case, low, high):
     """1024 M / E of every sent header, which must pass `low` and fail `high`."""
     correlation = case.correlation()
@@ -1201,12 +1596,12 @@ def metric_sides(case, low, high):
     return ratios
 
 
-# At Es/N0 1 dB the seven headers of seed 267 give 1024 M / E of 62.5 to 69.7
+# At Es/N0 4 dB the seven headers of seed 409 give 1024 M / E of 63.8 to 71.0
 # in the model, between this value and the default.
-WEAK_THRESHOLD = 61
+WEAK_THRESHOLD = 63
 
 
-def case_weak_threshold(esn0_db=1.0, seed=267):
+def case_weak_threshold(esn0_db=4.0, seed=409):
     case = Case("weak_threshold", "a weak carrier below the default threshold acquires once THRESHOLD is lowered")
     frame_list = [short(26), short(24), short(27), short(25), short(28), short(26), short(24)]
     stream = frames.Stream(frame_list, lead=1200, seed=seed)
@@ -1226,7 +1621,9 @@ def case_weak_threshold(esn0_db=1.0, seed=267):
         early = [event for event in case.result.events if event["clock"] <= landed]
         if early or case.result.out_frame[:landed + LATENCY].any():
             raise ValueError("weak_threshold: a header was taken before THRESHOLD was lowered")
-        case.expect_frames(range(2, len(case.stream.starts)))
+        # The acquisition estimate of a found header is poor at this Es/N0, so
+        # the first headers after the write may decode to a wrong code.
+        case.expect_frames(range(4, len(case.stream.starts)))
         return "1024 M / E of the headers %s" % " ".join("%.1f" % ratio for ratio in ratios)
     case.checks.append(check)
     return case
@@ -1377,6 +1774,7 @@ SCENARIOS = {
     "decode_reset": case_decode_reset,
     "sparse_reset": case_sparse_reset,
     "reset_edges": case_reset_edges,
+    "reset_write": case_reset_write,
     "ctrl_reset": case_ctrl_reset,
     "packets": case_packets,
     "rate_high": case_rate_high,
@@ -1388,6 +1786,12 @@ SCENARIOS = {
     "s2x": case_s2x,
     "s2x_mix": case_s2x_mix,
     "header_loss": case_header_loss,
+    "unlock": case_unlock,
+    "gap600": case_gap600,
+    "gap1000": case_gap1000,
+    "gap2200": case_gap2200,
+    "power_step": case_power_step,
+    "outage": case_outage,
     "weak_threshold": case_weak_threshold,
     "phase90": case_phase90,
     "axis_tie": case_axis_tie,

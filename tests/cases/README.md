@@ -28,6 +28,8 @@ edge of ctrl_clk, which the bench places 1.3 ns + 2.5 c ns into the run.
 | ctrl.txt | `X CYCLE LEVEL` | ctrl_rst_n from CYCLE on; a word still on offer when it falls is withdrawn, and the first word offered after it rises is the header of a new packet |
 | ctrl.txt | `R N HEADER D0 D1 D2 D3 MASK` | next reply packet: HEADER, then N data words compared under MASK |
 | ctrl.txt | `A N HEADER D0 D1 D2 D3 MASK` | another reply allowed in place of the R line above it |
+| ctrl.txt | `S N` | the next N R lines, each with its A lines, form a set of replies |
+| ctrl.txt | `O N` | the next N R lines form another set allowed in place of the sets above it |
 | ctrl.txt | `W CLOCK ADDRESS VALUE` | register write as the model applies it (the bench skips these lines) |
 
 The generator keeps every setting clear of header capture and decoding, and reads
@@ -41,6 +43,13 @@ the start of a reset.
 Every case offers its first command in the control cycle in which the first
 control reset ends, and that command is answered.
 
+A write whose crossing may meet a reset can also be followed by a read of the
+same registers, and the two replies then go together. Each outcome becomes a
+set (an S line, then O lines): status 4 with the reset values read back, status
+0 with the written values, and, when the write may land before the reset's first
+clock, status 0 with the reset values. The bench keeps every set whose replies
+so far match the words it gets, and fails when none is left.
+
 The generator also checks what each directed case is for against the model
 (for example that a frame leaves marked with its MODCOD, or that a header's
 metric sits on the intended side of a threshold) and stops with an error when
@@ -53,19 +62,24 @@ it does not hold.
 | workload | two symbols per clock throughout, eight mixed frames with and without pilots, acquisition and lock, with carrier, level and phase chosen so that a frequency estimate sits on a rounding edge |
 | core_reset | accesses during a core reset, core reset at full rate 3 clocks after a locked header with a frame flag and two pilot blocks still in the buffer, old buffer words held back, symbols on the last clock before the first captured one and on it, reacquisition |
 | decode_reset | core resets while a candidate and a predicted header are decoded, accesses meeting the reset, a read taken at the first control edge after the core leaves reset |
-| sparse_reset | core reset at full rate with full-scale samples on the ports while rst_n is low, then a stream with one QPSK pair every 90 symbols and zeros between, on which every hypothesis has the same metric, so the peak tracker's window phase from the first hypotheses after the reset decides the first candidate past the spacing rule (a dummy frame found at symbol 1028) |
+| sparse_reset | core reset at full rate with full-scale samples on the ports while rst_n is low, then 120 clocks with in_valid low in which THRESHOLD is lowered to 56 (one pair product gives 1024 M / E of about 60), then a stream with one QPSK pair every 90 symbols and zeros between, on which every hypothesis has the same metric, so the peak tracker's window phase from the first hypotheses after the reset decides the first candidate past the spacing rule (a dummy frame found at symbol 1028) |
 | reset_edges | core resets of one and two clocks at full rate, with symbols on the last clock before the first captured one and on it, a read taken at the last control edge before the core leaves reset (status 4) and a write taken at the first edge after it (status 0), and a one-clock reset that a read's register request reaches in its last clocks |
 | ctrl_reset | control resets while idle, between the header and data of a write, and with a reply held off, each followed by a command in the cycle the reset ends, under scrambling code 5 and a raised threshold |
 | packets | malformed, cut and back-to-back packets, statuses 0 to 3, masked bits, held-off replies, LENGTH reads across entries 63 and 64 and up to entry 127, writes to LENGTH entries 8 to 12 that leave THRESHOLD to SCRAMBLE_X1 unchanged |
-| rate_high | 0.95 symbols per clock, just above the interpolation limit, frames in lane 1, the widest peak window, then THRESHOLD within 3% of the headers |
+| rate_high | 0.95 symbols per clock, just above the interpolation limit, frames in lane 1, the widest peak window, then THRESHOLD within 2% of the headers |
 | rate_mid | 0.85 symbols per clock, below the interpolation limit, with lock and unlock counts of 0 (read as 1) |
 | low_rate | a found header at 0.056 symbols per clock that spans more than 1,024 clocks and gets no descriptor, a flagged frame at 0.056, near the lowest supported rate, then a predicted header at 0.05 that is too slow for its descriptor |
-| offset_high | carrier offset of +0.01 of the symbol rate, the stated limit, then THRESHOLD within 1.5% of the headers so that hits and misses show any error in the metric |
+| offset_high | carrier offset of +0.01 of the symbol rate, the stated limit, then THRESHOLD within 1% of the headers so that hits and misses show any error in the metric |
 | offset_low | carrier offset of -0.01 of the symbol rate, three misses under a raised threshold drop lock, reacquisition |
 | lane1 | frames in lane 1 with MODCOD changes, lock lost after a signal dropout, reacquisition in lane 0, a strong carrier that saturates the derotator |
 | s2x | loaded lengths under reserved MODCOD 29 (normal and short), an unloaded MODCOD 31 in a locked carrier whose next frame is found, WINDOW 0 (read as 1) |
 | s2x_mix | DVB-S2X PLS codes 131, 132, 134 and 135 beside DVB-S2 codes 3, 4, 6 and 7 with the same b1 to b7, DVB-S2X lengths loaded after reset, b0 in out_modcod bit 5, the dummy frame (code 3) without pilots and code 131 with them |
 | header_loss | a locked carrier changing MODCOD every frame, one header with an unloaded DVB-S2X code (a miss with lock kept), the next frame found by the correlator and handed on, the one after predicted again |
-| weak_threshold | Es/N0 1 dB, every header's 1024 M / E between 61 and the default 72, no frame taken until THRESHOLD 61 is written while searching, then acquisition and lock |
+| weak_threshold | Es/N0 4 dB, every header's 1024 M / E between 63 and the default 72, no frame taken until THRESHOLD 63 is written while searching, then acquisition by frame 4 and lock |
 | phase90 | carrier phase 90 degrees, offset 0.002 of the symbol rate, Es/N0 10 dB, DVB-S2 and DVB-S2X codes, every predicted header decoded with the tracked frequency |
+| reset_write | one- and four-register writes next to core resets of one or two clocks, at both control edge phases, the reset starting from four clocks before the clock that takes the data word to 45 clocks after it, each write read back so that its status must agree with the values, and reads of THRESHOLD around such resets |
+| unlock | a locked carrier whose last header carries DVB-S2X MODCOD 5 (short, no pilots) with its entry unloaded, then 200,000 clocks of zero symbols at full rate with STATUS read every 5,000 clocks, in which lock must drop although no header comes |
+| gap600, gap1000, gap2200 | 20,000 symbols of noise at unit power, then a header found by the correlator and followed by 600, 1,000 or 2,200 clocks with in_valid low, then two frames, with no frame flag where no frame starts, and the found header's descriptor and estimate pushed only when its candidate comes within 640 clocks of the header's last symbol (at 600 it does, at 1,000 and 2,200 it does not) |
+| power_step | six carriers of three short frames, five after 20,000 symbols of noise 10 dB below the carrier and one after zeros, each carrier followed by a core reset, with every frame flagged from the first one and no other flag |
+| outage | LOCK 0x102, five frames, 2^23 + 20,000 zero symbols at full rate, 6,000 symbols of noise, then eight frames, of which the last five must be flagged (4.2 million clocks, so it is run on its own with `+test=outage` and is not among the bench runs) |
 | axis_tie | a DVB-S2 header with its PLS code turned by about an eighth of a turn, whose FHT peaks on the two axes tie exactly and go to axis 0, then a normal frame and a short frame without pilots whose extrapolated runs depend on the data phase reloaded at the end of the header |
