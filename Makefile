@@ -181,6 +181,20 @@ ci: global
 clean:
 	rm -rf $(BUILD) $(TECH)
 
+# The long-outage case on its own: its 4.2 million clocks are beyond the bench
+# runs' time budget. The cell models are those of the four-state check.
+BENCH_LONG := $(BUILD)/bench_outage
+.PHONY: bench-outage
+bench-outage:
+	rm -rf $(BENCH_LONG) && mkdir -p $(BENCH_LONG)
+	verilator --binary --timing -j $(THREADS) --top-module fsync_tb -Wno-fatal -Wno-lint -Wno-style --assert \
+	  --Mdir $(BENCH_LONG)/obj scripts/checks/xprop_cells.v sim/fakeram7_256x32.sv $(RTL_FILES) tb/fsync_tb.sv \
+	  > $(BENCH_LONG)/build.log 2>&1 || { tail -20 $(BENCH_LONG)/build.log; exit 1; }
+	status=0; $(BENCH_LONG)/obj/Vfsync_tb +test=outage +period_ns=1.0 > $(BENCH_LONG)/run.log 2>&1 || status=$$?; \
+	  grep -v '^- ' $(BENCH_LONG)/run.log | tail -4; \
+	  test $$status -eq 0 && ! grep -q 'BENCH FAIL\|ERROR\|%Error' $(BENCH_LONG)/run.log \
+	  && test "$$(grep -v '^- ' $(BENCH_LONG)/run.log | tail -1)" = "BENCH PASS"
+
 # Formal proofs that two surviving mutants cannot reach an output
 .PHONY: check-mutant-proofs
 check-mutant-proofs:
@@ -194,11 +208,13 @@ include flow/views.mk
 
 .PHONY: signoff
 
-# Everything to GDS, then the sign-off command, our own checks and the
+# Everything to GDS, then the sign-off command, our own checks, the long-outage
+# bench case and the
 # hand-off views; each runs even when an earlier one fails. RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: gds
 	@status=0; \
 	signoff run signoff/fsync.toml -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory bench-outage || status=1; \
 	$(MAKE) --no-print-directory views check-views || status=1; \
 	exit $$status

@@ -247,6 +247,7 @@ link to a cache folder):
     make views check-views    # hand-off views of the final database and their read-back
     make check-clock-slew     # clock sink slew at TT on the flow's extraction (the final stage runs it)
     make check-mutant-proofs  # formal proofs for two surviving mutants, about 15 minutes on one thread
+    make bench-outage         # the bench's long-outage case on its own, about a minute
     make routed-picture routing-map drop-map   # pictures and maps of the final run
 
 A routed run needs about 37 GB at THREADS=10 and about 100 to 110 minutes
@@ -257,7 +258,8 @@ and the checks and views about 40, or about 25 beside the sign-off command.
 A stage is rebuilt when the content of its inputs changes, and THREADS is one
 of those inputs. CI runs `.ci/run`: the test command beside `make place`, the
 early sign-off on the placed database, the floorplan checks, the mutant
-proofs, and the self-test of the global-route parasitics correction
+proofs, the long-outage bench case (`make bench-outage`, 4.2 million clocks,
+which the bench runs' time budget leaves out), and the self-test of the global-route parasitics correction
 (`flow/scripts/route_parasitics.py --self-test`, which must refuse a bad file). It sets
 `CI_PLACEMENT=1`, which stops global placement after the first of its two
 timing reweightings to save time; the release flow never sets it. The reference model and the cases: `python3 -m model selftest`
