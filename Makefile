@@ -209,8 +209,8 @@ include flow/views.mk
 .PHONY: signoff
 
 # Everything to GDS, then the sign-off command, our own checks, the long-outage
-# bench case and the
-# hand-off views; each runs even when an earlier one fails. RECORD=1 writes the run's figures to runs/signoff.csv.
+# bench case and the hand-off views; each runs even when an earlier one fails.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: gds
 	@status=0; \
 	signoff run signoff/fsync.toml -j $(THREADS) $(if $(RECORD),--record) || status=1; \
