@@ -246,5 +246,68 @@ changes the reset timing at the ports. Its case is below.
      - bench ``test=core_reset,reset_edges`` (first pair captured after a
        reset, one- and two-clock resets, register accesses on the control
        edges either side of the release) and ``test=decode_reset``. Setup at
-       the slow corner in the next routed run, which has not been made on
-       this RTL.
+       the slow corner in every routed run from run -7 on.
+
+Defects found after layout
+--------------------------
+
+Five functional defects were found on the signed-off design of release 1.1.
+Defects R24, R26 and R27 followed the specification as then written, so its
+rules changed with the RTL and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - A write whose last word is taken just after a short core reset starts.
+       The parser raised the request on a core-active sample from before the
+       reset and then gave up on one from during it with status 4, while the
+       core, already out of reset, carried the write out.
+     - serious
+     - The core answers every request once, with the acknowledge and a served
+       bit, also while it is held in reset, and the parser's status follows
+       that answer (interface, Where requests meet).
+     - bench ``test=core_reset,reset_edges,reset_write`` (one- to
+       three-clock resets against one- and four-register writes, each reply
+       checked together with a later read)
+   * - R24
+     - Locked, a header with an unloaded length entry drops the prediction,
+       and misses were counted only for predicted headers, so lock stayed
+       for as long as no header was found.
+     - serious
+     - Locked without a prediction, a miss also counts every 2^16 symbols
+       after the last decode start (specification, Flywheel).
+     - bench ``test=lane1,header_loss,unlock``
+   * - R25
+     - A found header followed by a gap of ``in_valid`` reached the flywheel
+       only after the gap, so its pushes came after the derotator's readiness
+       test could pass (an assertion at gaps of 700 to 1,500 clocks, a frame
+       flag inside the frame at 2,200).
+     - serious
+     - A found header is pushed only if its candidate is given at most 640
+       clocks after its last symbol is captured (specification, Flywheel).
+     - bench ``test=ctrl_reset,gap600``, ``test=rate_high,gap1000`` and
+       ``test=rate_mid,gap2200``
+   * - R26
+     - A carrier that appears out of weaker noise or silence. The running
+       power average lagged the rise, so partial-header hypotheses passed the
+       threshold, were handed on as found frames at wrong positions and shut
+       the true header out by the spacing rule.
+     - serious
+     - The metric is compared with 17 times the largest third of the power
+       of the hypothesis's own symbols (specification, Correlator).
+     - bench ``test=low_rate,power_step``; the model's self-test
+   * - R27
+     - After an outage of more than 2^23 symbols the spacing rule's 24-bit
+       distance wrapped into its refused half, and no candidate was taken for
+       up to 2^23 more symbols.
+     - serious
+     - A flag set once the distance passes 2^23 lets candidates through until
+       the next decode starts (specification, Flywheel).
+     - ``make bench-outage`` (the bench's ``test=outage``, 4.2 million clocks)
