@@ -226,7 +226,10 @@ side and not by the other unless both are reset together.
 
 A reset of one domain leaves the other working. A control reset changes no
 register setting, and while the core is in reset the control side answers
-register accesses with status 4.
+register accesses with status 4. The core's end of the register handshake
+(its request synchronizer, service pipeline and acknowledge) has no reset, so
+a request that meets a core reset is still answered, and the reply's status
+tells whether the access was carried out.
 
 Scan
 ----
