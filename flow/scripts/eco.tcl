@@ -105,8 +105,16 @@ set file [open $pins_file]
 while {[gets $file line] >= 0} {
   lassign $line slew class pin driver net
   if {$slew <= $clock_slew_target_tt || $class ni {register macro other} || $driver eq "-"} continue
-  set driver_inst [$block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]]
-  if {$driver_inst eq "NULL"} continue
+  # The check writes names as timing reports them, and the database keeps
+  # the brackets of bus-indexed instance names escaped
+  set driver_name [string range $driver 0 [expr {[string last / $driver] - 1}]]
+  set driver_inst [$block findInst $driver_name]
+  if {$driver_inst eq "NULL"} {
+    set driver_inst [$block findInst [string map {\[ \\[ \] \\]} $driver_name]]
+  }
+  if {$driver_inst eq "NULL"} {
+    error "eco: no instance $driver_name for clock sink $pin"
+  }
   incr clock_swaps [make_faster $driver_inst]
 }
 close $file
