@@ -471,15 +471,11 @@ module fsync_corr #(
       window_delay[stage] <= window_delay[stage - 1];
   end
 
-  // T E >> 10, split so that each half is an 8 x 10 product at most. The two
-  // halves are added in the comparison.
-  logic [15:0] scaled_high;
-  logic [7:0]  scaled_low;
+  // T E, below 2^26 because E stays under 2^18
+  logic [25:0] threshold_power;
 
-  always_ff @(posedge clk) begin
-    scaled_high <= 16'(threshold_delay[7]) * 16'(power[17:10]);
-    scaled_low <= 8'((18'(threshold_delay[7]) * 18'(power[9:0])) >> 10);
-  end
+  always_ff @(posedge clk)
+    threshold_power <= 26'(threshold_delay[7]) * 26'(power);
 
   // Magnitudes: correlation 0 is P, 1 to SPANS are C_n
   localparam int CORRS = SPANS + 1;
@@ -555,14 +551,14 @@ module fsync_corr #(
     end
   end
 
-  // Threshold test 1024 M > T E, which is M > (T E) >> 10, and lane choice
+  // Threshold test 1024 M > T E, and lane choice
   logic [1:0]              pass_test;
   logic                    lane0_larger;
   logic [METRIC_WIDTH-1:0] test_metric [2];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      pass_test[lane] <= metric[lane] > scaled_high + 16'(scaled_low);
+      pass_test[lane] <= {metric[lane], 10'd0} > threshold_power;
       test_metric[lane] <= metric[lane];
     end
     lane0_larger <= metric[0] >= metric[1];

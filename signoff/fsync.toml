@@ -63,7 +63,7 @@ reason = "read data held by the core from before the acknowledge rises until the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.served"]
+from = ["u_cfg.parser.served"]
 to = ["u_cfg.parser.answer_served"]
 reason = "the core's served or refused answer, settled on the clock on which the acknowledge rises and held until the request falls, and taken only on the synchronized acknowledge"
 
