@@ -106,6 +106,23 @@ port register driver swap (+2.8 ps before them). Its sign-off passed, but
 ``check-rc`` and ``check-margins`` failed, so the change was taken out of
 the flow again (``route.rst``).
 
+The runs ending in -14 are the first layout of the RTL that mends the five
+functional defects of release 1.1 (``functional.rst``): ``make gds
+THREADS=10`` from a clean checkout of commit e5f96b7 with an empty build
+folder, on the flow of release 1.1. place-14 is after the placement repair,
+cts-14 after the tree's repair (-14.6 ps and -68.5 ps hold at FF before it),
+and groute-14 after the route stage's repair (+12.2 ps as corrected, +16.7
+ps as estimated, before it). Its final stage stopped on the flow's clock
+slew check (four flops of one delay buffer bank at 50.0 to 50.2 ps at TT
+against the flow's 50 ps), because the ECO stage had not found their leaf
+driver by its bracketed name. final-17 is the ECO, final and GDS stages of
+commit 278c5ad, which fixes that lookup, in the same build folder on
+droute-14: one clock driver made faster (49.0 ps), two port register drivers
+and 35 setup cells swapped (+6.1 ps before them). ``make signoff RECORD=1
+THREADS=10`` at 278c5ad then found every stage up to date and ran the
+sign-off command, our own checks, the long-outage case and the views on
+final-17.
+
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 Run         Tree     Stage       WNS (ps)  TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
@@ -165,6 +182,11 @@ cts-13      1b97c6f  clock tree  +31.8     0      +5.0       n/a       n/a    14
 groute-13   1b97c6f  global      +27.8     0      +9.5       0         n/a    14,952.0    98,628
 droute-13   1b97c6f  detailed    n/a       n/a    n/a        0         0      14,952.0    98,628
 final-16    1b97c6f  extracted   +17.1     0      +6.5       0         0      14,952.0    98,628
+place-14    e5f96b7  placement   +46.1     0      (-12.9)    n/a       n/a    14,491.6    93,769
+cts-14      e5f96b7  clock tree  +30.0     0      +4.9       n/a       n/a    15,167.1    99,039
+groute-14   e5f96b7  global      +24.2     0      +7.8       0         n/a    15,327.0    101,229
+droute-14   e5f96b7  detailed    n/a       n/a    n/a        0         0      15,327.0    101,229
+final-17    278c5ad  extracted   +13.0     0      +6.1       0         0      15,327.0    101,229
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 
 Records:
@@ -182,6 +204,9 @@ Records:
   target).
 * ``rc_fit.rst``: the wire RC fitted to extraction, before and after, and
   the placement and global-route estimates fitted to run -10.
+* ``functional.rst``: the five functional defects found after release 1.1,
+  their causes and fixes, their bench tests on the old and new RTL, and
+  run -14.
 * ``mutants.rst``: the surviving mutants and the tests written for them.
 * ``rtl_check.rst``: why the RTL comparison leaves registers unpaired, and
   the synthesis change that pairs them.
