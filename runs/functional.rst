@@ -214,3 +214,25 @@ the register leaves (``u_corr.third[0][6]`` launched at 380.5 ps, captured by
 multiplication by 17. The port register ``in_i0_q[10]`` sat 38.8 ps early on
 the tree's estimate, which only the ECO stage corrects (to within 40.1 ps in
 sign-off). M6 carries 17.6 mm of the 488 mm of signal wire.
+
+Trials on the tree stage
+------------------------
+
+Two changes were tried through the clock tree stage only, beside run -15,
+and neither is in the flow or the RTL:
+
+* The correlator's power sums on the ungated clock with an enable, so that
+  they no longer launch from a late gated branch (a trial branch of the RTL,
+  ``make cts THREADS=4`` from synthesis). Placement gave +43.4 ps and the
+  tree's start -26.0 ps, a loss of 69.4 ps against 56.5 ps in run -15. The
+  worst path at the tree's start moved to the header decoder's CORDIC
+  (``u_hdr.u_angle_b.x[24]`` launched at 410.2 ps from another gated branch),
+  so the loss belongs to the trunk's late gated branches in general, not to
+  the power sums' gate.
+* The port register swaps of the ECO stage applied at the tree stage too,
+  with a target of 20 ps on the placement estimate (the cts script of run -15
+  on run -15's placed database, four threads). One leaf driver was made
+  slower (``in_i0_q[4]``, 32.1 ps early), and ``check-port-skew`` on that tree
+  passed with 26.0 ps against 32.1 ps for run -15's own tree. Setup and hold
+  after the tree's repair were unchanged (+30.5 ps, +5.0 ps at FF). It was not
+  carried through routing.
