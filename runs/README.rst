@@ -123,6 +123,17 @@ THREADS=10`` at 278c5ad then found every stage up to date and ran the
 sign-off command, our own checks, the long-outage case and the views on
 final-17.
 
+The runs ending in -15 are ``make gds THREADS=10`` from a clean checkout of
+commit 3740fc2 with an empty build folder (1 h 42 min), whose correlator
+compares ``1024 M`` with one registered product ``T E``, followed on its
+database by the sign-off command (``signoff run signoff/fsync.toml -j 9
+--record``), our own checks, ``make bench-outage`` and ``make views
+check-views`` side by side, the pieces that ``make signoff`` runs in turn.
+cts-15 is after the tree's repair (-11.2 ps and -83.9 ps hold at FF before
+it), groute-15 after the route stage's repair (+16.3 ps as corrected, +20.9
+ps as estimated, before it), and final-18 after the ECO's 16 setup swaps, one
+port register driver swap and five hold swaps (+9.9 ps before them).
+
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 Run         Tree     Stage       WNS (ps)  TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
@@ -187,6 +198,11 @@ cts-14      e5f96b7  clock tree  +30.0     0      +4.9       n/a       n/a    15
 groute-14   e5f96b7  global      +24.2     0      +7.8       0         n/a    15,327.0    101,229
 droute-14   e5f96b7  detailed    n/a       n/a    n/a        0         0      15,327.0    101,229
 final-17    278c5ad  extracted   +13.0     0      +6.1       0         0      15,327.0    101,229
+place-15    3740fc2  placement   +45.3     0      (-12.6)    n/a       n/a    14,486.1    93,780
+cts-15      3740fc2  clock tree  +30.5     0      +5.0       n/a       n/a    15,159.1    99,140
+groute-15   3740fc2  global      +25.0     0      +9.7       0         n/a    15,332.0    101,510
+droute-15   3740fc2  detailed    n/a       n/a    n/a        0         0      15,332.0    101,510
+final-18    3740fc2  extracted   +12.3     0      +5.5       0         0      15,332.0    101,510
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 
 Records:
@@ -220,6 +236,6 @@ Records:
 ``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout
 of cts-2, and ``groute_worst_path.txt`` the worst path of groute-2.
 ``fsync_routed.png``, ``fsync_small.png``, ``routing_map.*`` and
-``drop_map.*`` are from final-14. In the
+``drop_map.*`` are from final-18. In the
 pictures, the macros are red, the grey vertical bands are the M7
 reservation, and the standard cells are coloured by unit.

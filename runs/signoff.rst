@@ -1,6 +1,36 @@
 Whole sign-off run
 ==================
 
+Run -15, the current RTL
+------------------------
+
+Run -15 is ``make gds THREADS=10`` from a clean checkout of commit 3740fc2
+with an empty build folder (1 h 42 min, peak 39.7 GB), then, on its
+database final-18 and side by side, ``signoff run signoff/fsync.toml -j 9
+--record``, our own checks one by one, ``make bench-outage`` and ``make views
+check-views``. The sign-off command ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +12.3 ps at SS, hold +5.5 ps at FF, clock slew 33.3 ps at TT,
+port skew 37.8 ps (``in_i0_q[4]``, 137 port registers of clk), data slew
+253.0 ps, IR drop 1.52% on VDD and 1.00% on VSS at 127.1 mW, 0 DRC and router
+violations, LVS, equivalence with the synthesised netlist and with the RTL,
+crossings, gate-level simulation, coverage (99.8% and 99.5%) and mutants (29
+of 30, 18 of 20). ``signoff.csv`` holds its figures and
+``signoff_worst_paths.txt`` its worst paths. ``make bench-outage`` and
+``make check-views`` passed. Five of our eight checks passed and three
+failed::
+
+    check-port-skew: FAIL 6_cts.odb: clk slow 137 registers, insertion 365.8 ps, spread 32.1 ps (limit 30) ... in_i0_q[4]$_DFF_P_ arrives at 333.8 ps, 32.1 ps from the mean
+    check-rc: FAIL 7_route.odb: ... M5 C +5.89% ... M6 C +6.85% ...; worst setup slack 25.08 ps estimated, 9.92 ps extracted -- M5 capacitance +5.9%; M6 capacitance +6.8%
+    check-margins: FAIL slack lost/margin in ps: place->cts_start +56.5/45, cts->global_route_start +14.2/30, global_route->eco_start +15.1/20, eco->final +0.0/10, final->signoff +0.0/20
+
+They are the rows of ``signoff/pending``, with their causes
+(``functional.rst``). The equiv and rtl failures of run -14 on the
+threshold test's registers did not come back after the test was rewritten
+as one product and a plain comparison.
+
 Run -12, release 1.1
 --------------------
 

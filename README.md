@@ -9,7 +9,7 @@ MODCOD and type. It is one flat block in ASAP7 at 1.0 GHz with 16
 fakeram7_256x32 macros, built with our own Yosys and OpenROAD flow, and the
 chip holds four copies of it.
 
-![Routed layout of final-14, M2 to M7 of the GDS](runs/fsync_small.png)
+![Routed layout of final-18, M2 to M7 of the GDS](runs/fsync_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings with their tests
@@ -19,50 +19,56 @@ notes are in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-fsync is signed off by the sign-off command. Release 1.1 is commit 40a9b33
-with run -12, `make signoff RECORD=1 THREADS=10` from a clean checkout with an
-empty build folder, start to end, on the RTL of 13d4e23. Its whole sign-off
-run ended SIGNOFF PASS with 28 groups passed, all eight of our own flow checks
-(`make checks`) passed on the same database, as did `make check-views`, and
-`signoff/pending` holds no row.
+The sign-off command passes on the current RTL's layout. Its whole run on
+final-18 ended SIGNOFF PASS with 28 groups passed (lock included), and the
+long-outage case and `make check-views` passed on the same database. The
+block is not signed off, because three of our own eight flow checks fail
+there: `check-port-skew` (32.1 ps at the tree stage against its 30 ps),
+`check-rc` (M5 and M6 capacitance 5.9% and 6.8% over extraction against 5%)
+and `check-margins` (placement to tree 56.5 ps against 45 ps). Each is a row
+in `signoff/pending` and an open item below. Release 1.1 (below) is the last
+signed-off release, and its RTL has the five defects.
 
-Run -12 rebuilt the database of run -11 exactly: its final DEF, netlist, ECO
-swap list and stage reports are the same, and its SPEF and GDS differ only in
-their date fields. We call it final-15, and the figures below carry the name
-final-14 from run -11, which made them first. Run -11 was the same command,
-whose flow changed while it ran ([runs/route.rst](runs/route.rst)): synthesis
-to GDS of final-13 came from commit d6caf6c, whose sign-off run failed the
-port skew of clk by 2.9 ps, and the ECO, final and GDS stages of commit
-58330a7 (the ECO stage's port skew target at 20 ps) gave final-14. The
-sign-off runs are in [runs/signoff.rst](runs/signoff.rst), the sign-off figures
-in [runs/signoff.csv](runs/signoff.csv) (the same for both runs), and the runs
-are listed in [runs/README.rst](runs/README.rst).
+The RTL is that of commit 3740fc2, which mends five functional defects of
+release 1.1 (design review R23 to R27,
+[runs/functional.rst](runs/functional.rst)): the register crossing's status,
+lock without headers, late found headers, a carrier that appears out of
+weaker noise, and long outages. The figures below come from final-18, the
+database of run -15: `make gds THREADS=10` from a clean checkout of commit
+3740fc2 with an empty build folder (1 h 42 min), then on its database, side
+by side, the sign-off command with `--record`, our own checks, `make
+bench-outage` and `make views check-views`, the pieces that `make signoff
+RECORD=1` runs in turn. The commits after 3740fc2 change only documents and
+records. The sign-off run is in [runs/signoff.rst](runs/signoff.rst), its
+figures in [runs/signoff.csv](runs/signoff.csv), and the runs are listed in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | +10.2 ps, TNS 0 | sign-off slack on final-14 |
-| Control clock | 400 MHz, 75 ps uncertainty | +569.5 ps (the flow's extraction); met in the sign-off run | final-14 |
-| Hold | met at SS and FF, 8 ps uncertainty | +5.2 ps at FF, +11.5 ps at TT, +20.5 ps at SS, both modes | sign-off slack on final-14 |
-| Clock slew | at most 60 ps at TT | 34.8 ps at the register clock pins; 40.0 ps at the macro clock pins in the flow's check | sign-off clocks, flow's clock slew check on final-14 |
-| Data slew | at most 320 ps | 240.4 ps at SS, none over the limit at any corner | sign-off electrical on final-14 |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV, 30 ps uncertainty | +12.3 ps, TNS 0 | sign-off slack on final-18 |
+| Control clock | 400 MHz, 75 ps uncertainty | +574.7 ps (the flow's extraction); met in the sign-off run | final-18 |
+| Hold | met at SS and FF, 8 ps uncertainty | +5.5 ps at FF, +12.6 ps at TT, +23.0 ps at SS, both modes | sign-off slack on final-18 |
+| Clock slew | at most 60 ps at TT | 33.3 ps at the clock sink pins | sign-off clocks on final-18 |
+| Data slew | at most 320 ps | 253.0 ps at SS, none over the limit at any corner | sign-off electrical on final-18 |
 | Throughput | 2 symbols per clock sustained | 2.0 | bench `test=workload` |
 | Latency | at most 2,072 clocks, the same for every symbol | 2,064 clocks, spread 0, every run | bench |
-| Cells | about 50,000 as placed | 91,425 placed, 98,952 routed (SPANS = 1); synthesis 92,117 | place-11, final-14 |
-| Utilization | 48% at the floorplan | 47.75% at the floorplan, 51.36% final | `make check-utilization` on final-14 |
-| Outline | 3:2 die, at most 42,579 um2 | die 252.720 x 168.480 um (42,578 um2), core 246.240 x 164.160 um | sign-off goals on final-14 |
-| SLVT | at most 25% of cells | 0.1% (90 cells) | `make check-slvt` on final-14 |
-| Signal layers | M1 to M7, a third of M7 reserved | signals M2 to M7, clocks M4 to M7; 21 bands of 3.968 um at 11.904 um, 33.0% of the M7 tracks | `make check-layers` on final-14 |
-| Routing | no violation | 0 router violations | droute-11 |
-| Static IR drop | at most 2% per rail | 1.51% on VDD, 1.01% on VSS at 125.6 mW (TT, workload activity, macros at their stated power) | sign-off ir and power on final-14 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | sign-off coverage |
+| Cells | about 50,000 as placed | 93,780 placed, 101,510 routed (SPANS = 1); synthesis 94,235 | place-15, final-18 |
+| Utilization | 48% at the floorplan | 48.51% at the floorplan, 52.24% final | `make check-utilization` on final-18 |
+| Outline | 3:2 die, at most 42,579 um2 | die 252.720 x 168.480 um (42,578 um2), core 246.240 x 164.160 um | sign-off goals on final-18 |
+| SLVT | at most 25% of cells | 0.3% (307 cells) | `make check-slvt` on final-18 |
+| Signal layers | M1 to M7, a third of M7 reserved | signals M2 to M7, clocks M4 to M7; 21 bands of 3.968 um at 11.904 um, 33.0% of the M7 tracks | `make check-layers` on final-18 |
+| Routing | no violation | 0 router violations | droute-15 |
+| Static IR drop | at most 2% per rail | 1.52% on VDD, 1.00% on VSS at 127.1 mW (TT, workload activity, macros at their stated power) | sign-off ir and power on final-18 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
-| Port skew | within 50 ps of the clock's mean at each port register | 44.8 ps at SS (clk), 3.2 ps (ctrl_clk) | sign-off clocks on final-14 |
+| Port skew | within 50 ps of the clock's mean at each port register | 37.8 ps at SS | sign-off clocks on final-18 |
 
 ## Status
 
-Closure, class by class (before is final-8 and its sign-off run, after is
-final-14 and its sign-off run, equal to final-15 of release 1.1; final-10 is
-release 1.0's):
+Closure of release 1.1, class by class (before is final-8 and its sign-off
+run, after is final-14 and its sign-off run, equal to final-15 of release
+1.1; final-10 is release 1.0's). The figures of the current RTL's final-18
+are in the table above and in the open items below.
 
 | Class | Before | After | State |
 |---|---|---|---|
@@ -78,14 +84,24 @@ release 1.0's):
 Closed:
 * Specification, interface and review tables in doc/, including the core
   reset distribution (review R22), and the integration notes.
+* The five functional defects of release 1.1 (review R23 to R27,
+  [runs/functional.rst](runs/functional.rst)): the register crossing's reply
+  now follows the core's own serve or refuse answer; locked without a
+  prediction, a miss counts every 2^16 symbols; a found header whose
+  candidate comes more than 640 clocks after its last symbol is not handed
+  on; the threshold test compares with 17 times the largest third of the
+  power of the hypothesis's own symbols; and a flag lets candidates through
+  after an outage of more than 2^23 symbols. Each has a bench case that fails
+  on release 1.1's RTL and passes on the current one.
 * Bit-exact reference model (`model/`) and the cases it generates (`tests/cases/`).
 * The whole RTL at full size, SPANS = 1 ([runs/spans.rst](runs/spans.rst)),
   with DVB-S2X MODCODs, the tracked frequency for predicted headers, found
   frames handed on to the outputs, and the core reset through a registered
   copy for each unit.
-* The testbench: sixteen runs, all passing against the model on every
-  symbol output on every clock; the gate-level runs of the synthesised and
-  final netlists pass.
+* The testbench: twelve runs, all passing against the model on every
+  symbol output on every clock, and the long-outage case on its own (`make
+  bench-outage`); the gate-level runs of the synthesised and final netlists
+  pass.
 * Constraints for both modes; the flow from RTL to GDS (`make gds`), with
   scan, clock trees, repair at global route, routing with no violation, an
   ECO stage of threshold swaps on extracted parasitics, fill, extraction,
@@ -94,8 +110,8 @@ Closed:
   M7 bands open, standalone SDC per mode, Liberty models per mode at SS, FF
   and TT, netlist and SPEF; each read back, and the read-back fails on
   damaged views and on a port that the flat netlist leaves untimed.
-* The scan chains are whole in the final netlist (`make check-scan-shift`:
-  16 chains, 18,009 scan flops, 1,286 shift cycles).
+* The scan chains are whole in the final netlist (`make check-scan-shift`
+  on final-18: 16 chains, 18,552 scan flops, 1,322 shift cycles).
 * Our own checks of the targets that the sign-off command does not measure
   (`scripts/checks/`, `make checks`), each seen to fail on a damaged input.
 * Formal proofs that two surviving mutants cannot reach an output
@@ -122,20 +138,48 @@ Closed:
   within 20 ps of their clock's mean in its own extraction.
 
 Open:
-* Placement to tree: 43.6 ps lost against the 45 ps margin. On run -11 the
-  path runs between two ungated registers whose clocks part at the tree's
-  first level: launch at 372.3 ps, capture at 314.2 ps with the early
-  derate, 14.5 ps given back. The margin was raised from 20 ps on the losses
-  of run -11's tries (40.8 ps between two correlator gates on different tree
-  levels); the tree's own skew and the derate on its unshared paths are not
-  reduced yet, and the trunk's late gated branches reach +150 ps around the
-  register leaves ([runs/route.rst](runs/route.rst)).
-* Port skew: a data port register of final-14 (`out_frame_q[0]`) hangs
-  straight on a level-6 tree net; the tree stage balances only chain ends,
-  so the ECO stage makes that net's driver slower. Sign-off reads 44.8 ps
-  against 50 ps. The ECO's 20 ps target sits in a settings file of its own
-  (`flow/settings/eco_port_skew.tcl`) that overrides `eco.tcl`, because the
-  tree stage reads `eco.tcl` as well.
+* Two of our own flow checks fail on final-18, each a row in
+  `signoff/pending`. `check-port-skew`: the tree stage leaves `in_i0_q[4]`
+  32.1 ps from the mean of the clk port registers against the check's 30 ps
+  (the ECO stage brings every port register within 37.8 ps in sign-off, limit
+  50 ps). The ECO's port register swaps applied at the tree stage gave 26.0
+  ps on run -15's placement in a trial of that stage alone, not carried
+  through routing. `check-rc`: the global-route parasitics read M5 5.9% and
+  M6 6.8% above extraction against the 5% bar (worst slack 25.08 ps
+  estimated against 9.92 ps extracted, inside its 20 ps bar); the per-layer
+  factors were fitted on run -10.
+* Late found headers: a found header's candidate may come up to 640 clocks
+  after its last symbol, and the estimate was pushed at most 381 clocks
+  after the candidate's pair in the worst case measured, 1,021 clocks after
+  the header's last write against the derotator's 1,026. The bound rests on
+  that measurement and is not proved; the derotator's assertion checks it in
+  every simulation. A partial header held across a gap after silence was
+  run in a directed simulation only and has no bench case.
+* The power-step case separates its carriers by core resets, since the
+  flywheel's prediction after a carrier's last frame flags one start in the
+  noise that follows, as a coasting flywheel does.
+* The long-outage case (4.2 million clocks) runs outside the twelve bench
+  runs, so coverage and mutants do not see it.
+* With the power of the hypothesis's own symbols, headers at low Es/N0 give
+  about 10% less `1024 M / E` on average than with the running average
+  (52 to 57 against 59 to 64 at 0 to 1 dB in the reference model).
+* Placement to tree: 56.5 ps lost on run -15 against the 45 ps margin
+  (43.6 ps on release 1.1), so `check-margins` fails, a row in
+  `signoff/pending`. The worst path at the tree's start launches from the
+  correlator's power sums, whose gated branch ends 73 ps after the register
+  leaves. With those sums on the ungated clock (a trial through the tree
+  only) the loss grew to 69.4 ps on a CORDIC path of the header decoder from
+  another late gated branch, so the trunk's late gated branches, which reach
+  +150 ps around the register leaves, are the cause to mend
+  ([runs/route.rst](runs/route.rst), [runs/functional.rst](runs/functional.rst)).
+  On run -11 the path ran between two ungated registers whose clocks part at
+  the tree's first level, and the tree's own skew and the derate on its
+  unshared paths are not reduced yet.
+* Port skew: the tree stage balances only scan chain ends, so the ECO stage
+  makes the leaf driver of a port register slower or faster, with a 20 ps
+  target in a settings file of its own (`flow/settings/eco_port_skew.tcl`)
+  that overrides `eco.tcl`, because the tree stage reads `eco.tcl` as well.
+  Sign-off reads 37.8 ps on final-18 against 50 ps.
 * Tree pins: the taps that the trunk moves one level up are not held to its
   fanout limit (one third-level net of run -10 had 18 pins, whose tap inputs
   read 82.0 ps at TT in the flow's clock slew check). Run -13 held them to
@@ -151,10 +195,14 @@ Open:
   global route was not read, so the part of the estimate in the loss is not
   known.
 * The scaled placement estimate and the pin-count factors were fitted on run
-  -10 and judged on runs -11 (rebuilt exactly by run -12) and -13 only.
+  -10 and judged on runs -11 (rebuilt exactly by run -12), -13, -14 and -15;
+  on runs -14 and -15 the M5 and M6 capacitance broke the 5% bar (row rc
+  above).
 * The ECO round with new cells (`make eco_route`) stops in detailed routing
   with DRT-1231 on one scan enable pin whenever that pin's net is routed
-  again, so it is not in the chain to GDS ([runs/route.rst](runs/route.rst)).
+  again, so it is not in the chain to GDS and no layout needs it. It was last
+  run on final-9's routed database with the flow of commit beaed4d
+  ([runs/route.rst](runs/route.rst)).
 * Acquisition decodes found headers with the differential frequency estimate.
   Trial frequencies around it are not built, so acquisition needs a high
   Es/N0; predicted headers use the tracked frequency.
@@ -166,16 +214,21 @@ Open:
   proofs (`make check-mutant-proofs`, [runs/mutants.rst](runs/mutants.rst)).
   The third, the enable of the flywheel's found flag, is argued unobservable
   without a proof, since its argument rests on the spacing of decodes, which
-  depends on units outside the flywheel.
+  depends on units outside the flywheel. On the current RTL they sit at
+  `fsync_fly.sv:502`, `fsync_hdr.sv:1001` and `fsync_fly.sv:643`.
 * out_modcod is 6 bits wide (b0 in bit 5), one more than the plan's port
   list, to carry the DVB-S2X MODCODs.
-* The cell count is 82% above the planned 50,000 as placed (90,912) even at
-  SPANS = 1; [runs/spans.rst](runs/spans.rst) lists where the cells go.
+* The cell count is 88% above the planned 50,000 as placed (93,780 on
+  place-15) even at SPANS = 1; [runs/spans.rst](runs/spans.rst) lists where
+  the cells go, and the power sums of the threshold test added about 530
+  flops.
 
 ## Release 1.1
 
 Release 1.1 is commit 40a9b33 with run -12: `make signoff RECORD=1
 THREADS=10` from a clean checkout with an empty build folder, start to end.
+Its RTL (13d4e23) has the five functional defects of review R23 to R27,
+which the current RTL mends.
 Synthesis to GDS took 91 minutes (the route stage 64.4), the sign-off command
 about 22 more, the whole command 2 h 13 min, and it exited with status 0: SIGNOFF PASS with 28
 groups passed (lock included), all eight of our own checks, and the hand-off
