@@ -303,10 +303,10 @@ link to a cache folder):
     make bench-outage         # the bench's long-outage case on its own, about a minute
     make routed-picture routing-map drop-map   # pictures and maps of the final run
 
-A routed run needs about 37 GB at THREADS=10 and about 100 to 110 minutes
-from synthesis to GDS on 15 cores (the route stage 71 minutes in run -8, 81
-in run -10, 87 in run -11, 64 in run -12); the sign-off command about 25 to 30 minutes more,
-and the checks and views about 40, or about 25 beside the sign-off command.
+A routed run needs about 40 GB at THREADS=10 (39.7 GB peak in run -15) and
+took 1 h 42 min from synthesis to GDS on 15 cores in run -15 (100 to 110
+minutes on the machine of runs -8 to -12); the sign-off command about 25
+minutes more, and the checks and views about 25 beside it.
 
 A stage is rebuilt when the content of its inputs changes, and THREADS is one
 of those inputs. CI runs `.ci/run`: the test command beside `make place`, the
