@@ -76,8 +76,8 @@ are in the table above and in the open items below.
 | Clock slew at TT | 71.2 ps on 21 pins; the flow's check saw none | 34.8 ps (43.1 ps on final-12); leaves of 12 sinks within 10.8 um, a leaf buffer for each macro clock, and a TT check on the flow's extraction that stops the final stage | closed |
 | Data slew | 27 pins, 355 ps | none over 320 ps (worst 240.4 ps); every repair keeps data nets to 32 loads, which splits the long nets of up to 132 loads that broke the limit in final-9, and the placement estimate now reads wires at their extracted RC | closed |
 | RTL comparison | 1,710 registers unpaired | every register and macro input pairs and compares (247 of 55,386 points on random cycles) | closed |
-| Wire RC | R +24.2% on M2, C +6.1% on M5; slack -52.0 ps extracted against +10.5 ps | every layer within 4.1% (C) and 1.1% (R); slack +26.6 ps from the global-route parasitics against +10.2 ps extracted, 16.4 ps apart (20 ps bar). The estimate's parasitics file is made whole (it left 6,025 fF on pin nodes out) and data nets of three or more pins are scaled by their pin count; the placement estimate is scaled to extraction | closed |
-| Stage margins | passed while final-6 lost 62 ps | slack lost from each stage's result to the next stage's first timing, against its margin: placement to tree 43.6/45 ps, tree to global route 16.2/30, global route to extraction 16.7/20, ECO to final 0.0/10, final to sign-off 0.0/20. The placement stages see the clock gates' expected latency, which a gating check lost after the tree (86.4 ps on an earlier try of run -11) | closed |
+| Wire RC | R +24.2% on M2, C +6.1% on M5; slack -52.0 ps extracted against +10.5 ps | every layer within 4.1% (C) and 1.1% (R); slack +26.6 ps from the global-route parasitics against +10.2 ps extracted, 16.4 ps apart (20 ps bar). The estimate's parasitics file is made whole (it left 6,025 fF on pin nodes out) and data nets of three or more pins are scaled by their pin count; the placement estimate is scaled to extraction | closed on release 1.1; M5 and M6 over the bar on final-18 (open items) |
+| Stage margins | passed while final-6 lost 62 ps | slack lost from each stage's result to the next stage's first timing, against its margin: placement to tree 43.6/45 ps, tree to global route 16.2/30, global route to extraction 16.7/20, ECO to final 0.0/10, final to sign-off 0.0/20. The placement stages see the clock gates' expected latency, which a gating check lost after the tree (86.4 ps on an earlier try of run -11) | closed on release 1.1; placement to tree 56.5/45 on final-18 (open items) |
 | Hold | +1.4 ps at SS, +3.5 ps at FF | +20.5 ps at SS, +5.2 ps at FF in sign-off; +5.2 ps at FF in the flow's extraction, over its 5 ps margin | closed |
 | Outline | die 1.472:1 | die 3:2, 42,578 um2; the floorplan check judges the die's aspect | closed |
 
@@ -187,9 +187,10 @@ Open:
   66.3 ps at TT on the placement estimate, and SIGNOFF PASS on its final-16
   with setup at +17.1 ps, but `check-rc` and `check-margins` failed (below),
   so the change was taken out again ([runs/route.rst](runs/route.rst)). The
-  sink pins, which sign-off and the check judge, stay at or under 40.0 ps.
-* The global-route estimate's 20 ps bar holds on run -11 and -12 (16.4 ps
-  apart) but not on run -13, whose tree and route differ from the same
+  sink pins, which sign-off and the check judge, stay at or under 45.8 ps in
+  the flow's check on final-18 (a macro clock pin) and 33.3 ps in sign-off.
+* The global-route estimate's 20 ps bar holds on runs -11 and -12 (16.4 ps
+  apart), -14 (18.3) and -15 (15.2) but not on run -13, whose tree and route differ from the same
   placement: 27.85 ps estimated against 2.75 ps extracted, on a path into the
   LENGTH table's write decode through nets of 10 to 28 loads. Its slack at
   global route was not read, so the part of the estimate in the loss is not
