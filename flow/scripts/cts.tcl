@@ -165,6 +165,10 @@ puts "cts: [rebalance_chain_ends $block $report_dir/cts_chain_ends.txt] scan cha
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+# Port registers near their clock's mean: leaf drivers one flavour slower
+# or faster (port_registers.tcl)
+puts "cts: [balance_port_registers $block $eco_port_registers $cts_port_skew_target cts] port register clock drivers swapped for skew"
+estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.txt
 write_stage_report cts_start
 write_db $out_dir/6_1_tree.odb

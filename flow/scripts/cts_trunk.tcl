@@ -89,7 +89,7 @@ proc trunk_remove_buffer {block inst} {
 
 proc trunk_build {block port_name report} {
   global trunk_local_radius trunk_distance_weight trunk_max_fanout trunk_tap_buffer trunk_tap_delay trunk_tap_size trunk_tap_radius trunk_tap_late_limit
-  global trunk_tap_early_limit trunk_tap_delay_rounds
+  global trunk_tap_early_limit trunk_tap_delay_rounds trunk_tap_climb_registers
   set distance_weight $trunk_distance_weight
   set max_fanout $trunk_max_fanout
   set tap_buffer $trunk_tap_buffer
@@ -272,31 +272,91 @@ proc trunk_build {block port_name report} {
   }
   puts "cts_trunk: $port_name: [llength $gates] gates on $groups taps"
 
-  # Late taps one level up
+  # Late taps higher up the trunk
+  # A large gate's own branch is deep, and the nets within its local radius
+  # come too late for it. A tap whose gated branches end more than the late
+  # limit after the register leaves moves up the trunk to the ancestor net
+  # that brings them nearest to the leaves, counting each level as the
+  # difference of the two nets' arrivals. Taps with at least
+  # trunk_tap_climb_registers registers below them may climb several levels,
+  # the others one level: the small gates of the length table, up to 180 ps
+  # late, would otherwise hang long tap wires on the top nets and slow every
+  # branch below them (register leaves 506 ps in place of 365 ps in a trial
+  # on run -15's placement). Moves obey the fanout limit: run -15's tree had
+  # 18 taps moved onto one level-3 net regardless (22 loads), and every
+  # register leaf below it came 30 to 40 ps late. Taps with the most
+  # registers below them move first (runs/cts_trial.rst).
   estimate_parasitics -placement
-  set moved 0
+  set late {}
   foreach tap $taps {
     set offsets {}
+    set count 0
     foreach iterm [trunk_loads [[$tap findITerm Y] getNet]] {
       set inst [$iterm getInst]
-      lappend offsets [expr {[trunk_mean_leaf [[$inst findITerm GCLK] getNet]] - $target}]
+      set gated [[$inst findITerm GCLK] getNet]
+      set buffers {}
+      set registers {}
+      set gates {}
+      trunk_walk $gated buffers registers gates
+      incr count [llength $registers]
+      lappend offsets [expr {[trunk_mean_leaf $gated] - $target}]
     }
     set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$offset < $tap_late_limit} continue
+    # Arrival at each ancestor net, from the tap's net up to the port
+    set chain {}
     set net [[$tap findITerm A] getNet]
-    if {$offset < $tap_late_limit || $net eq $root} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
       }
+      if {$driver eq ""} {
+        lappend chain [list $net [trunk_arrival [lindex [trunk_loads $net] 0]]]
+        break
+      }
+      lappend chain [list $net [trunk_arrival $driver]]
+      if {$net eq $root || ![trunk_is_buffer [$driver getInst]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$driver eq ""} continue
-    set parent [[$driver findITerm A] getNet]
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $parent
-    incr moved
+    lappend late [list $tap $count $offset $chain]
   }
-  puts "cts_trunk: $port_name: $moved taps moved one level up"
+  set moved 0
+  set levels 0
+  set full 0
+  foreach item [lsort -integer -decreasing -index 1 $late] {
+    lassign $item tap count offset chain
+    lassign [lindex $chain 0] here here_arrival
+    set best ""
+    set best_offset $offset
+    set index 0
+    set reach [expr {$count >= $trunk_tap_climb_registers ? [llength $chain] : 1}]
+    foreach link [lrange $chain 1 $reach] {
+      incr index
+      lassign $link net arrival
+      set after [expr {$offset - ($here_arrival - $arrival)}]
+      if {abs($after) >= abs($best_offset)} continue
+      if {[llength [trunk_loads $net]] >= $max_fanout} {
+        incr full
+        continue
+      }
+      set best $net
+      set best_offset $after
+      set best_index $index
+    }
+    if {$best eq ""} {
+      puts [format "cts_trunk: %s: %d registers %+.1f ps late, stays on %s (%d loads)" [$tap getName] $count $offset [$here getName] [llength [trunk_loads $here]]]
+      continue
+    }
+    puts [format "cts_trunk: %s: %d registers %+.1f ps late, up to %s" [$tap getName] $count $offset [$best getName]]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $best
+    incr moved
+    incr levels $best_index
+  }
+  puts "cts_trunk: $port_name: [llength $late] late taps, $moved moved up the trunk by $levels levels, $full nets passed over at the fanout limit"
 
   # Early taps behind delay buffers
   # Tree levels lie some 45 ps apart, so a tap can end its gated branches well

@@ -121,42 +121,11 @@ close $file
 puts "eco: $clock_swaps clock drivers made faster for the TT clock slew target"
 
 # Port register skew
-# Sign-off holds the clock at every register on a port path, scan chain ends
-# included, within 50 ps of that clock's mean at each corner. The trunk leaves
-# some gated branches early or late, so the leaf driver of a port register
-# further from the mean than the ECO's skew target at the slow corner is made
-# one flavour slower (early) or faster (late), once, before timing repair.
+# The trunk leaves some gated branches early or late, and extraction moves
+# the leaves against the tree stage's estimate, so the port registers are
+# balanced once more on extraction, before timing repair (port_registers.tcl).
 source $::env(FLOW_DIR)/scripts/port_registers.tcl
-
-set skew_swaps 0
-foreach {clock inputs outputs} $eco_port_registers {
-  set pins [port_registers $clock $inputs $outputs]
-  if {![dict size $pins]} {
-    error "eco: no port registers of $clock"
-  }
-  set arrivals [dict create]
-  dict for {name pin} $pins {
-    dict set arrivals $name [get_property $pin arrival_max_rise]
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  puts [format "eco: %d port registers of %s, mean clock arrival %.1f ps" [dict size $pins] $clock $mean]
-  set drivers [dict create]
-  dict for {name arrival} $arrivals {
-    set offset [expr {$arrival - $mean}]
-    if {abs($offset) <= $eco_port_skew_target} continue
-    set driver [get_pins -of_objects [get_nets -of_objects [dict get $pins $name]] -filter "direction == output"]
-    set inst [[sta::sta_to_db_pin $driver] getInst]
-    dict set drivers [$inst getName] [expr {$offset < 0 ? "R" : "SL"}]
-    puts [format "eco: port register %s at %.1f ps, %+.1f ps from the mean" $name $arrival $offset]
-  }
-  dict for {name flavour} $drivers {
-    set inst [$block findInst $name]
-    set target [twin [$inst getMaster] $flavour]
-    if {$target eq ""} continue
-    $inst swapMaster $target
-    incr skew_swaps
-  }
-}
+set skew_swaps [balance_port_registers $block $eco_port_registers $eco_port_skew_target eco]
 puts "eco: $skew_swaps port register clock drivers swapped for skew"
 
 # Setup: every cell on the worst path one flavour faster, until the margin holds

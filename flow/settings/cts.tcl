@@ -24,7 +24,7 @@ set clock_slew_target_tt 50
 # within 15 um share a BUFx4 tap, which kept every gate clock pin under 45 ps
 # at the slow corner in the trials on run -8's placement (runs/route.rst),
 # where eight on a tap reached 73 ps. A tap whose gated branches end more than
-# the late limit after the register leaves is moved one level up.
+# the late limit after the register leaves moves up the trunk (cts_trunk.tcl).
 set trunk_local_radius 30
 set trunk_distance_weight 0.3
 set trunk_max_fanout 8
@@ -32,7 +32,10 @@ set trunk_tap_buffer BUFx4_ASAP7_75t_L
 set trunk_tap_delay 30
 set trunk_tap_size 4
 set trunk_tap_radius 15
-set trunk_tap_late_limit 20
+# Late limit in ps: the correlator's power sums ended 18 ps late on average on
+# run -15's tree, under the 20 ps of earlier runs, while their latest
+# registers launched the worst path at the tree's start.
+set trunk_tap_late_limit 10
 # A tap whose gated branches end more than the early limit (ps) before the
 # register leaves gets another tap buffer in front, for up to this many rounds.
 set trunk_tap_early_limit 20
@@ -45,3 +48,11 @@ set trunk_tap_delay_rounds 3
 # allows 30 ps, and ungated leaves of run -11's tree lay from -29 to +42.5 ps.
 set cts_chain_end_skew 10
 set cts_chain_end_radius 20
+# Port register clock skew target of the tree stage at the slow corner, in
+# ps (port_registers.tcl). The tree stage's own port skew check allows 30 ps;
+# the chain ends alone left in_i0_q[4] 32.1 ps early on run -15's tree, and
+# this target on the same placement gave 26.0 ps (runs/functional.rst).
+set cts_port_skew_target 20
+# A late tap with at least this many registers below it may climb more than
+# one level up the trunk; smaller ones move one level at most
+set trunk_tap_climb_registers 100

@@ -127,12 +127,15 @@ def fitted_layer_rc(set_rc):
 # The estimate joins each pin to its route above the V1 via, so V1 lies on
 # no driver-to-load path, and its routes have fewer vias than the detailed
 # route. The vias above V1 therefore carry the platform's resistance times
-# VIA_FIT, and M5 and M3 capacitance are scaled once more by ROUTE_CAP_FIT.
-# VIA_FIT and the M5 factor are fitted to the extraction of run final-8; the
-# M3 factor to the mean M3 capacitance error of runs -6 and -7 with the other
-# fits in place, -4.46% and -5.65%, so 1 / (1 - 0.0506) (runs/rc_fit.rst).
+# VIA_FIT, and M3, M5 and M6 capacitance are scaled once more by
+# ROUTE_CAP_FIT. VIA_FIT is fitted to the extraction of run final-8; the M3
+# factor to the mean M3 capacitance error of runs -6 and -7 with the other
+# fits in place, -4.46% and -5.65%, so 1 / (1 - 0.0506). The M5 and M6
+# factors are fitted to the current RTL's layouts: M5 read +5.89% on run -15
+# with 0.934 in place, so 0.934 / 1.0589; M6 read +8.42% on run -14 and
+# +6.85% on run -15 with no factor, so 1 / 1.0764 (runs/rc_fit.rst).
 VIA_FIT = {"V2": 1.36, "V3": 1.36, "V4": 1.36, "V5": 1.36, "V6": 1.36, "V7": 1.36}
-ROUTE_CAP_FIT = {"M3": 1.053, "M5": 0.934}
+ROUTE_CAP_FIT = {"M3": 1.053, "M5": 0.882, "M6": 0.929}
 
 
 def route_rc_lines(set_rc):
