@@ -236,3 +236,52 @@ and neither is in the flow or the RTL:
   passed with 26.0 ps against 32.1 ps for run -15's own tree. Setup and hold
   after the tree's repair were unchanged (+30.5 ps, +5.0 ps at FF). It was not
   carried through routing.
+
+Late gated branches and the tree's port registers
+-------------------------------------------------
+
+Run -15's tree, rebuilt from its placement (``make cts THREADS=8`` from a
+clean build of 96af6ed, the same placement at +45.3 ps and the same tree start
+at -11.2 ps), was read register by register (clock arrival at every
+register's clock pin on the placement estimate, at the slow corner). Ungated
+register leaves lay at 365.6 ps on average (standard deviation 9.4 ps), the
+12,164 gated registers at 396.9 ps, and the gated branches of the header
+decoder's line (2,560 registers, +57 ps), the correlator's chain (2,368,
++47 ps) and the power sums (543, +20 ps, their latest registers +23 ps)
+ended late. Of the 90 setup paths under 45 ps at the tree's start, 70 ran
+between ungated registers: ``u_hdr.u_angle_a`` launched at 392.9 ps and
+captured at 354.5 ps. Its launching leaves hang below one level-3 net that
+carried 22 loads, 18 of them taps that the trunk had moved one level up
+without its fanout limit, so every leaf below that net came 30 to 40 ps late.
+
+Trials of the tree stage alone on that placement (four threads each; tree
+start is the worst setup slack before the tree's repair, against +45.3 ps
+at placement):
+
+======  ================================================  ===========  ============
+Trial   Late taps                                         Tree start   Leaves
+======  ================================================  ===========  ============
+run -15 one level up, no fanout limit                     -11.2 ps     365.0 ps
+t1      up to the best ancestor, fanout limit             (not timed)  505.7 ps
+t2      as t1, ancestors within the local radius only     -44.4 ps     348.3 ps
+t3      one level up within the fanout limit              -18.4 ps     363.7 ps
+t4      t3 with placement repaired to 60 ps               -3.7 ps      (59.5 ps at placement)
+t7      t3, and taps of 100 or more registers climb       +8.7 ps      388.0 ps
+        to the best ancestor
+======  ================================================  ===========  ============
+
+In t1 the small gates of the LENGTH table, up to 180 ps late, climbed to the
+top nets with long tap wires and slowed the whole tree by 140 ps. In t3 the
+level-3 net kept its fanout and the decoder paths came back to +12.0 ps, but
+the power sums stayed 27 ps late on a level-2 net, since a level-2 net was
+all one level could give them (-18.4 ps on ``u_corr.third[1][2]`` to
+``u_corr.power[15]``). t4 shows that the placement margin alone does not
+carry the loss (63.2 ps). In t7 the six large gated branches end within
+-20.0 to +3.6 ps of the register leaves (power sums +3.6, line +0.4, FHT
+-0.1, history -5.4, chain -10.6, buffer -20.0 ps), the tree's start reads
++8.7 ps (36.6 ps lost), the tree's repair ends at +30.1 ps with 348 fewer
+cells than run -15's tree, and ``check-port-skew`` on that tree passes with
+24.2 ps. The register leaves come 23 ps later, since the large taps load the
+top nets. The late limit is 10 ps in t5 and t7 (20 ps before); t5, t3 with
+that limit, gave the same tree as t3. t7's trunk is the flow's from commit
+b3c58e7, with the port register swaps at the tree stage (20 ps target).

@@ -285,7 +285,7 @@ proc trunk_build {block port_name report} {
   # on run -15's placement). Moves obey the fanout limit: run -15's tree had
   # 18 taps moved onto one level-3 net regardless (22 loads), and every
   # register leaf below it came 30 to 40 ps late. Taps with the most
-  # registers below them move first (runs/cts_trial.rst).
+  # registers below them move first (runs/functional.rst).
   estimate_parasitics -placement
   set late {}
   foreach tap $taps {
