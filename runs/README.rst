@@ -134,6 +134,18 @@ it), groute-15 after the route stage's repair (+16.3 ps as corrected, +20.9
 ps as estimated, before it), and final-18 after the ECO's 16 setup swaps, one
 port register driver swap and five hold swaps (+9.9 ps before them).
 
+The runs ending in -16 are ``make gds THREADS=10`` from a clean checkout of
+commit b3c58e7 with an empty build folder (1 h 30 min), whose tree stage
+lets late taps climb the trunk within its fanout limit and balances the port
+registers, and whose global-route estimate has M5 and M6 capacitance fitted
+to runs -14 and -15; then, on final-19, the sign-off command with
+``--record``, our own checks, ``make bench-outage`` and ``make views
+check-views`` side by side. place-16 equals place-15. cts-16 is after the
+tree's repair (+8.7 ps before it, against -11.2 ps in run -15), groute-16
+after the route stage's repair (+20.2 ps before it), and final-19 after one
+hold swap of the ECO, which found +15.2 ps and no port register over its
+target.
+
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 Run         Tree     Stage       WNS (ps)  TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
@@ -203,6 +215,11 @@ cts-15      3740fc2  clock tree  +30.5     0      +5.0       n/a       n/a    15
 groute-15   3740fc2  global      +25.0     0      +9.7       0         n/a    15,332.0    101,510
 droute-15   3740fc2  detailed    n/a       n/a    n/a        0         0      15,332.0    101,510
 final-18    3740fc2  extracted   +12.3     0      +5.5       0         0      15,332.0    101,510
+place-16    b3c58e7  placement   +45.3     0      (-12.6)    n/a       n/a    14,486.1    93,780
+cts-16      b3c58e7  clock tree  +30.1     0      +5.0       n/a       n/a    15,134.5    98,796
+groute-16   b3c58e7  global      +24.4     0      +9.9       0         n/a    15,295.8    101,009
+droute-16   b3c58e7  detailed    n/a       n/a    n/a        0         0      15,295.8    101,009
+final-19    b3c58e7  extracted   +15.2     0      +5.3       0         0      15,295.8    101,009
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 
 Records:
@@ -221,21 +238,21 @@ Records:
 * ``rc_fit.rst``: the wire RC fitted to extraction, before and after, and
   the placement and global-route estimates fitted to run -10.
 * ``functional.rst``: the five functional defects found after release 1.1,
-  their causes and fixes, their bench tests on the old and new RTL, and
-  run -14.
+  their causes and fixes, their bench tests on the old and new RTL, run -14,
+  and the trunk trials that led to run -16.
 * ``mutants.rst``: the surviving mutants and the tests written for them.
 * ``rtl_check.rst``: why the RTL comparison leaves registers unpaired, and
   the synthesis change that pairs them.
-* ``signoff.rst``: the whole sign-off runs of run -11 on final-13 and
-  final-14, of run -10 on final-11 and final-12 and of the release run on
-  final-10, both modes, with every miss; ``signoff.csv`` holds final-14's
-  figures as the command recorded them, and ``signoff_worst_paths.txt`` its
-  worst paths.
+* ``signoff.rst``: the whole sign-off runs of runs -16, -15 and -12 and of
+  run -11 on final-13 and final-14, of run -10 on final-11 and final-12 and
+  of the release run on final-10, both modes, with every miss;
+  ``signoff.csv`` holds final-19's figures as the command recorded them, and
+  ``signoff_worst_paths.txt`` its worst paths.
 
 ``fsync_place.png`` is the placed layout of place-s1 and
 ``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout
 of cts-2, and ``groute_worst_path.txt`` the worst path of groute-2.
 ``fsync_routed.png``, ``fsync_small.png``, ``routing_map.*`` and
-``drop_map.*`` are from final-18. In the
+``drop_map.*`` are from final-19. In the
 pictures, the macros are red, the grey vertical bands are the M7
 reservation, and the standard cells are coloured by unit.

@@ -285,3 +285,9 @@ cells than run -15's tree, and ``check-port-skew`` on that tree passes with
 top nets. The late limit is 10 ps in t5 and t7 (20 ps before); t5, t3 with
 that limit, gave the same tree as t3. t7's trunk is the flow's from commit
 b3c58e7, with the port register swaps at the tree stage (20 ps target).
+
+Run -16 lays out the RTL with that flow from a clean checkout (``README.rst``).
+Its tree stage repeated t7 exactly at ten threads (tree start +8.7 ps, after
+the repair +30.1 ps, ``check-port-skew`` 24.2 ps), and on its database
+final-19 the sign-off command passed and all eight of our checks passed,
+placement to tree losing 36.6 ps against its 45 ps margin (``signoff.rst``).

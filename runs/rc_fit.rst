@@ -402,3 +402,27 @@ which also lie on the layers. The route stage's own figures: +19.7 ps as
 estimated and +14.0 ps corrected at its start, +26.9 ps corrected after its
 repair, and +10.2 ps at the first extracted timing (16.7 ps lost, against
 22.9 ps in run -10).
+
+Runs -14 to -16: M5 and M6 fitted to the current RTL
+----------------------------------------------------
+
+The RTL that mends the five functional defects (``functional.rst``) put more
+wire on M5 and M6, and on its first two layouts ``make check-rc`` failed on
+those layers' capacitance alone: run -14 M6 +8.42%, run -15 M5 +5.89% and M6
++6.85% (M5 carrying 20 mm and M6 19 mm of 488 mm of signal wire on run -15),
+every other layer within 2.4% and resistance within 1.6%. Both runs used the
+same flow, so their errors were taken as the fit: M5's route-stage factor
+went from 0.934 to 0.934 / 1.0589 = 0.882 (run -15, the only M5 figure
+recorded) and M6 gained one of 1 / 1.0764 = 0.929 (the mean of runs -14 and
+-15), in ``ROUTE_CAP_FIT`` of ``flow/tech/setup.py``, commit b3c58e7.
+
+Run -16 is the first layout that repaired on them (``README.rst``), and
+neither of its databases was used to set them. ``make check-rc`` on its
+routed database (7_route.odb, record ``rc_correlation.csv``)::
+
+    check-rc: PASS 7_route.odb: M2 C +2.20%, M2 R -0.97%, M3 C +1.67%, M3 R +1.32%, M4 C +1.82%, M4 R +0.20%, M5 C -1.75%, M5 R -1.34%, M6 C -1.64%, M6 R +0.49%; worst setup slack 24.63 ps estimated, 15.20 ps extracted (2 layer figures with under 20 nets not judged), record rc_correlation.csv
+
+Run -16's tree differs from run -15's (``functional.rst``), and its route
+put 9.1 mm on M5 and 14.0 mm on M6, so part of the change on those layers
+comes from the layout and not from the factors. M7 carries five nets
+(268 um), too few to judge.

@@ -1,6 +1,41 @@
 Whole sign-off run
 ==================
 
+Run -16, release 1.2
+--------------------
+
+Run -16 is ``make gds THREADS=10`` from a clean checkout of commit b3c58e7
+with an empty build folder (1 h 30 min), then, on its database final-19 and
+side by side, ``signoff run signoff/fsync.toml -j 9 --record`` (22 min), our
+own checks one by one, ``make bench-outage`` and ``make views check-views``.
+The sign-off command ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +15.2 ps at SS, hold +5.3 ps at FF, +12.4 ps at TT and +24.6 ps
+at SS, clock slew 34.2 ps at TT, port skew 22.0 ps (``in_i0_q[4]``, 137
+port registers of clk), data slew 242.4 ps, IR drop 1.52% on VDD and 1.00%
+on VSS at 127.2 mW, 0 DRC and router violations, LVS, equivalence with the
+synthesised netlist and with the RTL, crossings, gate-level simulation,
+coverage (99.8% and 99.5%) and mutants (29 of 30, 18 of 20, the same three
+survivors). ``signoff.csv`` holds its figures and ``signoff_worst_paths.txt``
+its worst paths. All eight of our checks passed::
+
+    check-scan-shift: PASS 8_final.odb, 16 chains ... (18552 scan flops), 1322 shift cycles
+    check-xprop: PASS 0 samples with an unknown output over 9100 core clocks (4948 valid, 2 with a frame flag, 129 replies)
+    check-utilization: PASS floorplan 48.51% (target 48 +/- 1), final 52.15% (8_final.odb)
+    check-slvt: PASS 8_final.odb: 0.2% SLVT (231 of 101009 cells, limit 25%; LVT 32819, RVT 67959)
+    check-layers: PASS 8_final.odb: 21 M7 bands up to 3.968 um wide at 11.904 um pitch cover 1302 of 3949 tracks (33.0%); signal M2-M7, clock M4-M7; ...
+    check-port-skew: PASS 6_cts.odb: clk slow 137 registers, insertion 388.6 ps, spread 24.2 ps (limit 30); clk fast 137 registers, insertion 222.8 ps, spread 16.6 ps (limit 30); ctrl_clk slow 198 registers, insertion 113.1 ps, spread 5.9 ps (limit 30); ctrl_clk fast 198 registers, insertion 65.1 ps, spread 4.0 ps (limit 30)
+    check-rc: PASS 7_route.odb: ... M5 C -1.75%, M5 R -1.34%, M6 C -1.64%, M6 R +0.49%; worst setup slack 24.63 ps estimated, 15.20 ps extracted ...
+    check-margins: PASS slack lost/margin in ps: place->cts_start +36.6/45, cts->global_route_start +9.9/30, global_route->eco_start +9.2/20, eco->final +0.0/10, final->signoff +0.0/20
+
+``make check-views`` passed (largest port slack difference 0.00 ps at the
+constraints' load and 0.97 ps at 16 fF), and the long-outage case passed
+(4,244,072 core clocks). The three rows of ``signoff/pending`` were taken out
+after this run, since their checks pass on final-19; the run itself read
+the file with them.
+
 Run -15, the current RTL
 ------------------------
 
