@@ -34,7 +34,11 @@ its worst paths. All eight of our checks passed::
 constraints' load and 0.97 ps at 16 fF), and the long-outage case passed
 (4,244,072 core clocks). The three rows of ``signoff/pending`` were taken out
 after this run, since their checks pass on final-19; the run itself read
-the file with them.
+the file with them. The sign-off command then ran once more on final-19 from
+a checkout of commit 919b3b6, with the emptied file (``signoff run
+signoff/fsync.toml -j 8 --record``, 24 min): ``SIGNOFF PASS fsync: 28
+passed``, with every recorded figure equal (``signoff.csv`` unchanged), and
+``make check-margins`` after it gave the same margins.
 
 Run -15, the current RTL
 ------------------------

@@ -28,7 +28,10 @@ passed. Those are the pieces that `make signoff RECORD=1` runs in turn; they
 ran side by side on final-19 ([runs/signoff.rst](runs/signoff.rst)). The
 commits after b3c58e7 change documents, records, `signoff/pending` (its
 three rows of our own checks taken out, since they pass on final-19) and
-one comment of `flow/scripts/cts_trunk.tcl`.
+one comment of `flow/scripts/cts_trunk.tcl`. The sign-off command and
+`check-margins` ran again on final-19 from a checkout of 919b3b6, with the
+emptied `signoff/pending`: SIGNOFF PASS with 28 groups passed and the same
+recorded figures, and the same margins.
 
 The RTL is that of commit 3740fc2, which mends five functional defects of
 release 1.1 (design review R23 to R27,
