@@ -12,6 +12,34 @@ source $::env(TECH_DIR)/via_rc.tcl
 source $::env(TECH_DIR)/route_layers.tcl
 source $::env(FLOW_DIR)/scripts/route_parasitics.tcl
 
+# Keep-outs beside the M7 supply straps
+# On M7 a signal wire on the track next to a supply strap carries 26% more
+# capacitance per um than one three or more tracks away (probe wires in
+# run -16's routed database, runs/rc_fit.rst), and the global-route estimate
+# cannot know the track. An obstruction of route_m7_keepout um on each side
+# of every M7 strap keeps signal wires off the two nearest tracks, so every
+# M7 signal wire sees the surroundings that the estimate's M7 capacitance is
+# fitted to (ROUTE_CAP_FIT in flow/tech/setup.py).
+set m7 [[ord::get_db_tech] findLayer M7]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($route_m7_keepout * $dbu)}]
+set core_height [[$block getCoreArea] dy]
+set keepouts 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box getDY] < $core_height / 2} continue
+      odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
+      odb::dbObstruction_create $block $m7 [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
+      incr keepouts 2
+    }
+  }
+}
+if {$keepouts == 0} {
+  error "route: no M7 supply strap for the keep-outs"
+}
+puts "route: $keepouts M7 keep-outs of $route_m7_keepout um beside the supply straps"
+
 # Global route
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing

@@ -15,6 +15,10 @@ set route_setup_margin 20
 # two-pin nets (+8.6%, but fewer loads on each path) stay as estimated, which
 # keeps every layer of run -10 inside the 5% bar (M2 +3.8%, M6 -1.6%).
 set route_cap_classes {3:5:1.055 6:15:1.087 16:0:1.193}
+# Width of the M7 keep-out on each side of every M7 supply strap, in um
+# (flow/scripts/route.tcl). With M7 at 0.064 um pitch it removes the two
+# tracks nearest each strap edge; the third lies 0.184 um or more away.
+set route_m7_keepout 0.16
 # Slew and capacitance margins of the repair on global-route parasitics, in
 # percent of the limit. In final-8 one placement buffer's 27 loads read up
 # to 355 ps after extraction against the 320 ps limit, about 11% over what

@@ -134,8 +134,15 @@ def fitted_layer_rc(set_rc):
 # factors are fitted to the current RTL's layouts: M5 read +5.89% on run -15
 # with 0.934 in place, so 0.934 / 1.0589; M6 read +8.42% on run -14 and
 # +6.85% on run -15 with no factor, so 1 / 1.0764 (runs/rc_fit.rst).
+# M7 carries a few signal nets and no other signal wire lies beside them, so
+# its factor comes from the extraction of 8,378 isolated probe wires, 8 um
+# long, laid in the free M7 tracks of run -16's routed database
+# (scripts/records/m7_probes.tcl): 0.1090 fF/um on average at 0.16 um or
+# more from a supply strap, where the route stage's keep-outs hold signal
+# wires (route_m7_keepout in flow/settings/route.tcl), against 0.1380 fF/um
+# from RC_FIT, so 0.1090 / 0.1380.
 VIA_FIT = {"V2": 1.36, "V3": 1.36, "V4": 1.36, "V5": 1.36, "V6": 1.36, "V7": 1.36}
-ROUTE_CAP_FIT = {"M3": 1.053, "M5": 0.882, "M6": 0.929}
+ROUTE_CAP_FIT = {"M3": 1.053, "M5": 0.882, "M6": 0.929, "M7": 0.790}
 
 
 def route_rc_lines(set_rc):
