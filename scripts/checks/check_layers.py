@@ -15,6 +15,7 @@ from checklib import CheckError
 
 NAME = "check-layers"
 BAND_WIDTH_MAX_UM = 4.1
+KEEPOUT_WIDTH_MAX_UM = 1.0
 TRACK_SHARE = 1 / 3
 TRACK_SHARE_TOLERANCE = 0.03
 TOP_SIGNAL_LAYER = "M7"
@@ -30,8 +31,15 @@ def check_bands(values):
     if count == 0:
         raise CheckError("no M7 obstruction")
     die = [float(value) for value in values["die_um"].split()]
-    bands = sorted(tuple(float(value) for value in values[f"m7_obstruction_{index}"].split())
-                   for index in range(count))
+    obstructions = sorted(tuple(float(value) for value in values[f"m7_obstruction_{index}"].split())
+                          for index in range(count))
+    # The route stage adds keep-outs of a fraction of a um beside the M7
+    # supply straps (route_m7_keepout in flow/settings/route.tcl); they are
+    # not part of the reservation
+    bands = [box for box in obstructions if box[2] - box[0] > KEEPOUT_WIDTH_MAX_UM]
+    keepouts = len(obstructions) - len(bands)
+    if not bands:
+        raise CheckError("no M7 band among the M7 obstructions")
     widest = max(x1 - x0 for x0, _, x1, _ in bands)
     if widest > BAND_WIDTH_MAX_UM:
         problems.append(f"a band is {widest:.3f} um wide")
@@ -57,8 +65,8 @@ def check_bands(values):
     share = covered / len(tracks)
     if abs(share - TRACK_SHARE) > TRACK_SHARE_TOLERANCE:
         problems.append(f"the bands cover {100 * share:.1f}% of the M7 tracks")
-    summary = (f"{count} M7 bands up to {widest:.3f} um wide at {pitch:.3f} um pitch "
-               f"cover {covered} of {len(tracks)} tracks ({100 * share:.1f}%)")
+    summary = (f"{len(bands)} M7 bands up to {widest:.3f} um wide at {pitch:.3f} um pitch "
+               f"cover {covered} of {len(tracks)} tracks ({100 * share:.1f}%), {keepouts} strap keep-outs")
     return problems, summary
 
 

@@ -18,7 +18,6 @@ CAP_LIMIT_PCT = 5.0
 RES_LIMIT_PCT = 10.0
 SLACK_LIMIT_PS = 20.0
 DOMINANT_SHARE = 0.7
-MIN_NETS = 20
 UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
 
 
@@ -97,23 +96,26 @@ def joining_resistance(pins, resistors):
 
 
 def dominant_layers(path):
+    """Each net's dominant layer (70% of its wire or more), and every layer that carries wire."""
     layers = {}
+    carried = set()
     for line in path.read_text().splitlines():
         fields = line.split()
         lengths = dict(zip(fields[1::2], map(float, fields[2::2])))
         total = sum(lengths.values())
         if total <= 0:
             continue
+        carried.update(layer for layer, length in lengths.items() if length > 0)
         layer = max(lengths, key=lengths.get)
         if lengths[layer] >= DOMINANT_SHARE * total:
             layers[fields[0].replace("\\", "")] = (layer, total)
-    return layers
+    return layers, carried
 
 
 def compare(folder, values):
     estimated = read_spef(folder / "estimated.spef")
     extracted = read_spef(folder / "extracted.spef")
-    layers = dominant_layers(folder / "net_layers.txt")
+    layers, carried = dominant_layers(folder / "net_layers.txt")
     totals = {}
     for name, (layer, length) in layers.items():
         if name not in estimated or name not in extracted:
@@ -129,14 +131,18 @@ def compare(folder, values):
 
     rows = []
     problems = []
+    # Every layer that carries wire is judged, however few nets it carries
+    unjudged = sorted(carried - set(totals))
+    if unjudged:
+        problems.append(f"{', '.join(unjudged)} {'carries' if len(unjudged) == 1 else 'carry'} wire but no net "
+                        f"has {'it' if len(unjudged) == 1 else 'them'} as its dominant layer, so "
+                        f"{'it' if len(unjudged) == 1 else 'they'} cannot be judged")
     for layer in sorted(totals, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
         nets, length, est_c, ext_c, est_r, ext_r = totals[layer]
         for kind, estimate, extract, limit in (("capacitance_ff", est_c, ext_c, CAP_LIMIT_PCT),
                                                 ("resistance_ohm", est_r, ext_r, RES_LIMIT_PCT)):
             error = 100.0 * (estimate - extract) / extract if extract else float("inf")
-            if nets < MIN_NETS:
-                result = "not judged"
-            elif abs(error) <= limit:
+            if abs(error) <= limit:
                 result = "pass"
             else:
                 result = "fail"
@@ -163,18 +169,24 @@ def write_record(path, database, rows):
     path.write_text("\n".join(lines) + "\n")
 
 
-def synthetic(folder, cap_scale, res_scale=1.0):
-    """Made-up parasitics of 30 M3 nets whose estimate has the given capacitance and
-    joining resistance against extraction."""
+def synthetic(folder, cap_scale, res_scale=1.0, few_cap_scale=None, stray=False):
+    """Made-up parasitics: 30 M3 nets and 3 M2 nets whose estimate has the given
+    capacitance and joining resistance against extraction (the M2 nets' capacitance
+    few_cap_scale where given), and with stray, one more net whose M4 wire is no
+    net's dominant layer."""
     folder.mkdir(parents=True, exist_ok=True)
+    nets = [(f"net_{index}", f"M3 {10.0 + index:.1f} M2 0.5", 10 + index, cap_scale) for index in range(30)]
+    nets += [(f"few_{index}", f"M2 {12.0 + index:.1f} M3 0.3", 12 + index,
+              cap_scale if few_cap_scale is None else few_cap_scale) for index in range(3)]
+    if stray:
+        nets.append(("stray", "M3 5.0 M4 4.0", 9, cap_scale))
     layers = []
     spefs = {"estimated": [], "extracted": []}
-    for index in range(30):
-        name = f"net_{index}"
-        layers.append(f"{name} M3 {10.0 + index:.1f} M2 0.5")
-        for kind, cap_factor, res_factor in (("estimated", cap_scale, res_scale), ("extracted", 1.0, 1.0)):
-            cap = 0.2 * (10 + index) * cap_factor
-            wire = 0.03 * (10 + index) * res_factor
+    for index, (name, wires, length, scale) in enumerate(nets):
+        layers.append(f"{name} {wires}")
+        for kind, cap_factor, res_factor in (("estimated", scale, res_scale), ("extracted", 1.0, 1.0)):
+            cap = 0.2 * length * cap_factor
+            wire = 0.03 * length * res_factor
             resistors = [f"u{index}a:Y {name}:1 0.02", f"{name}:1 {name}:2 {wire - 0.02:.5f}", f"{name}:2 u{index}b:A 0.01"]
             # a quarter of the resistance again in dead-end stacks of two vias, as the estimate has
             if kind == "estimated":
@@ -185,9 +197,9 @@ def synthetic(folder, cap_scale, res_scale=1.0):
             spefs[kind].append(f"*D_NET {name} {cap:.5f}\n*CONN\n*I u{index}a:Y O *D INVx1\n*I u{index}b:A I *D INVx1\n"
                                f"*CAP\n1 {name}:1 {cap:.5f}\n*RES\n{body}\n*END\n")
     (folder / "net_layers.txt").write_text("\n".join(layers) + "\n")
-    for kind, nets in spefs.items():
+    for kind, texts in spefs.items():
         (folder / f"{kind}.spef").write_text("*SPEF \"ieee 1481-1999\"\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n\n"
-                                             + "\n".join(nets))
+                                             + "\n".join(texts))
     return {"slack_estimated_ps": "-12.0", "slack_extracted_ps": "-20.0"}
 
 
@@ -198,7 +210,8 @@ def main():
     parser.add_argument("--record", help="correlation record (default: runs/rc_correlation.csv for the flow's database)")
     parser.add_argument("--self-test", action="store_true",
                         help="judge made-up parasitics, 2%% apart with dead-end vias, which must pass, "
-                             "and 8%% apart in capacitance or 15%% in resistance, which must fail")
+                             "and 8%% apart in capacitance, 15%% in resistance, three nets of one layer 15%% "
+                             "apart, or wire on no net's dominant layer, which must fail")
     args = parser.parse_args()
     folder = checklib.scratch("rc_bad" if args.self_test else "rc")
 
@@ -206,12 +219,15 @@ def main():
         _, good = compare(folder / "good", synthetic(folder / "good", 1.02, 1.02))
         _, bad_cap = compare(folder / "bad_cap", synthetic(folder / "bad_cap", 1.08))
         _, bad_res = compare(folder / "bad_res", synthetic(folder / "bad_res", 1.0, 1.15))
-        ok = not good and bool(bad_cap) and bool(bad_res)
-        checklib.finish(NAME + " self-test", ok,
-                        f"made-up parasitics 2% apart {'passed' if not good else 'failed'} "
-                        f"({'; '.join(good) or 'no problem found'}), "
-                        f"8% apart in capacitance {'failed' if bad_cap else 'passed'} ({'; '.join(bad_cap) or 'no problem found'}), "
-                        f"15% apart in resistance {'failed' if bad_res else 'passed'} ({'; '.join(bad_res) or 'no problem found'})")
+        _, bad_few = compare(folder / "bad_few", synthetic(folder / "bad_few", 1.0, few_cap_scale=1.15))
+        _, bad_stray = compare(folder / "bad_stray", synthetic(folder / "bad_stray", 1.0, stray=True))
+        ok = not good and bool(bad_cap) and bool(bad_res) and bool(bad_few) and bool(bad_stray)
+        cases = [("made-up parasitics 2% apart", good), ("8% apart in capacitance", bad_cap),
+                 ("15% apart in resistance", bad_res), ("three M2 nets 15% apart in capacitance", bad_few),
+                 ("M4 wire on no net's dominant layer", bad_stray)]
+        checklib.finish(NAME + " self-test", ok, ", ".join(
+            f"{label} {'failed' if problems else 'passed'} ({'; '.join(problems) or 'no problem found'})"
+            for label, problems in cases))
 
     database = Path(args.db) if args.db else checklib.latest(*DATABASES)
     if database is None or not database.exists():
@@ -230,12 +246,13 @@ def main():
     except CheckError as error:
         checklib.fail(NAME, f"{database.name}: could not run: {error}")
 
-    judged = [row for row in rows if row[-1] != "not judged"]
-    summary = ", ".join(f"{row[0].replace('_capacitance_ff', ' C').replace('_resistance_ohm', ' R')} {row[5]}%"
-                        for row in rows if row[0] != "worst_setup_slack_ps" and row[-1] != "not judged")
+    summary = ", ".join(f"{row[0].replace('_capacitance_ff', ' C').replace('_resistance_ohm', ' R')} {row[5]}% "
+                        f"({row[1]} nets)" if "capacitance" in row[0] else
+                        f"{row[0].replace('_resistance_ohm', ' R')} {row[5]}%"
+                        for row in rows if row[0] != "worst_setup_slack_ps")
     slack = rows[-1]
-    text = (f"{database.name}: {summary}; worst setup slack {slack[3]} ps estimated, {slack[4]} ps extracted "
-            f"({len(rows) - len(judged)} layer figures with under {MIN_NETS} nets not judged)")
+    text = (f"{database.name}: every layer that carries wire judged: {summary}; "
+            f"worst setup slack {slack[3]} ps estimated, {slack[4]} ps extracted")
 
     record = Path(args.record) if args.record else None
     if record is None and args.db is None:

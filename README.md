@@ -19,7 +19,10 @@ notes are in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Targets and results
 
-The block signs off on the current RTL. Run -16 laid it out from a clean
+The block is not signed off on the current RTL: `make check-rc`, which now
+judges every layer that carries wire however few nets it carries, fails on
+final-19 with M7 capacitance +15.67% against the 5% bar (row `rc` of
+`signoff/pending`). Everything else below stands as measured. Run -16 laid it out from a clean
 checkout of commit b3c58e7 with an empty build folder (`make gds
 THREADS=10`, 1 h 30 min), and on its database final-19 the sign-off command
 ended SIGNOFF PASS with 28 groups passed (lock included), all eight of our
@@ -80,7 +83,7 @@ margins and the port skew final-19 of the current RTL; final-10 is release
 | Clock slew at TT | 71.2 ps on 21 pins; the flow's check saw none | 34.8 ps (43.1 ps on final-12); leaves of 12 sinks within 10.8 um, a leaf buffer for each macro clock, and a TT check on the flow's extraction that stops the final stage | closed |
 | Data slew | 27 pins, 355 ps | none over 320 ps (worst 240.4 ps); every repair keeps data nets to 32 loads, which splits the long nets of up to 132 loads that broke the limit in final-9, and the placement estimate now reads wires at their extracted RC | closed |
 | RTL comparison | 1,710 registers unpaired | every register and macro input pairs and compares (247 of 55,386 points on random cycles) | closed |
-| Wire RC | R +24.2% on M2, C +6.1% on M5; slack -52.0 ps extracted against +10.5 ps | every layer within 2.2% (C) and 1.4% (R) on final-19; slack +24.6 ps from the global-route parasitics against +15.2 ps extracted, 9.4 ps apart (20 ps bar). The estimate's parasitics file is made whole (it left 6,025 fF on pin nodes out), data nets of three or more pins are scaled by their pin count, M5 and M6 capacitance are fitted to the current RTL's layouts (runs -14 and -15), and the placement estimate is scaled to extraction ([runs/rc_fit.rst](runs/rc_fit.rst)) | closed |
+| Wire RC | R +24.2% on M2, C +6.1% on M5; slack -52.0 ps extracted against +10.5 ps | M7 capacitance +15.67% on final-19 (5 nets), over the 5% bar; M2 to M6 within 2.2% (C) and 1.4% (R); slack +24.6 ps from the global-route parasitics against +15.2 ps extracted, 9.4 ps apart (20 ps bar). The estimate's parasitics file is made whole (it left 6,025 fF on pin nodes out), data nets of three or more pins are scaled by their pin count, M5 and M6 capacitance are fitted to the current RTL's layouts (runs -14 and -15), and the placement estimate is scaled to extraction ([runs/rc_fit.rst](runs/rc_fit.rst)) | open |
 | Stage margins | passed while final-6 lost 62 ps | slack lost from each stage's result to the next stage's first timing, against its margin, in run -16: placement to tree 36.6/45 ps, tree to global route 9.9/30, global route to extraction 9.2/20, ECO to final 0.0/10, final to sign-off 0.0/20. The placement stages see the clock gates' expected latency, and the trunk's large gated branches end within 20 ps of the register leaves (runs/functional.rst) | closed |
 | Hold | +1.4 ps at SS, +3.5 ps at FF | +20.5 ps at SS, +5.2 ps at FF in sign-off; +5.2 ps at FF in the flow's extraction, over its 5 ps margin | closed |
 | Outline | die 1.472:1 | die 3:2, 42,578 um2; the floorplan check judges the die's aspect | closed |
