@@ -88,7 +88,7 @@ cts: place
 
 route: cts
 	$(STAGE) route --log $(LOGS)/7_route.log \
-	  --inputs $(BUILD)/6_cts.odb flow/scripts/route.tcl flow/scripts/report.tcl flow/scripts/route_parasitics.tcl flow/scripts/route_parasitics.py \
+	  --inputs $(BUILD)/6_cts.odb flow/scripts/route.tcl flow/scripts/report.tcl flow/scripts/route_parasitics.tcl flow/scripts/route_parasitics.py $(SETTINGS)/m7_cap_map.tcl \
 	    $(SETTINGS)/route.tcl $(TECH)/rc.tcl $(TECH)/via_rc.tcl $(TECH)/route_layers.tcl $(SDC_ALL) $(COMMON) \
 	  --outputs $(BUILD)/7_route.odb -- $(OPENROAD_RUN) flow/scripts/route.tcl
 

@@ -37,7 +37,7 @@ def scale_for(name, pins, classes):
     return 1.0
 
 
-def correct_net(lines, classes, counts):
+def correct_net(lines, classes, counts, extra=None):
     fields = lines[0].split()
     if len(fields) != 3:
         raise ValueError(f"unparsed net header: {lines[0].strip()}")
@@ -61,6 +61,13 @@ def correct_net(lines, classes, counts):
         elif section == "*CAP" and parts:
             raise ValueError(f"coupling capacitance in net {name} is not handled: {line.strip()}")
     scale = scale_for(name, len(pins), classes)
+    # Capacitance added to the net before its class factor (the M7 map), on
+    # its listed nodes in proportion to their capacitance
+    delta = (extra or {}).pop(name.replace("\\", ""), 0.0)
+    if delta and listed <= 0:
+        raise ValueError(f"net {name} lists no node for its added {delta:.4g} fF")
+    node_scale = 1.0 + delta / listed if delta else 1.0
+    counts["extra_ff"] = counts.get("extra_ff", 0.0) + delta
     missing = total - listed
     if missing < -1e-4 * max(total, 1.0):
         raise ValueError(f"net {name} lists {listed:.6g} fF of capacitance against its total of {total:.6g} fF")
@@ -70,7 +77,7 @@ def correct_net(lines, classes, counts):
     if scale != 1.0:
         counts["scaled"] += 1
         counts["added_ff"] += total * (scale - 1.0)
-    out = [f"*D_NET {name} {total * scale:.6g}\n"]
+    out = [f"*D_NET {name} {(total + delta) * scale:.6g}\n"]
     section = ""
     index = max(caps, default=0)
     restored = False
@@ -91,7 +98,7 @@ def correct_net(lines, classes, counts):
             continue
         parts = line.split()
         if section == "*CAP" and len(parts) == 3:
-            out.append(f"{parts[0]} {parts[1]} {float(parts[2]) * scale:.6g}\n")
+            out.append(f"{parts[0]} {parts[1]} {float(parts[2]) * node_scale * scale:.6g}\n")
         else:
             out.append(line)
     if share > 0 and not restored:
@@ -118,8 +125,21 @@ def each_net(source, fix_net):
         raise ValueError(f"unterminated net {net[0].split()[1]}")
 
 
-def correct(source, classes, counts):
-    return each_net(source, lambda net: correct_net(net, classes, counts))
+def correct(source, classes, counts, extra=None):
+    return each_net(source, lambda net: correct_net(net, classes, counts, extra))
+
+
+def read_extra(path):
+    """Capacitance to add per net, in fF: lines of 'net delta', '#' for comments."""
+    extra = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2:
+            raise ValueError(f"{path} line {number}: unparsed: {line.strip()}")
+        extra[fields[0].replace("\\", "")] = float(fields[1])
+    return extra
 
 
 def parse_classes(text):
@@ -194,6 +214,12 @@ def self_test():
     problems = [f"{name}: total {got[name][0]:.4g} listed {got[name][1]:.4g}, wanted {total} and {listed}"
                 for name, (total, listed) in wanted.items()
                 if abs(got[name][0] - total) > 1e-6 or abs(got[name][1] - listed) > 1e-6]
+    # 1 fF added to net b before its factor of 1.5
+    lines = list(correct((header + SELF_TEST_NETS).splitlines(True), parse_classes("3:5:1.5 6:0:2"), dict(counts),
+                         {"b": 1.0}))
+    got = totals(lines)
+    if abs(got["b"][0] - 4.5) > 1e-6 or abs(got["b"][1] - 4.5) > 1e-6 or abs(got["a"][0] - 1.0) > 1e-6:
+        problems.append(f"added capacitance: b total {got['b'][0]:.4g} listed {got['b'][1]:.4g}, wanted 4.5 and 4.5")
     bad = SELF_TEST_NETS.replace("1 a:1 0.8", "1 a:1 0.8\n2 a:1 b:1 0.1")
     try:
         list(correct((header + bad).splitlines(True), [], dict(counts)))
@@ -203,7 +229,7 @@ def self_test():
     if problems:
         sys.exit("route_parasitics self-test: FAIL -- " + "; ".join(problems))
     print("route_parasitics self-test: pass (pin capacitance restored, data nets scaled by pin count, "
-          "clock net left alone, coupling capacitance refused)")
+          "clock net left alone, added capacitance scaled with its net, coupling capacitance refused)")
 
 
 def main():
@@ -211,6 +237,7 @@ def main():
     parser.add_argument("source", nargs="?")
     parser.add_argument("target", nargs="?")
     parser.add_argument("--classes", default="", help="pin classes of data nets and their factors, low:high:factor")
+    parser.add_argument("--extra", help="capacitance to add per net before its class factor, lines of 'net fF'")
     parser.add_argument("--self-test", action="store_true", help="correct made-up nets and refuse a bad one")
     args = parser.parse_args()
     if args.self_test:
@@ -219,7 +246,12 @@ def main():
     if not args.source or not args.target:
         parser.error("source and target are needed")
     classes = parse_classes(args.classes)
-    counts = {"nets": 0, "scaled": 0, "restored_ff": 0.0, "added_ff": 0.0}
+    counts = {"nets": 0, "scaled": 0, "restored_ff": 0.0, "added_ff": 0.0, "extra_ff": 0.0}
+    try:
+        extra = read_extra(args.extra) if args.extra else {}
+    except (OSError, ValueError) as problem:
+        sys.exit(f"route_parasitics: {problem}")
+    wanted = len(extra)
     with open(args.source) as source:
         header = source.read(4096)
         if not re.search(r"^\*C_UNIT 1 FF$", header, re.M):
@@ -227,13 +259,17 @@ def main():
         source.seek(0)
         try:
             with open(args.target, "w") as target:
-                target.writelines(correct(source, classes, counts))
+                target.writelines(correct(source, classes, counts, extra))
         except ValueError as problem:
             sys.exit(f"route_parasitics: {args.source}: {problem}")
     if counts["nets"] == 0:
         sys.exit(f"route_parasitics: no net in {args.source}")
+    if extra:
+        sys.exit(f"route_parasitics: {len(extra)} nets of {args.extra} are not in {args.source}, "
+                 f"first {next(iter(extra))}")
     print(f"route_parasitics: {counts['nets']} nets, {counts['restored_ff']:.1f} fF restored on pins, "
-          f"{counts['scaled']} nets scaled, {counts['added_ff']:+.1f} fF added")
+          f"{counts['scaled']} nets scaled, {counts['added_ff']:+.1f} fF added"
+          + (f", {wanted} nets given {counts['extra_ff']:+.2f} fF by {args.extra}" if args.extra else ""))
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@
 # PROBE_LEN um, 2 um apart along the track, wherever the wire and its
 # spacing miss every M7 shape of the database (straps, obstructions and
 # signal wires). Each probe is a net of its own without pins. Writes
-# PROBE_OUT.txt (probe positions and the M7 supply straps) and
+# PROBE_OUT.txt (probe positions, the M7 supply straps and the band pitch) and
 # PROBE_OUT.spef.
 
 source $::env(TECH_DIR)/tech.tcl
@@ -50,6 +50,21 @@ foreach obstruction [$block getObstructions] {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# The reservation bands: east edge of the westmost band and the band pitch
+set edges {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7 && [$box getDX] > $dbu} {
+    lappend edges [$box xMax]
+  }
+}
+set edges [lsort -integer $edges]
+if {[llength $edges] < 2} {
+  error "fewer than two M7 reservation bands"
+}
+puts $out [format "bands %.4f %.4f" [expr {[lindex $edges 0] / double($dbu)}] \
+  [expr {([lindex $edges 1] - [lindex $edges 0]) / double($dbu)}]]
 
 set grid [$block findTrackGrid $m7]
 lassign [$grid getGridPatternX 0] origin lines step
