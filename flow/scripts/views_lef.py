@@ -116,10 +116,12 @@ for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
     pins.append((bterm, shapes))
 
 # Reserved bands
-# The bands are the block's own obstructions on the band layer. Leaving them
-# open in the abstract is only right if the block has nothing in them.
+# The bands are the block's own obstructions on the band layer, wider than
+# 1 um. Leaving them open in the abstract is only right if the block has
+# nothing in them. The narrow keep-outs beside the M7 straps stay covered,
+# since they only keep the block's own wires off the straps.
 bands = [box_of(obstruction.getBBox()) for obstruction in block.getObstructions()
-         if obstruction.getBBox().getTechLayer() == band_layer]
+         if obstruction.getBBox().getTechLayer() == band_layer and obstruction.getBBox().getDX() > dbu]
 if not bands:
     sys.exit(f"views_lef: the block has no {BAND_LAYER} obstructions to leave open")
 intruders = [(name, box) for name, box in band_layer_shapes() for band in bands if overlaps(box, band)]

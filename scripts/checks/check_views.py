@@ -331,7 +331,9 @@ def lef_problems(macro, design):
         if use not in ("POWER", "GROUND"):
             for layer, box in shapes:
                 signal_pins.setdefault(layer, []).append(box)
-    bands = [shift(box) for box in design["bands"]]
+    # Reserved bands are the M7 blockages wider than 1 um; the keep-outs beside
+    # the M7 straps are narrower and must stay covered
+    bands = [shift(box) for box in design["bands"] if box[2] - box[0] > dbu]
     if not bands:
         problems.append(f"the DEF has no {BAND_LAYER} bands")
     clearance = round(PIN_CLEARANCE_UM * dbu)
