@@ -903,7 +903,9 @@ def main():
             problems += [f"fsync_{mode}_{corner} models: {problem}" for problem in found]
             figures.append(f"{mode} {corner} {largest['load']:.2f}/{largest['second']:.2f}")
 
-    text = (f"{len(macro['pins'])} LEF pins, {len(design['bands'])} open {BAND_LAYER} bands; "
+    wide = sum(1 for box in design["bands"] if box[2] - box[0] > design["dbu"])
+    text = (f"{len(macro['pins'])} LEF pins, {wide} open {BAND_LAYER} bands, "
+            f"{len(design['bands']) - wide} {BAND_LAYER} keep-outs covered; "
             f"{design['cells']} cells with {design['physical']} taps and fillers left out; models against flat, largest port slack difference in ps at the "
             f"constraints' load and at {SECOND_LOAD_FF:g} fF: {', '.join(figures)}")
     checklib.finish(NAME, not problems, text + ("" if not problems else f" -- {len(problems)} problems: "
