@@ -9,12 +9,13 @@ clocked at 1.0 GHz (``clk``) and 400 MHz (``ctrl_clk``).
 
 The block goes to integration as its final database together with the flow
 scripts, the technology set-up and the wire RC correlation record, and with the
-views listed below. This is release 1.2, whose final database is final-19
-from run -16, built on the RTL of 3740fc2, which mends five functional
-defects of release 1.1. final-19 has the registered core reset copies and
-the 252.720 x 168.480 um die. Release 1.1 was final-15 from run -12, and
-release 1.0 was final-10. The figures quoted here come from final-19 and are
-collected in the tables under Figures.
+views listed below. This is release 1.3, whose final database is final-21
+from run -18, built on the RTL of 3740fc2, which mends five functional
+defects of release 1.1. final-21 has the registered core reset copies and
+the 252.720 x 168.480 um die. Release 1.2 was final-19 from run -16,
+release 1.1 was final-15 from run -12, and release 1.0 was final-10. The
+figures quoted here come from final-21 and are collected in the tables under
+Figures.
 
 Views
 -----
@@ -52,7 +53,7 @@ clock pin of the register nearest the mean clock arrival at all three
 corners, so one file serves every corner and needs only ``fsync.v`` and the
 libraries. Times are in ps and capacitances in fF. With a corner's SPEF it
 gives the same worst setup and hold slack as the project's constraints on the
-database. ``make check-views`` on final-19 found the two within 2 ps at
+database. ``make check-views`` on final-21 found the two within 2 ps at
 every corner in both modes.
 
 The kit has a single set of extraction rules, and the SPEF files of the
@@ -115,9 +116,11 @@ between tracks.
 
 Over the block the chip may route only inside these bands. Between them M7
 carries the block's power landings and a few of its signal wires, and M8 and
-M9 hold its power grid. The chip's wires in the bands were not part of the
-block's analysis. No crosstalk analysis has been run on the block, and their
-coupling into the block's M6 and M7 wires is not covered.
+M9 hold its power grid. The route stage keeps those signal wires 0.16 um
+clear of the power landings, with 82 keep-outs beside them. The chip's wires
+in the bands were not part of the block's analysis. No crosstalk analysis has
+been run on the block, and their coupling into the block's M6 and M7 wires is
+not covered.
 
 Power hook-up and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +128,7 @@ Power hook-up and IR drop
 The grid has M1 and M2 rails, M5 and M6 straps (M5 denser over the macros),
 short M7 landings between the bands, M8 straps at a 12 um pitch and M9 straps
 at a 23.808 um pitch. The supply pins are the M9 straps, ten for VDD and
-eleven for VSS in final-19, each 1.6 um wide and running north to south over
+eleven for VSS in final-21, each 1.6 um wide and running north to south over
 the core height. They are placed from the die's west edge, the VSS straps
 centred at 11.360 um plus multiples of 23.808 um and each VDD strap 3.6 um
 east of its VSS strap. The eleventh VSS strap, centred at 249.440 um over the
@@ -141,7 +144,7 @@ the block. The block's share is 1.6% (11.2 mV), from its M9 straps down to
 the cells. That leaves 0.4% (2.8 mV of the 0.7 V supply) for the chip's grid
 up to the straps, with all four copies drawing their power. The block's
 sign-off checks the full 2%, so its figure has to be read against the 1.6%
-share. The worst drop of final-19 is on VDD and stays inside that share by
+share. The worst drop of final-21 is on VDD and stays inside that share by
 0.56 mV (see Figures). The block's drop is an estimate because most of the
 power behind it is the macros' (see below).
 
@@ -169,8 +172,8 @@ recovery, the demapper and the control network. The port registers sit close
 to that mean (see Figures). The block was timed with a BUFx2_ASAP7_75t_R
 driving each input, the clock pins included, and a slower edge at the pin
 lengthens the insertion delay. With that driver the ``clk`` net reads
-49.2 ps at the pin and 55.2 ps at the first tree buffer at TT in the flow's
-clock slew check on final-19, and the chip's edge should be no slower.
+48.3 ps at the pin and 54.1 ps at the first tree buffer at TT in the flow's
+clock slew check on final-21, and the chip's edge should be no slower.
 
 Resets
 ~~~~~~
@@ -252,8 +255,8 @@ output, and the data inverts at each flop it passes.
 =============  ============  ==================================  =========
 Chains         Clock         Flops per chain                     Run
 =============  ============  ==================================  =========
-0 to 14        ``clk``       1,221, or 1,222 (chains 7 and 14)   final-19
-15             ``ctrl_clk``  235                                 final-19
+0 to 14        ``clk``       1,221, or 1,222 (chains 7 and 14)   final-21
+15             ``ctrl_clk``  235                                 final-21
 =============  ============  ==================================  =========
 
 The ``clk`` chains hold 18,317 flops. The eight reset copies are among them,
@@ -313,7 +316,7 @@ wire to the demapper has to be timed with the Liberty model at its real load.
 No path runs from an input port to an output port, and none passes through a
 macro. The longest output paths are those of the output gating, which run
 from the core reset synchronizer to the east edge. They set the worst output
-slack of final-19 (see Figures).
+slack of final-21 (see Figures).
 
 Each pair of models comes from a session with one corner loaded.
 write_timing_model reads the database with its parasitics and the mode's
@@ -351,13 +354,13 @@ to ``scan_in[7]``, ``scan_in[13]``, ``scan_in[14]``, ``scan_out[0]`` to
 release 1.0 carry that gap. The views of release 1.1 and later are built
 with the fix. A chip that times shift mode flat in OpenSTA has to hold the
 scan enable at the flops in the same way. The sign-off command times all 16
-chains in shift mode on final-19. The models do not cover:
+chains in shift mode on final-21. The models do not cover:
 
 * the register-to-register paths and the crossing between the clocks, which
   are signed off in the block,
 * coupling noise, since no crosstalk analysis has been run.
 
-The moves that the flow applied to the func models of final-19 are listed
+The moves that the flow applied to the func models of final-21 are listed
 below, from its fit reports. The output arcs of the ``_min`` library move
 furthest, because the raw arc follows the longest path, which for the gated
 outputs starts at the core reset synchronizer. The moves of the shift models
@@ -366,15 +369,15 @@ lie inside the same ranges.
 ======  =====================  ======================  ======================
 Corner  Setup and hold arcs    Output arcs, ``_max``   Output arcs, ``_min``
 ======  =====================  ======================  ======================
-SS      +7.13 to +30.75 ps     -1.02 to +23.93 ps      -282.99 to -28.80 ps
-FF      +4.02 to +15.73 ps     +0.30 to +14.28 ps      -158.91 to -14.87 ps
-TT      +5.16 to +21.11 ps     -0.08 to +17.76 ps      -202.86 to -19.98 ps
+SS      +7.11 to +30.97 ps     -1.09 to +23.70 ps      -280.28 to -28.79 ps
+FF      +4.01 to +15.82 ps     +0.27 to +14.19 ps      -156.17 to -14.88 ps
+TT      +5.14 to +21.25 ps     -0.12 to +17.56 ps      -199.70 to -19.98 ps
 ======  =====================  ======================  ======================
 
-``make check-views`` on final-19, with the views made as described above,
+``make check-views`` on final-21, with the views made as described above,
 timed each model against the flat netlist with the corner's SPEF. In both
 modes the largest difference in a port's slack was 0.00 ps at the
-constraints' load, and 0.97 ps at SS, 0.95 ps at FF and 0.92 ps at TT with
+constraints' load, and 1.05 ps at SS, 1.02 ps at FF and 0.99 ps at TT with
 16 fF on the outputs, against the check's limit of 3 ps. The check also
 fails a port that the flat netlist leaves untimed. Ports under case
 analysis, clock ports and the two resets are left out of the comparison.
@@ -413,21 +416,23 @@ through a macro.
 Figures
 -------
 
-The figures come from final-19 and from the sign-off run on it, as the Run
-column says. final-19 is the final database of run -16, which was
-``make gds THREADS=10`` from a clean checkout of b3c58e7 with an empty build
-folder and took 1 h 30 min from synthesis to GDS. On that database the
+The figures come from final-21 and from the sign-off run on it, as the Run
+column says. final-21 is the final database of run -18, which was
+``make gds THREADS=10`` from a clean checkout of 61d39e5 with an empty build
+folder and took 1 h 34 min from synthesis to GDS. On that database the
 sign-off command (``signoff run signoff/fsync.toml -j 9 --record``), our own
 checks, the long-outage bench case (``make bench-outage``) and
-``make views check-views`` then ran side by side. These are the steps that
+``make views check-views`` then ran side by side, the views again from
+commit c71e595, which keeps the M7 keep-outs covered in the LEF abstract.
+These are the steps that
 ``make signoff RECORD=1`` runs one after the other. The sign-off ended
 ``SIGNOFF PASS`` with 28 groups passed, and all eight of our own checks, the
 outage case and ``make check-views`` passed. Three of our checks judge the
 flow's intermediate stages rather than the final database:
 
 * ``check-rc`` finds the global-route estimate of the routed database off
-  from extraction in capacitance by -1.75% on M5, -1.64% on M6 and at most
-  2.2% on M2 to M4, against a limit of 5%,
+  from extraction in capacitance by -0.49% on M5, -1.39% on M6, -4.88% on M7
+  (two nets) and at most 2.3% on M2 to M4, against a limit of 5%,
 * ``check-port-skew`` finds the 137 ``clk`` port registers within 24.2 ps of
   their mean at SS at the clock tree stage, against a limit of 30 ps,
 * ``check-margins`` finds that placement to the start of the clock tree
@@ -446,15 +451,15 @@ Layout:
 ==============================  ======================================  ============================
 Figure                          Value                                   Run
 ==============================  ======================================  ============================
-Die                             252.720 x 168.480 um (42,578 um2)       sign-off on final-19
-Cells, final utilization        101,009, 52.2%                          sign-off on final-19
-Routed wire                     478.0 mm, of which 245 um on M7         sign-off on final-19
+Die                             252.720 x 168.480 um (42,578 um2)       sign-off on final-21
+Cells, final utilization        101,044, 52.2%                          sign-off on final-21
+Routed wire                     478.1 mm, of which 46 um on M7          sign-off on final-21
 M7 band share                   1,302 of 3,949 tracks (33.0%)           ``make check-layers``,
-                                                                        final-19
+                                                                        final-21
 Scan                            16 chains, 18,552 scan flops,           ``make check-scan-shift``,
-                                1,322 shift cycles simulated            final-19
-Clock gates on ``scan_en``      184                                     scan stage of run -16, the
-                                                                        netlist of final-19
+                                1,322 shift cycles simulated            final-21
+Clock gates on ``scan_en``      184                                     scan stage of run -18, the
+                                                                        netlist of final-21
 ==============================  ======================================  ============================
 
 Timing, func mode unless noted:
@@ -462,27 +467,27 @@ Timing, func mode unless noted:
 ==============================  ======================================  ============================
 Figure                          Value                                   Run
 ==============================  ======================================  ============================
-Setup, worst                    +15.2 ps at SS (sine table of the       sign-off on final-19
+Setup, worst                    +16.9 ps at SS (sine table of the       sign-off on final-21
                                 derotator, ``u_rot.u_lane0_sine``)
-Hold, worst                     +24.6 ps at SS (scan path from the      sign-off on final-19
-                                top level into the correlator),
-                                +5.3 ps at FF (history register of
-                                the flywheel, ``u_fly.history``)
-``clk`` insertion delay         351.1 ps SS, 255.3 ps TT, 202.1 ps FF   sign-off on final-19
-``ctrl_clk`` insertion delay    105.4 ps SS, 77.1 ps TT, 61.1 ps FF     sign-off on final-19
-Port registers from the mean    22.0 ps (``clk``, 137 registers),       sign-off on final-19
-at SS                           5.3 ps (``ctrl_clk``, 198 registers)
-Clock slew at TT                34.2 ps, none of the 18,556 register    sign-off on final-19
+Hold, worst                     +24.8 ps at SS (scan path inside the    sign-off on final-21
+                                estimator, ``u_est``), +6.0 ps at FF
+                                (scan path inside the header decoder,
+                                ``u_hdr.turned_pairs``)
+``clk`` insertion delay         351.6 ps SS, 256.0 ps TT, 202.9 ps FF   sign-off on final-21
+``ctrl_clk`` insertion delay    105.3 ps SS, 77.1 ps TT, 61.1 ps FF     sign-off on final-21
+Port registers from the mean    21.7 ps (``clk``, 137 registers),       sign-off on final-21
+at SS                           5.5 ps (``ctrl_clk``, 198 registers)
+Clock slew at TT                33.5 ps, none of the 18,556 register    sign-off on final-21
                                 clock pins over 60 ps
 Macro clock slew at TT          45.5 ps at the worst of the 16 macro    flow's clock slew check,
-                                clock pins, against the flow's 50 ps    final-19
+                                clock pins, against the flow's 50 ps    final-21
                                 target
-Data slew                       242.4 ps at SS, 212.0 ps at TT,         sign-off on final-19
-                                214.2 ps at FF, no pin over 320 ps
+Data slew                       248.0 ps at SS, 213.0 ps at TT,         sign-off on final-21
+                                215.3 ps at FF, no pin over 320 ps
 ==============================  ======================================  ============================
 
 Port slack in func mode, from the timing reports of the sign-off run on
-final-19. Setup is at SS, and hold is the worst of the three corners. An
+final-21. Setup is at SS, and hold is the worst of the three corners. An
 input's figure is the worst slack among the endpoints whose worst path
 starts at that input, so an input path that is not the worst into its
 endpoint is not seen. In shift mode the setup slack of each port is above
@@ -491,18 +496,18 @@ endpoint is not seen. In shift mode the setup slack of each port is above
 ============================  ==============  ================  =============================
 Ports                         Setup at SS     Hold              Note
 ============================  ==============  ================  =============================
-``in_*``                      +317.4 ps       +17.7 ps (FF)
-``out_*``                     +126.2 ps       +44.5 ps (FF)     setup set by the output gating
-Control in                    +569.6 ps       +14.0 ps (FF)
-Control out                   +932.8 ps       +43.5 ps (FF)     setup set by the reset gating
-``scan_in``                   +319.8 ps       +17.3 ps (FF)
-``scan_out``                  +228.7 ps       +76.0 ps (FF)
-``rst_n``                     +940.7 ps                         against the 1 ns bound
-``ctrl_rst_n``                +2,485.7 ps                       against the 2.5 ns bound
+``in_*``                      +317.2 ps       +18.7 ps (FF)
+``out_*``                     +131.1 ps       +46.3 ps (FF)     setup set by the output gating
+Control in                    +566.8 ps       +14.0 ps (FF)
+Control out                   +929.0 ps       +43.3 ps (FF)     setup set by the reset gating
+``scan_in``                   +318.6 ps       +17.7 ps (FF)
+``scan_out``                  +229.4 ps       +75.2 ps (FF)
+``rst_n``                     +940.4 ps                         against the 1 ns bound
+``ctrl_rst_n``                +2,485.0 ps                       against the 2.5 ns bound
 ============================  ==============  ================  =============================
 
 Power and IR drop per copy, at TT with the workload's activity, from the
-sign-off run on final-19. The macro power, and with it the total and the
+sign-off run on final-21. The macro power, and with it the total and the
 drop, are estimates resting on the typical-only model.
 
 ==============================  ======================================
@@ -517,7 +522,7 @@ Clock tree                      11.8 mW
 Leakage, included above         2.1 mW
 Static drop on VDD              1.52% (10.64 mV) at the lane 1 bank 7
                                 macro
-Static drop on VSS              1.00% (7.00 mV) at a macro clock
+Static drop on VSS              1.00% (6.99 mV) at a macro clock
                                 buffer (``clkbuf_macro_2``) near the
                                 west end of the lane 0 bank
 ==============================  ======================================

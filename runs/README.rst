@@ -146,6 +146,23 @@ after the route stage's repair (+20.2 ps before it), and final-19 after one
 hold swap of the ECO, which found +15.2 ps and no port register over its
 target.
 
+The runs ending in -17 are ``make gds THREADS=10`` from a clean checkout of
+commit c7d9c26 with an empty build folder (1 h 32 min), whose route stage
+lays keep-outs beside the M7 supply straps and gives M7 one capacitance from
+probe wires (``rc_fit.rst``); then, on final-20, the sign-off command with
+``--record`` and our own checks. place-17 and cts-17 equal place-16 and
+cts-16 (6_cts.odb identical). Sign-off passed, and ``check-rc`` failed on M7
+alone (-10.46%, two nets), so final-20 is not signed off.
+
+The runs ending in -18 are ``make gds THREADS=10`` from a clean checkout of
+commit 61d39e5 with an empty build folder (1 h 34 min), whose route-stage
+estimate takes M7 capacitance from a map of probe wires; then, on final-21,
+the sign-off command with ``--record``, our own checks, ``make
+bench-outage`` and ``make views check-views`` side by side. Its tree,
+routed database, final DEF and final netlist are identical to run -17's
+(the map changes the estimate's figures, not the route stage's repair), and
+``check-rc`` passes on it (M7 -4.88%).
+
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 Run         Tree     Stage       WNS (ps)  TNS    Hold (ps)  Overflow  DRC    Area (um2)  Cells
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
@@ -220,6 +237,16 @@ cts-16      b3c58e7  clock tree  +30.1     0      +5.0       n/a       n/a    15
 groute-16   b3c58e7  global      +24.4     0      +9.9       0         n/a    15,295.8    101,009
 droute-16   b3c58e7  detailed    n/a       n/a    n/a        0         0      15,295.8    101,009
 final-19    b3c58e7  extracted   +15.2     0      +5.3       0         0      15,295.8    101,009
+place-17    c7d9c26  placement   +45.3     0      (-12.6)    n/a       n/a    14,486.1    93,780
+cts-17      c7d9c26  clock tree  +30.1     0      +5.0       n/a       n/a    15,134.5    98,796
+groute-17   c7d9c26  global      +24.2     0      +10.0      0         n/a    15,298.4    101,044
+droute-17   c7d9c26  detailed    n/a       n/a    n/a        0         0      15,298.4    101,044
+final-20    c7d9c26  extracted   +16.9     0      +6.0       0         0      15,298.4    101,044
+place-18    61d39e5  placement   +45.3     0      (-12.6)    n/a       n/a    14,486.1    93,780
+cts-18      61d39e5  clock tree  +30.1     0      +5.0       n/a       n/a    15,134.5    98,796
+groute-18   61d39e5  global      +24.2     0      +10.0      0         n/a    15,298.4    101,044
+droute-18   61d39e5  detailed    n/a       n/a    n/a        0         0      15,298.4    101,044
+final-21    61d39e5  extracted   +16.9     0      +6.0       0         0      15,298.4    101,044
 ==========  =======  ==========  ========  =====  =========  ========  =====  ==========  =======
 
 Records:
@@ -235,24 +262,25 @@ Records:
   and registers with run -10, and run -11 with its attempts (scan chain
   ends, the clock gates' latency before the tree, the ECO's port skew
   target).
-* ``rc_fit.rst``: the wire RC fitted to extraction, before and after, and
-  the placement and global-route estimates fitted to run -10.
+* ``rc_fit.rst``: the wire RC fitted to extraction, before and after, the
+  placement and global-route estimates fitted to run -10, M5 and M6 fitted
+  to runs -14 and -15, and M7 from probe wires (runs -16 to -18).
 * ``functional.rst``: the five functional defects found after release 1.1,
   their causes and fixes, their bench tests on the old and new RTL, run -14,
   and the trunk trials that led to run -16.
 * ``mutants.rst``: the surviving mutants and the tests written for them.
 * ``rtl_check.rst``: why the RTL comparison leaves registers unpaired, and
   the synthesis change that pairs them.
-* ``signoff.rst``: the whole sign-off runs of runs -16, -15 and -12 and of
+* ``signoff.rst``: the whole sign-off runs of runs -18, -17, -16, -15 and -12 and of
   run -11 on final-13 and final-14, of run -10 on final-11 and final-12 and
   of the release run on final-10, both modes, with every miss;
-  ``signoff.csv`` holds final-19's figures as the command recorded them, and
+  ``signoff.csv`` holds final-21's figures as the command recorded them, and
   ``signoff_worst_paths.txt`` its worst paths.
 
 ``fsync_place.png`` is the placed layout of place-s1 and
 ``place_worst_path.txt`` its worst path on clk. ``fsync_cts.png`` is the layout
 of cts-2, and ``groute_worst_path.txt`` the worst path of groute-2.
 ``fsync_routed.png``, ``fsync_small.png``, ``routing_map.*`` and
-``drop_map.*`` are from final-19. In the
+``drop_map.*`` are from final-21. In the
 pictures, the macros are red, the grey vertical bands are the M7
 reservation, and the standard cells are coloured by unit.

@@ -424,5 +424,136 @@ routed database (7_route.odb, record ``rc_correlation.csv``)::
 
 Run -16's tree differs from run -15's (``functional.rst``), and its route
 put 9.1 mm on M5 and 14.0 mm on M6, so part of the change on those layers
-comes from the layout and not from the factors. M7 carries five nets
-(268 um), too few to judge.
+comes from the layout and not from the factors. The check of that time
+left M7 (five nets, 268 um) out as too few to judge; the next section
+takes it up.
+
+
+M7: every layer judged
+----------------------
+
+``make check-rc`` used to pass a layer as "not judged" when fewer than 20
+nets had it as their dominant layer. That was M7 on every routed run: its
+capacitance read +6.5% (7 nets), +1.6% (2), +9.1% (3), -4.7% (1), +14.6%
+(2, release 1.1) and +15.67% (5 nets, run -16), never judged. The check now
+judges every layer that carries wire against the same 5% and 10% bars,
+whatever its net count, and fails when a layer carries wire but no net has
+it as its dominant layer. On run -16's routed database, with the flow of
+b3c58e7 (its own ``build/tech``), it fails::
+
+    check-rc: FAIL 7_route.odb: every layer that carries wire judged: M2 C +2.20% (16139 nets), ..., M6 C -1.64% (372 nets), M6 R +0.49%, M7 C +15.67% (5 nets), M7 R -0.35%; worst setup slack 24.63 ps estimated, 15.20 ps extracted -- M7 capacitance +15.7%
+
+Net by net, the five M7 nets of run -16 read:
+
+=============  ========  ========  =========  =========  ======  ==========================
+Net            M7 wire   All wire  Estimated  Extracted  Error   Track
+=============  ========  ========  =========  =========  ======  ==========================
+net11515       99.5 um   122.2 um  17.88 fF   14.04 fF   +27.4%  0.20 um from a VSS strap
+net13477       50.1 um   60.7 um   8.41 fF    8.12 fF    +3.6%   beside a VDD strap
+net18426       34.0 um   40.7 um   5.59 fF    5.22 fF    +7.1%   beside a VSS strap
+_018460_       30.4 um   32.7 um   4.77 fF    3.96 fF    +20.5%  between the straps, 0.8 um
+_005818_       8.6 um    11.6 um   1.67 fF    1.79 fF    -6.8%   0.56 um from a band
+=============  ========  ========  =========  =========  ======  ==========================
+
+The estimate gives every M7 wire the same 0.138 fF/um (``RC_FIT``, fitted
+on final-4), and the router's length on each net matches the global route's
+within a few percent, so the error lies in the capacitance per um. M7 holds
+about 270 um of signal wire in 21 gaps of 7.9 um between the reservation
+bands, each gap with a pair of 0.544 um supply straps, so an M7 signal wire
+has no signal neighbour and its capacitance depends on the track: beside a
+strap or in the open.
+
+``scripts/records/m7_probes.py`` measures that directly. It lays isolated
+probe wires of 8 um on every 16th M7 track of a routed database, wherever
+the wire and its spacing miss every M7 shape, extracts them with the kit's
+rules and sorts them by their distance to the nearest strap. On run -16's
+routed database (8,378 probes)::
+
+    0.056 um from a strap    160 probes  0.1421 fF/um
+    0.072 um from a strap    172 probes  0.1333 fF/um
+    0.120 um from a strap    176 probes  0.1191 fF/um
+    0.136 um from a strap    160 probes  0.1182 fF/um
+    0.184 um from a strap    160 probes  0.1129 fF/um
+    0.200 um from a strap    160 probes  0.1107 fF/um
+    0.248 um from a strap    160 probes  0.1076 fF/um
+    0.4 um or more          6398 probes  0.1091 fF/um
+    all at 0.16 um or more  7710 probes  mean 0.1090 fF/um  standard deviation 0.0091
+
+So the estimate read M7 wire 26% high in the open and about right only on
+the two tracks beside a strap, which the router took for two of the four
+long nets of run -16 (38% of their M7 length). A single per-layer value
+cannot hold for both, and with a handful of nets the mix of tracks changes
+from layout to layout, which is what the earlier records show.
+
+Commit c7d9c26 removes the choice. The route stage lays an obstruction of
+0.16 um on each side of every M7 supply strap before global routing
+(``route_m7_keepout``, 82 keep-outs), which takes the two nearest tracks
+(0.056 to 0.136 um) from signal routing, and the route-stage estimate
+gives M7 the probes' mean at 0.16 um or more, 0.1090 fF/um
+(``ROUTE_CAP_FIT`` M7 = 0.1090 / 0.1380 = 0.790). The factor comes from the
+probes, not from the five nets. The keep-outs take 8 of the roughly 110
+free tracks in each gap.
+
+Run -17 (``make gds THREADS=10`` from a clean checkout of c7d9c26, then the
+whole sign-off) laid the keep-outs out as planned: the placement and the
+tree equal run -16's (6_cts.odb identical), global routing put 25 gcell
+edges of M7 to use where run -16 had 207, and the three long M7 nets of
+run -16 went to M5 (net11515) and M3 (net13477, net18426). M7 kept 46 um of
+signal wire on the two short nets, and ``make check-rc`` failed::
+
+    check-rc: FAIL 7_route.odb: every layer that carries wire judged: M2 C +2.04% (16174 nets), ..., M6 C -1.39% (374 nets), M6 R +0.59%, M7 C -10.46% (2 nets), M7 R +3.85%; worst setup slack 24.32 ps estimated, 16.89 ps extracted -- M7 capacitance -10.5%
+
+=============  ========  ========  =========  =========  ======
+Net            M7 wire   All wire  Estimated  Extracted  Error
+=============  ========  ========  =========  =========  ======
+_018460_       30.4 um   32.7 um   3.83 fF    4.02 fF    -4.9%
+_005818_       8.6 um    11.5 um   1.39 fF    1.81 fF    -22.9%
+=============  ========  ========  =========  =========  ======
+
+So the first attempt missed the other way. The probes show why: sorted by
+place, their capacitance per um changes across the block by more than the
+track does. Averaged over one gap between bands and 10 um of height, it
+runs from 0.089 to 0.125 fF/um against the mean of 0.109, with the M6 and
+M8 straps and the M6 wiring around it; both of run -17's nets lie in cells
+above the mean (0.115 and 0.124 fF/um). The maps of runs -16 and -17 agree
+cell by cell within 0.0008 fF/um (standard deviation of the difference over
+352 cells, against 0.0068 between cells), so the map belongs to the block's
+grid and not to one layout.
+
+The second attempt, commit 61d39e5, puts that map into the estimate.
+``scripts/records/m7_probes.py --map`` writes
+``flow/settings/m7_cap_map.tcl`` from the 15,259 probes of both layouts that
+lie 0.16 um or more from a strap. For every net with a vertical M7 guide,
+``flow/scripts/route_parasitics.tcl`` adds the map's capacitance per um
+above or below its mean along the guide (``route_parasitics.py --extra``),
+before the net's pin-count factor; ``ROUTE_CAP_FIT`` M7 stays at the mean.
+The resizer's own estimate, which the route stage's repairs use, does not
+change. ``make check-rc`` with this flow, before any new layout, on the
+routed databases that exist:
+
+=========================  =============  ========
+Database                   M7 C           M7 nets
+=========================  =============  ========
+run -16 (no keep-outs)     -1.88%         5
+run -17                    -4.88%         2
+=========================  =============  ========
+
+Every other layer reads as before. Run -17's nets read -0.1% (_018460_) and
+-15.5% (_005818_) with the map: the short net carries, at the ends of its
+8.6 um of M7, via stacks down to its pins whose capacitance the estimate
+does not hold (the estimate gives vias resistance only), about 0.15 fF
+each in run -17's extraction. That part is not in the model, so a layout
+whose M7 carries mostly short nets can still read low.
+
+Run -18 is ``make gds THREADS=10`` from a clean checkout of 61d39e5. Since
+the map changes only the estimate's own figures and not the resizer's, its
+route stage made the same repairs as run -17's, and its routed database is
+byte for byte run -17's. ``make check-rc`` on it::
+
+    check-rc: PASS 7_route.odb: every layer that carries wire judged: M2 C +2.04% (16174 nets), M2 R -1.14%, M3 C +1.67% (27956 nets), M3 R +1.31%, M4 C +2.30% (3052 nets), M4 R +0.37%, M5 C -0.49% (277 nets), M5 R -1.61%, M6 C -1.39% (374 nets), M6 R +0.59%, M7 C -4.88% (2 nets), M7 R +3.85%; worst setup slack 24.32 ps estimated, 16.89 ps extracted, record rc_correlation.csv
+
+So the M7 figure of the signed-off layout is the one read before the run
+on the same routes, 0.12% inside the bar, and no layout made with the map
+has differed from the one it was tried on. The map itself comes from probe
+wires and holds cell by cell between two layouts; the short net's via
+stacks, which it does not model, are what is left (README, open items).

@@ -1,6 +1,74 @@
 Whole sign-off run
 ==================
 
+Run -18, release 1.3
+--------------------
+
+Run -18 is ``make gds THREADS=10`` from a clean checkout of commit 61d39e5
+with an empty build folder (1 h 34 min), whose route-stage estimate takes M7
+capacitance from a map of probe wires (``rc_fit.rst``). Its tree, routed
+database, final DEF and netlist are byte for byte run -17's. On final-21,
+side by side, ``signoff run signoff/fsync.toml -j 9 --record`` ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the figures of final-20 (every timing report identical): setup +16.9
+ps at SS, hold +6.0 ps at FF, +12.3 ps at TT and +24.8 ps at SS, clock slew
+33.5 ps at TT, port skew 21.7 ps (``in_i0_q[4]``, 137 port registers of
+clk), data slew 248 ps, IR drop 1.52% on VDD and 1.00% on VSS at 127.2 mW,
+0 DRC and router violations, LVS, equivalence with the synthesised netlist
+and with the RTL, crossings, gate-level simulation, coverage (99.8% and
+99.5%) and mutants (29 of 30, 18 of 20, the same three survivors).
+``signoff.csv`` holds its figures and ``signoff_worst_paths.txt`` its worst
+paths. All eight of our checks passed::
+
+    check-scan-shift: PASS 8_final.odb, 16 chains ... (18552 scan flops), 1322 shift cycles
+    check-xprop: PASS 0 samples with an unknown output over 9100 core clocks (4948 valid, 2 with a frame flag, 129 replies)
+    check-utilization: PASS floorplan 48.51% (target 48 +/- 1), final 52.16% (8_final.odb)
+    check-slvt: PASS 8_final.odb: 0.2% SLVT (232 of 101044 cells, limit 25%; LVT 32819, RVT 67993)
+    check-layers: PASS 8_final.odb: 21 M7 bands up to 3.968 um wide at 11.904 um pitch cover 1302 of 3949 tracks (33.0%), 82 strap keep-outs; signal M2-M7, clock M4-M7; ...
+    check-port-skew: PASS 6_cts.odb: clk slow 137 registers, insertion 388.6 ps, spread 24.2 ps (limit 30); ...
+    check-rc: PASS 7_route.odb: every layer that carries wire judged: ... M5 C -0.49% (277 nets), M5 R -1.61%, M6 C -1.39% (374 nets), M6 R +0.59%, M7 C -4.88% (2 nets), M7 R +3.85%; worst setup slack 24.32 ps estimated, 16.89 ps extracted
+    check-margins: PASS slack lost/margin in ps: place->cts_start +36.6/45, cts->global_route_start +10.4/30, global_route->eco_start +7.3/20, eco->final +0.0/10, final->signoff +0.0/20
+
+``make bench-outage`` passed (4,244,072 core clocks). The hand-off views
+first built with 61d39e5 left the 82 keep-outs open in the LEF abstract
+(``check-views`` then counted 103 open bands and passed, since it read every
+M7 blockage as a band). Commits 2e7887c and c71e595 keep the keep-outs
+covered in the abstract and make ``check-views`` read only blockages wider
+than 1 um as bands; the views were rebuilt from final-21 with them and
+``make check-views`` passed (21 open bands, 82 keep-outs covered, largest
+port slack difference 0.00 ps at the constraints' load and 1.05 ps at
+16 fF). The check fails on final-21 with the first abstract (M7 open over
+2,129 um2 away from pins and bands). ``signoff/pending``'s row ``rc`` was
+taken out after this run; the run read the file with it.
+
+Run -17, the M7 keep-outs
+-------------------------
+
+Run -17 is ``make gds THREADS=10`` from a clean checkout of commit c7d9c26
+with an empty build folder (1 h 32 min), whose route stage keeps signal
+wires 0.16 um off the M7 supply straps and gives M7 one capacitance from
+probe wires (``rc_fit.rst``). On its database final-20, side by side,
+``signoff run signoff/fsync.toml -j 9 --record`` ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +16.9 ps at SS, hold +6.0 ps at FF, +12.3 ps at TT and +24.8 ps
+at SS, clock slew 33.5 ps at TT, port skew 21.7 ps (``in_i0_q[4]``), data
+slew 248 ps, IR drop 1.52% on VDD and 1.00% on VSS at 127.2 mW, 101,044
+cells, coverage 99.8% and 99.5%, mutants 29 of 30 and 18 of 20. Our checks
+scan-shift, xprop, utilization, slvt, layers (82 strap keep-outs beside
+the 21 bands), port-skew (24.2 ps at the tree) and margins (place to tree
+36.6/45, tree to global route 10.4/30, global route to extraction 7.3/20)
+passed; ``check-rc`` failed on M7 alone::
+
+    check-rc: FAIL 7_route.odb: every layer that carries wire judged: ... M6 C -1.39% (374 nets), M6 R +0.59%, M7 C -10.46% (2 nets), M7 R +3.85%; worst setup slack 24.32 ps estimated, 16.89 ps extracted -- M7 capacitance -10.5%
+
+so final-20 is not signed off. Its records (``signoff.csv``, worst paths,
+pictures) were not kept in this folder; run -18 replaced them.
+``make bench-outage`` and ``make views check-views`` were not run on it.
+
 Run -16, release 1.2
 --------------------
 
